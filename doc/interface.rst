@@ -1,0 +1,324 @@
+=================================
+Umpqua-RLP interface specification
+=================================
+
+1. Overview
+===========
+
+Umpqua-RLP has four interfaces: the sample input from the front end, the
+beam output to the image line buffer, the AHB-Lite control slave on the
+fabric clock, and the test port. This document gives what is seen at each
+port and in each register, fully enough to verify the block from it. The
+arithmetic behind the beam words is given in the design specification,
+section 4.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The block has the following ports. Widths are in bits.
+
+================  ===  =====  ======  ==========================================
+Port              Dir  Width  Clock   Function
+================  ===  =====  ======  ==========================================
+ref_hf            in   1      --      81.92 MHz reference (HF mode)
+ref_lf            in   1      --      76.8 MHz reference (LF mode)
+rst_n             in   1      --      core reset, active low, asynchronous assert
+s_axis_tdata      in   32     core    sample: I in [11:0], Q in [27:16]
+s_axis_tuser      in   6      core    channel in [3:0], ping start in [4], ping code in [5]
+s_axis_tvalid     in   1      core    beat valid
+s_axis_tready     out  1      core    high whenever the core domain is out of reset
+beam_data         out  32     core    beam word: I in [15:0], Q in [31:16]
+beam_index        out  2      core    beam of the word: side in [0], code in [1]
+beam_valid        out  1      core    word valid
+beam_ready        in   1      core    word taken when valid and ready are high
+hclk              in   1      --      fabric clock, 50 MHz
+hresetn           in   1      hclk    bus reset, active low, released in step with hclk
+ahb_hsel          in   1      hclk    slave select
+ahb_haddr         in   12     hclk    byte address
+ahb_htrans        in   2      hclk    transfer type
+ahb_hwrite        in   1      hclk    write
+ahb_hsize         in   3      hclk    transfer size
+ahb_hwdata        in   32     hclk    write data
+ahb_hready        in   1      hclk    previous transfer complete
+ahb_hrdata        out  32     hclk    read data
+ahb_hreadyout     out  1      hclk    transfer done
+ahb_hresp         out  1      hclk    ERROR response
+ahb_irq           out  1      hclk    interrupt, active high
+scan_clk          in   1      --      scan shift clock, 25 MHz
+scan_en           in   1      --      scan shift enable
+test_mode         in   1      --      test mode: every domain root on scan_clk
+scan_in           in   8      scan    chain inputs
+scan_out          out  8      scan    chain outputs
+================  ===  =====  ======  ==========================================
+
+The core clock is ref_hf or ref_lf, as the MODE register selects. Bits of
+s_axis_tdata outside the two sample fields are ignored.
+
+2.2 Sample input
+----------------
+
+The front end delivers one complex sample of every channel per sample
+period, as 16 beats in channel order 0 to 15. A set of beats 0 to 15 forms
+one sample set. At the rated rate a set arrives every 512 core cycles in HF
+mode and every 1,024 in LF mode, with the beats spaced at will inside that
+time. The port never applies back-pressure: s_axis_tready is high whenever
+the core domain is out of reset, and a beat is accepted on every cycle in
+which s_axis_tvalid and s_axis_tready are both high.
+
+The ping start bit and the ping code are read on the beat of channel 0
+alone, where they mark the first sample of a new ping of that code (0 for
+the up-chirp, 1 for CW). On other channels both bits are ignored.
+
+A set is staged only while CONTROL.RUN is 1. The rules below decide what
+happens to each accepted beat.
+
+=============================================  =====================================================
+Case                                           Outcome
+=============================================  =====================================================
+RUN is 0                                       beat counted in BEAT_COUNT and discarded
+channel 0                                      starts a new set; a partial set is discarded, with SEQUENCE_ERROR set if it held any beat
+channel k > 0, equal to the expected channel   staged; channel 15 completes the set
+channel k > 0, not the expected channel        partial set discarded, beat discarded, SEQUENCE_ERROR set
+set completes while two sets are held          new set discarded, INPUT_OVERRUN set
+beat offered during a core reset               not accepted (s_axis_tready is low), not counted
+=============================================  =====================================================
+
+The block holds at most two complete sets: one being written into the
+history and one waiting. A set that is staged and completed is processed
+in order of arrival, and sample index n counts these sets from 0 after
+each core reset.
+
+2.3 Beam output
+---------------
+
+For every processed sample set the block forms one range cell of four beam
+words, in the order below.
+
+=====  ===========  =====  ====
+Word   beam_index   Code   Side
+=====  ===========  =====  ====
+0      0            0      0
+1      1            0      1
+2      2            1      0
+3      3            1      1
+=====  ===========  =====  ====
+
+Side 0 is formed from channels 0 to 7 and side 1 from channels 8 to 15.
+beam_data, beam_index and beam_valid follow the usual valid/ready rules: a
+word is transferred on a rising edge where both beam_valid and beam_ready
+are high, and the outputs hold while beam_valid is high and beam_ready is
+low. The outputs are driven from registers.
+
+The output FIFO holds 32 words. When the first word of a cell is formed and
+fewer than four places are free, the whole cell is discarded and
+FIFO_OVERFLOW is set. The line buffer therefore only ever receives whole
+cells, in order, and a gap in the cell sequence is marked by the sticky
+bit. CELL_COUNT counts every cell formed, kept or discarded.
+
+2.4 Control port
+----------------
+
+The control port is an AHB-Lite slave. Only word transfers are supported
+(ahb_hsize = 2), and every other size gets an ERROR response. The address
+is decoded from ahb_haddr[11:2]; ahb_haddr[1:0] is ignored. IDLE and BUSY
+transfers get a zero-wait OKAY response. Accesses to hclk-domain registers
+complete with no wait state. Accesses to core-domain registers and windows
+are carried across to the core by a request/acknowledge handshake and hold
+ahb_hreadyout low until the core answers, typically for six to eight hclk
+cycles. An ERROR response takes two cycles, as AHB-Lite requires.
+
+hresetn is used without a synchronizer, since the fabric releases it in
+step with hclk. The first transfer after hresetn is released is accepted
+normally.
+
+2.5 Interrupt
+-------------
+
+ahb_irq is high while any sticky bit of STATUS[5:3] is set and enabled by
+the matching bit of IRQ_ENABLE. It is driven from a register on hclk.
+
+2.6 Test port
+-------------
+
+With test_mode at 1 every clock root (core, hclk and the two reference
+branches that clock the clock mux's synchronizers) is driven from scan_clk,
+and every reset synchronizer is bypassed so that chain data never resets a
+domain. scan_en shifts the eight chains from scan_in to scan_out and opens
+every clock gate. Before the chains are stitched, scan_out is tied low.
+
+3. Registers
+============
+
+3.1 Register map
+----------------
+
+The control port decodes the following map. Addresses are byte offsets.
+Any other address gets an ERROR response.
+
+=============  ==============  ======  ======  ===========================================
+Offset         Name            Domain  Access  Function
+=============  ==============  ======  ======  ===========================================
+0x000          ID              hclk    RO      0x554D_0100
+0x004          STATUS          hclk    RO      reset, clock switch and sticky status
+0x008          IRQ_ENABLE      hclk    RW      interrupt enables for STATUS[5:3]
+0x00C          MODE            select  RW      live clock select: 0 HF, 1 LF
+0x010          CONTROL         core    RW      RUN in bit 0
+0x014          CORE_STATUS     core    RW1C    pipeline state and sticky bits
+0x018          SWAP            core    WO      tap bank swap request
+0x01C          SCALE           core    RW      delay-line scaling shift
+0x020          SEGMENT_CELLS   core    RW      range cells per focusing segment
+0x024          BEAT_COUNT      core    RO      beats accepted since core reset
+0x028          CELL_COUNT      core    RO      range cells formed since core reset
+0x02C          MAC_CYCLES      core    RO/W    longest tap-issue span of a period
+0x400 - 0x7FC  TAPS            core    WO      tap window of the loading bank
+0x800 - 0xBFC  SEEDS           core    WO      seeds table window
+=============  ==============  ======  ======  ===========================================
+
+Reads of write-only locations return zero with an OKAY response. Bits not
+listed read as zero and are ignored on write.
+
+3.2 Register fields
+-------------------
+
+The fields of each register are as follows.
+
+===============  ======  ======  ==============  =================================================
+Register         Bits    Reset   Name            Function
+===============  ======  ======  ==============  =================================================
+ID               31:0    --      ID              constant 0x554D_0100
+STATUS           0       1       CORE_RESET      core domain in reset, seen on hclk
+STATUS           1       0       SWITCHING       a clock switch has not finished
+STATUS           2       0       LIVE_LF         live clock select
+STATUS           3       0       FIFO_OVERFLOW   copy of CORE_STATUS[3], synchronized to hclk
+STATUS           4       0       INPUT_OVERRUN   copy of CORE_STATUS[4], synchronized to hclk
+STATUS           5       0       SEQUENCE_ERROR  copy of CORE_STATUS[5], synchronized to hclk
+IRQ_ENABLE       2:0     0       ENABLE          enables for STATUS[3], [4] and [5]
+MODE             0       0       LF              live clock select (power-on reset only)
+CONTROL          0       0       RUN             stage incoming sample sets
+CORE_STATUS      0       0       BUSY            pipeline not idle
+CORE_STATUS      1       0       SWAP_PENDING    a swap request waits for its ping start
+CORE_STATUS      2       0       ACTIVE_BANK     tap bank read by the lanes
+CORE_STATUS      3       0       FIFO_OVERFLOW   sticky, write 1 to clear
+CORE_STATUS      4       0       INPUT_OVERRUN   sticky, write 1 to clear
+CORE_STATUS      5       0       SEQUENCE_ERROR  sticky, write 1 to clear
+SWAP             0       --      CODE            code whose taps change
+SCALE            3:0     10      SHIFT           right shift of the filter output
+SEGMENT_CELLS    15:0    64      CELLS           range cells per segment
+BEAT_COUNT       31:0    0       COUNT           wraps at 2^32
+CELL_COUNT       31:0    0       COUNT           wraps at 2^32
+MAC_CYCLES       10:0    0       CYCLES          any write clears it
+===============  ======  ======  ==============  =================================================
+
+The pipeline is idle when RUN is 0, no sample set is held, and no period is
+being filtered or focused. Words waiting in the output FIFO do not count.
+
+MAC_CYCLES holds the largest number of core cycles, over every period since
+it was last cleared, from the first tap issued to the lanes in a period to
+the last, inclusive. It reads 448 in HF and 960 in LF when the schedule
+runs without a gap.
+
+3.3 Tap window
+--------------
+
+A write to TAPS at word index {code, tap[6:0]} (offset 0x400 + 4 x index)
+writes bits [19:0] of the data into the loading bank, which is the bank
+that ACTIVE_BANK does not name: tap I in [9:0] and tap Q in [19:10], both
+two's complement. HF mode uses taps 0 to 55 of each code and LF mode taps 0
+to 119. The lanes never read the loading bank, so a tap write and a lane
+read never meet on one bank.
+
+3.4 Seeds window
+----------------
+
+A write to SEEDS at word index {segment[1:0], element[3:0], word[1:0]}
+(offset 0x800 + 4 x index) writes one seed word. The four words of an
+entry are listed below; all fields are two's complement except delay,
+phase and weight, which are unsigned.
+
+====  ==========  ==========  ====================================
+Word  Bits 15:0   Bits 31:16  Units
+====  ==========  ==========  ====================================
+0     delay       phase       2^-11 sample, 2^-16 turn
+1     ddelay      dphase      2^-19 sample, 2^-24 turn per cell
+2     dddelay     ddphase     2^-27 sample, 2^-32 turn per cell^2
+3     weight      bit 16:     weight in [9:0], 2^-9; active in bit 16
+====  ==========  ==========  ====================================
+
+3.5 Clock switch
+----------------
+
+A write to MODE selects the core clock source. It is accepted only while
+the pipeline is idle and no earlier switch is still in progress; the new
+value is then loaded into the live select and the glitch-free mux changes
+source within a few reference cycles. STATUS.SWITCHING is 1 from the
+accepted write until the new source's enable is seen on hclk with the old
+one's off.
+
+4. Ordering and conflicts
+=========================
+
+Requests can meet on one address or resource in the cases below. The
+table gives the outcome of each, or states that the order is free.
+
+===========================================  =============================================================
+Case                                         Outcome
+===========================================  =============================================================
+history write against lane read              never meet: the sequencer writes a set's 16 samples before its first tap issue, in cycles that issue no read
+tap load against swap                        TAPS write while SWAP_PENDING is 1 gets ERROR and writes nothing
+SWAP while SWAP_PENDING is 1                 ERROR, the pending request is kept
+SWAP while the pipeline is idle              the banks change at once; SWAP_PENDING stays 0
+SWAP while running                           SWAP_PENDING is set; the banks change before the filtering of the first set whose channel-0 beat carries a ping start of the named code
+seed write against recursion read            SEEDS write while the pipeline is not idle gets ERROR and writes nothing
+MODE write against a running pipeline        ERROR, the live select is unchanged
+MODE write while SWITCHING is 1              ERROR, the live select is unchanged
+MODE write before the select's power-on      held in wait states until the select's reset synchronizer releases, then decided as
+reset synchronizer releases                  above
+core register access during a core reset     ERROR, nothing written; STATUS.CORE_RESET reads 1
+core register access when rst_n asserts      the access ends with ERROR; the core side of the handshake is cleared
+during the handshake
+hresetn during a core access                 both halves of the handshake are cleared; a write that the core had taken takes
+                                             effect once, one that it had not taken has none, and none is repeated
+AHB access during hresetn                    none is possible: the slave is in reset and hreadyout is high
+FIFO full against a new range cell           the whole cell is discarded when fewer than four places are free; FIFO_OVERFLOW set
+beat during a core reset                     s_axis_tready is low, the beat is not accepted or counted
+CONTROL.RUN cleared mid-set                  the partial set is discarded; held sets are processed
+sticky event and write-one-to-clear in the   the event wins and the bit stays set
+same cycle
+===========================================  =============================================================
+
+5. Resets
+=========
+
+5.1 Core reset alone
+--------------------
+
+rst_n asserts asynchronously and is released through a two-stage
+synchronizer on the core clock. While the core is in reset s_axis_tready is
+low and core register accesses get ERROR. A core reset alone clears every
+core register to its reset value (RUN to 0), the counters, the sticky bits,
+the staging buffers, the pipeline, the recursion state of both codes, the
+output FIFO, and the core half of every handshake. It does not touch the
+live clock select, the hclk registers, or the tap and seed banks. After
+release the core writes zero into every word of the history and delay-line
+banks, which takes 512 core cycles; sets that complete meanwhile wait. The
+first beat after release is accepted, and counted, in the first core cycle
+in which s_axis_tready is high.
+
+5.2 Bus reset alone
+-------------------
+
+hresetn resets the AHB slave, IRQ_ENABLE and the hclk half of every
+handshake. The core keeps running, its registers keep their values, and the
+core clock source does not change. MODE reads the live select in the first
+cycle after release.
+
+5.3 Power-on reset
+------------------
+
+The live clock select is reset only when rst_n and hresetn are low
+together. That condition is synchronized to hclk by its own reset
+synchronizer, and MODE writes are held in wait states until it releases.
+After power-on the select is 0 (HF).
