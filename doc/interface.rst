@@ -1,6 +1,6 @@
-=================================
+==================================
 Umpqua-RLP interface specification
-=================================
+==================================
 
 1. Overview
 ===========
@@ -277,8 +277,8 @@ MODE write while SWITCHING is 1              ERROR, the live select is unchanged
 MODE write before the select's power-on      held in wait states until the select's reset synchronizer releases, then decided as
 reset synchronizer releases                  above
 core register access during a core reset     ERROR, nothing written; STATUS.CORE_RESET reads 1
-core register access when rst_n asserts      the access ends with ERROR; the core side of the handshake is cleared
-during the handshake
+core register access when rst_n asserts      the access ends with ERROR unless the core had completed it; the core side of the
+during the handshake                         handshake is cleared
 hresetn during a core access                 both halves of the handshake are cleared; a write that the core had taken takes
                                              effect once, one that it had not taken has none, and none is repeated
 AHB access during hresetn                    none is possible: the slave is in reset and hreadyout is high
@@ -297,7 +297,10 @@ same cycle
 
 rst_n asserts asynchronously and is released through a two-stage
 synchronizer on the core clock. While the core is in reset s_axis_tready is
-low and core register accesses get ERROR. A core reset alone clears every
+low and core register accesses get ERROR. STATUS.CORE_RESET rises when the
+hclk side sees the reset and falls only after the core has left reset and
+the hclk side has acknowledged it, a few hclk cycles after release; the
+core takes no register access before then. A core reset alone clears every
 core register to its reset value (RUN to 0), the counters, the sticky bits,
 the staging buffers, the pipeline, the recursion state of both codes, the
 output FIFO, and the core half of every handshake. It does not touch the
@@ -321,4 +324,6 @@ cycle after release.
 The live clock select is reset only when rst_n and hresetn are low
 together. That condition is synchronized to hclk by its own reset
 synchronizer, and MODE writes are held in wait states until it releases.
-After power-on the select is 0 (HF).
+After power-on the select is 0 (HF), and the HF source is enabled in the
+mux already during the power-on reset, so the core clock runs while the
+core is held in reset.
