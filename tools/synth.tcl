@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# synth.tcl  Synthesis script for gatesyn
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set out_dir    $build_dir/synth
+set rtl_files  [glob rtl/*.sv]
+if {[info exists ::env(RTL_FILES)]} {
+  set rtl_files $::env(RTL_FILES)
+}
+file mkdir $out_dir
+
+set_thread_count $synth_threads
+
+# ===========================================================================
+# Libraries
+# ===========================================================================
+
+# The slow library comes first, since it sets the units. Macro views last.
+read_liberty $slow_lib
+foreach lib $sram_libs {
+  read_liberty $lib
+}
+set_dont_use -quiet $synth_dont_use
+
+# Wires are estimated from the kit's layers, not the wire load model
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+
+# ===========================================================================
+# Design
+# ===========================================================================
+
+read_rtl -top $design {*}$rtl_files
+
+# Every register of the RTL keeps a flop of the same name and polarity, so
+# that the sign-off RTL check and the equivalence checker can pair them.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# ===========================================================================
+# Build and reports
+# ===========================================================================
+
+synthesize
+
+report_results                         > $out_dir/results.rpt
+report_cell_usage                      > $out_dir/cells.rpt
+report_estimate -path_count 4          > $out_dir/estimate.rpt
+report_checks -path_count $timing_path_count > $out_dir/paths.rpt
+report_check_types                     > $out_dir/limits.rpt
+
+# Cell counts by kind
+set counts [dict create all 0 buffers 0 inverters 0 registers 0 macros 0 ties 0]
+foreach cell [get_cells *] {
+  dict incr counts all
+  set lib_cell [get_property $cell ref_name]
+  if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+    dict incr counts macros
+  } elseif {[get_property $cell is_buffer]} {
+    dict incr counts buffers
+  } elseif {[get_property $cell is_inverter]} {
+    dict incr counts inverters
+  } elseif {[regexp {__(s?e?df|dl[a-z]*t[pn]|dlx)} $lib_cell]} {
+    dict incr counts registers
+  } elseif {[regexp {__conb_} $lib_cell]} {
+    dict incr counts ties
+  }
+}
+set logic [expr {[dict get $counts all] - [dict get $counts buffers] - [dict get $counts macros]}]
+set channel [open $out_dir/counts.rpt w]
+puts $channel [format "%-34s %8d" "all cells"                  [dict get $counts all]]
+puts $channel [format "%-34s %8d" "logic cells without buffers" $logic]
+puts $channel [format "%-34s %8d" "buffers"                    [dict get $counts buffers]]
+puts $channel [format "%-34s %8d" "inverters"                  [dict get $counts inverters]]
+puts $channel [format "%-34s %8d" "registers and latches"      [dict get $counts registers]]
+puts $channel [format "%-34s %8d" "tie cells"                  [dict get $counts ties]]
+puts $channel [format "%-34s %8d" "macros"                     [dict get $counts macros]]
+puts $channel [format "%-34s %8.3f" "worst slack (ns)"         [worst_slack -max]]
+close $channel
+
+write_netlist $out_dir/$design.v
