@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------------------
+# Makefile  Synthesis and layout through placement
+# ---------------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+DESIGN        := umpqua_rlp
+FLOW_DIR      := build/flow
+HASH_DIR      := $(FLOW_DIR)/hash
+LOG_DIR       := $(FLOW_DIR)/logs
+REPORT_DIR    := $(FLOW_DIR)/reports
+THREADS       := 8
+
+RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE      ?= constraints/$(DESIGN).sdc
+export RTL_FILES SDC_FILE
+
+include tools/tools.mk
+
+# ===========================================================================
+# Stage inputs
+# ===========================================================================
+
+# A stage is redone when the content of its inputs changes. Each stage has a
+# hash file that is rewritten only then, and its outputs depend on that file.
+COMMON        := flow/settings.tcl flow/common.tcl tools/tools.mk
+
+# The constraints source further files from their own folder
+SDC_INPUTS    := $(sort $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.sdc))
+VIEWS         := $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
+                   $(FLOW_DIR)/views/$(m).lef $(FLOW_DIR)/views/$(m)_TT_1p8V_25C.lib)
+NETLIST       := $(FLOW_DIR)/synth/$(DESIGN).v
+stage_db       = $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def
+
+INPUTS_views     := flow/macro_views.tcl flow/settings.tcl
+INPUTS_synth     := tools/synth.tcl $(COMMON) $(RTL_FILES) $(SDC_INPUTS) $(VIEWS)
+INPUTS_floorplan := flow/floorplan.tcl $(COMMON) $(NETLIST) $(SDC_INPUTS) $(VIEWS)
+INPUTS_macros    := flow/macros.tcl $(COMMON) $(FLOW_DIR)/1_floorplan.odb
+INPUTS_pins      := flow/pins.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/2_macros.odb
+INPUTS_grid      := flow/grid.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/3_pins.odb
+INPUTS_scan      := flow/scan.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/4_grid.odb
+INPUTS_global    := flow/global_place.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/5_scan.odb
+INPUTS_detail    := flow/detail_place.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/6_global.odb
+INPUTS_timing    := flow/timing.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/7_detail.odb
+INPUTS_picture   := flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/7_detail.def
+
+$(HASH_DIR)/%.sha: $$(INPUTS_$$*) FORCE | $(HASH_DIR) $(LOG_DIR) $(REPORT_DIR)
+	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(INPUTS_$*); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HASH_DIR) $(LOG_DIR) $(REPORT_DIR):
+	mkdir -p $@
+
+FORCE:
+
+# ===========================================================================
+# Stages
+# ===========================================================================
+
+$(VIEWS) &: $(HASH_DIR)/views.sha
+	tclsh flow/macro_views.tcl
+
+$(NETLIST): $(HASH_DIR)/synth.sha
+	$(SYNTHESIS) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; false; }
+	cat $(FLOW_DIR)/synth/counts.rpt
+
+# $(call run_stage,SCRIPT,LOG): a layout stage, with the end of its log on failure
+run_stage = $(call layout_stage,flow/$(1).tcl,$(LOG_DIR)/$(2).log) > /dev/null \
+              || { tail -20 $(LOG_DIR)/$(2).log; false; }
+
+$(call stage_db,1_floorplan) &: $(HASH_DIR)/floorplan.sha
+	$(call run_stage,floorplan,1_floorplan)
+
+$(call stage_db,2_macros) &: $(HASH_DIR)/macros.sha
+	$(call run_stage,macros,2_macros)
+
+$(call stage_db,3_pins) &: $(HASH_DIR)/pins.sha
+	$(call run_stage,pins,3_pins)
+
+$(call stage_db,4_grid) &: $(HASH_DIR)/grid.sha
+	$(call run_stage,grid,4_grid)
+
+$(call stage_db,5_scan) &: $(HASH_DIR)/scan.sha
+	$(call run_stage,scan,5_scan)
+
+$(call stage_db,6_global) &: $(HASH_DIR)/global.sha
+	$(call run_stage,global_place,6_global)
+
+$(call stage_db,7_detail) &: $(HASH_DIR)/detail.sha
+	$(call run_stage,detail_place,7_detail)
+
+$(REPORT_DIR)/summary.rpt: $(HASH_DIR)/timing.sha
+	$(call run_stage,timing,8_timing)
+	cat $@
+
+$(FLOW_DIR)/7_detail.png: $(HASH_DIR)/picture.sha
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# ===========================================================================
+# Targets
+# ===========================================================================
+
+.PHONY: views synth floorplan macros pins grid scan global detail timing place picture flow clean
+
+views:     $(VIEWS)
+synth:     $(NETLIST)
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+macros:    $(FLOW_DIR)/2_macros.odb
+pins:      $(FLOW_DIR)/3_pins.odb
+grid:      $(FLOW_DIR)/4_grid.odb
+scan:      $(FLOW_DIR)/5_scan.odb
+global:    $(FLOW_DIR)/6_global.odb
+detail:    $(FLOW_DIR)/7_detail.odb
+timing:    $(REPORT_DIR)/summary.rpt
+place:     timing
+picture:   $(FLOW_DIR)/7_detail.png
+flow:      place picture
+
+clean:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/views $(HASH_DIR) $(LOG_DIR) $(REPORT_DIR) \
+	  $(FLOW_DIR)/[0-9]_*.odb $(FLOW_DIR)/[0-9]_*.def $(FLOW_DIR)/[0-9]_*.png

@@ -1,0 +1,17 @@
+# ---------------------------------------------------------------------------
+# detail_place.tcl  Legal placement in the rows
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/common.tcl
+
+open_stage 6_global
+
+# Tie cells beside some cells break npc.2, so they keep a free site each side
+set_placement_padding -masters $tie_cell -left $place_padding -right $place_padding
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 7_detail

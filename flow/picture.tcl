@@ -1,0 +1,31 @@
+# ---------------------------------------------------------------------------
+# picture.tcl  Image of the placed layout
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set stage 7_detail
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+set image $build_dir/$stage.png
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_def $build_dir/$stage.def
+
+# The display controls work only inside the viewer, which runs offscreen here
+gui::show "
+  gui::set_display_controls {Nets/Power}           visible false
+  gui::set_display_controls {Nets/Ground}          visible false
+  gui::set_display_controls {Instances/Physical/*} visible false
+  gui::set_display_controls {Misc/Scale bar}       visible true
+  save_image -width 2400 $image
+" false
+
+if {![file exists $image]} {
+  error "no image written to $image"
+}

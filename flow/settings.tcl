@@ -1,0 +1,171 @@
+# ---------------------------------------------------------------------------
+# settings.tcl  Implementation settings by stage of the flow
+# ---------------------------------------------------------------------------
+
+# ===========================================================================
+# Design and kit
+# ===========================================================================
+
+set design        umpqua_rlp
+set build_dir     build/flow
+set sdc_file      constraints/umpqua_rlp.sdc
+if {[info exists ::env(SDC_FILE)]} {
+  set sdc_file $::env(SDC_FILE)
+}
+
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set rc_file       $platform_dir/setRC.tcl
+set slow_lib      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site          unithd
+
+# SRAM views are run-time copies made by macro_views.tcl
+set sram_source   $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters  {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set view_dir      $build_dir/views
+set sram_libs     {}
+set sram_lefs     {}
+foreach master $sram_masters {
+  lappend sram_libs $view_dir/${master}_TT_1p8V_25C.lib
+  lappend sram_lefs $view_dir/$master.lef
+}
+set sram_pin_antenna_area 0.06
+
+set layout_dont_use {
+  sky130_fd_sc_hd__probe_p_8
+  sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+
+# Flops with an enable pin are barred so that every register has a plain
+# scan twin (sedfxtp costs about 0.4 ns at the slow corner).
+set synth_dont_use [concat $layout_dont_use {
+  sky130_fd_sc_hd__sdf*
+  sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__edf*
+}]
+set synth_threads 8
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+
+set core_utilization  0.45
+set core_aspect       5.0
+set band_min          200.0
+
+# At least 12 um on every side, on the met4 pitch in x and the row grid in y
+set die_margin_x      12.88
+set die_margin_y      13.60
+
+set tap_cell          sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance      14.0
+
+set track_layers {
+  li1   0.23 0.46 0.17 0.34
+  met1  0.17 0.34 0.17 0.34
+  met2  0.23 0.46 0.23 0.46
+  met3  0.34 0.68 0.34 0.68
+  met4  0.46 0.92 0.46 0.92
+  met5  1.70 3.40 1.70 3.40
+}
+
+# ===========================================================================
+# Macro placement
+# ===========================================================================
+
+# Each row west to east, in two halves around its middle channel. The north
+# row is R0 and the south row MX, so that port 0 (bottom edge in the LEF)
+# faces the logic band in both rows.
+set macro_rows {
+  north R0 {history0 history1 taps0} {taps1 history2 history3}
+  south MX {seeds delay_even}        {delay_odd}
+}
+set macro_roles {
+  history0   {g_history[0].u_history.u_macro}
+  history1   {g_history[1].u_history.u_macro}
+  history2   {g_history[2].u_history.u_macro}
+  history3   {g_history[3].u_history.u_macro}
+  taps0      {u_taps0.u_macro}
+  taps1      {u_taps1.u_macro}
+  delay_even {u_delay_even.u_macro}
+  delay_odd  {u_delay_odd.u_macro}
+  seeds      {u_seeds.u_macro}
+}
+set channel_min       60.0
+set macro_halo        4.0
+
+# Read data registers of the SRAM wrappers (wrapper path, then this name)
+set capture_register  rdata
+set capture_distance  150.0
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+
+# Edge and port patterns. North and south groups sit in the channel at the
+# middle of their macro row.
+set pin_groups {
+  top    {s_axis_* ref_hf ref_lf rst_n}
+  bottom {beam_*}
+  left   {hclk hresetn ahb_*}
+  right  {scan_clk scan_en test_mode scan_in* scan_out*}
+}
+set pin_hor_layer     met3
+set pin_ver_layer     met2
+set pin_edge_clear    20.0
+
+# ===========================================================================
+# Power grid
+# ===========================================================================
+
+set power_net         VDD
+set ground_net        VSS
+set rail_width        0.48
+set met4_strap        {width 1.60 pitch 54.40 offset 27.20}
+set met5_strap        {width 1.60 pitch 54.40 offset 27.20}
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+set scan_enable_port  scan_en
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+
+set signal_layers     met1-met4
+set clock_layers      met3-met4
+set place_density     0.60
+set place_padding     1
+set tie_cell          sky130_fd_sc_hd__conb_1
+
+# Core clock root: the glitch-free mux, its synchronizers and the test muxes
+# of the core and both reference branches, in the middle of the north row
+set clock_root_cells {
+  u_clock_root.u_hf_test_mux.*
+  u_clock_root.u_lf_test_mux.*
+  u_clock_root.u_hf_sync.*
+  u_clock_root.u_lf_sync.*
+  u_clock_root.u_core_mux.*
+  u_clock_root.u_core_test_mux.*
+}
+set clock_root_depth  200.0
+set clock_root_size   30.0
+
+# ===========================================================================
+# Timing
+# ===========================================================================
+
+# Clocks that belong to each mode of the merged constraints
+set timing_modes {
+  hf {ref_hf core_hf}
+  lf {ref_lf core_lf}
+}
+set timing_path_count 10
