@@ -1,0 +1,397 @@
+# ---------------------------------------------------------------------------
+# check_floorplan.tcl  Floorplan, pin, layer and scan targets
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set floorplan_def $build_dir/1_floorplan.def
+set placed_def    $build_dir/7_detail.def
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+  set floorplan_def $::env(FLOORPLAN_DEF)
+}
+if {[info exists ::env(PLACED_DEF)]} {
+  set placed_def $::env(PLACED_DEF)
+}
+
+set misses 0
+proc expect {ok text} {
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "MISS  $text"
+    incr ::misses
+  }
+}
+
+# ===========================================================================
+# Targets
+# ===========================================================================
+
+set target_utilization  0.45
+set utilization_margin  0.02
+set die_margin_min      12.0
+set channel_min_target  60.0
+set flush_tolerance     0.01
+set signal_layer_range  {met1 met2 met3 met4}
+
+# Macro rows west to east, with the orientation that faces port 0 to the band
+set target_rows {
+  north R0 {g_history[0].u_history.u_macro g_history[1].u_history.u_macro u_taps0.u_macro
+            u_taps1.u_macro g_history[2].u_history.u_macro g_history[3].u_history.u_macro}
+  south MX {u_seeds.u_macro u_delay_even.u_macro u_delay_odd.u_macro}
+}
+
+# Port patterns by edge. North and south groups sit in the middle third.
+set target_sides {
+  north {s_axis_* ref_hf ref_lf rst_n}
+  south {beam_*}
+  west  {hclk hresetn ahb_*}
+  east  {scan_clk scan_en test_mode scan_in* scan_out*}
+}
+
+# ===========================================================================
+# Flow settings
+# ===========================================================================
+
+expect [expr {abs($core_utilization - $target_utilization) < 1e-6}] \
+  "settings: core utilization $core_utilization"
+expect [expr {$die_margin_x >= $die_margin_min && $die_margin_y >= $die_margin_min}] \
+  "settings: die margin $die_margin_x x $die_margin_y um"
+expect [expr {$channel_min >= $channel_min_target}] \
+  "settings: macro channel $channel_min um"
+expect [expr {$signal_layers eq "met1-met4"}] \
+  "settings: signal layers $signal_layers"
+foreach layer [concat [split $clock_layers -] $pin_hor_layer $pin_ver_layer] {
+  expect [expr {$layer in $signal_layer_range}] "settings: $layer is a signal layer"
+}
+foreach {row orient names} $target_rows {
+  set target_orient($row) $orient
+}
+foreach {row orient first_half second_half} $macro_rows {
+  expect [expr {$orient eq $target_orient($row)}] "settings: $row row in $orient"
+}
+
+# ===========================================================================
+# Placed design
+# ===========================================================================
+
+foreach file [list $floorplan_def $placed_def] {
+  if {![file exists $file]} {
+    puts "MISS  $file does not exist"
+    exit 1
+  }
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+  read_lef $lef
+}
+read_def $placed_def
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set die_llx  [um [$die xMin]]
+set die_lly  [um [$die yMin]]
+set die_urx  [um [$die xMax]]
+set die_ury  [um [$die yMax]]
+set core_llx [um [$core xMin]]
+set core_lly [um [$core yMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+
+puts [format "die   %.2f x %.2f um, core %.2f x %.2f um" \
+  [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] \
+  [expr {$core_urx - $core_llx}] [expr {$core_ury - $core_lly}]]
+
+# ===========================================================================
+# Die margin
+# ===========================================================================
+
+set margins [dict create \
+  west  [expr {$core_llx - $die_llx}] \
+  east  [expr {$die_urx - $core_urx}] \
+  south [expr {$core_lly - $die_lly}] \
+  north [expr {$die_ury - $core_ury}]]
+dict for {side margin} $margins {
+  expect [expr {$margin >= $die_margin_min}] [format "die margin %-5s %.2f um" $side $margin]
+}
+
+# ===========================================================================
+# Utilization at the floorplan
+# ===========================================================================
+
+# Cells and macros of the floorplan database, with the taps of the placed
+# one, over the core. The placed database keeps the floorplan's rows.
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $tap_cell} {
+    set tap_area [expr {$tap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+
+set component_area $tap_area
+set in_components 0
+set channel [open $floorplan_def r]
+while {[gets $channel line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    if {$master_name eq $tap_cell} {
+      continue
+    }
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL" || $master eq ""} {
+      puts "MISS  floorplan component of unknown master $master_name"
+      incr misses
+      continue
+    }
+    set component_area [expr {$component_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+close $channel
+set utilization [expr {$component_area / $core_area}]
+expect [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
+  [format "utilization at the floorplan %.4f" $utilization]
+
+# ===========================================================================
+# Macros
+# ===========================================================================
+
+# DEF escapes the brackets of instance names
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {\\ ""} [$inst getName]] $inst
+  }
+}
+
+set macro_boxes {}
+foreach {row orient names} $target_rows {
+  set previous_urx ""
+  set previous_name ""
+  foreach name $names {
+    if {![dict exists $macros $name]} {
+      expect 0 "macro $name exists"
+      continue
+    }
+    set inst [dict get $macros $name]
+    set box [$inst getBBox]
+    set llx [um [$box xMin]]
+    set lly [um [$box yMin]]
+    set urx [um [$box xMax]]
+    set ury [um [$box yMax]]
+    lappend macro_boxes [list $name $llx $lly $urx $ury]
+
+    expect [expr {[$inst getOrient] eq $orient}] "macro $name in [$inst getOrient]"
+    if {$row eq "north"} {
+      expect [expr {abs($ury - $core_ury) <= $flush_tolerance}] \
+        [format "macro %s flush with the north core edge (%.2f um)" $name [expr {$core_ury - $ury}]]
+    } else {
+      expect [expr {abs($lly - $core_lly) <= $flush_tolerance}] \
+        [format "macro %s flush with the south core edge (%.2f um)" $name [expr {$lly - $core_lly}]]
+    }
+    expect [expr {$llx >= $core_llx && $urx <= $core_urx}] "macro $name inside the core"
+
+    if {$previous_urx ne ""} {
+      set channel_width [expr {$llx - $previous_urx}]
+      expect [expr {$channel_width >= $channel_min_target}] \
+        [format "channel %s to %s %.2f um" $previous_name $name $channel_width]
+    }
+    set previous_urx  $urx
+    set previous_name $name
+  }
+}
+
+# Every macro of the design is one of the rows
+foreach name [dict keys $macros] {
+  if {[lsearch -exact -index 0 $macro_boxes $name] < 0} {
+    expect 0 "macro $name belongs to a row"
+  }
+}
+
+# The logic band between the rows
+set north_bottom $core_ury
+set south_top    $core_lly
+foreach entry $macro_boxes {
+  lassign $entry name llx lly urx ury
+  if {$ury >= $core_ury - $flush_tolerance} {
+    set north_bottom [expr {min($north_bottom, $lly)}]
+  } else {
+    set south_top [expr {max($south_top, $ury)}]
+  }
+}
+set band [expr {$north_bottom - $south_top}]
+expect [expr {$band >= $channel_min_target}] [format "logic band between the rows %.2f um" $band]
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+
+set pin_misses 0
+set middle_llx [expr {$die_llx + ($die_urx - $die_llx) / 3.0}]
+set middle_urx [expr {$die_urx - ($die_urx - $die_llx) / 3.0}]
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set wanted ""
+  foreach {side patterns} $target_sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted $side
+      }
+    }
+  }
+  if {$wanted eq ""} {
+    expect 0 "pin $name has a target side"
+    incr pin_misses
+    continue
+  }
+
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    expect 0 "pin $name is placed"
+    incr pin_misses
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set llx [um [$box xMin]]
+      set lly [um [$box yMin]]
+      set urx [um [$box xMax]]
+      set ury [um [$box yMax]]
+      set side ""
+      if {$lly <= $die_lly} {
+        set side south
+      } elseif {$ury >= $die_ury} {
+        set side north
+      } elseif {$llx <= $die_llx} {
+        set side west
+      } elseif {$urx >= $die_urx} {
+        set side east
+      }
+      set centre [expr {($llx + $urx) / 2.0}]
+      set place [format "%s at %.2f, %.2f on %s" $name $llx $lly $layer]
+      if {$side ne $wanted} {
+        expect 0 "pin $place: on the [expr {$side eq {} ? {inside} : $side}] edge, wanted $wanted"
+        incr pin_misses
+      } elseif {$wanted in {north south} && ($centre < $middle_llx || $centre > $middle_urx)} {
+        expect 0 [format "pin %s: outside the middle third (%.2f to %.2f um)" $place $middle_llx $middle_urx]
+        incr pin_misses
+      } elseif {$layer ni $signal_layer_range} {
+        expect 0 "pin $place: not a signal layer"
+        incr pin_misses
+      }
+    }
+  }
+}
+if {$pin_misses == 0} {
+  puts "pass  every pin on its side"
+}
+
+# ===========================================================================
+# Routing layers
+# ===========================================================================
+
+# met5 carries the grid only: no signal wire of the NETS section may use it
+set met5_wires 0
+set in_nets 0
+set channel [open $placed_def r]
+while {[gets $channel line] >= 0} {
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
+  } elseif {[string match "END NETS*" $line]} {
+    break
+  } elseif {$in_nets && [regexp {\mmet5\M} $line]} {
+    incr met5_wires
+  }
+}
+close $channel
+expect [expr {$met5_wires == 0}] "signal wiring on met5: $met5_wires segments"
+
+# ===========================================================================
+# Scan
+# ===========================================================================
+
+set scan_flops  0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(s?e?df[a-z]+)_[0-9]+$} $master_name -> kind]} {
+    continue
+  }
+  if {[string match s* $kind]} {
+    incr scan_flops
+  } else {
+    lappend plain_flops "[$inst getName] ($master_name)"
+  }
+}
+expect [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
+  "scan flops $scan_flops, plain flops [llength $plain_flops]"
+foreach entry [lrange $plain_flops 0 9] {
+  puts "      $entry"
+}
+
+# A chain is stitched when a scan flop drives its scan_out port through
+# buffers alone. Before stitching a tie cell drives the port. Chains are
+# stitched after placement, so until then they are only reported, unless
+# CHAINS=required.
+proc port_driver {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    set inst [$source getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} $master_name]} {
+      return $master_name
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set stitched 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]] &&
+      [regexp {__s?e?df[a-z]+_[0-9]+$} [port_driver [$bterm getNet]]]} {
+    incr stitched
+  }
+}
+if {$stitched > 0 || ([info exists ::env(CHAINS)] && $::env(CHAINS) eq "required")} {
+  expect [expr {$stitched == 8}] "scan chains stitched to scan_out: $stitched of 8"
+} else {
+  puts "note  scan chains not stitched yet"
+}
+
+# ===========================================================================
+# Verdict
+# ===========================================================================
+
+if {$misses > 0} {
+  puts "FLOORPLAN CHECK FAILED: $misses misses"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
+exit 0
