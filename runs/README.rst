@@ -1,0 +1,26 @@
+==================
+Umpqua-RLP run log
+==================
+
+1. Runs
+=======
+
+Every layout run that decided something is listed below, failed ones too.
+Slacks are at the slow corner (ss_100C_1v60) with the implementation
+constraints, ideal clocks and estimated wires unless the stage says
+otherwise. Each run with a record has its own file in this folder.
+
+====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
+Run   Source      Stage reached       WNS hf ns   WNS lf ns  TNS ns      Hold ns      Overflow  DRC    Util %      Record
+====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
+P1    stand-in    detailed placement  +0.437      +1.250     0           not run      not run   --     45.5        none (stub RTL, flow bring-up)
+P2    63dab38 wt  detailed placement  +0.318      +0.520     0           not run      not run   --     --          p2-p5-first-placement.rst
+P3    63dab38 wt  detailed placement  +0.385      +0.845     0           not run      28 edges  --     --          p2-p5-first-placement.rst
+P4    63dab38 wt  detailed placement  +0.251      +0.939     0           not run      not run   --     --          p2-p5-first-placement.rst
+P5    63dab38 wt  detailed placement  -0.248      -0.248     -0.496      not run      not run   --     --          p2-p5-first-placement.rst
+P6    63dab38 wt  detailed placement  +0.280      +0.672     0           not run      0         --     46.77       p2-p5-first-placement.rst
+====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
+
+"wt" marks a run on the working tree of the commit named, while the
+constraints were still being written. Overflow is that of a global route
+run on the placed database. DRC is counted after detailed routing only.
