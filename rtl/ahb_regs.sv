@@ -83,8 +83,10 @@ module ahb_regs (
     case (state)
       MODE_HOLD: begin
         if (select_ready) begin
-          if (switching | core_in_reset) begin
+          if (switching) begin
             state_next = ERROR_FIRST;
+          end else if (core_in_reset) begin
+            state_next = RESPOND;
           end else begin
             state_next = CORE;
           end
@@ -157,14 +159,21 @@ module ahb_regs (
     end
   end
 
-  // A MODE write loads the live select once the core has accepted it.
+  // A MODE write loads the live select once the core has accepted it. A
+  // core held in reset is idle, so the write is accepted without asking it.
+  logic mode_accept_in_reset;
+  logic mode_accept_by_core;
+
+  assign mode_accept_in_reset = (state == MODE_HOLD) & select_ready & !switching & core_in_reset;
+  assign mode_accept_by_core  = (state == CORE) & bus_done & !bus_error & (word_q == WORD_MODE);
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       mode_write    <= 1'b0;
       mode_lf_wdata <= 1'b0;
     end else begin
-      mode_write <= (state == CORE) & bus_done & !bus_error & (word_q == WORD_MODE);
-      if ((state == CORE) & bus_done) begin
+      mode_write <= mode_accept_in_reset | mode_accept_by_core;
+      if (mode_accept_in_reset | ((state == CORE) & bus_done)) begin
         mode_lf_wdata <= hwdata[0];
       end
     end
