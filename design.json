@@ -68,10 +68,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "plusargs": [
-      "+test=hf_workload",
-      "+test=lf_workload"
+      "+test=hf_workload +seed=1",
+      "+test=lf_workload +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=bus_reset +seed=4",
+      "+test=handshake_resets +seed=5",
+      "+test=tap_swap +seed=6",
+      "+test=mode_switch +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=seed_guard +seed=9",
+      "+test=input_errors +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,14 +82,19 @@ RUN is 0                                       beat counted in BEAT_COUNT and di
 channel 0                                      starts a new set; a partial set is discarded, with SEQUENCE_ERROR set if it held any beat
 channel k > 0, equal to the expected channel   staged; channel 15 completes the set
 channel k > 0, not the expected channel        partial set discarded, beat discarded, SEQUENCE_ERROR set
-set completes while two sets are held          new set discarded, INPUT_OVERRUN set
+set completes while two sets wait              new set discarded, INPUT_OVERRUN set
 beat offered during a core reset               not accepted (s_axis_tready is low), not counted
 =============================================  =====================================================
 
-The block holds at most two complete sets: one being written into the
-history and one waiting. A set that is staged and completed is processed
-in order of arrival, and sample index n counts these sets from 0 after
-each core reset.
+The block holds at most two complete sets that wait for their period. A
+set stops being held within eight cycles of the start of its own period,
+once its samples are in the history. A period starts when the previous
+period's tap issue and lane drain have ended and the focusing side has
+taken the previous period, about 40 cycles after the end of its tap issue,
+so at the rated rate a set starts its period within a few cycles of its
+last beat. A set that is staged and completed is processed in order of
+arrival, and sample index n counts these sets from 0 after each core
+reset.
 
 2.3 Beam output
 ---------------

@@ -138,3 +138,11 @@ reason = "only word transfers exist, so the byte offset is ignored (interface sp
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "IDLE and BUSY get the same OKAY response, so only htrans[1] is decoded (interface specification, section 2.4)"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Both sustained runs match *workload*, so the HF survey is named.
+[power]
+workload = "test=hf_workload,seed=1"
