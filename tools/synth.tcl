@@ -37,6 +37,11 @@ foreach lef $sram_lefs {
 
 read_rtl -top $design {*}$rtl_files
 
+# The lanes stay modules until the netlist is written flat, so that every
+# lane gate carries the lane path (g_lane[0].u_lane._12_) and placement can
+# find it. Registers keep their RTL names.
+set_keep_hierarchy mac_lane
+
 # Every register of the RTL keeps a flop of the same name and polarity, so
 # that the sign-off RTL check and the equivalence checker can pair them.
 set_register_policy keep
@@ -86,4 +91,4 @@ puts $channel [format "%-34s %8d" "macros"                     [dict get $counts
 puts $channel [format "%-34s %8.3f" "worst slack (ns)"         [worst_slack -max]]
 close $channel
 
-write_netlist $out_dir/$design.v
+write_netlist -flat -paths $out_dir/$design.v

@@ -1,0 +1,125 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# equivalence.sh  Placed netlist against the RTL with eqcheck
+# ---------------------------------------------------------------------------
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+
+if [ $# -ne 1 ]; then
+  echo "usage: tools/equivalence.sh LAYOUT.odb | NETLIST.v" >&2
+  exit 2
+fi
+candidate=$1
+threads=4
+start=$(date +%s)
+
+# eqcheck refuses paths through a symbolic link (build/ is one) and inputs
+# in its working folder, so it runs in the real folder with inputs below it.
+work=$(realpath -m build)/eq
+input=$work/input
+rm -rf "$input"
+mkdir -p "$input"
+
+# ===========================================================================
+# Libraries and ports
+# ===========================================================================
+
+libraries=$(tclsh <<'EOF'
+source flow/settings.tcl
+puts [join [concat $slow_lib $sram_libs] \n]
+EOF
+)
+libraries=$(for lib in $libraries; do realpath -e "$lib"; done)
+
+top=$(jq -r .top design.json)
+rtl_files=$(jq -r '.files[]' design.json)
+clocks=$(jq -r '[.clocks[].port] | join(", ")' design.json)
+scan_outputs=scan_out
+
+# ===========================================================================
+# Candidate netlist
+# ===========================================================================
+
+case $candidate in
+  *.odb)
+    NETLIST_DB=$candidate NETLIST_FILE=$work/placed.v \
+      laypnr -exit -no_init -no_splash -threads $threads -log "$work/netlist.log" \
+      flow/netlist.tcl > /dev/null || { tail -20 "$work/netlist.log"; exit 1; }
+    netlist=$work/placed.v
+    ;;
+  *.v)
+    netlist=$candidate
+    ;;
+  *)
+    echo "equivalence: $candidate is neither a database nor a netlist" >&2
+    exit 2
+    ;;
+esac
+
+# The scan outputs come off a copy, because the chains will drive them later
+python3 - "$netlist" "$input/$top.v" $scan_outputs <<'EOF'
+import re
+import sys
+
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+for port in ports:
+    header = re.search(r"^module\s+\w+\s*\((.*?)\);", text, re.S | re.M)
+    names = [name.strip() for name in header.group(1).split(",")]
+    if port not in names:
+        sys.exit(f"no port {port} in {source}")
+    names.remove(port)
+    text = text[:header.start(1)] + ",\n    ".join(names) + text[header.end(1):]
+    text, count = re.subn(rf"^\s*output\s+(\[[^\]]*\]\s*)?{port}\s*;\n", "", text, flags=re.M)
+    if count != 1:
+        sys.exit(f"no single declaration of {port} in {source}")
+    text = re.sub(rf"\(\s*{port}(\[\d+\])?\s*\)", "()", text)
+open(target, "w").write(text)
+EOF
+
+# ===========================================================================
+# Reference
+# ===========================================================================
+
+lib_options=$(for lib in $libraries; do echo "--lib $lib"; done)
+remove_options=$(for port in $scan_outputs; do echo "--remove-port $port"; done)
+gatesyn ref --top "$top" $lib_options $remove_options --threads $threads \
+  --findings "$input/findings.txt" -o "$input/reference.v" $rtl_files \
+  > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
+
+# ===========================================================================
+# Proof
+# ===========================================================================
+
+library_list=$(for lib in $libraries; do printf "'%s', " "$lib"; done)
+
+# Test mode and scan shift are held off. With four clocks control_rule must
+# be off, which leaves glitches and clock-domain crossings unchecked.
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['input/reference.v', 'input/reference.v.boxes']
+  - ['input/$top.v', 'input/reference.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${library_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$clocks]
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+threads: $threads
+budget_wall_s: 600
+report_json: report.json
+EOF
+
+status=0
+(cd "$work" && eqcheck --config job.yaml) > "$work/eqcheck.log" 2>&1 || status=$?
+
+grep -m1 "Verdict:" "$work/eqcheck.log" | sed 's/^.*\] //' || tail -20 "$work/eqcheck.log"
+echo "equivalence: exit $status after $(( $(date +%s) - start )) s, log $work/eqcheck.log"
+if [ $status -ne 0 ]; then
+  exit 1
+fi
+echo "equivalence: glitches on clocks and resets and clock-domain crossings are not checked"
