@@ -226,3 +226,500 @@ its taps until its own next ping start. The loading bank must carry the
 other code's taps unchanged, so changing both codes takes two swaps. While
 the pipeline is idle a swap takes effect at once, which is how both banks
 are loaded before a survey.
+
+7. Clocks, modes and resets
+===========================
+
+7.1 Clocks
+----------
+
+The core clock is one of two references, chosen by the survey mode.
+ref_hf is 512 times the HF sample rate of 160 kS/s and ref_lf is 1,024
+times the LF sample rate of 75 kS/s, which gives the 512 and 1,024 cycle
+sample periods. Both references run continuously and are asynchronous to
+each other and to hclk. The block has the clocks below.
+
+========  ===========  =========  ==============================  ==================================================
+Clock     Period (ns)  Frequency  Source                          Drives
+========  ===========  =========  ==============================  ==================================================
+ref_hf    12.207       81.92 MHz  clock generator, north pin      clock mux input, hf synchronizer of the mux
+ref_lf    13.020       76.8 MHz   clock generator, north pin      clock mux input, lf synchronizer of the mux
+core_hf   12.207       81.92 MHz  clock mux output, from ref_hf   all core registers and macros in mode hf
+core_lf   13.020       76.8 MHz   clock mux output, from ref_lf   all core registers and macros in mode lf
+hclk      20.000       50 MHz     fabric, west pin                AHB slave, live clock select, hclk side of the CDC
+scan_clk  40.000       25 MHz     tester, east pin                all domain roots in mode shift
+========  ===========  =========  ==============================  ==================================================
+
+7.2 Glitch-free clock mux
+-------------------------
+
+The core root is a glitch-free mux of the two references, followed by the
+core test mux. Each source has a two-stage synchronizer for its enable,
+clocked by a branch of that source. The first stage samples on the rising
+edge and the second on the falling edge, which makes the enable change
+only while its clock is low. The two sides are cross-coupled, and the
+enable of one source is requested only while the other enable is off.
+The mux is a NAND pair, NAND(NAND(ref_hf, en_hf), NAND(ref_lf, en_lf)),
+and the core test mux is a second NAND pair that passes scan_clk when
+test_mode is 1. Both are made of kit NAND cells instantiated by name in
+wrapper modules, so that synthesis keeps them as drawn. The references
+reach the NAND pair directly, and the core path holds these two NAND pairs
+and no other cell. The branches that clock the synchronizers have test
+muxes of their own (section 7.4), which stay out of the core insertion.
+
+On a switch the enable of the old source falls first. The core clock then
+stays low until the new side has seen that enable off, and the new enable
+rises while the new clock is low. No high or low time at the core root may
+be shorter than half a period of the faster source, 6.10 ns. The switch
+test checks this on the netlist with twenty switches each way, at random
+phase between running sources, and reports the shortest high and low
+times.
+
+The falling-edge stage and the enable inputs of the NAND pair are
+half-cycle paths (6.10 ns in HF), and the timing analysis checks each
+enable against its clock at the NAND as a clock gating check. The four
+synchronizer flops are placed next to the NAND pair to keep these paths
+short.
+
+7.3 Live clock select
+---------------------
+
+The mux select is the live clock select, a register on hclk that is kept
+apart from the other hclk registers. It is reset only at power-on, which is
+when rst_n and hresetn are low together. That condition reaches the
+register through its own reset synchronizer on hclk, and MODE writes are
+held in wait states until the synchronizer releases. The select changes
+only when a MODE write is accepted (interface specification, section 3.5),
+and MODE reads it back. A reset of either domain alone therefore leaves the
+core clock source as it is.
+
+The core reads the select through a two-stage synchronizer to choose the
+schedule of section 2.2. No handshake is needed, because the select only
+changes while the pipeline is idle.
+
+7.4 Test clocking
+-----------------
+
+A test mux sits at the root of each clock domain: the core root after the
+glitch-free mux, the hclk root, and the two reference branches that clock
+the synchronizers of the mux. With test_mode at 1 all of these roots
+carry scan_clk, and the synchronizer flops of the mux shift like any other
+register. Every reset synchronizer is bypassed while test_mode is 1, to
+avoid a domain being reset by chain data passing through it. scan_en opens
+each clock gate through its test enable.
+
+7.5 Resets
+----------
+
+The block has two reset inputs, and their effect on registers and ports is
+given in the interface specification, section 5. The table below gives how
+each reset is asserted and released.
+
+==============================  =================  ==================  ==============================================
+Reset                           Domain             Assertion           Release
+==============================  =================  ==================  ==============================================
+rst_n                           core               asynchronous        two-stage reset synchronizer on the core clock
+hresetn                         hclk               in step with hclk   used directly, timed like the AHB inputs
+rst_n and hresetn low together  live clock select  asynchronous        own reset synchronizer on hclk
+==============================  =================  ==================  ==============================================
+
+The fabric releases hresetn in step with hclk, as AMBA requires. A
+synchronizer on it would keep the address-phase registers in reset for two
+more cycles while hreadyout is already high, and a transfer in the first
+cycle after reset would complete and be lost. Its recovery and removal are
+timed instead. Each reset is also synchronized into the other domain,
+because a reset of either side must clear both halves of every hclk/core
+handshake.
+
+7.6 Modes and constraints
+-------------------------
+
+The block is closed in three modes, each with its own SDC, as listed
+below. Both references are defined in both functional modes, because each
+one clocks its side of the mux whichever source is selected.
+
+=====  ==============================  ==================================================
+Mode   Clocks                          Case analysis
+=====  ==============================  ==================================================
+hf     ref_hf, ref_lf, core_hf, hclk   mux select on ref_hf, test_mode 0, scan_en 0
+lf     ref_hf, ref_lf, core_lf, hclk   mux select on ref_lf, test_mode 0, scan_en 0
+shift  scan_clk                        test_mode 1, scan_en 1
+=====  ==============================  ==================================================
+
+Synthesis and the layout flow read one implementation SDC that merges
+modes hf and lf. In it core_hf and core_lf are both generated at the mux
+output and declared logically exclusive. They are not physically
+exclusive, because both sources keep toggling at the mux while one of them
+drives the tree, and crosstalk between the two must still be analyzed. The
+tree builder cannot work on a pin that carries two generated clocks, so
+the implementation SDC creates core_hf and core_lf once the tree is built,
+and the flow reads it again at that point.
+
+Setup is closed at the slow corner and hold at the slow and fast corners,
+in all three modes. Setup uncertainty is 0.35 ns and hold uncertainty
+0.05 ns on every clock. Cells and nets carry 5% early and late derates,
+and the macros 10% (section 8.3).
+
+Every crossing between asynchronous clocks ends on a synchronizer or on a
+handshake register, and so does rst_n. Each such path gets a maximum delay
+of 12 ns that ignores clock latency, and its hold check is removed. Apart from the
+exclusive pair behind the mux, no clock group or whole-clock false path is
+used, and each exception carries its reason in the SDC.
+
+7.7 Port budgets
+----------------
+
+The sample input and the beam output count from the reference pin, because
+the neighbors' budgets already include the core insertion limit of
+section 10.3. The AHB ports and hresetn count from the hclk pin, because
+the fabric balances its clock tree to that pin and launches and captures
+at pin time. Counting from the pin adds the hclk insertion of the block to
+the output paths and to the input hold checks, as the fabric sees them. The
+budgets are listed below. Each port is driven by a sky130_fd_sc_hd__buf_4
+and loaded with 10 fF.
+
+=========================  ======  ============  =====================  ======================
+Ports                      Mode    Counted from  Input delay, min, max  Output delay, min, max
+=========================  ======  ============  =====================  ======================
+s_axis_*                   hf      ref_hf pin    0.0, 5.5 ns            0.0, 4.9 ns
+s_axis_*                   lf      ref_lf pin    0.0, 6.8 ns            0.0, 5.2 ns
+beam_*                     hf      ref_hf pin    0.0, 4.9 ns            0.0, 4.9 ns
+beam_*                     lf      ref_lf pin    0.0, 5.2 ns            0.0, 5.2 ns
+ahb_*, hresetn             hf, lf  hclk pin      0.0, 11.0 ns           0.0, 10.0 ns
+all ports timed in shift   shift   scan_clk pin  0.0, 10.0 ns           0.0, 10.0 ns
+=========================  ======  ============  =====================  ======================
+
+Note that the sign-off limits still count the AHB budgets from the mean
+clock arrival at the registers. The SDC counts them from the pin, and the
+difference stays open until the limits follow.
+
+8. Memories
+===========
+
+8.1 Macros
+----------
+
+The block holds nine SRAM macros of two sizes, each behind a wrapper
+module (sram_512x32 or sram_256x32) whose macro instance is u_macro. They
+are listed below.
+
+==============================  ==================================  ===============  =================================================
+Instance                        Macro                               Size (um)        Contents
+==============================  ==================================  ===============  =================================================
+g_history[0] to [3].u_history   sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54   history, section 2.3
+u_taps0, u_taps1                sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.5   tap banks, section 6
+u_delay_even, u_delay_odd       sky130_sram_2kbyte_1rw1r_32x512_8   683.1 x 416.54   delay line, section 2.4
+u_seeds                         sky130_sram_1kbyte_1rw1r_32x256_8   479.78 x 397.5   seeds, interface specification, section 3.4
+==============================  ==================================  ===============  =================================================
+
+8.2 Ports and read timing
+-------------------------
+
+Only port 0 is used, for reads and writes. Port 1 is tied inactive (csb1
+high, clk1 and addr1 low), because its pins face away from the logic. Each
+wrapper gates its macro clock with the chip select through a clock gate.
+
+A request is sampled at a rising edge, and the macro drives its read data
+after the following falling edge. The wrapper registers the data at the
+next rising edge, in flip-flops placed within 150 um of the data pins of
+the macro, and holds it until the next read is captured. With the request
+registered at edge E0, the macro samples it at E1 and the data is valid at
+the wrapper output from E2.
+
+8.3 Views and derate
+--------------------
+
+The macros have typical Liberty views only. Every macro timing arc is
+derated by 10% at all corners, and figures that rest on these views are
+estimates. The views also put a 0.04 ns slew limit on the address and mask
+pins that no kit cell meets. The flow repairs against a run-time copy of
+the views without that limit, and the SDC sets a maximum transition on
+those pins in its place.
+
+9. Floorplan
+============
+
+9.1 Outline and core size
+-------------------------
+
+The block is a strip with an aspect ratio of 5:1. Its long edges face the
+front end to the north and the image line buffer to the south. The starting
+utilization is 45%, counting standard cells, taps and macros over the core
+area.
+
+The first estimate of the core follows from the areas. The six 512x32 and
+three 256x32 macros take 6 x 683.1 x 416.54 + 3 x 479.78 x 397.5 um2, which
+is 2.28 mm2. The planned 40,000 cells take about 0.49 mm2 at an average of
+12.2 um2 each, taps included. At 45% the core needs
+(2.28 + 0.49) / 0.45 = 6.15 mm2, which at 5:1 is 5,545 x 1,109 um. The
+first estimate is therefore a core of about 5540 x 1110 um. That height also holds
+the two macro rows of 416.54 um with a logic band of 277 um between them,
+taken as about 270 um.
+
+The core is set from the first synthesized cell area by the same rule, and
+joins the sign-off limits at RTL freeze. The core set from the first
+synthesis is (figure to be entered).
+
+9.2 Macro rows
+--------------
+
+The macros sit in two rows that face the central band, as listed below
+from west to east.
+
+=====  ===============================================  ===========  =============
+Row    Macros, west to east                             Orientation  Port 0 faces
+=====  ===============================================  ===========  =============
+north  H0, H1, T0, T1, H2, H3                           R0           south
+south  S, D_even, D_odd                                 MX           north
+=====  ===============================================  ===========  =============
+
+Hk is history bank k, T0 and T1 the tap banks, S the seeds table, and
+D_even and D_odd the delay-line banks. The tap banks are in the middle of
+the north row, so that the tap word reaches the four lanes from the
+center. The gap between them holds the clock root and the sample input
+registers under the north pins. Each lane is placed below its history
+bank, and the beam output sits between the delay banks above the south
+pins.
+
+Macros sit flush with the core edge, because a row of less than 14 um
+between a macro and the edge gets no tap cells. Channels between macros
+are at least 60 um wide. Each macro has its port 0 clock, select, write
+enable and upper address pins on its west edge and port 1 pins on its east
+edge. Both sides need room for pin access and for the cells that tie
+port 1. The north row takes 3,692 um of macros and 300 um of channels,
+which leaves about 1,550 um of the core width for the two ends and the
+center gap.
+
+9.3 Die margin
+--------------
+
+The die extends at least 12 um beyond the core on every side. Since the
+macros are flush with the core edge, some port 1 pins face the boundary:
+clk1, addr1[0] and addr1[1] of each 512x32 macro and clk1 and addr1[0] of
+each 256x32 macro, 24 met4 pins in all. They can only be reached from
+outside the macro. Each is tied with a short met4 stub into the margin
+and a met3 run along the edge to a tie cell in the nearest channel. At a
+met3 pitch of 0.68 um, 12 um gives about 17 tracks for these wires and
+their spacing to the die edge.
+
+9.4 Pins
+--------
+
+The pins are placed by script on the edges below, 187 in all.
+
+=====  ==============================================================  =====  ======================================
+Edge   Ports                                                           Count  Place
+=====  ==============================================================  =====  ======================================
+north  s_axis_tdata, s_axis_tuser, s_axis_tvalid, s_axis_tready,       43     middle, in the gap between T0 and T1
+       ref_hf, ref_lf, rst_n
+south  beam_data, beam_index, beam_valid, beam_ready                   36     middle, between D_even and D_odd
+west   hclk, hresetn, ahb_*                                            89     along the edge
+east   scan_clk, scan_en, test_mode, scan_in, scan_out                 19     along the edge
+=====  ==============================================================  =====  ======================================
+
+10. Clock tree and power
+========================
+
+10.1 Core tree
+--------------
+
+The core root (glitch-free mux, then test mux) sits in the gap between the
+tap banks. A designed trunk runs south from it to the center of the band,
+and from there a binary H-tree runs east and west along the band on met3 at
+double width and spacing. Eight tap points sit at the centers of the eight
+equal segments of the band, 692 um apart and 346 um from each end. Every
+tap point has the same number of buffer stages and the same wire length
+from the root. The south run of the trunk is on met4, also at double width
+and spacing. The lane and bank clock gates are the first level under
+their tap point, and the tree builder builds the local trees from the tap
+points to one common latency target. The hclk tree stays at the west end.
+
+Each trunk stage drives a long run, because wide met3 has little wire
+delay and an extra buffer stage costs about 0.4 ns. The trunk stages are listed
+below for the 5540 um core.
+
+=====  ==============================  ==========================  ===============
+Stage  Placed at                       Drives                      Wire (um)
+=====  ==============================  ==========================  ===============
+1      core root                       trunk to the band center    up to 550
+2      band center, one each way       run to the quarter point    1,385
+3      quarter points                  runs to two eighth points   2 x 692
+4      eighth points                   runs to two tap points      2 x 346
+=====  ==============================  ==========================  ===============
+
+10.2 Insertion budget
+---------------------
+
+The insertion is budgeted stage by stage at the slow corner, from the
+Liberty tables of the kit. The budget assumes clkbuf_16 trunk stages, 0.12 fF/um on the wide
+met3, and up to 256 registers under each clock gate (two first-level
+buffers, eight second-level buffers each, sixteen registers each).
+
+==============================================  ===========================  ==========
+Stage                                           Cells                        Delay (ns)
+==============================================  ===========================  ==========
+glitch-free mux and core test mux               four nand2_4                 0.42
+trunk                                           four clkbuf_16               1.72
+clock gate                                      sdlclkp_4                    0.47
+first local level                               clkbuf_16                    0.38
+second local level                              clkbuf_8                     0.36
+total                                                                        3.36
+total with the 5% late derate                                                3.53
+==============================================  ===========================  ==========
+
+This leaves 0.27 ns against the insertion limit. The same tree gives about
+1.40 ns at the fast corner, which sets the hold repair at the inputs
+(section 11.5). The budget is derived again from the first built tree.
+
+10.3 Tree limits
+----------------
+
+The core tree must meet the limits below at the slow corner with the late
+derate, in modes hf and lf. Insertion is counted from the reference pins.
+
+======================================================  =========
+Limit                                                   Value
+======================================================  =========
+insertion, reference pin to any core sink               3.8 ns
+skew over all core sinks                                0.6 ns
+registers on port paths, both long edges, from mean     0.3 ns
+======================================================  =========
+
+The clock latency and skew report checks these limits after the tree is
+built and after routing.
+
+10.4 Power grid
+---------------
+
+Signals are routed on met1 to met4, and met5 carries the power grid alone.
+The grid has met1 rails along the cell rows, vertical met4 straps clear of
+the macros, and horizontal met5 straps across the whole block. Over the
+macros the met5 straps connect to the met4 rings of the macros. The supply
+pins of the block are the met5 straps.
+
+The static drop must stay within 3% of the supply on each rail, which is
+54 mV of 1.80 V at the typical corner. The drop is computed with the
+activity of the sustained HF workload on the final netlist and 3 mW for
+each SRAM (27 mW for the nine), fed at the met5 pins. This share is the
+block alone, and the drop of the SoC grid up to those pins comes on top.
+
+11. Timing budget of the strip
+==============================
+
+The long paths of the strip set the pipeline. Each budget below is at the
+slow corner, from the Liberty tables and the tree budget of section 10.2,
+and is derived again from the first placed timing.
+
+11.1 SRAM read
+--------------
+
+Read data leaves the macro after the falling edge and is captured at the
+next rising edge, which leaves half a period: 6.10 ns in HF and 6.51 ns in
+LF. The clock-to-data time of the macro is at most 0.53 ns in the typical view,
+0.58 ns with the 10% derate. Less the setup uncertainty of 0.35 ns and
+about 0.15 ns of flop setup, about 5.0 ns remain in HF and 5.4 ns in LF. The macro clock and
+the capture flop may be up to the skew limit apart, which still leaves
+about 4.4 ns for the wire to a capture flop within 150 um.
+
+11.2 Tap word
+-------------
+
+The word of the active bank is registered at the macro and re-registered
+once on each side of the strip before it reaches the lanes. Both banks feed
+both sides, and the side registers sit near the inner lanes (lanes 1 and 2),
+where each hop from either bank and on to the outer lane is at most
+1.5 mm. A buffered 1.5 mm hop takes about 1.1 ns, against a cycle of
+12.207 ns less about 0.35 ns uncertainty, 0.8 ns clock-to-output, 0.15 ns
+setup and up to 0.6 ns skew, which leaves 10.3 ns.
+
+11.3 Accumulate
+---------------
+
+The 30-bit complex accumulate with its clear is fixed at one cycle. With
+the products and the complex sum registered, the cycle holds one 30-bit
+adder and the clear mux. A ripple-carry adder of 30 bits would not fit,
+since a full adder takes about 1.2 ns at this corner. A prefix adder takes
+about 2.5 to 3 ns. With the clear mux the path uses about 3.5 ns of the
+10.9 ns left after clock-to-output (0.8 ns), setup (0.15 ns) and
+uncertainty.
+
+11.4 Beam output
+----------------
+
+The beam registers launch at most 3.8 ns after the reference edge at the
+pin. Clock-to-pin time is therefore
+12.207 - 0.35 - 4.9 - 3.8 = 3.16 ns in HF and
+13.020 - 0.35 - 5.2 - 3.8 = 3.67 ns in LF. The output registers sit next
+to their pins and use about 1.2 ns (clock-to-output 0.8 ns and an output
+buffer 0.25 ns, with derate). s_axis_tready has the same budget at the
+north edge.
+
+11.5 Sample input
+-----------------
+
+Input data may arrive 5.5 ns (HF) or 6.8 ns (LF) after the reference edge,
+and is captured one period later, after the early insertion of about
+3.19 ns. Less uncertainty and setup, that leaves
+12.207 - 5.5 - 0.35 + 3.19 - 0.15 = 9.40 ns in HF and
+13.020 - 6.8 - 0.35 + 3.19 - 0.15 = 8.91 ns in LF from pin to register. For
+hold at the fast corner, the data must arrive after the late insertion of
+about 1.47 ns plus 0.05 ns uncertainty, and the input minimum delay is 0.
+Each input therefore needs about 1.6 ns of delay cells at the fast corner
+(four dlygate4sd3_1), which take about 4.9 ns at the slow corner and fit
+inside the setup window. The input registers sit next to their pins.
+beam_ready has the same need at the south edge.
+
+11.6 Summary
+------------
+
+The budgets above are summed up below.
+
+=======================================  ==================  ==============================================
+Path                                     Available (ns)      Planned use
+=======================================  ==================  ==============================================
+SRAM read, falling edge to capture flop  5.0 HF, 5.4 LF      capture flop within 150 um of the macro
+tap word, each hop                       10.3                one register on each side, hops up to 1.5 mm
+30-bit accumulate with clear             10.9                registered products, prefix adder
+beam output, clock to pin                3.16 HF, 3.67 LF    output registers next to their pins
+sample input, pin to register            9.40 HF, 8.91 LF    input registers next to their pins, delay cells
+=======================================  ==================  ==============================================
+
+
+After these, the paths to watch are the 32-bit state update of the
+recursion, which is also one cycle, and the half-cycle paths of the
+synchronizers in the clock mux (section 7.2).
+
+12. Size and LANES
+==================
+
+The cell estimate by unit, at LANES = 4 and before repair buffers, is
+given below. The recursion is large because of its state, since 32 element
+states of 155 bits are 4,960 flip-flops before its adders. The output FIFO
+holds 32 words of 34 bits.
+
+=====================================  ===========
+Unit                                   Cells
+=====================================  ===========
+mac_lane, four of about 2,800          11,200
+focus_engine                           7,000
+focus_recursion                        6,000
+mf_sequencer and sample_in             2,500
+delay_writer                           1,500
+beam_out                               1,600
+ahb_regs, cdc and core_regs            3,000
+clock_root and wrappers                300
+total                                  33,100
+=====================================  ===========
+
+Repair buffers, the clock tree and scan bring this to about 38,000, near
+the planned 40,000.
+
+LANES sets the size more than any other choice. LANES = 4 is built unless
+the first cell count shows that LANES = 2 comes nearer the planned size.
+The RTL accepts LANES = 2, with 28 taps per code in HF and 60 in LF, two
+history banks and the same 448 and 960 cycle schedules, but only one value
+is built. LANES = 3 is rejected at elaboration, because three lanes that
+share one tap read cannot divide the 16 channels.
+
+The first synthesis at LANES = 4 gave (count to be entered) cells, and the
+design is built with LANES = (value to be entered).

@@ -1,0 +1,111 @@
+==========================
+Umpqua-RLP design review
+==========================
+
+1. Review
+=========
+
+The plan of Umpqua-RLP was reviewed against the requirements before any
+design work. Concrete cases were worked through it step by step: area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Only
+faults that could be shown with a failing case were kept. Each was fixed in
+the design specification or the interface specification, and no target was
+eased. A second review of the specification found six more cases, which
+were fixed the same way.
+
+A finding is high when it corrupts data or the clock, or misses a limit, in
+a sequence that the host or the SoC may use. It is medium when it needs an
+unusual sequence, or blocks a later step such as test or layout without
+corrupting data. Tests are named by their testbench run. Layout checks
+that are planned but not yet run are marked as planned.
+
+2. Findings of the plan review
+==============================
+
+The findings of the first review, with their fixes, are listed below.
+
+=====  ===============================================  ========  ====================================================  ===================================
+ID     Failing case                                     Severity  Fix                                                   Test or run
+=====  ===============================================  ========  ====================================================  ===================================
+R1     LF traffic with MODE = LF, hresetn pulsed        high      The clock select moved to a live select apart from    bus_reset
+       alone. MODE returned to its reset value, the               the hclk registers, reset only at power-on and
+       core root moved to ref_hf, and beats launched              changed only by a MODE write accepted while the
+       on ref_lf were sampled on the wrong clock.                 pipeline is idle. MODE reads back the live select.
+R2     A NONSEQ write in the first hclk cycle after     high      hresetn is used directly, since the fabric releases   bus_reset, core_reset
+       hresetn, which had a synchronizer. The slave               it in step with hclk, and is timed as an AHB input.
+       was still in reset with hreadyout high, so the             A beat offered during a core reset is not accepted
+       transfer completed and was lost.                           and not counted.
+R3     hresetn alone after an odd number of toggles     high      A reset of either side clears both halves of every    handshake_resets
+       left request and acknowledge unequal and ran a             handshake. Core accesses while the core is in reset
+       phantom tap write. rst_n alone between                     get ERROR, and one-shot commands carry a sequence
+       acknowledge and its sampling repeated a swap.              bit.
+R4     Chirp ping k in the water when CW ping k + 1     high      A swap names a code and takes effect at that code's   tap_swap
+       starts. A swap for a new chirp took effect at              next ping start. The loading bank carries the other
+       once and filtered the rest of ping k with the              code's taps unchanged. Tap writes while a swap is
+       new taps.                                                  pending get ERROR.
+R5     The throughput figure counted cycles with a      high      The figure counts from the first tap issue of a       hf_workload, lf_workload
+       lane clock gate open: 451 for 448 issues (963              period to the last. The testbench asserts on its own
+       for 960), so a correct design failed the                   that the last accumulate ends before the next
+       limit.                                                     period's first issue.
+R6     First trunk with buffers every 600 um, an        high      NAND-pair mux and test mux, trunk buffers driving     clock latency and skew report
+       AND-OR mux and a mux2 test mux: 4.20 ns to                 about 1,000 um each, clock gates as the first level   (planned)
+       lane 0 at the slow corner, 4.41 ns with                    under each tap, and a stage-by-stage budget
+       derate, against 3.8 ns.                                    (design specification, section 10.2).
+R7     Taps hung off the trunk at different depths.     high      A balanced binary H-tree with equal stages and wire   clock latency and skew report
+       The center tap led the end taps by about                   length to eight tap points, and one latency target    (planned), sign-off hold at the
+       1.3 ns, against a skew limit of 0.6 ns.                    for every local tree.                                 fast corner
+R8     Only the core path had a test mux. The mux's     medium    Test muxes on both reference branches, and test_mode  scan shift simulation (planned),
+       synchronizers shifted on the running                       bypasses every reset synchronizer.                    sign-off timing in mode shift
+       references, and a 0 through a reset                                                                              with no unclocked register
+       synchronizer cleared its domain and all chains.
+R9     Port 1 pins on the macros' outer edges (clk1     medium    The die extends at least 12 um beyond the core, and   floorplan check (planned),
+       and the low addr1 bits, 24 pins) faced a core              those pins are tied through that margin.              routing with no open port 1 net
+       edge flush with the macros and could not be                                                                      (planned)
+       tied.
+R10    The plan also built LANES = 2, against the       medium    One design at LANES = 4. The RTL accepts 2 and        the build, one configuration
+       rule of one design at full size.                           rejects 3 at elaboration.
+=====  ===============================================  ========  ====================================================  ===================================
+
+3. Cases of the second review
+=============================
+
+The second review's cases were all fixed in the specification, with the
+outcomes listed below.
+
+=====  ===============================================  ========  ====================================================  ===================================
+ID     Failing case                                     Severity  Outcome                                               Test or run
+=====  ===============================================  ========  ====================================================  ===================================
+S1     Nothing told the block which code a ping start   high      Fixed. The ping code is carried in s_axis_tuser[5]    core_reset, a core reset before
+       belongs to. A core reset between pings swapped             with the ping start (interface specification,         each kind of ping
+       the two codes' recursions.                                 section 2.1).
+S2     A second MODE write during a clock switch put    high      Fixed. A MODE write gets ERROR while                  mode_switch (writes back to
+       a runt pulse with a 1.0 ns low time on the                 STATUS.SWITCHING is 1.                                back), switch test (planned)
+       core clock.
+S3     AHB budgets counted from the mean arrival left   high      Fixed in the SDC, where the AHB and hresetn budgets   sign-off timing in hf and lf
+       out the hclk insertion that the fabric sees.               count from the hclk pin. Open in the sign-off         (planned)
+       Hold was missed at integration and outputs                 limits, which still name the mean arrival.
+       were late.
+S4     Seed writes during a survey mixed old and new    medium    Fixed. SEEDS writes get ERROR unless the pipeline is  seed_guard
+       seeds of one element.                                      idle.
+S5     A MODE write straight after power-on reset was   medium    Fixed. MODE writes wait until the live select's       mode_switch, MODE as the first
+       accepted and lost.                                         reset synchronizer releases.                          access after power-on
+S6     Output FIFO overflow delivered part of a range   medium    Fixed. A cell is kept only when four places are       backpressure
+       cell.                                                      free. Otherwise all four words are discarded and
+                                                                  FIFO_OVERFLOW is set.
+=====  ===============================================  ========  ====================================================  ===================================
+
+The input_errors run covers the input error cases of the interface
+specification, section 2.2, which no finding raised.
+
+4. Checked and found sound
+==========================
+
+The review also recomputed the following and found them sound: the macro
+area of 2.28 mm2 and the first core of 5540 x 1110 um, the band of about
+270 um, port 0 facing the band in R0 and MX, the memory depths, the word
+widths within the 30-bit accumulator, the 448 and 960 cycle schedules with
+64 spare cycles, the delay-bank traffic, the SRAM half-cycle read, the beam
+clock-to-pin times, input hold at the fast corner, the one-cycle
+accumulate, the tap-word hops, the pin counts per edge and the static drop
+with 3 mW for each SRAM.
