@@ -32,9 +32,12 @@ EOF
 )
 libraries=$(for lib in $libraries; do realpath -e "$lib"; done)
 
-top=$(jq -r .top design.json)
-rtl_files=$(jq -r '.files[]' design.json)
-clocks=$(jq -r '[.clocks[].port] | join(", ")' design.json)
+design_field() {
+  python3 -c "import json; print($1)" < design.json
+}
+top=$(design_field 'json.load(open(0))["top"]')
+rtl_files=$(design_field '" ".join(json.load(open(0))["files"])')
+clocks=$(design_field '", ".join(c["port"] for c in json.load(open(0))["clocks"])')
 scan_outputs=scan_out
 
 # ===========================================================================
@@ -117,7 +120,12 @@ EOF
 status=0
 (cd "$work" && eqcheck --config job.yaml) > "$work/eqcheck.log" 2>&1 || status=$?
 
-grep -m1 "Verdict:" "$work/eqcheck.log" | sed 's/^.*\] //' || tail -20 "$work/eqcheck.log"
+if [ $status -eq 0 ]; then
+  grep -m1 "Verdict:" "$work/eqcheck.log" | sed 's/^\(\[[^]]*\] \)*//'
+else
+  grep -E "Found difference|diagnosis:|Verdict:" "$work/eqcheck.log" | sed 's/^\(\[[^]]*\] \)*//' \
+    | awk '!seen[$0]++' || tail -20 "$work/eqcheck.log"
+fi
 echo "equivalence: exit $status after $(( $(date +%s) - start )) s, log $work/eqcheck.log"
 if [ $status -ne 0 ]; then
   exit 1
