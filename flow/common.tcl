@@ -35,6 +35,27 @@ proc plain_name {object} {
   return [string map {\\ ""} [$object getName]]
 }
 
+# A placement region of the given box (um) that holds every cell matching
+# one of the patterns
+proc hold_cells {name type llx lly urx ury patterns} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  odb::dbBox_create $region [dbu $llx] [dbu $lly] [dbu $urx] [dbu $ury]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [plain_name $inst]]} {
+        $region addInst $inst
+        break
+      }
+    }
+  }
+  if {[llength [$region getRegionInsts]] == 0} {
+    error "no cell matches $patterns"
+  }
+  puts "Region $name holds [llength [$region getRegionInsts]] cells"
+}
+
 # Read capture flops of the SRAMs, as {macro pin flop} triples
 proc capture_flops {} {
   set block [ord::get_db_block]

@@ -23,24 +23,85 @@ set root_y [expr {[um [$core yMax]] - $clock_root_depth}]
 set half   [expr {$clock_root_size / 2.0}]
 
 # The legalizer keeps other cells out of a region, so it is kept small
-set region [odb::dbRegion_create $block clock_root]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region \
-  [dbu [expr {$root_x - $half}]] [dbu [expr {$root_y - $half}]] \
-  [dbu [expr {$root_x + $half}]] [dbu [expr {$root_y + $half}]]
+hold_cells clock_root INCLUSIVE \
+  [expr {$root_x - $half}] [expr {$root_y - $half}] \
+  [expr {$root_x + $half}] [expr {$root_y + $half}] $clock_root_cells
 
+# ===========================================================================
+# Bus reset into the core
+# ===========================================================================
+
+# The core-side synchronizer of hresetn has about 1 ns from the pin to its
+# reset pins, after the 11 ns input delay. It is held beside the pin at the
+# west edge, where the bus logic sits anyway.
+set pin_box [[lindex [[$block findBTerm $bus_reset_port] getBPins] 0] getBBox]
+set pin_y   [um [$pin_box yCenter]]
+set left    [expr {[um [$core xMin]] + $bus_reset_inset}]
+hold_cells bus_reset INCLUSIVE \
+  $left [expr {$pin_y - $bus_reset_size / 2.0}] \
+  [expr {$left + $bus_reset_size}] [expr {$pin_y + $bus_reset_size / 2.0}] $bus_reset_cells
+
+# ===========================================================================
+# MAC lanes
+# ===========================================================================
+
+# Each lane is held in a guide region under its history bank. The
+# legalizer keeps all other cells out of a region of any type, so the box
+# is sized from the lane's own area and the rest of the band stays open. A
+# thin box across the whole bank stretched the multipliers and cost about
+# 1 ns of setup after global routing.
+set core_lly   [um [$core yMin]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+set path_insts [dict create]
 foreach inst [$block getInsts] {
-  foreach pattern $clock_root_cells {
-    if {[string match $pattern [plain_name $inst]]} {
-      $region addInst $inst
-      break
-    }
+  dict set path_insts [plain_name $inst] $inst
+}
+
+foreach {lane bank} $lane_banks {
+  if {![dict exists $path_insts $bank]} {
+    error "no history bank $bank for $lane"
   }
+  set members   {}
+  set registers 0
+  set area      0.0
+  foreach {name inst} $path_insts {
+    if {[string first "$lane." $name] != 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[regexp {__(s?e?df|dl[a-z]*t[pn]|dlx)} [$master getName]]} {
+      incr registers
+    }
+    lappend members $inst
+  }
+  set gates [expr {[llength $members] - $registers}]
+
+  # A flat netlist without module paths in gate names gives a lane its
+  # registers and clock gate alone. The box would then miss the lane logic
+  # and crowd the capture rows.
+  if {$gates <= $registers} {
+    error "$lane has $gates gates and $registers registers named by its path"
+  }
+
+  set bank_box [[dict get $path_insts $bank] getBBox]
+  set top      [expr {[um [$bank_box yMin]] - $macro_halo - $lane_clearance}]
+  set top      [expr {$core_lly + floor(($top - $core_lly) / $row_height) * $row_height}]
+  set bottom   [expr {$top - round($lane_height / $row_height) * $row_height}]
+  set width    [expr {min($area / $lane_fill / ($top - $bottom), [um [$bank_box dx]])}]
+  set left     [expr {[um [$bank_box xCenter]] - $width / 2.0}]
+  set right    [expr {$left + $width}]
+
+  set region [odb::dbRegion_create $block [string map {[ _ ] "" . _} $lane]]
+  $region setRegionType SUGGESTED
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+  foreach inst $members {
+    $region addInst $inst
+  }
+  puts [format "Lane %s: %d cells, %d gates, %.0f um2 in x %.2f to %.2f, y %.2f to %.2f" \
+    $lane [llength $members] $gates $area $left $right $bottom $top]
 }
-if {[llength [$region getRegionInsts]] == 0} {
-  error "no cell matches $clock_root_cells"
-}
-puts "Clock root region holds [llength [$region getRegionInsts]] cells"
 
 # ===========================================================================
 # SRAM read capture
@@ -50,8 +111,6 @@ puts "Clock root region holds [llength [$region getRegionInsts]] cells"
 # must stay close to the data pins. Global placement pulls them towards
 # their readers, up to 1.6 mm away, so each is locked in the first two
 # rows in front of its pin and left to the legalizer afterwards.
-set core_lly   [um [$core yMin]]
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [um [[lindex [$block getRows] 0] getSpacing]]
 set captured   {}
 foreach triple [capture_flops] {

@@ -8,6 +8,9 @@
 
 set design        umpqua_rlp
 set build_dir     build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+  set build_dir $::env(FLOW_DIR)
+}
 set sdc_file      constraints/umpqua_rlp.sdc
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
@@ -158,6 +161,26 @@ set clock_root_cells {
 }
 set clock_root_depth  200.0
 set clock_root_size   30.0
+
+# Core-side reset synchronizer of hresetn, held beside its pin
+set bus_reset_cells   {u_cdc.u_bus_reset_sync.*}
+set bus_reset_port    hresetn
+set bus_reset_inset   10.0
+set bus_reset_size    20.0
+
+# MAC lanes, each with the history bank that it reads. A lane's box is
+# centered under its bank, lane_clearance below the bank halo so that the
+# capture rows stay free, and lane_height high. Its width gives the lane's
+# own cells lane_fill of the box, and the rest takes its repair buffers.
+set lane_banks {
+  {g_lane[0].u_lane}  {g_history[0].u_history.u_macro}
+  {g_lane[1].u_lane}  {g_history[1].u_history.u_macro}
+  {g_lane[2].u_lane}  {g_history[2].u_history.u_macro}
+  {g_lane[3].u_lane}  {g_history[3].u_history.u_macro}
+}
+set lane_clearance    10.0
+set lane_height       160.0
+set lane_fill         0.60
 
 # ===========================================================================
 # Timing

@@ -129,6 +129,47 @@ if {[dict size $farthest] == 0} {
 }
 
 # ===========================================================================
+# MAC lanes
+# ===========================================================================
+
+puts $summary ""
+puts $summary [format "%-18s %6s %9s %9s %9s %9s %9s %9s %7s" \
+  lane cells "x min" "x max" "y min" "y max" "bank min" "bank max" outside]
+set strays 0
+foreach {lane bank} $lane_banks {
+  set bank_box ""
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {$name eq $bank} {
+      set bank_box [$inst getBBox]
+    } elseif {[string first "$lane." $name] == 0} {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  if {$bank_box eq "" || [llength $xs] == 0} {
+    error "no cells of $lane or no bank $bank"
+  }
+  set beyond 0
+  foreach {low high} $xs {
+    if {$low < [$bank_box xMin] || $high > [$bank_box xMax]} {
+      incr beyond
+    }
+  }
+  incr strays $beyond
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  puts $summary [format "%-18s %6d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %7d" \
+    $lane [expr {[llength $xs] / 2}] [um [lindex $xs 0]] [um [lindex $xs end]] \
+    [um [lindex $ys 0]] [um [lindex $ys end]] [um [$bank_box xMin]] [um [$bank_box xMax]] $beyond]
+}
+puts $summary ""
+report_line $summary "lane cells outside their bank's span" $strays
+
+# ===========================================================================
 # Regions
 # ===========================================================================
 
@@ -147,8 +188,45 @@ foreach region [$block getRegions] {
     "[llength [$region getRegionInsts]], $stray"
   incr outside $stray
 }
+
+# ===========================================================================
+# Global route
+# ===========================================================================
+
+# The route is never saved. Overflow is read back from the congestion
+# report, which is written only where overflow remains.
+set congestion_file $report_dir/congestion.rpt
+file delete $congestion_file
+global_route -allow_congestion -congestion_report_file $congestion_file
+
+set edges 0
+set overflow 0
+if {[file exists $congestion_file]} {
+  set channel [open $congestion_file r]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr edges
+    } elseif {[regexp {congestion:(\d+)} $line -> tracks]} {
+      incr overflow $tracks
+    }
+  }
+  close $channel
+}
+report_line $summary "global route overflow (gcell edges)" $edges
+report_line $summary "global route overflow (tracks)"      $overflow
+
+# Setup again with the wires of the global route
+estimate_parasitics -global_routing
+foreach {mode names} $timing_modes {
+  set paths [find_timing_paths -to [get_clocks -quiet $names] -path_delay max -sort_by_slack]
+  report_line $summary "$mode worst setup slack, global route (ns)" \
+    [format %.3f [get_property [lindex $paths 0] slack]]
+}
 close $summary
 
-if {$failures > 0 || $outside > 0} {
-  error "SRAM capture flops or region cells are out of place"
+if {$failures > 0 || $outside > 0 || $strays > 0} {
+  error "SRAM capture flops, region cells or lane cells are out of place"
+}
+if {$edges > 0} {
+  error "global route leaves $overflow tracks of overflow on $edges gcell edges"
 }
