@@ -19,6 +19,9 @@ P3    63dab38 wt  detailed placement  +0.385      +0.845     0           not run
 P4    63dab38 wt  detailed placement  +0.251      +0.939     0           not run      not run   --     --          p2-p5-first-placement.rst
 P5    63dab38 wt  detailed placement  -0.248      -0.248     -0.496      not run      not run   --     --          p2-p5-first-placement.rst
 P6    63dab38 wt  detailed placement  +0.280      +0.672     0           not run      0         --     46.77       p2-p5-first-placement.rst
+P7    63dab38 wt  detailed placement  +0.399      +0.496     0           not run      0         --     46.90       p7-p9-lane-placement.rst
+P8    fc92a9f     detailed placement  +0.092      +0.407     0           not run      0         --     46.76       p7-p9-lane-placement.rst
+P9    e3056e9 wt  detailed placement  +0.989      +1.272     0           not run      0         --     46.87       p7-p9-lane-placement.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
