@@ -201,6 +201,19 @@ module umpqua_rlp_tb;
       #(period_lf / 2.0) ref_lf = ~ref_lf;
   end
 
+  // The scan clock runs in the reset runs while test_mode stays 0, so that
+  // a functional root that passes scan_clk shows up as wrong beams.
+  localparam real PERIOD_SCAN = 40.0;
+  bit             scan_clock_runs = 0;
+
+  initial begin : clock_scan
+    wait (clocks_start);
+    if (scan_clock_runs) begin
+      forever
+        #(PERIOD_SCAN / 2.0) scan_clk = ~scan_clk;
+    end
+  end
+
   initial begin : clock_bus
     hclk = 0;
     wait (clocks_start);
@@ -2033,6 +2046,7 @@ module umpqua_rlp_tb;
     phase_hf     = period_hf * rng.fraction();
     phase_lf     = period_lf * rng.fraction();
     phase_bus    = period_bus * rng.fraction();
+    scan_clock_runs = (test_name == "core_reset") || (test_name == "bus_reset");
     clocks_start = 1;
 
     watchdog_ns = 1.5e6;
