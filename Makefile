@@ -16,7 +16,7 @@ THREADS       := 8
 
 RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
 SDC_FILE      ?= constraints/$(DESIGN).sdc
-export RTL_FILES SDC_FILE
+export RTL_FILES SDC_FILE FLOW_DIR
 
 include tools/tools.mk
 
@@ -122,3 +122,67 @@ flow:      place picture
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/views $(HASH_DIR) $(LOG_DIR) $(REPORT_DIR) \
 	  $(FLOW_DIR)/[0-9]_*.odb $(FLOW_DIR)/[0-9]_*.def $(FLOW_DIR)/[0-9]_*.png
+
+# ===========================================================================
+# Equivalence
+# ===========================================================================
+
+.PHONY: equivalence
+
+equivalence: $(FLOW_DIR)/7_detail.odb
+	tools/equivalence.sh $<
+
+# ===========================================================================
+# Clock switch test
+# ===========================================================================
+
+SWITCH_NETLIST ?= $(NETLIST)
+SWITCH_SEED    ?= 1
+SWITCH_DELAYS  ?= unit
+
+.PHONY: switch-test
+
+switch-test: $(SWITCH_NETLIST)
+	tools/switch_test.sh $(SWITCH_NETLIST) $(SWITCH_SEED) $(SWITCH_DELAYS)
+
+# ===========================================================================
+# Flow guards
+# ===========================================================================
+
+$(REPORT_DIR)/guards.rpt: $(FLOW_DIR)/6_global.odb flow/guards.tcl $(COMMON) $(SDC_INPUTS)
+	$(call layout_stage,flow/guards.tcl,$(LOG_DIR)/guards.log) > $@.new \
+	  || { grep -E 'FAIL|open supply|not found' $@.new | head -20; rm -f $@.new; false; }
+	mv $@.new $@
+	tail -1 $@
+
+.PHONY: guards
+guards: $(REPORT_DIR)/guards.rpt
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_DIR         := build/ci
+
+.PHONY: ci ci-function ci-reset-check ci-flow ci-equivalence ci-early ci-floorplan
+
+ci:
+	scripts/ci.sh
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function -j 6
+
+ci-reset-check:
+	tools/xcheck.sh
+
+ci-flow: guards place picture
+
+ci-equivalence: ci-flow
+	$(MAKE) equivalence
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/7_detail.def --out $(CI_DIR)/early -j 4
+
+ci-floorplan: ci-flow
+	$(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
