@@ -1,0 +1,648 @@
+// ---------------------------------------------------------------------------
+// switch_tb.sv  Core clock switch test on the netlist
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module switch_tb;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real HF_PERIOD  = 12.207;
+  localparam real LF_PERIOD  = 13.020;
+  localparam real BUS_PERIOD = 20.0;
+  localparam real JITTER     = 0.01;
+  localparam real HOLD       = 1.0;
+
+  // Shortest high or low time allowed at the core root, half a ref_hf period
+  localparam int LIMIT_PS = 6100;
+
+  localparam logic [11:0] REG_STATUS      = 12'h004;
+  localparam logic [11:0] REG_MODE        = 12'h00C;
+  localparam logic [11:0] REG_CORE_STATUS = 12'h014;
+
+  localparam int STATUS_CORE_RESET = 0;
+  localparam int STATUS_SWITCHING  = 1;
+  localparam int STATUS_LIVE_LF    = 2;
+
+  int    seed            = 1;
+  int    single_switches = 20;
+  int    reset_switches  = 5;
+  int    paired_switches = 5;
+  string cell_models     = "not given";
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        ref_hf        = 0;
+  logic        ref_lf        = 0;
+  logic        hclk          = 0;
+  logic        rst_n         = 0;
+  logic        hresetn       = 0;
+  logic        ahb_hsel      = 0;
+  logic [11:0] ahb_haddr     = '0;
+  logic [1:0]  ahb_htrans    = 2'b00;
+  logic        ahb_hwrite    = 0;
+  logic [31:0] ahb_hwdata    = '0;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        ahb_irq;
+  logic        s_axis_tready;
+  logic [31:0] beam_data;
+  logic [1:0]  beam_index;
+  logic        beam_valid;
+  logic [7:0]  scan_out;
+
+  umpqua_rlp dut (
+    .ref_hf        (ref_hf),
+    .ref_lf        (ref_lf),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (32'h0),
+    .s_axis_tuser  (6'h0),
+    .s_axis_tvalid (1'b0),
+    .s_axis_tready (s_axis_tready),
+    .beam_data     (beam_data),
+    .beam_index    (beam_index),
+    .beam_valid    (beam_valid),
+    .beam_ready    (1'b1),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (3'd2),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq),
+    .scan_clk      (1'b0),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // The core root is the output pin of the core test mux. The instance
+  // keeps its name through synthesis and layout, while its net does not.
+  wire core_root = dut.\u_clock_root.u_core_test_mux.u_nand_out .Y;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic string source_name(bit lf);
+    return lf ? "LF" : "HF";
+  endfunction
+
+  function automatic string response_name(logic error);
+    return (error === 1'b0) ? "OKAY" : (error === 1'b1) ? "ERROR" : "unknown";
+  endfunction
+
+  function automatic int to_ps(real value_ns);
+    return $rtoi(value_ns * 1000.0 + 0.5);
+  endfunction
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // Each process keeps its own state, so the draws of one process do not
+  // move the others when the stimulus changes.
+  function automatic real uniform(inout int state);
+    int unsigned draw;
+    draw = $random(state);
+    return draw / 4294967296.0;
+  endfunction
+
+  function automatic int pick(inout int state, input int low, input int high);
+    return low + $rtoi(uniform(state) * (high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Jitter only lengthens a period. The pass limit lies 3.5 ps under the
+  // rated ref_hf half period, so a shortened half period would fail the
+  // test without any fault in the mux.
+  realtime hf_rise     = -1.0;
+  realtime lf_rise     = -1.0;
+  real     hf_current  = HF_PERIOD;
+  real     lf_current  = LF_PERIOD;
+  int      hf_half_min = 0;
+  int      lf_half_min = 0;
+  bit      clocks_on   = 0;
+
+  initial begin : hf_source
+    int  state;
+    real half;
+    wait (clocks_on);
+    state = seed * 7 + 1;
+    #(uniform(state) * HF_PERIOD);
+    forever begin
+      hf_current = HF_PERIOD * (1.0 + JITTER * uniform(state));
+      half       = hf_current / 2.0;
+      hf_rise    = $realtime;
+      ref_hf     = 1;
+      #(half);
+      ref_hf = 0;
+      #(half);
+    end
+  end
+
+  initial begin : lf_source
+    int  state;
+    real half;
+    wait (clocks_on);
+    state = seed * 7 + 2;
+    #(uniform(state) * LF_PERIOD);
+    forever begin
+      lf_current = LF_PERIOD * (1.0 + JITTER * uniform(state));
+      half       = lf_current / 2.0;
+      lf_rise    = $realtime;
+      ref_lf     = 1;
+      #(half);
+      ref_lf = 0;
+      #(half);
+    end
+  end
+
+  initial begin : bus_clock
+    int state;
+    wait (clocks_on);
+    state = seed * 7 + 3;
+    #(uniform(state) * BUS_PERIOD);
+    forever begin
+      hclk = 1;
+      #(BUS_PERIOD / 2.0);
+      hclk = 0;
+      #(BUS_PERIOD / 2.0);
+    end
+  end
+
+  // Source half periods as driven
+  realtime hf_edge = -1.0;
+  realtime lf_edge = -1.0;
+
+  always @(ref_hf) begin
+    if (hf_edge >= 0.0 && (hf_half_min == 0 || to_ps($realtime - hf_edge) < hf_half_min))
+      hf_half_min = to_ps($realtime - hf_edge);
+    hf_edge = $realtime;
+  end
+
+  always @(ref_lf) begin
+    if (lf_edge >= 0.0 && (lf_half_min == 0 || to_ps($realtime - lf_edge) < lf_half_min))
+      lf_half_min = to_ps($realtime - lf_edge);
+    lf_edge = $realtime;
+  end
+
+  // ==========================================================================
+  // Core root monitor
+  // ==========================================================================
+
+  // Every high and low time is measured between two known edges. A return
+  // to X after the root was first known counts as a fault.
+  logic    root_value     = 1'bx;
+  realtime root_edge      = 0.0;
+  bit      root_timed     = 0;
+  int      highs          = 0;
+  int      lows           = 0;
+  int      high_min       = 0;
+  int      low_min        = 0;
+  int      high_max       = 0;
+  int      low_max        = 0;
+  realtime high_min_at    = 0.0;
+  realtime low_min_at     = 0.0;
+
+  always @(core_root) begin
+    int width;
+    if ($isunknown(core_root)) begin
+      if (!$isunknown(root_value))
+        fail("core root went unknown");
+      root_timed = 0;
+    end else if (!$isunknown(root_value)) begin
+      width = to_ps($realtime - root_edge);
+      if (root_timed) begin
+        if (root_value === 1'b1) begin
+          highs++;
+          if (highs == 1 || width < high_min) begin
+            high_min    = width;
+            high_min_at = $realtime;
+          end
+          if (width > high_max)
+            high_max = width;
+        end else begin
+          lows++;
+          if (lows == 1 || width < low_min) begin
+            low_min    = width;
+            low_min_at = $realtime;
+          end
+          if (width > low_max)
+            low_max = width;
+        end
+        if (width < LIMIT_PS)
+          fail($sformatf("core root %s for %0.3f ns only", root_value ? "high" : "low", width / 1000.0));
+      end
+      root_timed = 1;
+    end
+    root_value = core_root;
+    root_edge  = $realtime;
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    logic        error;
+    real         hf_phase;
+    real         lf_phase;
+  } transfer_t;
+
+  function automatic transfer_t write_of(logic [11:0] address, logic [31:0] data);
+    transfer_t transfer;
+    transfer.write   = 1;
+    transfer.address = address;
+    transfer.wdata   = data;
+    transfer.rdata   = 'x;
+    transfer.error   = 1'bx;
+    return transfer;
+  endfunction
+
+  function automatic transfer_t read_of(logic [11:0] address);
+    transfer_t transfer;
+    transfer        = write_of(address, '0);
+    transfer.write  = 0;
+    return transfer;
+  endfunction
+
+  // Responses are sampled at the falling edge, where the registered outputs
+  // are settled in both delay models, and the bus is driven just after the
+  // rising edge. An address phase is taken at the rising edge that ends a
+  // ready cycle.
+  task automatic bus_run(ref transfer_t list [$]);
+    int   address_index = -1;
+    int   data_index    = -1;
+    int   next          = 0;
+    int   cycles        = 0;
+    logic ready;
+    logic response;
+    logic [31:0] rdata;
+
+    while (next < list.size() || address_index >= 0 || data_index >= 0) begin
+      @(negedge hclk);
+      ready    = ahb_hreadyout;
+      response = ahb_hresp;
+      rdata    = ahb_hrdata;
+      @(posedge hclk);
+
+      cycles++;
+      if (cycles > 400) begin
+        fail("bus transfer never completed");
+        finish_run();
+      end
+      if (ready !== 1'b1)
+        continue;
+
+      // data phase ends at this edge
+      if (data_index >= 0) begin
+        list[data_index].error    = response;
+        list[data_index].rdata    = rdata;
+        list[data_index].hf_phase = ($realtime - hf_rise) / hf_current;
+        list[data_index].lf_phase = ($realtime - lf_rise) / lf_current;
+      end
+      data_index = address_index;
+
+      // next address phase
+      #(HOLD);
+      if (data_index >= 0)
+        ahb_hwdata = list[data_index].wdata;
+      if (next < list.size()) begin
+        ahb_hsel      = 1;
+        ahb_htrans    = 2'b10;
+        ahb_hwrite    = list[next].write;
+        ahb_haddr     = list[next].address;
+        address_index = next;
+        next++;
+      end else begin
+        ahb_htrans    = 2'b00;
+        ahb_hwrite    = 0;
+        address_index = -1;
+      end
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    transfer_t list [$];
+    list.push_back(read_of(address));
+    bus_run(list);
+    if (list[0].error !== 1'b0)
+      fail($sformatf("read of 0x%03h got %s", address, response_name(list[0].error)));
+    data = list[0].rdata;
+  endtask
+
+  task automatic bus_idle(int count);
+    repeat (count)
+      @(posedge hclk);
+  endtask
+
+  // ==========================================================================
+  // Switch steps
+  // ==========================================================================
+
+  int switches [2];
+  int in_reset [2];
+  int paired [2];
+  int refused_seconds = 0;
+  int phase_bins [2][10];
+  bit live_lf = 0;
+
+  // The old source's phase at the edge that loads the live select
+  function automatic void count_phase(bit to_lf, transfer_t write);
+    real phase;
+    phase = to_lf ? write.hf_phase : write.lf_phase;
+    if (phase >= 0.0 && phase < 1.0)
+      phase_bins[to_lf][$rtoi(phase * 10.0)]++;
+  endfunction
+
+  task automatic check_response(transfer_t transfer, logic expected, string what);
+    if (transfer.error !== expected)
+      fail($sformatf("%s got %s, expected %s", what, response_name(transfer.error), response_name(expected)));
+  endtask
+
+  // Waits for SWITCHING to clear, then checks the select and the period at
+  // the core root over four cycles.
+  task automatic finish_switch(bit to_lf, output bit done);
+    logic [31:0] status;
+    real         low;
+    real         high;
+    real         period;
+    real         wrong;
+    realtime     rise;
+    int          periods;
+    int          polls = 0;
+
+    done = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_SWITCHING] !== 1'b0 && polls < 100);
+    if (status[STATUS_SWITCHING] !== 1'b0) begin
+      fail($sformatf("switch to %s did not complete, STATUS 0x%08h", source_name(to_lf), status));
+      return;
+    end
+    if (status[STATUS_LIVE_LF] !== to_lf) begin
+      fail($sformatf("switch to %s left STATUS 0x%08h", source_name(to_lf), status));
+      return;
+    end
+
+    low     = (to_lf ? LF_PERIOD : HF_PERIOD) - 0.002;
+    high    = (to_lf ? LF_PERIOD : HF_PERIOD) * (1.0 + JITTER) + 0.002;
+    periods = 0;
+    wrong   = 0.0;
+    fork
+      begin
+        @(posedge core_root);
+        rise = $realtime;
+        repeat (4) begin
+          @(posedge core_root);
+          period = $realtime - rise;
+          rise   = $realtime;
+          periods++;
+          if (period < low || period > high)
+            wrong = period;
+        end
+      end
+      #(10.0 * LF_PERIOD);
+    join_any
+    disable fork;
+    if (periods < 4) begin
+      fail($sformatf("core root stopped after switch to %s", source_name(to_lf)));
+      return;
+    end
+    if (wrong != 0.0) begin
+      fail($sformatf("core root period %0.3f ns after switch to %s", wrong, source_name(to_lf)));
+      return;
+    end
+    live_lf = to_lf;
+    done    = 1;
+  endtask
+
+  // One MODE write, followed at once by a STATUS read that must show the
+  // switch in progress
+  task automatic single_switch(bit to_lf, output bit done);
+    transfer_t list [$];
+
+    done = 0;
+    list.push_back(write_of(REG_MODE, {31'd0, to_lf}));
+    list.push_back(read_of(REG_STATUS));
+    bus_run(list);
+    check_response(list[0], 1'b0, $sformatf("MODE write to %s", source_name(to_lf)));
+    check_response(list[1], 1'b0, "STATUS read after MODE write");
+    if (list[1].rdata[STATUS_SWITCHING] !== 1'b1 || list[1].rdata[STATUS_LIVE_LF] !== to_lf)
+      fail($sformatf("STATUS 0x%08h right after MODE write to %s", list[1].rdata, source_name(to_lf)));
+    if (list[0].error !== 1'b0)
+      return;
+    count_phase(to_lf, list[0]);
+
+    finish_switch(to_lf, done);
+    if (done)
+      switches[to_lf]++;
+  endtask
+
+  // Two MODE writes back to back. The second reaches the slave while the
+  // first switch is in progress and must be refused.
+  task automatic paired_switch(bit to_lf, output bit done);
+    transfer_t list [$];
+
+    done = 0;
+    list.push_back(write_of(REG_MODE, {31'd0, to_lf}));
+    list.push_back(write_of(REG_MODE, {31'd0, !to_lf}));
+    bus_run(list);
+    check_response(list[0], 1'b0, $sformatf("first MODE write to %s", source_name(to_lf)));
+    check_response(list[1], 1'b1, $sformatf("second MODE write to %s", source_name(!to_lf)));
+    if (list[1].error === 1'b1)
+      refused_seconds++;
+    if (list[0].error !== 1'b0)
+      return;
+    count_phase(to_lf, list[0]);
+
+    finish_switch(to_lf, done);
+    if (done) begin
+      switches[to_lf]++;
+      paired[to_lf]++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  task automatic report();
+    string row;
+    $display("SWITCH seed               %0d", seed);
+    $display("SWITCH cell models        %s", cell_models);
+    $display("SWITCH core root          u_clock_root.u_core_test_mux.u_nand_out/Y");
+    for (int to_lf = 1; to_lf >= 0; to_lf--)
+      $display("SWITCH switches %s to %s  %0d (%0d in core reset, %0d with a refused second write)",
+               source_name(!to_lf), source_name(to_lf), switches[to_lf], in_reset[to_lf], paired[to_lf]);
+    $display("SWITCH refused writes     %0d of %0d", refused_seconds, 2 * paired_switches);
+    $display("SWITCH high times         %0d", highs);
+    $display("SWITCH low times          %0d", lows);
+    $display("SWITCH shortest high      %0.3f ns at %0.3f ns", high_min / 1000.0, high_min_at);
+    $display("SWITCH shortest low       %0.3f ns at %0.3f ns", low_min / 1000.0, low_min_at);
+    $display("SWITCH longest high       %0.3f ns", high_max / 1000.0);
+    $display("SWITCH longest low        %0.3f ns", low_max / 1000.0);
+    $display("SWITCH limit              %0.3f ns", LIMIT_PS / 1000.0);
+    $display("SWITCH shortest ref_hf    %0.3f ns", hf_half_min / 1000.0);
+    $display("SWITCH shortest ref_lf    %0.3f ns", lf_half_min / 1000.0);
+    for (int to_lf = 1; to_lf >= 0; to_lf--) begin
+      row = "";
+      for (int k = 0; k < 10; k++)
+        row = {row, $sformatf(" %2d", phase_bins[to_lf][k])};
+      $display("SWITCH phase to %s        %s", source_name(to_lf), row);
+    end
+    $display("SWITCH errors             %0d", errors);
+  endtask
+
+  task automatic finish_run();
+    int expected;
+    expected = single_switches + reset_switches + paired_switches;
+    if (highs == 0 || lows == 0)
+      fail("no high or low time was measured at the core root");
+    if (switches[1] < expected || switches[0] < expected)
+      fail("not every switch completed");
+    report();
+    if (errors == 0)
+      $display("SWITCH PASS");
+    else
+      $display("SWITCH FAIL");
+    $finish;
+  endtask
+
+  // Polls STATUS until the core has left reset, then CORE_STATUS until the
+  // zero fill of the banks has ended
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    int          polls;
+
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_CORE_RESET] !== 1'b0 && polls < 50);
+    if (status[STATUS_CORE_RESET] !== 1'b0) begin
+      fail($sformatf("core still in reset, STATUS 0x%08h", status));
+      finish_run();
+    end
+
+    polls = 0;
+    do begin
+      read_register(REG_CORE_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b0 && polls < 200);
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("core still busy after reset, CORE_STATUS 0x%08h", status));
+      finish_run();
+    end
+  endtask
+
+  initial begin : watchdog
+    #2ms;
+    fail("run did not finish in 2 ms");
+    finish_run();
+  end
+
+  initial begin : sequence_run
+    int          state;
+    int          polls;
+    bit          done;
+    logic [31:0] status;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("switches=%d", single_switches));
+    void'($value$plusargs("reset_switches=%d", reset_switches));
+    void'($value$plusargs("pairs=%d", paired_switches));
+    void'($value$plusargs("cells=%s", cell_models));
+    state = seed * 7 + 4;
+
+    // Power-on reset, both resets low together
+    clocks_on = 1;
+    bus_idle(pick(state, 8, 12));
+    #(HOLD);
+    hresetn = 1;
+    bus_idle(pick(state, 1, 4));
+    #(uniform(state) * BUS_PERIOD);
+    rst_n = 1;
+    wait_core_ready();
+    read_register(REG_STATUS, status);
+    if (status !== 32'h0)
+      fail($sformatf("STATUS 0x%08h after power-on reset", status));
+
+    // Single switches at random bus cycles
+    for (int k = 0; k < 2 * single_switches; k++) begin
+      bus_idle(pick(state, 0, 15));
+      single_switch(!live_lf, done);
+      if (!done)
+        finish_run();
+    end
+
+    // Single switches with the core held in reset. The write is then taken
+    // without the core handshake, which otherwise ties the select change to
+    // part of the ref_hf period.
+    #(uniform(state) * BUS_PERIOD);
+    rst_n = 0;
+    polls = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_CORE_RESET] !== 1'b1 && polls < 50);
+    if (status[STATUS_CORE_RESET] !== 1'b1) begin
+      fail($sformatf("core reset not seen, STATUS 0x%08h", status));
+      finish_run();
+    end
+    for (int k = 0; k < 2 * reset_switches; k++) begin
+      bus_idle(pick(state, 0, 15));
+      single_switch(!live_lf, done);
+      if (!done)
+        finish_run();
+      in_reset[live_lf]++;
+    end
+    #(uniform(state) * BUS_PERIOD);
+    rst_n = 1;
+    wait_core_ready();
+
+    // Back-to-back MODE writes
+    for (int k = 0; k < 2 * paired_switches; k++) begin
+      bus_idle(pick(state, 0, 15));
+      paired_switch(!live_lf, done);
+      if (!done)
+        finish_run();
+    end
+
+    read_register(REG_MODE, status);
+    if (status !== {31'd0, live_lf})
+      fail($sformatf("MODE reads 0x%08h at the end", status));
+    finish_run();
+  end
+
+endmodule
