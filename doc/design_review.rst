@@ -36,18 +36,19 @@ R2     A NONSEQ write in the first hclk cycle after     high      hresetn is use
        hresetn, which had a synchronizer. The slave               it in step with hclk, and is timed as an AHB input.
        was still in reset with hreadyout high, so the             A beat offered during a core reset is not accepted
        transfer completed and was lost.                           and not counted.
-R3     hresetn alone after an odd number of toggles     high      A reset of either side clears both halves of every    handshake_resets
-       left request and acknowledge unequal and ran a             handshake. Core accesses while the core is in reset
-       phantom tap write. rst_n alone between                     get ERROR, and one-shot commands carry a sequence
-       acknowledge and its sampling repeated a swap.              bit.
+R3     hresetn alone after an odd number of toggles     high      A reset of either side clears both halves of the      handshake_resets
+       left request and acknowledge unequal and ran a             four-phase handshake. Core accesses while the core
+       phantom tap write. rst_n alone between                     is in reset get ERROR, and after a core reset the
+       acknowledge and its sampling repeated a swap.              core takes no request until hclk has acknowledged
+                                                                  the reset, so no access is repeated.
 R4     Chirp ping k in the water when CW ping k + 1     high      A swap names a code and takes effect at that code's   tap_swap
        starts. A swap for a new chirp took effect at              next ping start. The loading bank carries the other
        once and filtered the rest of ping k with the              code's taps unchanged. Tap writes while a swap is
        new taps.                                                  pending get ERROR.
-R5     The throughput figure counted cycles with a      high      The figure counts from the first tap issue of a       hf_workload, lf_workload
-       lane clock gate open: 451 for 448 issues (963              period to the last. The testbench asserts on its own
-       for 960), so a correct design failed the                   that the last accumulate ends before the next
-       limit.                                                     period's first issue.
+R5     The throughput figure counted cycles with a      high      The figure counts from the first tap issue of a       hf_workload (448), lf_workload
+       lane clock gate open: 451 for 448 issues (963              period to the last (MAC_CYCLES). An assertion in the  (960)
+       for 960), so a correct design failed the                   sequencer checks that the last accumulate ends
+       limit.                                                     before the next period's first issue.
 R6     First trunk with buffers every 600 um, an        high      NAND-pair mux and test mux, trunk buffers driving     clock latency and skew report
        AND-OR mux and a mux2 test mux: 4.20 ns to                 about 1,000 um each, clock gates as the first level   (planned)
        lane 0 at the slow corner, 4.41 ns with                    under each tap, and a stage-by-stage budget
@@ -59,7 +60,7 @@ R8     Only the core path had a test mux. The mux's     medium    Test muxes on 
        synchronizers shifted on the running                       bypasses every reset synchronizer.                    sign-off timing in mode shift
        references, and a 0 through a reset                                                                              with no unclocked register
        synchronizer cleared its domain and all chains.
-R9     Port 1 pins on the macros' outer edges (clk1     medium    The die extends at least 12 um beyond the core, and   floorplan check (planned),
+R9     Port 1 pins on the macros' outer edges (clk1     medium    The die extends at least 12 um beyond the core, and   floorplan check (12.88 um),
        and the low addr1 bits, 24 pins) faced a core              those pins are tied through that margin.              routing with no open port 1 net
        edge flush with the macros and could not be                                                                      (planned)
        tied.
@@ -80,7 +81,7 @@ S1     Nothing told the block which code a ping start   high      Fixed. The pin
        belongs to. A core reset between pings swapped             with the ping start (interface specification,         each kind of ping
        the two codes' recursions.                                 section 2.1).
 S2     A second MODE write during a clock switch put    high      Fixed. A MODE write gets ERROR while                  mode_switch (writes back to
-       a runt pulse with a 1.0 ns low time on the                 STATUS.SWITCHING is 1.                                back), switch test (planned)
+       a runt pulse with a 1.0 ns low time on the                 STATUS.SWITCHING is 1.                                back), switch test (6.104 ns)
        core clock.
 S3     AHB budgets counted from the mean arrival left   high      Fixed in the SDC, where the AHB and hresetn budgets   sign-off timing in hf and lf
        out the hclk insertion that the fabric sees.               count from the hclk pin. Open in the sign-off         (planned)

@@ -456,9 +456,13 @@ first estimate is therefore a core of about 5540 x 1110 um. That height also hol
 the two macro rows of 416.54 um with a logic band of 277 um between them,
 taken as about 270 um.
 
-The core is set from the first synthesized cell area by the same rule, and
-joins the sign-off limits at RTL freeze. The core set from the first
-synthesis is (figure to be entered).
+The core is set from the synthesized cell area by the same rule, and joins
+the sign-off limits at RTL freeze. The first synthesis of the full RTL
+(commit 96034fa) gave 399,745 um2 of standard cells. With the 2,279,368
+um2 of the macros, 45% gives a core of 6.09 mm2, which the floorplan sets
+to 5,519.54 x 1,104.32 um (aspect 5.0) inside a die of 5,545.30 x
+1,131.52 um. Utilization with taps is 44.98% at the floorplan and 46.87%
+after placement, with repair buffers (run P10 of the run log).
 
 9.2 Macro rows
 --------------
@@ -721,5 +725,10 @@ history banks and the same 448 and 960 cycle schedules, but only one value
 is built. LANES = 3 is rejected at elaboration, because three lanes that
 share one tap read cannot divide the 16 channels.
 
-The first synthesis at LANES = 4 gave (count to be entered) cells, and the
-design is built with LANES = (value to be entered).
+The first synthesis at LANES = 4 (commit 96034fa) gave 34,433 cells, of
+which 10,417 are flip-flops and 8 buffers. The four lanes take 1,895 to
+2,097 cells each (7,864 together), fewer than estimated, and the focusing
+recursion more. After placement, with repair buffers and scan flops, the
+block holds 42,619 cells besides taps (run P10). LANES = 2 would remove
+about 3,900 cells and land near 30,500, so LANES = 4 comes nearer the
+planned 40,000, and the design is built with LANES = 4.
