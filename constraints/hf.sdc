@@ -28,9 +28,10 @@ set_case_analysis 0 [get_ports scan_clk]
 # The chain inputs are held by the tester outside mode shift.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# The chain outputs show the last flop of each chain, which nothing reads
-# outside mode shift. A zero budget keeps them timed once stitched.
+# The chain outputs show the last flop of each chain. A zero budget gives
+# them a clock, and nothing reads them outside mode shift, which times them.
 set_output_delay -clock ref_hf 0.0 [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # ===========================================================================
 # Core clock

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-open_stage 6_global
+open_stage 6_stitch
 
 # Tie cells beside some cells break npc.2, so they keep a free site each side
 set_placement_padding -masters $tie_cell -left $place_padding -right $place_padding

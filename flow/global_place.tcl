@@ -146,13 +146,13 @@ foreach flop $captured {
 # Repair
 # ===========================================================================
 
-estimate_parasitics -placement
-
 # scan_en is held at 0 by case analysis in the functional modes, and the
 # repair leaves such nets unbuffered. It is released here so that the
-# enable gets its buffer tree, then held again.
+# enable gets its buffer tree, then held again. The release comes before
+# the estimate, which otherwise gives the enable net no wire.
 set enable_port [get_ports $scan_enable_port]
 unset_case_analysis $enable_port
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $enable_port
 

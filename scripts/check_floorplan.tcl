@@ -348,9 +348,8 @@ foreach entry [lrange $plain_flops 0 9] {
 }
 
 # A chain is stitched when a scan flop drives its scan_out port through
-# buffers alone. Before stitching a tie cell drives the port. Chains are
-# stitched after placement, so until then they are only reported, unless
-# CHAINS=required.
+# buffers alone. Before stitching a tie cell drives the port. The chains
+# are stitched before detailed placement, so all eight are required.
 proc port_driver {net} {
   while {$net ne "NULL" && $net ne ""} {
     set source ""
@@ -379,11 +378,7 @@ foreach bterm [$block getBTerms] {
     incr stitched
   }
 }
-if {$stitched > 0 || ([info exists ::env(CHAINS)] && $::env(CHAINS) eq "required")} {
-  expect [expr {$stitched == 8}] "scan chains stitched to scan_out: $stitched of 8"
-} else {
-  puts "note  scan chains not stitched yet"
-}
+expect [expr {$stitched == 8}] "scan chains stitched to scan_out: $stitched of 8"
 
 # ===========================================================================
 # Verdict

@@ -139,6 +139,11 @@ what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "IDLE and BUSY get the same OKAY response, so only htrans[1] is decoded (interface specification, section 2.4)"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the hclk domain into the core, each open while hclk is low so that it holds its bit across the next rising edge"
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
