@@ -43,7 +43,8 @@ INPUTS_pins      := flow/pins.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/2_macros.o
 INPUTS_grid      := flow/grid.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/3_pins.odb
 INPUTS_scan      := flow/scan.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/4_grid.odb
 INPUTS_global    := flow/global_place.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/5_scan.odb
-INPUTS_detail    := flow/detail_place.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/6_global.odb
+INPUTS_stitch    := flow/scan_stitch.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/6_global.odb
+INPUTS_detail    := flow/detail_place.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/6_stitch.odb
 INPUTS_timing    := flow/timing.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/7_detail.odb
 INPUTS_picture   := flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/7_detail.def
 
@@ -89,6 +90,9 @@ $(call stage_db,5_scan) &: $(HASH_DIR)/scan.sha
 $(call stage_db,6_global) &: $(HASH_DIR)/global.sha
 	$(call run_stage,global_place,6_global)
 
+$(call stage_db,6_stitch) $(REPORT_DIR)/scan_chains.txt &: $(HASH_DIR)/stitch.sha
+	$(call run_stage,scan_stitch,6_stitch)
+
 $(call stage_db,7_detail) &: $(HASH_DIR)/detail.sha
 	$(call run_stage,detail_place,7_detail)
 
@@ -103,7 +107,7 @@ $(FLOW_DIR)/7_detail.png: $(HASH_DIR)/picture.sha
 # Targets
 # ===========================================================================
 
-.PHONY: views synth floorplan macros pins grid scan global detail timing place picture flow clean
+.PHONY: views synth floorplan macros pins grid scan global stitch detail timing place picture flow clean
 
 views:     $(VIEWS)
 synth:     $(NETLIST)
@@ -113,6 +117,7 @@ pins:      $(FLOW_DIR)/3_pins.odb
 grid:      $(FLOW_DIR)/4_grid.odb
 scan:      $(FLOW_DIR)/5_scan.odb
 global:    $(FLOW_DIR)/6_global.odb
+stitch:    $(FLOW_DIR)/6_stitch.odb
 detail:    $(FLOW_DIR)/7_detail.odb
 timing:    $(REPORT_DIR)/summary.rpt
 place:     timing
@@ -165,7 +170,7 @@ guards: $(REPORT_DIR)/guards.rpt
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_DIR         := build/ci
 
-.PHONY: ci ci-function ci-reset-check ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-function ci-reset-check ci-flow ci-equivalence ci-early ci-floorplan ci-scan-shift
 
 ci:
 	scripts/ci.sh
@@ -186,3 +191,67 @@ ci-early: ci-flow
 
 ci-floorplan: ci-flow
 	$(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
+
+ci-scan-shift: ci-flow
+	$(MAKE) scan-shift
+
+# ===========================================================================
+# Routing and GDS
+# ===========================================================================
+
+ROUTE_DB      := $(call stage_db,9_route) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
+FINAL_GDS     := $(FLOW_DIR)/final.gds
+PYTHON_EXE    ?= python3
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
+GDS_TECH      := $(PLATFORM_DIR)/sky130hd.lyt
+GDS_LEFS      := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                 $(filter %.lef,$(VIEWS))
+KIT_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+                 $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
+                   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+
+INPUTS_route          := flow/route.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/8_cts.odb
+INPUTS_route_checks   := scripts/check_route.tcl flow/settings.tcl flow/common.tcl \
+                         $(FLOW_DIR)/final.odb $(REPORT_DIR)/route.rpt
+INPUTS_gds            := scripts/merge_gds.py $(FLOW_DIR)/final.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS)
+INPUTS_final_picture  := flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/final.def
+
+$(ROUTE_DB) $(REPORT_DIR)/route.rpt &: $(HASH_DIR)/route.sha
+	$(call run_stage,route,9_route)
+	cat $(REPORT_DIR)/route.rpt
+
+$(REPORT_DIR)/route_checks.rpt: $(HASH_DIR)/route_checks.sha
+	$(call layout_stage,scripts/check_route.tcl,$(LOG_DIR)/check_route.log) > $@.new \
+	  || { grep FAIL $@.new | head -20; rm -f $@.new; false; }
+	mv $@.new $@
+	tail -1 $@
+
+$(FINAL_GDS): $(HASH_DIR)/gds.sha
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --top $(DESIGN) --out $@ \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; false; }
+
+$(FLOW_DIR)/final.png: $(HASH_DIR)/final_picture.sha
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
+	  > $(LOG_DIR)/final_picture.log 2>&1
+
+.PHONY: route gds final final-picture
+
+route:         $(REPORT_DIR)/route_checks.rpt
+gds:           $(FINAL_GDS)
+final:         route gds
+final-picture: $(FLOW_DIR)/final.png
+
+# ===========================================================================
+# Scan shift simulation
+# ===========================================================================
+
+SCAN_LAYOUT   ?= $(FLOW_DIR)/7_detail.odb
+SCAN_CHAINS   ?= $(REPORT_DIR)/scan_chains.txt
+SCAN_SEED     ?= 1
+SCAN_DELAYS   ?= zero
+
+.PHONY: scan-shift
+
+scan-shift: $(SCAN_LAYOUT) $(SCAN_CHAINS)
+	tools/scan_shift.sh $(SCAN_LAYOUT) $(SCAN_CHAINS) $(SCAN_SEED) $(SCAN_DELAYS)

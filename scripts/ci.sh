@@ -46,6 +46,7 @@ step flow make ci-flow THREADS=6
 step equivalence make ci-equivalence THREADS=6
 step early make ci-early
 step floorplan make ci-floorplan THREADS=4
+step scan_shift make ci-scan-shift THREADS=4
 
 wait $function_pid
 if [ "$(cat build/ci/function.rc 2>/dev/null)" = "0" ]; then
