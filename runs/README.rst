@@ -23,6 +23,7 @@ P7    63dab38 wt  detailed placement  +0.399      +0.496     0           not run
 P8    fc92a9f     detailed placement  +0.092      +0.407     0           not run      0         --     46.76       p7-p9-lane-placement.rst
 P9    e3056e9 wt  detailed placement  +0.989      +1.272     0           not run      0         --     46.87       p7-p9-lane-placement.rst
 P10   96034fa     detailed placement  +0.989      +1.272     0           not run      0         --     46.87       none (CI run in a fresh clone, same as P9)
+P11   88ae666     detailed placement  +0.976      +1.272     0           not run      0         --     46.89       none (CI run, eight scan chains stitched)
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
