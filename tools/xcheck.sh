@@ -6,9 +6,11 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# An RTL folder other than rtl/ can be given, to try a modified copy.
+# An RTL folder other than rtl/ can be given, to try a modified copy, or a
+# netlist (.v) or layout database (.odb) to check in place of the RTL.
 rtl_dir=${1:-rtl}
 work=build/xcheck
+netlist=
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$work"
 
@@ -17,14 +19,31 @@ if ! command -v poppy > /dev/null; then
   exit 1
 fi
 
-# RTL as design.json lists it, the SRAM models, and the kit's cell models
+case "$rtl_dir" in
+  *.odb)
+    netlist=$work/layout.v
+    NETLIST_DB=$rtl_dir NETLIST_FILE=$netlist \
+      laypnr -exit -no_init -no_splash -threads 2 -log "$work/netlist.log" \
+      flow/netlist.tcl > /dev/null || { tail -20 "$work/netlist.log"; exit 1; }
+    ;;
+  *.v)
+    netlist=$rtl_dir
+    ;;
+esac
+
+# RTL as design.json lists it, or the netlist; the SRAM models, and the
+# kit's cell models
 {
   echo "-DFUNCTIONAL"
   echo "-DUNIT_DELAY="
   echo "-v $cells/primitives.v"
   echo "-v $cells/sky130_fd_sc_hd.v"
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-    | sed "s#^rtl/#$rtl_dir/#"
+  if [ -n "$netlist" ]; then
+    echo "$netlist"
+  else
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+      | sed "s#^rtl/#$rtl_dir/#"
+  fi
   ls tb/models/*.v
   echo "tb/xcheck_tb.sv"
 } > "$work/files.f"
@@ -39,4 +58,4 @@ if [ "$status" -ne 0 ] || [ "$(grep -c '^XCHECK PASS' "$work/xcheck.log")" -ne 1
   echo "XCHECK FAIL (exit $status, log in $work/xcheck.log)"
   exit 1
 fi
-echo "XCHECK PASS"
+echo "XCHECK PASS on ${netlist:-the RTL in $rtl_dir/}"
