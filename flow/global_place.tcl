@@ -41,6 +41,17 @@ hold_cells bus_reset INCLUSIVE \
   $left [expr {$pin_y - $bus_reset_size / 2.0}] \
   [expr {$left + $bus_reset_size}] [expr {$pin_y + $bus_reset_size / 2.0}] $bus_reset_cells
 
+# The bus test mux drives the whole hclk tree, so it sits beside the hclk
+# pin as well. Left free, placement puts it near the live select, about
+# 1 mm east, and the hclk tree grows by that wire.
+# Its box lies east of the reset box, which may sit at the same height.
+set pin_box [[lindex [[$block findBTerm $bus_root_port] getBPins] 0] getBBox]
+set pin_y   [um [$pin_box yCenter]]
+set left    [expr {$left + $bus_reset_size + $bus_reset_inset}]
+hold_cells bus_root INCLUSIVE \
+  $left [expr {$pin_y - $bus_reset_size / 2.0}] \
+  [expr {$left + $bus_reset_size}] [expr {$pin_y + $bus_reset_size / 2.0}] $bus_root_cells
+
 # ===========================================================================
 # MAC lanes
 # ===========================================================================

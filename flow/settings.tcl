@@ -159,8 +159,13 @@ set clock_root_cells {
   u_clock_root.u_core_mux.*
   u_clock_root.u_core_test_mux.*
 }
-set clock_root_depth  200.0
+set clock_root_depth  30.0
 set clock_root_size   30.0
+
+# hclk root: the bus test mux, held beside the hclk pin at the west end so
+# that the hclk tree starts where the bus logic is
+set bus_root_cells    {u_clock_root.u_bus_test_mux.*}
+set bus_root_port     hclk
 
 # Core-side reset synchronizer of hresetn, held beside its pin
 set bus_reset_cells   {u_cdc.u_bus_reset_sync.*}
