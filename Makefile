@@ -210,7 +210,7 @@ KIT_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_h
                  $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
                    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
 
-INPUTS_route          := flow/route.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_DIR)/8_cts.odb
+INPUTS_route          := flow/route.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) $(FLOW_DIR)/8_cts.odb
 INPUTS_route_checks   := scripts/check_route.tcl flow/settings.tcl flow/common.tcl \
                          $(FLOW_DIR)/final.odb $(REPORT_DIR)/route.rpt
 INPUTS_gds            := scripts/merge_gds.py $(FLOW_DIR)/final.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS)
@@ -255,3 +255,25 @@ SCAN_DELAYS   ?= zero
 
 scan-shift: $(SCAN_LAYOUT) $(SCAN_CHAINS)
 	tools/scan_shift.sh $(SCAN_LAYOUT) $(SCAN_CHAINS) $(SCAN_SEED) $(SCAN_DELAYS)
+
+# ===========================================================================
+# Clock tree
+# ===========================================================================
+
+INPUTS_cts    := flow/cts.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) $(FLOW_DIR)/7_detail.odb
+
+$(call stage_db,8_cts) $(REPORT_DIR)/cts.rpt &: $(HASH_DIR)/cts.sha
+	$(call run_stage,cts,8_cts)
+	cat $(REPORT_DIR)/cts.rpt
+
+# Limits may be given as CLOCK_LIMITS="insertion skew spread" (ns), and
+# another database as CLOCK_DB
+clock-report: $(FLOW_DIR)/8_cts.odb | $(LOG_DIR) $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/clock_report.rpt
+	$(call layout_stage,scripts/clock_report.tcl,$(LOG_DIR)/clock_report.log) > /dev/null \
+	  || { cat $(REPORT_DIR)/clock_report.rpt 2>/dev/null; tail -1 $(LOG_DIR)/clock_report.log; false; }
+	cat $(REPORT_DIR)/clock_report.rpt
+
+.PHONY: cts clock-report
+
+cts:          $(FLOW_DIR)/8_cts.odb

@@ -91,7 +91,10 @@ proc add_clock_cell {master name x y input_net} {
   global block core_llx core_lly row_height site_width
 
   set inst [odb::dbInst_create $block $master $name]
-  set net  [odb::dbNet_create $block $name]
+
+  # Net and cell names differ, since a netlist reader refuses a cell that
+  # shares its name with a net
+  set net  [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -319,7 +322,7 @@ foreach net $branch_nets {
       }
       set load_box [[[lindex $loads 0] getInst] getBBox]
       set name [$net getName]_pad_[llength $pad_insts]
-      set pad_net [odb::dbNet_create $block $name]
+      set pad_net [odb::dbNet_create $block ${name}_out]
       $pad_net setSigType CLOCK
       set inst [odb::dbInst_create $block [$db findMaster $pad] $name]
       [$inst findITerm A] connect $net

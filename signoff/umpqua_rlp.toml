@@ -30,12 +30,16 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ---------------------------------------------------------------------------
 
+# The layout uses run-time copies of the SRAM LEFs with antenna gate
+# areas on the inputs, which the kit's LEFs lack.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
