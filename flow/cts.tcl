@@ -212,7 +212,9 @@ set trunk_names [lmap net $trunk_nets {$net getName}]
 foreach name $trunk_names {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_dont_touch [concat $trunk_names [lmap inst $trunk_insts {$inst getName}]]
+# The trunk cells keep their size and place. Their nets stay free, since
+# the delay cells that balance the taps are hung on the tap nets.
+set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 
 # ===========================================================================
 # Local trees

@@ -159,7 +159,7 @@ set clock_root_cells {
   u_clock_root.u_core_mux.*
   u_clock_root.u_core_test_mux.*
 }
-set clock_root_depth  30.0
+set clock_root_depth  200.0
 set clock_root_size   30.0
 
 # hclk root: the bus test mux, held beside the hclk pin at the west end so
