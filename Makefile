@@ -277,3 +277,29 @@ clock-report: $(FLOW_DIR)/8_cts.odb | $(LOG_DIR) $(REPORT_DIR)
 .PHONY: cts clock-report
 
 cts:          $(FLOW_DIR)/8_cts.odb
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+
+# The routed netlist, taps and fill left out, for the project's own checks
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb flow/netlist.tcl
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call layout_stage,flow/netlist.tcl,$(LOG_DIR)/final_netlist.log) > /dev/null
+
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+.PHONY: signoff own-checks
+
+# Every stage from a clean checkout to GDS, the sign-off command, then the
+# project's own checks of what it does not measure. The own checks run even
+# when the command reports misses, and make fails if any of them does.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 10 || true
+	$(MAKE) own-checks
+
+own-checks: final $(FLOW_DIR)/final.v
+	$(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb
+	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_DIR)/final.odb
+	tools/xcheck.sh $(FLOW_DIR)/final.odb
+	$(MAKE) switch-test SWITCH_NETLIST=$(FLOW_DIR)/final.v

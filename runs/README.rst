@@ -24,8 +24,14 @@ P8    fc92a9f     detailed placement  +0.092      +0.407     0           not run
 P9    e3056e9 wt  detailed placement  +0.989      +1.272     0           not run      0         --     46.87       p7-p9-lane-placement.rst
 P10   96034fa     detailed placement  +0.989      +1.272     0           not run      0         --     46.87       none (CI run in a fresh clone, same as P9)
 P11   88ae666     detailed placement  +0.976      +1.272     0           not run      0         --     46.89       none (CI run, eight scan chains stitched)
+C3    eb61f75 wt  clock tree          +0.060      +0.060     0           -1.353       not run   --     --          c1-c5-clock-tree.rst
+C4    12c4b6d wt  detailed routing    --          --         --          --           0         0      --          c1-c5-clock-tree.rst
+C5    3ac93d5     detailed routing    +0.408      +0.408     0           +0.101       0         0      --          c1-c5-clock-tree.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
-constraints were still being written. Overflow is that of a global route
+constraints were still being written. For the clock-tree runs the slacks
+are the worst over both corners after repair, as the clock stage reports
+them (C5 gives one figure for both modes), and DRC is the router's own
+count after fill. Overflow is that of a global route
 run on the placed database. DRC is counted after detailed routing only.

@@ -1,6 +1,6 @@
-==============================
-Core clock tree (runs C1 to C3)
-==============================
+===============================
+Core clock tree (runs C1 to C5)
+===============================
 
 1. Runs
 =======
@@ -102,3 +102,33 @@ The figures rest on placement estimates. OpenROAD's estimate of the same
 C3 database puts a sink 0.25 ns later, since it prices trunk wires by
 the clock layer and not by the layers of the route. The routed tree has
 not been measured.
+
+5. Root depth (C4, C5)
+======================
+
+C4 moved the clock root from 200 um to 30 um below the north edge, where
+the reference pins are, and put the hclk test mux beside its pin at the
+west end. The insertion fell only to 3.873 ns (hf), and the skew over all
+core sinks rose to 0.815 ns: the clock pin of g_history[3]'s macro, behind
+its bank gate, came out 0.8 ns before the latest sink. C5 put the root
+back at 200 um, kept the hclk root at the west end, and named the trunk
+nets apart from their cells (the sign-off netlist reader refused a cell
+and a net of one name). The figures below are from the clock report at
+the slow corner with estimated wires.
+
+==================================  =================  =================
+Figure                              C4 (30 um)         C5 (200 um)
+==================================  =================  =================
+insertion max, hf / lf (ns)         3.873 / 3.882      3.825 / 3.837
+insertion min, hf (ns)              3.058              3.593
+skew, all core sinks (ns)           0.815              0.232
+port registers from mean (ns)       0.005              0.011
+worst setup, both corners (ns)      --                 +0.408
+worst hold, both corners (ns)       --                 +0.101
+hold cells                          521                425
+==================================  =================  =================
+
+The insertion of C5 is 0.025 ns (hf) and 0.037 ns (lf) over the limit of
+3.8 ns, which stays open. The local trees under the taps take four
+buffer levels, because 9,300 of the 10,300 core registers have no clock
+gate and each tap drives 1,900 to 3,100 of them.
