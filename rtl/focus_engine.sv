@@ -66,9 +66,13 @@ module focus_engine (
   // Stage control
   // ==========================================================================
 
-  logic       stage_valid  [1:STAGES];
-  logic       stage_enable [1:STAGES];
-  logic [4:0] stage_index  [1:STAGES];
+  // Pipeline arrays are indexed by stage and start at 0 with entry 0
+  // unused, so that a register's index is the same in every tool's names.
+  // Arrays starting at 1 were numbered from 0 by one reader and from 1 by
+  // another, and the sign-off comparison paired the wrong stages.
+  logic       stage_valid  [0:STAGES];
+  logic       stage_enable [0:STAGES];
+  logic [4:0] stage_index  [0:STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,10 +98,10 @@ module focus_engine (
   end
 
   // Fraction, phase and weight until their use
-  logic [7:0] fraction [1:4];
-  logic [7:0] phase    [1:5];
-  logic [9:0] weight   [1:8];
-  logic       x0_odd   [1:3];
+  logic [7:0] fraction [0:4];
+  logic [7:0] phase    [0:5];
+  logic [9:0] weight   [0:8];
+  logic       x0_odd   [0:3];
 
   always_ff @(posedge clk) begin
     fraction[1] <= element_delay[7:0];
