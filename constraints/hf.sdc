@@ -115,14 +115,6 @@ set_false_path -hold -from [get_clocks ref_hf] -to [get_clocks ref_lf]
 # Hold is not checked between the two references.
 set_false_path -hold -from [get_clocks ref_lf] -to [get_clocks ref_hf]
 
-# In mode hf ref_lf clocks only the lf enable synchronizer of the mux. Its
-# one path into the core is the scan link from that synchronizer to the
-# next flop of its chain, which carries data only in mode shift.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ref_lf] -to [get_clocks core_hf]
-
-# Hold is not checked on the scan link from ref_lf into the core.
-set_false_path -hold -from [get_clocks ref_lf] -to [get_clocks core_hf]
-
 # rst_n asserts asynchronously and is released through reset synchronizers.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
 

@@ -41,13 +41,13 @@ set tester_inputs  [get_ports {scan_in[*] s_axis_tdata[*] s_axis_tuser[*] s_axis
                                ahb_hready}]
 set tester_outputs [all_outputs]
 
-set_input_delay  -clock scan_clk -min  0.0 $tester_inputs
-set_input_delay  -clock scan_clk -max 10.0 $tester_inputs
-set_output_delay -clock scan_clk -min  0.0 $tester_outputs
-set_output_delay -clock scan_clk -max 10.0 $tester_outputs
-
-# ===========================================================================
-# Drivers, loads, derates and uncertainty
-# ===========================================================================
-
+# The tester's budget counts from the mean arrival of scan_clk at the
+# registers, so loads and drivers come first.
 source [file join $constraints_dir environment.sdc]
+source /opt/signoff/sdc.tcl
+set tester_clock [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$tester_clock -min  0.0 $tester_inputs
+set_input_delay  {*}$tester_clock -max 10.0 $tester_inputs
+set_output_delay {*}$tester_clock -min  0.0 $tester_outputs
+set_output_delay {*}$tester_clock -max 10.0 $tester_outputs
