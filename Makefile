@@ -210,11 +210,16 @@ KIT_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_h
                  $(foreach m,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
                    $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
 
-INPUTS_route          := flow/route.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) $(FLOW_DIR)/8_cts.odb
+INPUTS_shift          := flow/shift_hold.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) $(FLOW_DIR)/8_cts.odb
+INPUTS_route          := flow/route.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) $(FLOW_DIR)/8_shift.odb
 INPUTS_route_checks   := scripts/check_route.tcl flow/settings.tcl flow/common.tcl \
                          $(FLOW_DIR)/final.odb $(REPORT_DIR)/route.rpt
 INPUTS_gds            := scripts/merge_gds.py $(FLOW_DIR)/final.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS)
 INPUTS_final_picture  := flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/final.def
+
+$(call stage_db,8_shift) $(REPORT_DIR)/shift_hold.rpt &: $(HASH_DIR)/shift.sha
+	$(call run_stage,shift_hold,8_shift)
+	cat $(REPORT_DIR)/shift_hold.rpt
 
 $(ROUTE_DB) $(REPORT_DIR)/route.rpt &: $(HASH_DIR)/route.sha
 	$(call run_stage,route,9_route)

@@ -157,15 +157,28 @@ foreach flop $captured {
 # Repair
 # ===========================================================================
 
-# scan_en is held at 0 by case analysis in the functional modes, and the
-# repair leaves such nets unbuffered. It is released here so that the
-# enable gets its buffer tree, then held again. The release comes before
-# the estimate, which otherwise gives the enable net no wire.
-set enable_port [get_ports $scan_enable_port]
-unset_case_analysis $enable_port
+# The test inputs are held by case analysis in the functional modes, and
+# both the port buffering and the repair leave such nets alone. They are
+# released here so that every port gets its buffer and scan_en, test_mode
+# and scan_clk get buffer trees, then held again. The release comes before
+# the estimate, which otherwise gives these nets no wire.
+set test_ports [get_ports {scan_en test_mode scan_clk scan_in[*]}]
+unset_case_analysis $test_ports
+buffer_ports
+
+# buffer_ports leaves clock inputs alone. The two references each get a
+# clock buffer just inside their pin, so that no port meets the test mux
+# NAND directly; hclk already drives its test mux through a buffer.
+foreach port {ref_hf ref_lf} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [um [$pin_box xCenter]]
+  set y [expr {[um [$pin_box yCenter]] - $reference_buffer_inset}]
+  insert_buffer -buffer_cell $reference_buffer -net $port \
+    -location [list $x $y] -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 $enable_port
+set_case_analysis 0 $test_ports
 
 report_design_area
 

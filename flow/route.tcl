@@ -8,7 +8,7 @@ source flow/common.tcl
 # The constraints create the core clocks and propagate every clock only
 # once the tree is built
 set ::clock_tree_built 1
-open_stage 8_cts
+open_stage 8_shift
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

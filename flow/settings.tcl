@@ -16,6 +16,10 @@ if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }
 
+# Mode shift, for its own hold repair after the tree
+set shift_sdc_file    constraints/shift.sdc
+set shift_hold_margin 0.05
+
 set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
@@ -163,9 +167,14 @@ set clock_root_depth  200.0
 set clock_root_size   30.0
 
 # hclk root: the bus test mux, held beside the hclk pin at the west end so
-# that the hclk tree starts where the bus logic is
-set bus_root_cells    {u_clock_root.u_bus_test_mux.*}
+# that the hclk tree starts where the bus logic is. The live select joins
+# it, since MODE reads it onto ahb_hrdata within the AHB output budget.
+set bus_root_cells    {u_clock_root.u_bus_test_mux.* u_clock_root.live_lf*}
 set bus_root_port     hclk
+
+# Clock buffers of the reference inputs, placed just inside their pins
+set reference_buffer       sky130_fd_sc_hd__clkbuf_8
+set reference_buffer_inset 20.0
 
 # Core-side reset synchronizer of hresetn, held beside its pin
 set bus_reset_cells   {u_cdc.u_bus_reset_sync.*}
