@@ -176,7 +176,7 @@ ci:
 	scripts/ci.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function -j 6
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function -j 6
 
 ci-reset-check:
 	tools/xcheck.sh

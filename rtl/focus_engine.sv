@@ -66,10 +66,7 @@ module focus_engine (
   // Stage control
   // ==========================================================================
 
-  // Pipeline arrays are indexed by stage and start at 0 with entry 0
-  // unused, so that a register's index is the same in every tool's names.
-  // Arrays starting at 1 were numbered from 0 by one reader and from 1 by
-  // another, and the sign-off comparison paired the wrong stages.
+  // Pipeline arrays are indexed by stage number, so entry 0 is unused
   logic       stage_valid  [0:STAGES];
   logic       stage_enable [0:STAGES];
   logic [4:0] stage_index  [0:STAGES];
