@@ -49,20 +49,20 @@ R5     The throughput figure counted cycles with a      high      The figure cou
        lane clock gate open: 451 for 448 issues (963              period to the last (MAC_CYCLES). An assertion in the  (960)
        for 960), so a correct design failed the                   sequencer checks that the last accumulate ends
        limit.                                                     before the next period's first issue.
-R6     First trunk with buffers every 600 um, an        high      NAND-pair mux and test mux, trunk buffers driving     clock latency and skew report
-       AND-OR mux and a mux2 test mux: 4.20 ns to                 about 1,000 um each, clock gates as the first level   (planned)
+R6     First trunk with buffers every 600 um, an        high      NAND-pair mux and test mux, trunk buffers driving     clock report: 3.941/3.965 ns on
+       AND-OR mux and a mux2 test mux: 4.20 ns to                 about 1,000 um each, clock gates as the first level   run S3's layout, still open
        lane 0 at the slow corner, 4.41 ns with                    under each tap, and a stage-by-stage budget
        derate, against 3.8 ns.                                    (design specification, section 10.2).
-R7     Taps hung off the trunk at different depths.     high      A balanced binary H-tree with equal stages and wire   clock latency and skew report
-       The center tap led the end taps by about                   length to eight tap points, and one latency target    (planned), sign-off hold at the
-       1.3 ns, against a skew limit of 0.6 ns.                    for every local tree.                                 fast corner
-R8     Only the core path had a test mux. The mux's     medium    Test muxes on both reference branches, and test_mode  scan shift simulation (planned),
+R7     Taps hung off the trunk at different depths.     high      A balanced binary H-tree with equal stages and wire   clock report: skew 0.222 ns;
+       The center tap led the end taps by about                   length to eight tap points, and one latency target    sign-off hold at every corner
+       1.3 ns, against a skew limit of 0.6 ns.                    for every local tree.                                 (run S3)
+R8     Only the core path had a test mux. The mux's     medium    Test muxes on both reference branches, and test_mode  scan shift simulation (passed),
        synchronizers shifted on the running                       bypasses every reset synchronizer.                    sign-off timing in mode shift
        references, and a 0 through a reset                                                                              with no unclocked register
        synchronizer cleared its domain and all chains.
 R9     Port 1 pins on the macros' outer edges (clk1     medium    The die extends at least 12 um beyond the core, and   floorplan check (12.88 um),
-       and the low addr1 bits, 24 pins) faced a core              those pins are tied through that margin.              routing with no open port 1 net
-       edge flush with the macros and could not be                                                                      (planned)
+       and the low addr1 bits, 24 pins) faced a core              those pins are tied through that margin.              routing with 81 of 81 port 1
+       edge flush with the macros and could not be                                                                      nets closed
        tied.
 R10    The plan also built LANES = 2, against the       medium    One design at LANES = 4. The RTL accepts 2 and        the build, one configuration
        rule of one design at full size.                           rejects 3 at elaboration.
@@ -84,7 +84,7 @@ S2     A second MODE write during a clock switch put    high      Fixed. A MODE 
        a runt pulse with a 1.0 ns low time on the                 STATUS.SWITCHING is 1.                                back), switch test (6.104 ns)
        core clock.
 S3     AHB budgets counted from the mean arrival left   high      Fixed in the SDC, where the AHB and hresetn budgets   sign-off timing in hf and lf
-       out the hclk insertion that the fabric sees.               count from the hclk pin. Open in the sign-off         (planned)
+       out the hclk insertion that the fabric sees.               count from the hclk pin. Open in the sign-off         (slack passes, sdc item open)
        Hold was missed at integration and outputs                 limits, which still name the mean arrival.
        were late.
 S4     Seed writes during a survey mixed old and new    medium    Fixed. SEEDS writes get ERROR unless the pipeline is  seed_guard

@@ -573,7 +573,32 @@ total with the 5% late derate                                                3.5
 
 This leaves 0.27 ns against the insertion limit. The same tree gives about
 1.40 ns at the fast corner, which sets the hold repair at the inputs
-(section 11.5). The budget is derived again from the first built tree.
+(section 11.5).
+
+The first built tree (run C5 of the run log, with the reference buffers
+of run S3) differs from this budget in three places. The trunk uses
+clkinv_16 stages, four of them so that the polarity is kept, because a
+clkbuf_16 stage took 0.55 ns on the 1,380 um run against 0.33 ns for the
+inverter. Only about 1,000 of the 10,300 core registers sit behind a
+clock gate, so each tap drives 1,900 to 3,100 ungated registers, and the
+local trees take four buffer levels in place of a gate and two levels.
+The faster branches are padded with delay cells to the slowest. Each
+reference also passes a clock buffer beside its pin, which every switching
+port needs. The latest sink of C5 is reached as follows.
+
+==============================================  ==========
+Part                                            Delay (ns)
+==============================================  ==========
+reference port net and buffer                   0.23 to 0.35
+glitch-free mux and core test mux               0.60
+trunk, four clkinv_16                           1.22
+local tree, four clkbuf_16 levels               1.65
+==============================================  ==========
+
+The insertion therefore comes to 3.83 to 3.97 ns at the slow corner with
+the late derate, over the 3.8 ns limit, while the skew (0.22 ns) and the
+port registers' spread (0.01 ns) meet theirs. Closing the insertion needs
+more tap points or gated registers under each tap, and is open.
 
 10.3 Tree limits
 ----------------
@@ -732,3 +757,21 @@ recursion more. After placement, with repair buffers and scan flops, the
 block holds 42,619 cells besides taps (run P10). LANES = 2 would remove
 about 3,900 cells and land near 30,500, so LANES = 4 comes nearer the
 planned 40,000, and the design is built with LANES = 4.
+
+13. RTL freeze
+==============
+
+The RTL was frozen at commit df14c78, after the first complete sign-off
+run (S3 of the run log). The freeze fixes the outline that the 45% starting
+utilization gave (section 9.1). The die and core are listed below.
+
+=====  ======================  ==============
+Box    Size (um)               Aspect
+=====  ======================  ==============
+die    5,545.30 x 1,131.52     4.90
+core   5,519.54 x 1,104.32     5.00
+=====  ======================  ==============
+
+The core sits 12.88 um inside the die on the west and east and 13.60 um on
+the south and north. Later changes to the RTL need a reason from a report,
+a review or a failing test.
