@@ -10,7 +10,7 @@ open_stage 6_global
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Net helpers
+# Net procedures
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

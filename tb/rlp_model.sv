@@ -97,7 +97,7 @@ package rlp_model;
   endclass
 
   // ==========================================================================
-  // Arithmetic helpers
+  // Arithmetic functions
   // ==========================================================================
 
   function automatic longint sat16(longint value);
