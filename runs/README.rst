@@ -27,8 +27,8 @@ P11   88ae666     detailed placement  +0.976      +1.272     0           not run
 C3    eb61f75 wt  clock tree          +0.060      +0.060     0           -1.353       not run   --     --          c1-c5-clock-tree.rst
 C4    12c4b6d wt  detailed routing    --          --         --          --           0         0      --          c1-c5-clock-tree.rst
 C5    3ac93d5     detailed routing    +0.408      +0.408     0           +0.101       0         0      --          c1-c5-clock-tree.rst
-S2    3ac93d5     sign-off            -0.552      -0.552     -0.552      -5.063       0         --     --          s1-s3-first-signoff.rst
-S3    bddc958     sign-off            +0.703      +1.060     0           +0.060       0         S3DRC  47.22       s1-s3-first-signoff.rst
+S2    3ac93d5     sign-off            -0.552      -0.552     -0.552      -5.063       0         1      --          s1-s3-first-signoff.rst
+S3    bddc958     sign-off            +0.703      +1.060     0           +0.060       0         0      47.22       s1-s3-first-signoff.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the

@@ -56,8 +56,17 @@ against the mean arrival             arrival, the constraints from the hclk pin
 S3 passed lock, design, size, structure, bench, equiv, crossings,
 coverage, antenna, parasitics, slack (78 of 78 items, every mode and
 corner), grid, corners, gatesim, constrained, exceptions, power, macros,
-placement, routing, mutants, ir and lvs. The misses that remain are
-listed in signoff/pending with their figures:
+placement, routing, mutants, ir, lvs and drc (no marker; the one npc.2
+marker of S2, beside an and2_0 cell, was gone after the fill stopped
+putting decap next to and2_0). Its lines read::
+
+   PASS  slack        78 of 78 items passed, 530 s
+   PASS  lvs          11 of 11 items passed, 1958 s
+   PASS  drc          3 of 3 items passed, 4014 s
+   SIGNOFF FAIL umpqua_rlp (not signed off): 25 passed; failed: rtl,
+   clocks, electrical, record; open: sdc
+
+The misses that remain are listed in signoff/pending with their figures:
 
 * electrical: 48 pins over the 0.75 ns slew limit at the slow corner,
   worst 0.963 ns, all on the constant nets that tie port 1 of the macros.
@@ -124,12 +133,16 @@ The IR drop is fed over the block's 20 met5 pin shapes and leaves out the
 SoC grid up to them, and the SRAMs' power is the 3 mW that the limits
 assign to each. Both figures are estimates for that reason.
 
+The record check of S3 failed because runs/signoff.csv was still being
+written while S3 ran; the bench and size figures were recorded after it.
+
 7. Placement padding for npc.2 (tried, not kept)
 ================================================
 
-The DRC of S2 found one npc.2 marker, where an and2_0 cell abuts a cell
-placed before routing. Padding and2_0 like the tie cell in every
-legalization was tried on df14c78; the stitch stage then stopped, because
-the placement moved a repair buffer between the two stages of the core's
-mode synchronizer, which the stage refuses. The change was not kept in
-this round.
+The DRC of S2 found one npc.2 marker, where an and2_0 cell abuts another
+cell. Padding and2_0 like the tie cell in every legalization was tried on
+df14c78; the stitch stage then stopped, because the placement moved a
+repair buffer between the two stages of the core's mode synchronizer,
+which the stage refuses. The change was not kept, and S3's DRC found no
+npc.2 marker without it. An and2_0 placed against another cell before
+routing can still break the rule in a later layout.

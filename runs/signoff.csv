@@ -1,4 +1,6 @@
 name,figure,value
+umpqua_rlp,bench_hf_mac_cycles,448
+umpqua_rlp,bench_lf_mac_cycles,960
 umpqua_rlp,cell_area_um2,535769
 umpqua_rlp,core_area_um2,6.09534e+06
 umpqua_rlp,die_area_um2,6.27462e+06
@@ -9,5 +11,6 @@ umpqua_rlp,max_delays_ns,12
 umpqua_rlp,period_ns,12.207
 umpqua_rlp,power_mw,96.2511
 umpqua_rlp,setup_slack_ns,0.70304
+umpqua_rlp,synth_cells,34424
 umpqua_rlp,timed_endpoints,64848
 umpqua_rlp,wire_length_um,2.61385e+06
