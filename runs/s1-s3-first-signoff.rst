@@ -93,7 +93,9 @@ The misses that remain are listed in signoff/pending with their figures:
 ==========================================
 
 The project's checks ran on the routed database of commit bddc958, with
-the results below.
+the results below. They and the sign-off command were started one by one
+on that tree; ``make signoff``, which runs the same steps from a clean
+checkout, was not run as one command.
 
 =====================================  =========================================================
 Check                                  Result
