@@ -101,13 +101,15 @@ against   = "pin"
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10
 
-# AHB-Lite on the fabric clock, against the mean arrival at the registers.
-# hresetn is released in step with hclk, so it is timed like the bus.
+# AHB-Lite on the fabric clock. The fabric balances its tree to the hclk
+# pin, so the budgets count from that pin and include the block's own hclk
+# insertion. hresetn is released in step with hclk, so it is timed like the bus.
 [[timing.port]]
 name      = ["ahb_*", "hresetn"]
 modes     = ["hf", "lf"]
 input_ns  = [0.0, 11.0]
 output_ns = [0.0, 10.0]
+against   = "pin"
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 10
 
@@ -138,3 +140,13 @@ max    = 448
 [[goal]]
 figure = "bench_lf_mac_cycles"
 max    = 960
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Die of the frozen floorplan: 5,545.30 x 1,131.52 um, the 5:1 outline that
+# the 45% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max    = 6274700
