@@ -197,6 +197,24 @@ set lane_height       160.0
 set lane_fill         0.60
 
 # ===========================================================================
+# Extraction
+# ===========================================================================
+
+set extract_rules [dict create \
+  slow    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+  fast    $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
+# Resistance of one cut (ohm), which the technology LEF leaves at zero
+set cut_resistance {
+  mcon  9.3
+  via   4.5
+  via2  3.41
+  via3  3.41
+  via4  0.38
+}
+
+# ===========================================================================
 # Timing
 # ===========================================================================
 

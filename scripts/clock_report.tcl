@@ -8,8 +8,16 @@ source flow/common.tcl
 set clock_db   $build_dir/8_cts.odb
 set report_dir $build_dir/reports
 set modes      {hf lf}
+set corners    {slow fast}
+set fast_lib   [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
 if {[info exists ::env(CLOCK_DB)]} {
   set clock_db $::env(CLOCK_DB)
+}
+
+# Extracted parasitics, one SPEF a corner; without them wires are estimated
+set spef_dir ""
+if {[info exists ::env(CLOCK_SPEF_DIR)]} {
+  set spef_dir $::env(CLOCK_SPEF_DIR)
 }
 file mkdir $report_dir
 
@@ -21,19 +29,24 @@ set edge_outputs {s_axis_tready beam_data[*] beam_index[*] beam_valid}
 # One mode
 # ===========================================================================
 
-# Each mode is read in a session of its own, started by the summary below
+# Each mode and corner is read in a session of its own, started by the
+# summary below
 if {[info exists ::env(CLOCK_MODE)]} {
-  set mode $::env(CLOCK_MODE)
+  set mode       $::env(CLOCK_MODE)
+  set corner     $::env(CLOCK_CORNER)
   set core_clock core_$mode
 
-  load_timing_views
+  read_liberty [expr {$corner eq "fast" ? $fast_lib : $slow_lib}]
+  foreach lib $sram_libs {
+    read_liberty $lib
+  }
   read_db $clock_db
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
   source $rc_file
   set_propagated_clock [all_clocks]
-  if {[info exists ::env(CLOCK_SPEF)]} {
-    read_spef $::env(CLOCK_SPEF)
+  if {$spef_dir ne ""} {
+    read_spef $spef_dir/$corner.spef
   } else {
     estimate_parasitics -placement
   }
@@ -109,14 +122,14 @@ if {[info exists ::env(CLOCK_MODE)]} {
   }
 
   # Every sink with its arrival, latest first
-  set channel [open $report_dir/clock_sinks_$mode.rpt w]
+  set channel [open $report_dir/clock_sinks_${mode}_$corner.rpt w]
   foreach {name arrival} [lsort -real -decreasing -stride 2 -index 1 $arrivals] {
     puts $channel [format "%8.3f  %s" $arrival $name]
   }
   close $channel
 
-  puts [format "figures mode=%s sinks=%d insertion_max=%.3f insertion_min=%.3f skew=%.3f ports=%d port_mean=%.3f port_spread=%.3f latest=%s earliest=%s port_far=%s" \
-    $mode [dict size $arrivals] $last $first [expr {$last - $first}] \
+  puts [format "figures corner=%s mode=%s sinks=%d insertion_max=%.3f insertion_min=%.3f skew=%.3f ports=%d port_mean=%.3f port_spread=%.3f latest=%s earliest=%s port_far=%s" \
+    $corner $mode [dict size $arrivals] $last $first [expr {$last - $first}] \
     $port_count $port_mean $port_spread $latest $earliest $port_far]
 }
 
@@ -132,11 +145,22 @@ if {![info exists ::env(CLOCK_MODE)]} {
   }
 
   set results [dict create]
-  foreach mode $modes {
-    set log $report_dir/clock_report_$mode.log
-    set ::env(CLOCK_MODE) $mode
+  set cases {}
+  foreach corner $corners {
+    foreach mode $modes {
+      lappend cases "$mode $corner"
+    }
+  }
+  foreach case $cases {
+    lassign $case mode corner
+    set log $report_dir/clock_report_${mode}_$corner.log
+    if {$spef_dir ne "" && ![file exists $spef_dir/$corner.spef]} {
+      error "no parasitics $spef_dir/$corner.spef"
+    }
+    set ::env(CLOCK_MODE)   $mode
+    set ::env(CLOCK_CORNER) $corner
     set failed [catch {exec [info nameofexecutable] -exit -no_init -no_splash [info script] >& $log}]
-    unset ::env(CLOCK_MODE)
+    unset ::env(CLOCK_MODE) ::env(CLOCK_CORNER)
 
     set channel [open $log r]
     set figures ""
@@ -147,30 +171,31 @@ if {![info exists ::env(CLOCK_MODE)]} {
     }
     close $channel
     if {$failed || $figures eq ""} {
-      error "mode $mode could not be measured, see $log"
+      error "mode $mode at $corner could not be measured, see $log"
     }
     foreach pair [lrange $figures 1 end] {
       lassign [split $pair =] key value
-      dict set results $mode $key $value
+      dict set results $case $key $value
     }
   }
 
   set report [open $report_dir/clock_report.rpt w]
   set lines {}
-  lappend lines [format "%-5s %6s %10s %10s %7s %6s %10s %10s  %s" \
-    mode sinks "insert max" "insert min" skew ports "port mean" "port sprd" result]
+  lappend lines [format "%-5s %-5s %6s %10s %10s %7s %6s %10s %10s  %s" \
+    mode corner sinks "insert max" "insert min" skew ports "port mean" "port sprd" result]
   set failures 0
-  foreach mode $modes {
+  foreach case $cases {
+    lassign $case mode corner
     set misses {}
     foreach {key limit} $limits {
-      if {[dict get $results $mode $key] > $limit} {
+      if {[dict get $results $case $key] > $limit} {
         lappend misses $key
       }
     }
     incr failures [llength $misses]
     set result [expr {[llength $misses] == 0 ? "pass" : "FAIL [join $misses {, }]"}]
-    set figures [dict get $results $mode]
-    lappend lines [format "%-5s %6d %10.3f %10.3f %7.3f %6d %10.3f %10.3f  %s" $mode \
+    set figures [dict get $results $case]
+    lappend lines [format "%-5s %-5s %6d %10.3f %10.3f %7.3f %6d %10.3f %10.3f  %s" $mode $corner \
       [dict get $figures sinks] [dict get $figures insertion_max] [dict get $figures insertion_min] \
       [dict get $figures skew] [dict get $figures ports] [dict get $figures port_mean] \
       [dict get $figures port_spread] $result]
@@ -178,12 +203,13 @@ if {![info exists ::env(CLOCK_MODE)]} {
   lappend lines ""
   lappend lines [format "limits (ns): insertion %s, skew %s, port spread %s" \
     [dict get $limits insertion_max] [dict get $limits skew] [dict get $limits port_spread]]
-  lappend lines "corner: [file rootname [file tail $slow_lib]], late derate of the constraints"
+  lappend lines "corners: slow [file rootname [file tail $slow_lib]], fast [file rootname [file tail $fast_lib]], derates of the constraints"
   lappend lines "database: $clock_db"
-  foreach mode $modes {
-    lappend lines "$mode latest:     [dict get $results $mode latest]"
-    lappend lines "$mode earliest:   [dict get $results $mode earliest]"
-    lappend lines "$mode port far:   [dict get $results $mode port_far]"
+  lappend lines "parasitics: [expr {$spef_dir eq "" ? "estimated from placement" : "extracted, $spef_dir"}]"
+  foreach case $cases {
+    lassign $case mode corner
+    lappend lines "$mode $corner latest:   [dict get $results $case latest]"
+    lappend lines "$mode $corner earliest: [dict get $results $case earliest]"
   }
   foreach line $lines {
     puts $report $line
