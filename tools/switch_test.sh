@@ -4,16 +4,16 @@
 # ---------------------------------------------------------------------------
 set -euo pipefail
 
-usage="usage: tools/switch_test.sh [NETLIST [SEED [unit|zero]]]"
+usage="usage: tools/switch_test.sh [NETLIST [SEED [unit|zero|sdf_slow|sdf_fast [LAYOUT.odb|none [SDF]]]]]"
 netlist=${1:-build/flow/synth/umpqua_rlp.v}
 seed=${2:-1}
 delays=${3:-unit}
+layout=none
+[ "$(basename "$netlist")" != final.v ] || layout=$(dirname "$netlist")/final.odb
+layout=${4:-$layout}
+sdf=${5:-$(dirname "$layout")/sdf/${delays#sdf_}.sdf}
+work_root=${SWITCH_WORK:-build/switch}
 
-if [ ! -f "$netlist" ]; then
-  echo "SWITCH FAIL: no netlist at $netlist" >&2
-  exit 1
-fi
-netlist=$(realpath "$netlist")
 cd "$(dirname "$0")/.."
 
 if ! [[ "$seed" =~ ^[0-9]+$ ]]; then
@@ -22,16 +22,23 @@ if ! [[ "$seed" =~ ^[0-9]+$ ]]; then
 fi
 
 # Cell models
-# The kit puts UNIT_DELAY on its flops and latches only. Gates have no
-# delay in either model.
+# The kit puts UNIT_DELAY on its flops and latches only, so gates have no
+# delay in the functional models. The SDF runs take the timing models,
+# whose specify blocks receive the delays of the extracted layout.
 case "$delays" in
   unit)
     unit_delay="#1"
+    timing=(-nospecify)
     cells="sky130_fd_sc_hd functional models with UNIT_DELAY=#1 (1 ns on flops and latches, 0 ns on gates), no SDF"
     ;;
   zero)
     unit_delay=""
+    timing=(-nospecify)
     cells="sky130_fd_sc_hd functional models with UNIT_DELAY empty (0 ns on every cell), no SDF"
+    ;;
+  sdf_slow | sdf_fast)
+    unit_delay=""
+    cells="sky130_fd_sc_hd timing models with the ${delays#sdf_} corner SDF of the routed layout"
     ;;
   *)
     echo "$usage" >&2
@@ -39,77 +46,191 @@ case "$delays" in
     ;;
 esac
 
-if ! command -v poppy > /dev/null; then
-  echo "SWITCH FAIL: poppy not found" >&2
-  exit 1
-fi
+inputs=("$netlist")
+[ "$layout" = none ] || inputs+=("$layout")
+[[ "$delays" != sdf_* ]] || inputs+=("$sdf")
+for input in "${inputs[@]}"; do
+  if [ ! -f "$input" ]; then
+    echo "SWITCH FAIL: no file at $input" >&2
+    exit 1
+  fi
+done
+commands=(poppy)
+[ "$layout" = none ] || commands+=(laypnr)
+for command in "${commands[@]}"; do
+  if ! command -v "$command" > /dev/null; then
+    echo "SWITCH FAIL: $command not found" >&2
+    exit 1
+  fi
+done
 
+# ===========================================================================
 # Work folder
-# The netlist is copied first, because synthesis may rewrite it during the
-# run.
+# ===========================================================================
+
+# The netlist is copied first, because synthesis or layout may rewrite it
+# during the run.
 name=$(basename "$(dirname "$netlist")")_$(basename "$netlist" .v)
-work=build/switch/${name}_seed${seed}_${delays}
+work=$work_root/${name}_seed${seed}_${delays}
 library=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$work"
 cp "$netlist" "$work/netlist.v"
 
+# ===========================================================================
+# Measuring points
+# ===========================================================================
+
+# The westmost and eastmost registers on the ungated core tree are picked
+# from the layout, and the bench reads their clock pins through an include.
+points=$work/switch_points.svh
+if [ "$layout" = none ]; then
+  {
+    echo "localparam string WEST_NAME = \"\";"
+    echo "localparam string EAST_NAME = \"\";"
+    echo "wire west_clock = 1'b0;"
+    echo "wire east_clock = 1'b0;"
+  } > "$points"
+else
+  rm -f "$work/sinks.txt"
+  SINKS_DB=$layout SINKS_FILE=$work/sinks.txt \
+    laypnr -exit -no_init -no_splash -threads 2 -log "$work/sinks.log" \
+    scripts/switch_sinks.tcl > /dev/null || {
+      tail -3 "$work/sinks.log"
+      echo "SWITCH FAIL: no registers picked from $layout" >&2
+      exit 1
+    }
+  for side in west east; do
+    if ! awk -v side=$side '$1 == side { found = 1 } END { exit !found }' "$work/sinks.txt"; then
+      echo "SWITCH FAIL: no $side register in $work/sinks.txt" >&2
+      exit 1
+    fi
+  done
+  awk '$1 == "west" || $1 == "east" {
+         printf "localparam string %s_NAME = \"%s/%s\";\n", toupper($1), $2, $3
+         printf "wire %s_clock = dut.\\%s .%s;\n", $1, $2, $3
+       }' "$work/sinks.txt" > "$points"
+fi
+
 {
-  echo "-DFUNCTIONAL"
   echo "-DUNIT_DELAY=$unit_delay"
+  [[ "$delays" == sdf_* ]] || echo "-DFUNCTIONAL"
   echo "-v $library/primitives.v"
   echo "-v $library/sky130_fd_sc_hd.v"
   ls tb/models/*.v
+  echo "+incdir+$work"
   echo "$work/netlist.v"
   echo "tb/switch_tb.sv"
 } > "$work/files.f"
 
+if [[ "$delays" == sdf_* ]]; then
+  timing=(-sdf "typ:switch_tb.dut=$sdf" -sdf_mtm typ -tchk_report "$work/timing_checks.txt")
+fi
+
+# ===========================================================================
 # Run
+# ===========================================================================
+
 log=$work/switch.log
 echo "netlist $netlist"
 echo "sha256  $(sha256sum "$work/netlist.v" | cut -d' ' -f1)"
+echo "layout  $layout"
+[[ "$delays" != sdf_* ]] || echo "sdf     $sdf"
+[ "$layout" = none ] || sed 's/^/sinks   /' "$work/sinks.txt"
 status=0
 start=$(date +%s.%N)
-poppy sim -f "$work/files.f" --top switch_tb --timescale 1ns/1ps -nospecify \
-  --seed "$seed" --threads 2 --build-threads 2 --cache build/switch/cache \
+poppy sim -f "$work/files.f" --top switch_tb --timescale 1ns/1ps "${timing[@]}" \
+  --seed "$seed" --threads 4 --build-threads 4 --cache "$work_root/cache" \
   "+seed=$seed" "+cells=$cells" > "$log" 2>&1 || status=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
 if [ "$status" -ne 0 ]; then
   grep -v 'warning:' "$log" | tail -n 5
 fi
+grep -E '^\[sdf\]' "$log" | cut -c1-200 || true
+if [ -f "$work/timing_checks.txt" ]; then
+  unit=$(grep -oE '^\[tchk\].*unit 1(fs|ps)' "$log" | grep -oE '(fs|ps)$' || echo fs)
+  awk -F'\t' -v scale="$([ "$unit" = ps ] && echo 1e3 || echo 1e6)" '
+    NR > 1 {
+      total++
+      if ($2 ~ /sync[^.]*\.first/) {
+        first++
+      } else {
+        if (++other <= 5) printf "timing check %s on %s at %.3f ns\n", $4, $2, $1 / scale
+        if ($1 / scale > last) last = $1 / scale
+      }
+    }
+    END {
+      printf "timing checks %d violations, %d on synchronizer first stages, %d elsewhere", total, first, other
+      if (other) printf ", the last at %.3f ns", last
+      printf "\n"
+    }
+  ' "$work/timing_checks.txt"
+fi
 grep -E '^ERROR' "$log" | head -20 || true
 grep -E '^SWITCH ' "$log" | grep -vE '^SWITCH (PASS|FAIL)$' || true
 printf 'run time %.1f s, poppy exit %d, log in %s\n' "$seconds" "$status" "$log"
 
+# ===========================================================================
 # Verdict
+# ===========================================================================
+
 # The figures are checked again here, so that a run that stopped early or
 # printed nothing cannot pass.
+limit=6.1035
+
 field() {
   awk -v key="$1" 'index($0, "SWITCH " key " ") == 1 { sub("SWITCH " key " *", ""); print $1; found = 1 }
                    END { if (!found) print "none" }' "$log"
+}
+
+# The shortest pulse of a kind at a point, inside or outside the switches
+pulse_part() {
+  awk -v key="$1" -v part="$2" 'index($0, "SWITCH " key " ") == 1 {
+         for (i = 1; i < NF; i++) if ($i == part) { value = $(i + 1); sub(",", "", value) }
+       }
+       END { print (value == "" ? "none" : value) }' "$log"
 }
 
 at_least() {
   [[ "$1" =~ ^[0-9]+$ ]] && [ "$1" -ge "$2" ]
 }
 
-shortest_high=$(field "shortest high")
-shortest_low=$(field "shortest low")
-to_lf=$(field "switches HF to LF")
-to_hf=$(field "switches LF to HF")
-highs=$(field "high times")
-lows=$(field "low times")
+short() {
+  ! awk -v width="$1" -v limit="$limit" 'BEGIN { exit !(width ~ /^[0-9.]+$/ && width + 0 >= limit) }'
+}
 
 reasons=()
 [ "$status" -eq 0 ] || reasons+=("poppy exit $status")
 [ "$(grep -c '^SWITCH PASS$' "$log")" -eq 1 ] || reasons+=("the bench did not pass")
-at_least "$highs" 1 && at_least "$lows" 1 || reasons+=("no high or low time measured")
+to_lf=$(field "switches HF to LF")
+to_hf=$(field "switches LF to HF")
 at_least "$to_lf" 20 && at_least "$to_hf" 20 || reasons+=("$to_lf switches to LF and $to_hf to HF, 20 each way needed")
-for width in "$shortest_high" "$shortest_low"; do
-  if ! awk -v width="$width" 'BEGIN { exit !(width ~ /^[0-9.]+$/ && width + 0 >= 6.100) }'; then
-    reasons+=("shortest high $shortest_high ns and low $shortest_low ns against 6.100 ns")
-    break
+
+if [[ "$delays" == sdf_* ]]; then
+  sdf_line=$(grep -E '^\[sdf\]' "$log" || true)
+  if ! [[ "$sdf_line" =~ "(0 not found, 0 CELLTYPE mismatch)" && "$sdf_line" =~ "parse errors 0" ]]; then
+    reasons+=("the SDF was not annotated in full")
   fi
+fi
+
+point_keys=(root)
+[ "$layout" = none ] || point_keys+=(west east)
+for point in "${point_keys[@]}"; do
+  at_least "$(field "$point high times")" 1 && at_least "$(field "$point low times")" 1 \
+    || reasons+=("no high or low time measured at $point")
+  for kind in high low; do
+    width=$(field "$point shortest $kind")
+    short "$width" || continue
+    steady=$(pulse_part "$point shortest $kind" steady)
+    switching=$(pulse_part "$point shortest $kind" switches)
+    cause="cause unknown"
+    if [ "$switching" != none ] && awk -v a="$switching" -v b="$steady" 'BEGIN { exit !(b == "none" || a + 0 < b - 0.010) }'; then
+      cause="a runt in a switch, $switching ns against $steady ns in steady running"
+    elif [ "$steady" != none ] && short "$steady"; then
+      cause="duty-cycle distortion, steady $kind times already down to $steady ns"
+    fi
+    reasons+=("$point shortest $kind $width ns against $limit ns, $cause")
+  done
 done
 
 if [ "${#reasons[@]}" -ne 0 ]; then
