@@ -2,7 +2,7 @@
 // switch_tb.sv  Core clock switch test on the netlist
 // ---------------------------------------------------------------------------
 
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module switch_tb;
 
@@ -16,8 +16,9 @@ module switch_tb;
   localparam real JITTER     = 0.01;
   localparam real HOLD       = 1.0;
 
-  // Shortest high or low time allowed at the core root, half a ref_hf period
-  localparam int LIMIT_PS = 6100;
+  // Shortest high or low time allowed at every measuring point, half a
+  // ref_hf period
+  localparam int LIMIT_FS = 6103500;
 
   localparam logic [11:0] REG_STATUS      = 12'h004;
   localparam logic [11:0] REG_MODE        = 12'h00C;
@@ -89,9 +90,25 @@ module switch_tb;
     .scan_out      (scan_out)
   );
 
-  // The core root is the output pin of the core test mux. The instance
-  // keeps its name through synthesis and layout, while its net does not.
-  wire core_root = dut.\u_clock_root.u_core_test_mux.u_nand_out .Y;
+  // ==========================================================================
+  // Measuring points
+  // ==========================================================================
+
+  // The core root is the output of the glitch-free mux. The instance keeps
+  // its name through synthesis and layout, while its net does not.
+  wire core_root = dut.\u_clock_root.u_core_mux.u_nand_out .Y;
+
+  // The register clock pins at both ends of the strip are picked from the
+  // layout by the run script, which writes this file. It defines
+  // WEST_NAME, EAST_NAME, west_clock and east_clock.
+  `include "switch_points.svh"
+
+  localparam int POINTS = 3;
+
+  wire [POINTS-1:0] point_clock = {east_clock, west_clock, core_root};
+
+  string point_keys  [POINTS] = '{"root", "west", "east"};
+  string point_names [POINTS] = '{"u_clock_root.u_core_mux.u_nand_out/Y", WEST_NAME, EAST_NAME};
 
   // ==========================================================================
   // Reporting
@@ -113,8 +130,20 @@ module switch_tb;
     return (error === 1'b0) ? "OKAY" : (error === 1'b1) ? "ERROR" : "unknown";
   endfunction
 
-  function automatic int to_ps(real value_ns);
-    return $rtoi(value_ns * 1000.0 + 0.5);
+  // Widths are kept in fs, and printed in ns to 0.1 ps. NONE marks a
+  // figure that no pulse has set.
+  localparam int NONE = 2147483647;
+
+  function automatic int to_fs(real value_ns);
+    return $rtoi(value_ns * 1.0e6 + 0.5);
+  endfunction
+
+  function automatic string ns(int value_fs);
+    return $sformatf("%0.4f", value_fs / 1.0e6);
+  endfunction
+
+  function automatic string signed_ns(int value_fs);
+    return $sformatf("%s%0.4f", value_fs < 0 ? "-" : "+", (value_fs < 0 ? -value_fs : value_fs) / 1.0e6);
   endfunction
 
   // ==========================================================================
@@ -137,16 +166,19 @@ module switch_tb;
   // Clocks
   // ==========================================================================
 
-  // Jitter only lengthens a period. The pass limit lies 3.5 ps under the
-  // rated ref_hf half period, so a shortened half period would fail the
-  // test without any fault in the mux.
-  realtime hf_rise     = -1.0;
-  realtime lf_rise     = -1.0;
-  real     hf_current  = HF_PERIOD;
-  real     lf_current  = LF_PERIOD;
-  int      hf_half_min = 0;
-  int      lf_half_min = 0;
-  bit      clocks_on   = 0;
+  // Jitter only lengthens a period, so no source half period is shorter
+  // than the limit. Each source keeps the half period of the cycle that it
+  // drives and of the one before, set before the rising edge, so that a
+  // monitor can compare a pulse with the source pulse it came from.
+  realtime hf_rise         = -1.0;
+  realtime lf_rise         = -1.0;
+  real     hf_current      = HF_PERIOD;
+  real     lf_current      = LF_PERIOD;
+  int      hf_half_fs      = 0;
+  int      lf_half_fs      = 0;
+  int      hf_last_half_fs = 0;
+  int      lf_last_half_fs = 0;
+  bit      clocks_on       = 0;
 
   initial begin : hf_source
     int  state;
@@ -155,10 +187,12 @@ module switch_tb;
     state = seed * 7 + 1;
     #(uniform(state) * HF_PERIOD);
     forever begin
-      hf_current = HF_PERIOD * (1.0 + JITTER * uniform(state));
-      half       = hf_current / 2.0;
-      hf_rise    = $realtime;
-      ref_hf     = 1;
+      hf_current      = HF_PERIOD * (1.0 + JITTER * uniform(state));
+      half            = hf_current / 2.0;
+      hf_last_half_fs = hf_half_fs;
+      hf_half_fs      = to_fs(half);
+      hf_rise         = $realtime;
+      ref_hf          = 1;
       #(half);
       ref_hf = 0;
       #(half);
@@ -172,10 +206,12 @@ module switch_tb;
     state = seed * 7 + 2;
     #(uniform(state) * LF_PERIOD);
     forever begin
-      lf_current = LF_PERIOD * (1.0 + JITTER * uniform(state));
-      half       = lf_current / 2.0;
-      lf_rise    = $realtime;
-      ref_lf     = 1;
+      lf_current      = LF_PERIOD * (1.0 + JITTER * uniform(state));
+      half            = lf_current / 2.0;
+      lf_last_half_fs = lf_half_fs;
+      lf_half_fs      = to_fs(half);
+      lf_rise         = $realtime;
+      ref_lf          = 1;
       #(half);
       ref_lf = 0;
       #(half);
@@ -195,73 +231,133 @@ module switch_tb;
     end
   end
 
-  // Source half periods as driven
-  realtime hf_edge = -1.0;
-  realtime lf_edge = -1.0;
+  // Source high and low times as driven, index 0 for ref_hf
+  typedef struct {
+    realtime edge_at;
+    int      high_min;
+    int      high_max;
+    int      low_min;
+    int      low_max;
+  } source_stats_t;
 
-  always @(ref_hf) begin
-    if (hf_edge >= 0.0 && (hf_half_min == 0 || to_ps($realtime - hf_edge) < hf_half_min))
-      hf_half_min = to_ps($realtime - hf_edge);
-    hf_edge = $realtime;
-  end
+  source_stats_t sources [2] = '{default: '{edge_at: -1.0, high_min: NONE, high_max: 0,
+                                            low_min: NONE, low_max: 0}};
 
-  always @(ref_lf) begin
-    if (lf_edge >= 0.0 && (lf_half_min == 0 || to_ps($realtime - lf_edge) < lf_half_min))
-      lf_half_min = to_ps($realtime - lf_edge);
-    lf_edge = $realtime;
-  end
-
-  // ==========================================================================
-  // Core root monitor
-  // ==========================================================================
-
-  // Every high and low time is measured between two known edges. A return
-  // to X after the root was first known counts as a fault.
-  logic    root_value     = 1'bx;
-  realtime root_edge      = 0.0;
-  bit      root_timed     = 0;
-  int      highs          = 0;
-  int      lows           = 0;
-  int      high_min       = 0;
-  int      low_min        = 0;
-  int      high_max       = 0;
-  int      low_max        = 0;
-  realtime high_min_at    = 0.0;
-  realtime low_min_at     = 0.0;
-
-  always @(core_root) begin
+  function automatic void source_edge(bit lf, logic level);
     int width;
-    if ($isunknown(core_root)) begin
-      if (!$isunknown(root_value))
-        fail("core root went unknown");
-      root_timed = 0;
-    end else if (!$isunknown(root_value)) begin
-      width = to_ps($realtime - root_edge);
-      if (root_timed) begin
-        if (root_value === 1'b1) begin
-          highs++;
-          if (highs == 1 || width < high_min) begin
-            high_min    = width;
-            high_min_at = $realtime;
-          end
-          if (width > high_max)
-            high_max = width;
-        end else begin
-          lows++;
-          if (lows == 1 || width < low_min) begin
-            low_min    = width;
-            low_min_at = $realtime;
-          end
-          if (width > low_max)
-            low_max = width;
-        end
-        if (width < LIMIT_PS)
-          fail($sformatf("core root %s for %0.3f ns only", root_value ? "high" : "low", width / 1000.0));
+    if (sources[lf].edge_at >= 0.0) begin
+      width = to_fs($realtime - sources[lf].edge_at);
+      if (level === 1'b0) begin
+        if (width < sources[lf].high_min) sources[lf].high_min = width;
+        if (width > sources[lf].high_max) sources[lf].high_max = width;
+      end else begin
+        if (width < sources[lf].low_min) sources[lf].low_min = width;
+        if (width > sources[lf].low_max) sources[lf].low_max = width;
       end
-      root_timed = 1;
     end
-    root_value = core_root;
-    root_edge  = $realtime;
+    sources[lf].edge_at = $realtime;
+  endfunction
+
+  always @(ref_hf) source_edge(0, ref_hf);
+  always @(ref_lf) source_edge(1, ref_lf);
+
+  // ==========================================================================
+  // Pulse monitors
+  // ==========================================================================
+
+  // Every high and low time is measured between two known edges. Pulses
+  // that end in a switch window (MODE write to four clean periods of the
+  // new source) are kept apart, so that a runt can be told from duty-cycle
+  // distortion, which shows in every steady pulse.
+  //
+  // Monitoring starts when hresetn is released. Before that the mux
+  // enables may still be unknown at power-on, which is not a fault.
+  typedef struct {
+    int      highs;
+    int      lows;
+    int      high_min;
+    int      low_min;
+    realtime high_min_at;
+    realtime low_min_at;
+    int      high_max;
+    int      low_max;
+    int      steady_high_min;
+    int      steady_low_min;
+    int      switch_high_min;
+    int      switch_low_min;
+    int      skew_high_min;
+    int      skew_high_max;
+    int      skew_low_min;
+    int      skew_low_max;
+  } pulse_stats_t;
+
+  pulse_stats_t stats [POINTS] = '{default: '{
+    highs: 0, lows: 0, high_min: NONE, low_min: NONE, high_min_at: 0.0, low_min_at: 0.0,
+    high_max: 0, low_max: 0, steady_high_min: NONE, steady_low_min: NONE,
+    switch_high_min: NONE, switch_low_min: NONE,
+    skew_high_min: NONE, skew_high_max: -NONE, skew_low_min: NONE, skew_low_max: -NONE}};
+
+  bit      monitoring    = 0;
+  bit      switch_window = 0;
+  bit      live_lf       = 0;
+  realtime release_at    = 0.0;
+
+  function automatic void record_pulse(int point, logic level, int width);
+    int source;
+    if (level === 1'b1) begin
+      stats[point].highs++;
+      if (width < stats[point].high_min) begin
+        stats[point].high_min    = width;
+        stats[point].high_min_at = $realtime;
+      end
+      if (width > stats[point].high_max) stats[point].high_max = width;
+      if (switch_window) begin
+        if (width < stats[point].switch_high_min) stats[point].switch_high_min = width;
+      end else begin
+        source = live_lf ? lf_half_fs : hf_half_fs;
+        if (width < stats[point].steady_high_min) stats[point].steady_high_min = width;
+        if (width - source < stats[point].skew_high_min) stats[point].skew_high_min = width - source;
+        if (width - source > stats[point].skew_high_max) stats[point].skew_high_max = width - source;
+      end
+    end else begin
+      stats[point].lows++;
+      if (width < stats[point].low_min) begin
+        stats[point].low_min    = width;
+        stats[point].low_min_at = $realtime;
+      end
+      if (width > stats[point].low_max) stats[point].low_max = width;
+      if (switch_window) begin
+        if (width < stats[point].switch_low_min) stats[point].switch_low_min = width;
+      end else begin
+        source = live_lf ? lf_last_half_fs : hf_last_half_fs;
+        if (width < stats[point].steady_low_min) stats[point].steady_low_min = width;
+        if (width - source < stats[point].skew_low_min) stats[point].skew_low_min = width - source;
+        if (width - source > stats[point].skew_low_max) stats[point].skew_low_max = width - source;
+      end
+    end
+    if (width < LIMIT_FS)
+      fail($sformatf("%s %s for %s ns only", point_keys[point], level ? "high" : "low", ns(width)));
+  endfunction
+
+  for (genvar point = 0; point < POINTS; point++) begin : g_monitor
+    logic    value   = 1'bx;
+    realtime edge_at = 0.0;
+    bit      timed   = 0;
+
+    always @(point_clock[point]) begin
+      if (!monitoring) begin
+        timed = 0;
+      end else if ($isunknown(point_clock[point])) begin
+        fail($sformatf("%s went unknown", point_keys[point]));
+        timed = 0;
+      end else if (!$isunknown(value)) begin
+        if (timed)
+          record_pulse(point, value, to_fs($realtime - edge_at));
+        timed = 1;
+      end
+      value   = point_clock[point];
+      edge_at = $realtime;
+    end
   end
 
   // ==========================================================================
@@ -274,6 +370,7 @@ module switch_tb;
     logic [31:0] wdata;
     logic [31:0] rdata;
     logic        error;
+    int          waits;
     real         hf_phase;
     real         lf_phase;
   } transfer_t;
@@ -285,6 +382,7 @@ module switch_tb;
     transfer.wdata   = data;
     transfer.rdata   = 'x;
     transfer.error   = 1'bx;
+    transfer.waits   = 0;
     return transfer;
   endfunction
 
@@ -296,7 +394,7 @@ module switch_tb;
   endfunction
 
   // Responses are sampled at the falling edge, where the registered outputs
-  // are settled in both delay models, and the bus is driven just after the
+  // are settled in every delay model, and the bus is driven just after the
   // rising edge. An address phase is taken at the rising edge that ends a
   // ready cycle.
   task automatic bus_run(ref transfer_t list [$]);
@@ -320,8 +418,11 @@ module switch_tb;
         fail("bus transfer never completed");
         finish_run();
       end
-      if (ready !== 1'b1)
+      if (ready !== 1'b1) begin
+        if (data_index >= 0)
+          list[data_index].waits++;
         continue;
+      end
 
       // data phase ends at this edge
       if (data_index >= 0) begin
@@ -370,11 +471,12 @@ module switch_tb;
   // ==========================================================================
 
   int switches [2];
+  int at_power_on [2];
   int in_reset [2];
   int paired [2];
+  int power_on_waits  = -1;
   int refused_seconds = 0;
   int phase_bins [2][10];
-  bit live_lf = 0;
 
   // The old source's phase at the edge that loads the live select
   function automatic void count_phase(bit to_lf, transfer_t write);
@@ -390,7 +492,7 @@ module switch_tb;
   endtask
 
   // Waits for SWITCHING to clear, then checks the select and the period at
-  // the core root over four cycles.
+  // the core root over four cycles. The switch window closes at the end.
   task automatic finish_switch(bit to_lf, output bit done);
     logic [31:0] status;
     real         low;
@@ -443,19 +545,22 @@ module switch_tb;
       fail($sformatf("core root period %0.3f ns after switch to %s", wrong, source_name(to_lf)));
       return;
     end
-    live_lf = to_lf;
-    done    = 1;
+    live_lf       = to_lf;
+    switch_window = 0;
+    done          = 1;
   endtask
 
   // One MODE write, followed at once by a STATUS read that must show the
   // switch in progress
-  task automatic single_switch(bit to_lf, output bit done);
+  task automatic single_switch(bit to_lf, output bit done, output int waits);
     transfer_t list [$];
 
-    done = 0;
+    done          = 0;
+    switch_window = 1;
     list.push_back(write_of(REG_MODE, {31'd0, to_lf}));
     list.push_back(read_of(REG_STATUS));
     bus_run(list);
+    waits = list[0].waits;
     check_response(list[0], 1'b0, $sformatf("MODE write to %s", source_name(to_lf)));
     check_response(list[1], 1'b0, "STATUS read after MODE write");
     if (list[1].rdata[STATUS_SWITCHING] !== 1'b1 || list[1].rdata[STATUS_LIVE_LF] !== to_lf)
@@ -474,7 +579,8 @@ module switch_tb;
   task automatic paired_switch(bit to_lf, output bit done);
     transfer_t list [$];
 
-    done = 0;
+    done          = 0;
+    switch_window = 1;
     list.push_back(write_of(REG_MODE, {31'd0, to_lf}));
     list.push_back(write_of(REG_MODE, {31'd0, !to_lf}));
     bus_run(list);
@@ -497,39 +603,66 @@ module switch_tb;
   // Sequence
   // ==========================================================================
 
+  function automatic string figure(int value_fs);
+    return value_fs == NONE ? "none" : ns(value_fs);
+  endfunction
+
+  task automatic report_point(int point);
+    string key;
+    key = point_keys[point];
+    $display("SWITCH %-24s %0d", {key, " high times"}, stats[point].highs);
+    $display("SWITCH %-24s %0d", {key, " low times"}, stats[point].lows);
+    $display("SWITCH %-24s %s ns at %0.3f ns, steady %s ns, in switches %s ns", {key, " shortest high"},
+             figure(stats[point].high_min), stats[point].high_min_at,
+             figure(stats[point].steady_high_min), figure(stats[point].switch_high_min));
+    $display("SWITCH %-24s %s ns at %0.3f ns, steady %s ns, in switches %s ns", {key, " shortest low"},
+             figure(stats[point].low_min), stats[point].low_min_at,
+             figure(stats[point].steady_low_min), figure(stats[point].switch_low_min));
+    $display("SWITCH %-24s high %s ns, low %s ns", {key, " longest"},
+             ns(stats[point].high_max), ns(stats[point].low_max));
+    if (stats[point].skew_high_min != NONE && stats[point].skew_low_min != NONE)
+      $display("SWITCH %-24s high %s to %s ns, low %s to %s ns", {key, " distortion"},
+               signed_ns(stats[point].skew_high_min), signed_ns(stats[point].skew_high_max),
+               signed_ns(stats[point].skew_low_min), signed_ns(stats[point].skew_low_max));
+  endtask
+
   task automatic report();
     string row;
-    $display("SWITCH seed               %0d", seed);
-    $display("SWITCH cell models        %s", cell_models);
-    $display("SWITCH core root          u_clock_root.u_core_test_mux.u_nand_out/Y");
+    $display("SWITCH seed                     %0d", seed);
+    $display("SWITCH cell models              %s", cell_models);
+    for (int point = 0; point < POINTS; point++)
+      $display("SWITCH %-24s %s", {"point ", point_keys[point]}, point_names[point] == "" ? "none" : point_names[point]);
     for (int to_lf = 1; to_lf >= 0; to_lf--)
-      $display("SWITCH switches %s to %s  %0d (%0d in core reset, %0d with a refused second write)",
-               source_name(!to_lf), source_name(to_lf), switches[to_lf], in_reset[to_lf], paired[to_lf]);
-    $display("SWITCH refused writes     %0d of %0d", refused_seconds, 2 * paired_switches);
-    $display("SWITCH high times         %0d", highs);
-    $display("SWITCH low times          %0d", lows);
-    $display("SWITCH shortest high      %0.3f ns at %0.3f ns", high_min / 1000.0, high_min_at);
-    $display("SWITCH shortest low       %0.3f ns at %0.3f ns", low_min / 1000.0, low_min_at);
-    $display("SWITCH longest high       %0.3f ns", high_max / 1000.0);
-    $display("SWITCH longest low        %0.3f ns", low_max / 1000.0);
-    $display("SWITCH limit              %0.3f ns", LIMIT_PS / 1000.0);
-    $display("SWITCH shortest ref_hf    %0.3f ns", hf_half_min / 1000.0);
-    $display("SWITCH shortest ref_lf    %0.3f ns", lf_half_min / 1000.0);
+      $display("SWITCH switches %s to %s        %0d (%0d at power-on, %0d in core reset, %0d with a refused second write)",
+               source_name(!to_lf), source_name(to_lf), switches[to_lf], at_power_on[to_lf],
+               in_reset[to_lf], paired[to_lf]);
+    $display("SWITCH hresetn released         %0.3f ns", release_at);
+    $display("SWITCH power-on MODE write      %0d wait states", power_on_waits);
+    $display("SWITCH refused writes           %0d of %0d", refused_seconds, 2 * paired_switches);
+    $display("SWITCH limit                    %s ns", ns(LIMIT_FS));
+    for (int lf = 0; lf < 2; lf++)
+      $display("SWITCH %-24s high %s to %s ns, low %s to %s ns", {"source ", lf ? "ref_lf" : "ref_hf"},
+               figure(sources[lf].high_min), ns(sources[lf].high_max),
+               figure(sources[lf].low_min), ns(sources[lf].low_max));
+    for (int point = 0; point < POINTS; point++)
+      if (point_names[point] != "")
+        report_point(point);
     for (int to_lf = 1; to_lf >= 0; to_lf--) begin
       row = "";
       for (int k = 0; k < 10; k++)
         row = {row, $sformatf(" %2d", phase_bins[to_lf][k])};
-      $display("SWITCH phase to %s        %s", source_name(to_lf), row);
+      $display("SWITCH phase to %s               %s", source_name(to_lf), row);
     end
-    $display("SWITCH errors             %0d", errors);
+    $display("SWITCH errors                   %0d", errors);
   endtask
 
   task automatic finish_run();
     int expected;
     expected = single_switches + reset_switches + paired_switches;
-    if (highs == 0 || lows == 0)
-      fail("no high or low time was measured at the core root");
-    if (switches[1] < expected || switches[0] < expected)
+    for (int point = 0; point < POINTS; point++)
+      if (point_names[point] != "" && (stats[point].highs == 0 || stats[point].lows == 0))
+        fail($sformatf("no high or low time was measured at %s", point_keys[point]));
+    if (switches[1] < expected + 1 || switches[0] < expected)
       fail("not every switch completed");
     report();
     if (errors == 0)
@@ -575,6 +708,7 @@ module switch_tb;
   initial begin : sequence_run
     int          state;
     int          polls;
+    int          waits;
     bit          done;
     logic [31:0] status;
 
@@ -589,19 +723,28 @@ module switch_tb;
     clocks_on = 1;
     bus_idle(pick(state, 8, 12));
     #(HOLD);
-    hresetn = 1;
+    hresetn    = 1;
+    monitoring = 1;
+    release_at = $realtime;
+
+    // MODE write as the first access after power-on, with the core still
+    // in reset. It is held until the select's reset synchronizer releases.
+    single_switch(1, done, power_on_waits);
+    if (!done)
+      finish_run();
+    at_power_on[1]++;
     bus_idle(pick(state, 1, 4));
     #(uniform(state) * BUS_PERIOD);
     rst_n = 1;
     wait_core_ready();
     read_register(REG_STATUS, status);
-    if (status !== 32'h0)
+    if (status !== {29'd0, live_lf, 2'b00})
       fail($sformatf("STATUS 0x%08h after power-on reset", status));
 
     // Single switches at random bus cycles
     for (int k = 0; k < 2 * single_switches; k++) begin
       bus_idle(pick(state, 0, 15));
-      single_switch(!live_lf, done);
+      single_switch(!live_lf, done, waits);
       if (!done)
         finish_run();
     end
@@ -622,7 +765,7 @@ module switch_tb;
     end
     for (int k = 0; k < 2 * reset_switches; k++) begin
       bus_idle(pick(state, 0, 15));
-      single_switch(!live_lf, done);
+      single_switch(!live_lf, done, waits);
       if (!done)
         finish_run();
       in_reset[live_lf]++;
