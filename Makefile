@@ -141,14 +141,46 @@ equivalence: $(FLOW_DIR)/7_detail.odb
 # Clock switch test
 # ===========================================================================
 
+# The register pins at the strip ends are measured only on a routed netlist,
+# whose layout lies beside it. SWITCH_DELAYS takes unit, zero, sdf_slow or
+# sdf_fast.
 SWITCH_NETLIST ?= $(NETLIST)
+SWITCH_LAYOUT  ?= $(if $(filter final.v,$(notdir $(SWITCH_NETLIST))),$(dir $(SWITCH_NETLIST))final.odb,none)
 SWITCH_SEED    ?= 1
 SWITCH_DELAYS  ?= unit
+SWITCH_WORK    ?= build/switch
+SDF_DIR        ?= $(FLOW_DIR)/sdf
+SWITCH_SDF      = $(if $(filter sdf_%,$(SWITCH_DELAYS)),$(SDF_DIR)/$(SWITCH_DELAYS:sdf_%=%).sdf)
+switch_run      = SWITCH_WORK=$(SWITCH_WORK) tools/switch_test.sh $(1) $(SWITCH_SEED) $(2) $(SWITCH_LAYOUT) $(3)
 
-.PHONY: switch-test
+.PHONY: switch-test switch-test-timed switch-mutant sdf
 
-switch-test: $(SWITCH_NETLIST)
-	tools/switch_test.sh $(SWITCH_NETLIST) $(SWITCH_SEED) $(SWITCH_DELAYS)
+$(SDF_DIR)/%.sdf: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/%.spef flow/sdf.tcl flow/settings.tcl
+	mkdir -p $(SDF_DIR)
+	SDF_CORNER=$* SDF_FILE=$@ $(call layout_stage,flow/sdf.tcl,$(SDF_DIR)/$*.log) > /dev/null \
+	  || { tail -20 $(SDF_DIR)/$*.log; false; }
+
+sdf: $(SDF_DIR)/slow.sdf $(SDF_DIR)/fast.sdf
+
+switch-test: $(SWITCH_NETLIST) $(filter-out none,$(SWITCH_LAYOUT)) $(SWITCH_SDF)
+	$(call switch_run,$(SWITCH_NETLIST),$(SWITCH_DELAYS),$(SWITCH_SDF))
+
+# Both corners run even when the first fails
+switch-test-timed: $(SWITCH_NETLIST) $(filter-out none,$(SWITCH_LAYOUT)) $(SDF_DIR)/slow.sdf $(SDF_DIR)/fast.sdf
+	status=0; \
+	for corner in slow fast; do \
+	  $(call switch_run,$(SWITCH_NETLIST),sdf_$$corner,$(SDF_DIR)/$$corner.sdf) || status=1; \
+	done; \
+	exit $$status
+
+# The test must fail on a netlist whose mux enables no longer wait for
+# each other, with a runt pulse at the core root
+switch-mutant: $(SWITCH_NETLIST) $(filter-out none,$(SWITCH_LAYOUT))
+	mkdir -p $(SWITCH_WORK)/mutant
+	$(PYTHON_EXE) scripts/switch_mutant.py $(SWITCH_NETLIST) $(SWITCH_WORK)/mutant/final.v
+	$(call switch_run,$(SWITCH_WORK)/mutant/final.v,unit) > $(SWITCH_WORK)/mutant/result.txt || true
+	cat $(SWITCH_WORK)/mutant/result.txt
+	grep -q '^SWITCH FAIL: root shortest .*a runt in a switch' $(SWITCH_WORK)/mutant/result.txt
 
 # ===========================================================================
 # Flow guards
@@ -308,3 +340,95 @@ own-checks: final $(FLOW_DIR)/final.v
 	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_DIR)/final.odb
 	tools/xcheck.sh $(FLOW_DIR)/final.odb
 	$(MAKE) switch-test SWITCH_NETLIST=$(FLOW_DIR)/final.v
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_MODES   := hf lf shift
+RC_CORNERS      := slow typical fast
+HANDOFF_SESSION := flow/handoff_session.tcl flow/settings.tcl $(SDC_INPUTS)
+
+# Cell library corner of each extraction corner
+corner_slow     := ss_100C_1v60
+corner_typical  := tt_025C_1v80
+corner_fast     := ff_n40C_1v95
+
+handoff_name     = $(DESIGN)_$(1)_$(corner_$(2))
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.odb .def .gds .lef .v _pg.v) \
+                   $(foreach c,$(RC_CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN)_$(corner_$(c)).spef) \
+                   $(foreach m,$(HANDOFF_MODES),$(foreach c,$(RC_CORNERS),\
+                     $(HANDOFF_DIR)/lib/$(call handoff_name,$(m),$(c)).lib \
+                     $(HANDOFF_DIR)/sdc/$(call handoff_name,$(m),$(c)).sdc))
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports/abstract.rpt \
+                   $(foreach m,$(HANDOFF_MODES),$(foreach c,$(RC_CORNERS),\
+                     $(HANDOFF_DIR)/reports/model_$(m)_$(corner_$(c)).rpt))
+
+$(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/reports:
+	mkdir -p $@
+
+# Parasitics with the RC rules of sign-off, one corner a session
+$(FLOW_DIR)/spef/%.spef: $(FLOW_DIR)/final.odb flow/extract.tcl flow/settings.tcl flow/common.tcl | $(LOG_DIR)
+	EXTRACT_CORNER=$* $(call run_stage,extract,extract_$*)
+
+# The closing layout and its netlist as they are
+$(HANDOFF_DIR)/$(DESIGN).%: $(FLOW_DIR)/final.% | $(HANDOFF_DIR)
+	cp $< $@
+
+$(FLOW_DIR)/final.v: | $(LOG_DIR)
+
+$(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_pg.v $(HANDOFF_DIR)/reports/abstract.rpt &: \
+    $(FLOW_DIR)/final.odb flow/handoff_views.tcl flow/settings.tcl flow/common.tcl | $(HANDOFF_DIR)/reports $(LOG_DIR)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_stage,handoff_views,handoff_views)
+	cat $(HANDOFF_DIR)/reports/abstract.rpt
+
+# $(call compare_model,MODEL,MODE,CORNER,REPORT): a Liberty model against
+# the routed block in one mode and corner
+compare_model = COMPARE_MODEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) COMPARE_REPORT=$(4).new \
+                  $(call layout_stage,scripts/compare_models.tcl,$(LOG_DIR)/compare_$(2)_$(3).log) > /dev/null \
+                  || { grep FAIL $(4).new 2>/dev/null | head -20 || tail -5 $(LOG_DIR)/compare_$(2)_$(3).log; false; }; \
+                mv $(4).new $(4); tail -1 $(4)
+
+# Timing views are written one mode and corner to a session, because with
+# several corners loaded the fast model takes the slow clock-to-output.
+# $(call timing_views,MODE,CORNER)
+define timing_views
+$(HANDOFF_DIR)/lib/$(call handoff_name,$(1),$(2)).lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/$(2).spef \
+    flow/handoff_timing.tcl $(HANDOFF_SESSION) | $(HANDOFF_DIR)/lib $(LOG_DIR)
+	HANDOFF_VIEW=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_FILE=$$@ \
+	  $$(call run_stage,handoff_timing,handoff_liberty_$(1)_$(2))
+
+$(HANDOFF_DIR)/sdc/$(call handoff_name,$(1),$(2)).sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/$(2).spef \
+    flow/handoff_timing.tcl $(HANDOFF_SESSION) | $(HANDOFF_DIR)/sdc $(LOG_DIR)
+	HANDOFF_VIEW=sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_FILE=$$@ \
+	  $$(call run_stage,handoff_timing,handoff_sdc_$(1)_$(2))
+
+$(HANDOFF_DIR)/reports/model_$(1)_$(corner_$(2)).rpt: $(HANDOFF_DIR)/lib/$(call handoff_name,$(1),$(2)).lib \
+    scripts/compare_models.tcl $(HANDOFF_SESSION) | $(HANDOFF_DIR)/reports $(LOG_DIR)
+	$$(call compare_model,$$<,$(1),$(2),$$@)
+endef
+
+define corner_views
+$(HANDOFF_DIR)/spef/$(DESIGN)_$(corner_$(1)).spef: $(FLOW_DIR)/spef/$(1).spef | $(HANDOFF_DIR)/spef
+	cp $$< $$@
+endef
+
+$(foreach m,$(HANDOFF_MODES),$(foreach c,$(RC_CORNERS),$(eval $(call timing_views,$(m),$(c)))))
+$(foreach c,$(RC_CORNERS),$(eval $(call corner_views,$(c))))
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES) $(HANDOFF_REPORTS)
+	cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
+
+# Any model against the block, such as one written at another corner:
+# make model-check CHECK_MODEL=FILE CHECK_MODE=hf CHECK_CORNER=slow
+CHECK_MODE    ?= hf
+CHECK_CORNER  ?= slow
+
+.PHONY: spef handoff model-check
+
+spef:    $(foreach c,$(RC_CORNERS),$(FLOW_DIR)/spef/$(c).spef)
+handoff: $(HANDOFF_DIR)/SHA256SUMS
+
+model-check: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/$(CHECK_CORNER).spef | $(REPORT_DIR) $(LOG_DIR)
+	$(call compare_model,$(CHECK_MODEL),$(CHECK_MODE),$(CHECK_CORNER),$(REPORT_DIR)/model_check.rpt)

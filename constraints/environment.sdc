@@ -6,7 +6,11 @@
 # Ports
 # ===========================================================================
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# Timing models of the block are written without the input driver, since
+# the top brings its own.
+if {![info exists ::omit_driving_cell] || !$::omit_driving_cell} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ===========================================================================
