@@ -432,3 +432,18 @@ handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 model-check: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/$(CHECK_CORNER).spef | $(REPORT_DIR) $(LOG_DIR)
 	$(call compare_model,$(CHECK_MODEL),$(CHECK_MODE),$(CHECK_CORNER),$(REPORT_DIR)/model_check.rpt)
+
+# ===========================================================================
+# SRAM read paths
+# ===========================================================================
+
+INPUTS_sram_paths := scripts/sram_paths.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) \
+                     $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/slow.spef
+
+$(REPORT_DIR)/sram_paths.rpt: $(HASH_DIR)/sram_paths.sha
+	$(call layout_stage,scripts/sram_paths.tcl,$(LOG_DIR)/sram_paths.log) > /dev/null \
+	  || { tail -1 $(LOG_DIR)/sram_paths.log; false; }
+	cat $@
+
+.PHONY: sram-paths
+sram-paths: $(REPORT_DIR)/sram_paths.rpt
