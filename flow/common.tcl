@@ -18,6 +18,12 @@ proc open_stage {name} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+proc pad_npc_cells {} {
+  dict for {master sides} $::npc_padding {
+    set_placement_padding -masters $master -left [dict get $sides left] -right [dict get $sides right]
+  }
+}
+
 proc save_stage {name} {
   write_db  $::build_dir/$name.odb
   write_def $::build_dir/$name.def

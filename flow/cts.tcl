@@ -24,7 +24,7 @@ read_sdc $sdc_file
 source $rc_file
 set_dont_use $layout_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters $tie_cell -left $place_padding -right $place_padding
+pad_npc_cells
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -60,8 +60,8 @@ set band_y [expr {($band_low + $band_high) / 2.0}]
 # ===========================================================================
 
 # Inverters, because a clkbuf_16 stage driving 1,380 um of met3 took
-# 0.55 ns against 0.33 ns for clkinv_16. Every path has four stages, so the
-# taps keep the polarity of the root.
+# 0.55 ns against 0.33 ns for clkinv_16. Every tap sits behind an even
+# number of inverters, so the taps keep the polarity of the root.
 set trunk_cell     sky130_fd_sc_hd__clkinv_16
 set trunk_master   [$db findMaster $trunk_cell]
 set trunk_width    [um [$trunk_master getWidth]]
@@ -113,41 +113,75 @@ proc add_clock_cell {master name x y input_net} {
 }
 
 # Stage 1 sits at the root and drives the run south to the band centre.
-# Each later stage is a pair at a branch point, one cell each way, so that
-# every trunk net has one driver and one end.
-set net    [add_clock_cell $trunk_master core_trunk_1_0 \
-             [um [$root_box xCenter]] [um [$root_box yCenter]] $root_net]
+# Stage 2 is a pair there, each cell driving the run to a quarter point.
+# The four inner segments, which hold most registers, take their taps
+# from these runs through a buffer, which keeps the root's polarity. The
+# outer segments are reached by a stage-3 inverter at each quarter point
+# and a stage-4 pair at each eighth point, as in an H-tree.
+set tap_buffer  [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set centre_x    [expr {$core_llx + $core_width / 2.0}]
+set segment     [expr {$core_width / 8.0}]
+set tap_nets    [lrepeat 8 ""]
+
+set net [add_clock_cell $trunk_master core_trunk_1_0 \
+          [um [$root_box xCenter]] [um [$root_box yCenter]] $root_net]
 lappend trunk_nets $net
-set points [list [expr {$core_llx + $core_width / 2.0}]]
-set nets   [list $net]
-set span   [expr {$core_width / 4.0}]
-foreach stage {2 3 4} {
-  set next_points {}
-  set next_nets   {}
-  foreach x $points net $nets {
-    foreach side {-1 1} {
-      set name core_trunk_${stage}_[llength $next_nets]
-      set place_x [expr {$x + $side * $trunk_width}]
-      set out [add_clock_cell $trunk_master $name $place_x $band_y $net]
-      lappend next_nets   $out
-      lappend next_points [expr {$x + $side * $span}]
-      lappend trunk_nets  $out
-    }
+
+foreach side {-1 1} index {0 1} {
+  set run [add_clock_cell $trunk_master core_trunk_2_$index \
+            [expr {$centre_x + $side * $trunk_width}] $band_y $net]
+  lappend trunk_nets $run
+
+  foreach step {0 1} {
+    set seg [expr {$side < 0 ? 3 - $step : 4 + $step}]
+    set tap [add_clock_cell $tap_buffer core_tap_$seg \
+              [expr {$core_llx + ($seg + 0.5) * $segment}] $band_y $run]
+    lset tap_nets $seg $tap
+    lappend trunk_nets $tap
   }
-  set points $next_points
-  set nets   $next_nets
-  set span   [expr {$span / 2.0}]
+
+  set outer [add_clock_cell $trunk_master core_trunk_3_$index \
+              [expr {$centre_x + $side * 2.0 * $segment}] $band_y $run]
+  lappend trunk_nets $outer
+  set eighth [expr {$centre_x + $side * 3.0 * $segment}]
+  foreach pair_side {-1 1} {
+    set seg [expr {$side < 0 ? ($pair_side < 0 ? 0 : 1) : ($pair_side < 0 ? 6 : 7)}]
+    set tap [add_clock_cell $trunk_master core_tap_$seg \
+              [expr {$eighth + $pair_side * $trunk_width}] $band_y $outer]
+    lset tap_nets $seg $tap
+    lappend trunk_nets $tap
+  }
 }
-set tap_nets $nets
 
 # ===========================================================================
 # Sinks to their nearest tap
 # ===========================================================================
 
+proc group_span {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+               [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Items are {x y iterm}; returns groups of at most size items and span um
+proc split_groups {items size span} {
+  lassign [group_span $items] dx dy
+  if {[llength $items] <= 1 || ([llength $items] <= $size && $dx + $dy <= $span)} {
+    return [list $items]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [split_groups [lrange $sorted $half end] $size $span]]
+}
+
+
 # A clock gate with a tree of registers behind it (a lane) gets its own
-# stage-4 cell beside the tap cell, so that it is the first level under the
-# tap. Under the local tree it would sit two levels down, and the tree
-# builder would pad every other branch of that tap to match.
+# copy of the tap cell, on the same input, so that it is the first level
+# under the tap. Under the local tree it would sit two levels down, and
+# every other branch of that tap would be padded to match.
 set segment [expr {$core_width / [llength $tap_nets]}]
 set sinks {}
 foreach iterm [$root_net getITerms] {
@@ -169,7 +203,7 @@ foreach iterm $sinks {
     if {![dict exists $gate_nets $tap]} {
       set tap_cell [[$target getFirstOutput] getInst]
       set tap_box  [$tap_cell getBBox]
-      dict set gate_nets $tap [add_clock_cell $trunk_master core_gate_$tap \
+      dict set gate_nets $tap [add_clock_cell [$tap_cell getMaster] core_gate_$tap \
         [um [$tap_box xCenter]] $band_y [[$tap_cell findITerm A] getNet]]
       lappend trunk_nets [dict get $gate_nets $tap]
     }
@@ -179,6 +213,48 @@ foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $target
   dict incr branch_sinks [$target getName]
+}
+
+# An inner segment with more sinks than two local levels serve well gets
+# further tap buffers on its run, and its sinks are split between them by
+# area. A buffer's input adds little load to the run.
+set tap_sinks_max 1400
+foreach net $tap_nets {
+  set tap_cell [[$net getFirstOutput] getInst]
+  if {[$tap_cell getMaster] ne $tap_buffer} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      lappend loads [list [um [$box xCenter]] [um [$box yCenter]] $iterm]
+    }
+  }
+  set parts [expr {int(ceil([llength $loads] / double($tap_sinks_max)))}]
+  if {$parts < 2} {
+    continue
+  }
+  set size   [expr {int(ceil([llength $loads] / double($parts)))}]
+  set groups [split_groups $loads $size 1e9]
+  foreach group [lrange $groups 1 end] {
+    set x 0.0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 0]}]
+    }
+    set name [$tap_cell getName]_[llength $trunk_nets]
+    set split_net [add_clock_cell $tap_buffer $name [expr {$x / [llength $group]}] $band_y \
+      [[$tap_cell findITerm A] getNet]]
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    dict set branch_sinks [$split_net getName] [llength $group]
+    dict incr branch_sinks [$net getName] [expr {-[llength $group]}]
+    lappend trunk_nets $split_net
+    lappend tap_nets   $split_net
+  }
 }
 set branch_nets [concat $tap_nets [dict values $gate_nets]]
 
@@ -212,9 +288,6 @@ set trunk_names [lmap net $trunk_nets {$net getName}]
 foreach name $trunk_names {
   assign_ndr -ndr clock_trunk -net $name
 }
-# The trunk cells keep their size and place. Their nets stay free, since
-# the delay cells that balance the taps are hung on the tap nets.
-set_dont_touch [lmap inst $trunk_insts {$inst getName}]
 
 # ===========================================================================
 # Local trees
@@ -239,30 +312,120 @@ foreach cell {u_clock_root.u_bus_test_mux.u_nand_out
 }
 set other_nets [lmap net $other_nets {$net getName}]
 
-# Clusters of up to 32 sinks within 100 um gave the shortest local trees,
-# 0.05 to 0.15 ns shorter than larger clusters
-set tree_args {
-  -buf_list   {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-  -root_buf   sky130_fd_sc_hd__clkbuf_16
-  -apply_ndr  none
-  -sink_clustering_size         32
-  -sink_clustering_max_diameter 100
+# The tree builder splits each tap's area in two at every level, which
+# took five buffer levels under a tap of 3,000 registers. The core's local
+# trees are built here instead, by clustering: leaf buffers over groups of
+# sinks, then mid buffers over groups of leaves, until the tap or gate can
+# drive what is left. Groups are split in halves across their longer side,
+# so they stay compact and about equal in load.
+# Each branch is built with each set of limits below and keeps the one
+# with the earliest latest sink. A set gives, for each level from the
+# leaves up, the items per buffer and the largest span of a group (um,
+# width plus height), then the most buffers that the tap or gate drives.
+set tap_options {
+  {{32 150.0} {10 300.0} {8 800.0} {8 100000.0}}  6
+  {{32 150.0} {10 300.0} {8 800.0} {8 100000.0}}  12
+  {{40 180.0} {14 500.0} {8 100000.0}}            10
+}
+set gate_options {
+  {{32 150.0} {10 300.0} {8 100000.0}}  4
+  {{32 150.0} {10 300.0} {8 100000.0}}  8
+  {{40 180.0} {14 500.0} {8 100000.0}}  12
+}
+set leaf_cells  {16 sky130_fd_sc_hd__clkbuf_8 32 sky130_fd_sc_hd__clkbuf_16}
+set mid_cell    sky130_fd_sc_hd__clkbuf_16
+
+# Clock gates among the sinks join the tree one level up, since a gate
+# delays its registers about as much as a buffer level
+proc build_local_tree {net prefix tree_levels limit} {
+  global block db leaf_cells mid_cell
+
+  set items {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set item [list [um [$box xCenter]] [um [$box yCenter]] $iterm]
+      if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $item
+      } else {
+        lappend items $item
+      }
+    }
+  }
+
+  set created {}
+  set level 0
+  while {1} {
+    if {$level == 1} {
+      lappend items {*}$gates
+      set gates {}
+    }
+    lassign [lindex $tree_levels [expr {min($level, [llength $tree_levels] - 1)}]] size span
+    lassign [group_span [concat $items $gates]] dx dy
+    set count [llength [concat $items $gates]]
+    if {$level == 0 && $count <= $size && $dx + $dy <= $span} {
+      break
+    }
+    if {$level > 0 && $count <= $limit} {
+      break
+    }
+    if {[llength $items] == 0} {
+      incr level
+      continue
+    }
+    set next {}
+    set index 0
+    foreach group [split_groups $items $size $span] {
+      set master $mid_cell
+      if {$level == 0} {
+        foreach {most cell} $leaf_cells {
+          if {[llength $group] <= $most} {
+            set master $cell
+            break
+          }
+        }
+      }
+      set x 0.0
+      set y 0.0
+      foreach item $group {
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set out [add_clock_cell [$db findMaster $master] ${prefix}_${level}_[incr index] $x $y $net]
+      set inst [[$out getFirstOutput] getInst]
+      lappend created $inst
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      lappend next [list $x $y [$inst findITerm A]]
+    }
+    set items $next
+    incr level
+  }
+  return [list $level $created]
 }
 
-# The lane trees are built first, so that the tap trees are built with
-# their delay known
-if {[llength $gated_nets] > 0} {
-  clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
+# Takes a trial tree out again, leaves first
+proc remove_tree {cells} {
+  foreach inst [lreverse $cells] {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 }
-clock_tree_synthesis -clk_nets [concat [lmap net $tap_nets {$net getName}] $other_nets] {*}$tree_args
 
-# ===========================================================================
-# One latency target
-# ===========================================================================
-
-# The tree builder balances each net on its own. The branches are brought
-# to the latest of them by delay cells at their roots, tried largest
-# first and kept where they do not overshoot.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -295,6 +458,64 @@ proc branch_arrival {net} {
   return $latest
 }
 
+# Gated trees first, since their gates' arrival counts in the tap trees
+set local_cells  {}
+set local_levels [dict create]
+set local_choice [dict create]
+set branch_names [dict create]
+foreach net [dict values $gate_nets] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      dict set branch_names [[[$iterm getInst] findITerm GCLK] getNet] [$net getName]
+    }
+  }
+}
+foreach net [concat [lmap name $gated_nets {$block findNet $name}] $tap_nets [dict values $gate_nets]] {
+  set options $tap_options
+  set prefix  [$net getName]
+  set branch  $net
+  if {[dict exists $branch_names $net]} {
+    set options $gate_options
+    set prefix  [string map {. _ [ _ ] _ $ _ \\ _} [$net getName]]
+  }
+  set best ""
+  set index 0
+  foreach {levels limit} $options {
+    incr index
+    lassign [build_local_tree $net $prefix $levels $limit] count cells
+    estimate_parasitics -placement
+    set arrival [branch_arrival $net]
+    if {$best eq "" || $arrival < [lindex $best 0]} {
+      set best [list $arrival $index $levels $limit]
+    }
+    remove_tree $cells
+  }
+  lassign $best arrival index levels limit
+  lassign [build_local_tree $net $prefix $levels $limit] count cells
+  lappend local_cells {*}$cells
+  dict set local_levels [$net getName] $count
+  dict set local_choice [$net getName] $index
+}
+estimate_parasitics -placement
+detailed_placement
+
+# hclk and the reference branches keep the tree builder's trees
+set tree_args {
+  -buf_list   {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  -root_buf   sky130_fd_sc_hd__clkbuf_16
+  -apply_ndr  none
+  -sink_clustering_size         32
+  -sink_clustering_max_diameter 100
+}
+clock_tree_synthesis -clk_nets $other_nets {*}$tree_args
+
+# ===========================================================================
+# One latency target
+# ===========================================================================
+
+# The tree builder balances each net on its own. The branches are brought
+# to the latest of them by delay cells at their roots, tried largest
+# first and kept where they do not overshoot.
 # Each branch takes the largest delay cells that keep it at or under the
 # target
 set pad_cells {
@@ -311,29 +532,26 @@ foreach net $branch_nets {
 }
 set latency_target [tcl::mathfunc::max {*}[dict values $before]]
 
+# A tap drives a wide net, so the delay cells go in front of its cell,
+# where they drive one input
 set pad_insts {}
 foreach net $branch_nets {
   set latest [dict get $before [$net getName]]
+  set driver [[$net getFirstOutput] getInst]
+  set input_pin [$driver findITerm A]
   foreach pad $pad_cells {
     while {1} {
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      set load_box [[[lindex $loads 0] getInst] getBBox]
+      set input_net [$input_pin getNet]
       set name [$net getName]_pad_[llength $pad_insts]
       set pad_net [odb::dbNet_create $block ${name}_out]
       $pad_net setSigType CLOCK
       set inst [odb::dbInst_create $block [$db findMaster $pad] $name]
-      [$inst findITerm A] connect $net
+      [$inst findITerm A] connect $input_net
       [$inst findITerm X] connect $pad_net
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $pad_net
-      }
-      $inst setLocation [$load_box xMin] [$load_box yMin]
+      $input_pin disconnect
+      $input_pin connect $pad_net
+      set box [$driver getBBox]
+      $inst setLocation [$box xMin] [$box yMin]
       $inst setPlacementStatus PLACED
 
       estimate_parasitics -placement
@@ -344,10 +562,8 @@ foreach net $branch_nets {
         continue
       }
 
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-      }
+      $input_pin disconnect
+      $input_pin connect $input_net
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $pad_net
       estimate_parasitics -placement
@@ -361,9 +577,9 @@ foreach net $branch_nets {
   dict set after [$net getName] [branch_arrival $net]
 }
 detailed_placement
-if {[llength $pad_insts] > 0} {
-  set_dont_touch [lmap inst $pad_insts {$inst getName}]
-}
+
+# The trunk, its taps and the delay cells keep their size and place
+set_dont_touch [lmap inst [concat $trunk_insts $pad_insts] {$inst getName}]
 
 # ===========================================================================
 # Timing repair
@@ -418,12 +634,18 @@ foreach inst $trunk_insts {
 }
 
 puts $report ""
-puts $report [format "%-16s %7s %12s %12s" branch sinks "latest (ns)" "padded (ns)"]
+puts $report [format "%-20s %7s %7s %7s %12s %12s" branch sinks levels option "latest (ns)" "padded (ns)"]
 foreach net $branch_nets {
   set name [$net getName]
-  puts $report [format "%-16s %7d %12.3f %12.3f" $name [dict get $branch_sinks $name] \
-    [dict get $before $name] [dict get $after $name]]
+  puts $report [format "%-20s %7d %7d %7d %12.3f %12.3f" $name [dict get $branch_sinks $name] \
+    [dict get $local_levels $name] [dict get $local_choice $name] [dict get $before $name] [dict get $after $name]]
 }
+puts $report ""
+puts $report [format "%-40s %7s %7s" "gated net" levels option]
+foreach name $gated_nets {
+  puts $report [format "%-40s %7d %7d" $name [dict get $local_levels $name] [dict get $local_choice $name]]
+}
+report_line $report "local tree cells" [llength $local_cells]
 close $report
 
 save_stage 8_cts

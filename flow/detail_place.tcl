@@ -8,7 +8,7 @@ source flow/common.tcl
 open_stage 6_stitch
 
 # Tie cells beside some cells break npc.2, so they keep a free site each side
-set_placement_padding -masters $tie_cell -left $place_padding -right $place_padding
+pad_npc_cells
 
 detailed_placement
 optimize_mirroring

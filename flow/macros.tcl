@@ -15,6 +15,8 @@ set core_urx [um [$core xMax]]
 set core_ury [um [$core yMax]]
 set core_centre [expr {($core_llx + $core_urx) / 2.0}]
 set site_width  [um [[lindex [$block getRows] 0] getSpacing]]
+set row_height  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set edge_gap    [expr {$macro_edge_rows * $row_height}]
 
 # ===========================================================================
 # Find the macros by master and instance path
@@ -98,7 +100,7 @@ foreach {row orient west east} $macro_rows {
   foreach name [lreverse $west] {
     set inst [dict get $macros $name]
     set x [snap_x [expr {$west_edge - [macro_width $inst]}]]
-    set y [expr {$row eq "north" ? $core_ury - [macro_height $inst] : $core_lly}]
+    set y [expr {$row eq "north" ? $core_ury - [macro_height $inst] - $edge_gap : $core_lly + $edge_gap}]
     place_sram $inst $orient $x $y
     set west_edge [expr {$x - $channel}]
   }
@@ -106,7 +108,7 @@ foreach {row orient west east} $macro_rows {
   foreach name $east {
     set inst [dict get $macros $name]
     set x [snap_x $east_edge]
-    set y [expr {$row eq "north" ? $core_ury - [macro_height $inst] : $core_lly}]
+    set y [expr {$row eq "north" ? $core_ury - [macro_height $inst] - $edge_gap : $core_lly + $edge_gap}]
     place_sram $inst $orient $x $y
     set east_edge [expr {$x + [macro_width $inst] + $channel}]
   }
@@ -136,9 +138,9 @@ foreach {row orient west east} $macro_rows {
       puts "ERROR: $name lies outside the core"
       incr failures
     }
-    set flush [expr {$row eq "north" ? abs($ury - $core_ury) : abs($lly - $core_lly)}]
-    if {$flush > 0.001} {
-      puts "ERROR: $name is not flush with the core edge"
+    set gap [expr {$row eq "north" ? $core_ury - $ury : $lly - $core_lly}]
+    if {abs($gap - $edge_gap) > 0.001} {
+      puts "ERROR: $name stands [format %.2f $gap] um from the core edge, not $edge_gap um"
       incr failures
     }
 

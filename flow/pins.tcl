@@ -46,8 +46,10 @@ proc middle_channel {row_y} {
   return [list [expr {$west + $::pin_edge_clear}] [expr {$east - $::pin_edge_clear}]]
 }
 
-lassign [middle_channel [expr {$core_ury - 1.0}]] north_llx north_urx
-lassign [middle_channel [expr {$core_lly + 1.0}]] south_llx south_urx
+# Each row is probed 100 um inside the core, below the rows that the macros
+# leave free along the core edge
+lassign [middle_channel [expr {$core_ury - 100.0}]] north_llx north_urx
+lassign [middle_channel [expr {$core_lly + 100.0}]] south_llx south_urx
 set regions [dict create \
   top    [format "top:%.2f-%.2f"    $north_llx $north_urx] \
   bottom [format "bottom:%.2f-%.2f" $south_llx $south_urx] \

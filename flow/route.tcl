@@ -16,7 +16,7 @@ set summary [open $report_dir/route.rpt w]
 set block [ord::get_db_block]
 
 # Antenna diodes are legalized as they go in
-set_placement_padding -masters $tie_cell -left $place_padding -right $place_padding
+pad_npc_cells
 
 proc seconds_since {start} {
   return [format %.0f [expr {([clock milliseconds] - $start) / 1000.0}]]
@@ -146,10 +146,15 @@ save_stage 9_route
 
 set start [clock milliseconds]
 
-# These cells have nitride poly cut set back from a cell edge, and a decap
-# beside them breaks npc.2 (0.27 um). Each free site next to one gets a
-# plain fill_1, which has none.
-set npc_cells [list $tie_cell sky130_fd_sc_hd__and2_0]
+# The padded cells keep a free site beside them, and a decap there would
+# break npc.2 (0.27 um). Each free site next to one gets a plain fill_1,
+# which has no nitride poly cut.
+set npc_cells [dict keys $npc_padding]
+
+# The blockages beside the port 1 ties have kept their sites free
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 set fill_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
 set site_width  [$fill_master getWidth]
@@ -209,7 +214,9 @@ foreach inst [$block getInsts] {
     dict lappend occupied $y $x [expr {$x + $site_width}]
   }
 }
-set_placement_padding -masters $tie_cell -left 0 -right 0
+foreach master $npc_cells {
+  set_placement_padding -masters $master -left 0 -right 0
+}
 
 # Decap in every gap of three sites or more, plain fill in the rest
 filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2}

@@ -119,7 +119,7 @@ foreach name [dict keys $flops] {
       set pin  [[$iterm getMTerm] getName]
       if {$pin eq "D" && [dict exists $flops [plain_name $load]]} {
         set second [plain_name $load]
-      } elseif {$pin eq "A" && [regexp {__(buf|inv)_\d+$} [[$load getMaster] getName] -> kind]} {
+      } elseif {$pin eq "A" && [regexp {__(?:clk)?(buf|inv)_\d+$} [[$load getMaster] getName] -> kind]} {
         lappend nets [[$load findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
       }
     }

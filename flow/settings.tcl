@@ -107,6 +107,15 @@ set macro_roles {
 set channel_min       60.0
 set macro_halo        4.0
 
+# Port 1 of every macro is tied off, with pins on all four edges. Each
+# group of pins gets a tie cell placed by script beside it. The groups on
+# the outer edge are reached from the channel at the macro's corner, along
+# the die margin. Rows between the macros and the core edge would need
+# seven rows (pieces with less than 14 um free are dropped when rows are
+# cut), which narrowed the band until global routing overflowed.
+set macro_edge_rows   0
+set port1_tie_reach   120.0
+
 # Read data registers of the SRAM wrappers (wrapper path, then this name)
 set capture_register  rdata
 set capture_distance  150.0
@@ -153,6 +162,15 @@ set place_density     0.60
 set place_padding     1
 set tie_cell          sky130_fd_sc_hd__conb_1
 
+# Nitride poly cut of these cells comes within 0.27 um of a neighbour's
+# when they abut (npc.2): conb_1 on either side, and2_0 on its left, which
+# is its right once the legalizer flips it. The legalizer keeps a free site
+# on both sides, which the fill stage fills with fill_1.
+set npc_padding {
+  sky130_fd_sc_hd__conb_1  {left 1 right 1}
+  sky130_fd_sc_hd__and2_0  {left 1 right 1}
+}
+
 # Core clock root: the glitch-free mux, its synchronizers and the test muxes
 # of the core and both reference branches, in the middle of the north row
 set clock_root_cells {
@@ -163,7 +181,9 @@ set clock_root_cells {
   u_clock_root.u_core_mux.*
   u_clock_root.u_core_test_mux.*
 }
-set clock_root_depth  200.0
+# It sits 60 um below the reference pins, so that their buffers drive short
+# nets, and the first trunk stage takes the run down to the band
+set clock_root_depth  60.0
 set clock_root_size   30.0
 
 # hclk root: the bus test mux, held beside the hclk pin at the west end so

@@ -32,6 +32,8 @@ set utilization_margin  0.02
 set die_margin_min      12.0
 set channel_min_target  60.0
 set flush_tolerance     0.01
+set edge_rows_target    0
+set tie_reach_target    120.0
 set signal_layer_range  {met1 met2 met3 met4}
 
 # Macro rows west to east, with the orientation that faces port 0 to the band
@@ -64,6 +66,10 @@ expect [expr {$signal_layers eq "met1-met4"}] \
 foreach layer [concat [split $clock_layers -] $pin_hor_layer $pin_ver_layer] {
   expect [expr {$layer in $signal_layer_range}] "settings: $layer is a signal layer"
 }
+expect [expr {$macro_edge_rows == $edge_rows_target}] \
+  "settings: $macro_edge_rows rows between each macro and the core edge"
+expect [expr {$port1_tie_reach <= $tie_reach_target}] \
+  "settings: port 1 ties within $port1_tie_reach um"
 foreach {row orient names} $target_rows {
   set target_orient($row) $orient
 }
@@ -107,6 +113,8 @@ set core_lly [um [$core yMin]]
 set core_urx [um [$core xMax]]
 set core_ury [um [$core yMax]]
 set core_area [expr {($core_urx - $core_llx) * ($core_ury - $core_lly)}]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set edge_gap   [expr {$edge_rows_target * $row_height}]
 
 puts [format "die   %.2f x %.2f um, core %.2f x %.2f um" \
   [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] \
@@ -196,11 +204,11 @@ foreach {row orient names} $target_rows {
 
     expect [expr {[$inst getOrient] eq $orient}] "macro $name in [$inst getOrient]"
     if {$row eq "north"} {
-      expect [expr {abs($ury - $core_ury) <= $flush_tolerance}] \
-        [format "macro %s flush with the north core edge (%.2f um)" $name [expr {$core_ury - $ury}]]
+      expect [expr {abs($core_ury - $ury - $edge_gap) <= $flush_tolerance}] \
+        [format "macro %s %.2f um from the north core edge" $name [expr {$core_ury - $ury}]]
     } else {
-      expect [expr {abs($lly - $core_lly) <= $flush_tolerance}] \
-        [format "macro %s flush with the south core edge (%.2f um)" $name [expr {$lly - $core_lly}]]
+      expect [expr {abs($lly - $core_lly - $edge_gap) <= $flush_tolerance}] \
+        [format "macro %s %.2f um from the south core edge" $name [expr {$lly - $core_lly}]]
     }
     expect [expr {$llx >= $core_llx && $urx <= $core_urx}] "macro $name inside the core"
 
@@ -226,7 +234,7 @@ set north_bottom $core_ury
 set south_top    $core_lly
 foreach entry $macro_boxes {
   lassign $entry name llx lly urx ury
-  if {$ury >= $core_ury - $flush_tolerance} {
+  if {$ury >= $core_ury - $edge_gap - $flush_tolerance} {
     set north_bottom [expr {min($north_bottom, $lly)}]
   } else {
     set south_top [expr {max($south_top, $ury)}]
@@ -379,6 +387,56 @@ foreach bterm [$block getBTerms] {
   }
 }
 expect [expr {$stitched == 8}] "scan chains stitched to scan_out: $stitched of 8"
+
+# ===========================================================================
+# Port 1 ties
+# ===========================================================================
+
+# Every port 1 pin of a macro is held by a tie cell of its own group, which
+# stands beside the pins, so that no constant net runs along the margin
+proc box_distance {a b} {
+  set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+  set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+  return [um [expr {$dx + $dy}]]
+}
+
+set port1_pins  0
+set port1_far   {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(clk1|csb1|addr1\[\d+\])$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    incr port1_pins
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set tie [$other getInst]
+        }
+      }
+    }
+    if {$tie eq "" || [[$tie getMaster] getName] ne $tie_cell} {
+      lappend port1_far "$pin: not driven by a tie cell"
+      continue
+    }
+    set distance [box_distance [$iterm getBBox] [$tie getBBox]]
+    if {$distance > $tie_reach_target} {
+      lappend port1_far [format "%s: tie %s %.1f um away" $pin [$tie getName] $distance]
+    }
+  }
+}
+expect [expr {$port1_pins > 0 && [llength $port1_far] == 0}] \
+  [format "port 1 pins with a tie within %.0f um: %d of %d" $tie_reach_target \
+    [expr {$port1_pins - [llength $port1_far]}] $port1_pins]
+foreach entry [lrange $port1_far 0 9] {
+  puts "      $entry"
+}
 
 # ===========================================================================
 # Verdict
