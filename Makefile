@@ -324,22 +324,40 @@ $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb flow/netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ $(call layout_stage,flow/netlist.tcl,$(LOG_DIR)/final_netlist.log) > /dev/null
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_LOG := build/signoff/$(DESIGN).log
+CELL_GDS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks npc-check
 
 # Every stage from a clean checkout to GDS, the sign-off command, then the
-# project's own checks of what it does not measure. The own checks run even
-# when the command reports misses, and make fails if any of them does.
+# project's own checks of what it does not measure. The own checks run
+# after any verdict, and make fails unless the verdict is SIGNOFF PASS and
+# every own check passed.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 10 || true
-	$(MAKE) own-checks
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 10 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1 || true); \
+	echo "verdict: $${verdict:-none}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	exit $$status
 
-own-checks: final $(FLOW_DIR)/final.v
-	$(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
-	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb
-	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_DIR)/final.odb
-	tools/xcheck.sh $(FLOW_DIR)/final.odb
-	$(MAKE) switch-test SWITCH_NETLIST=$(FLOW_DIR)/final.v
+npc-check: $(FLOW_DIR)/final.def
+	$(PYTHON_EXE) scripts/check_npc.py --def $< --gds $(CELL_GDS) $(addprefix --lef ,$(GDS_LEFS))
+
+# Each own check runs even when one before it failed
+own-checks: final $(FLOW_DIR)/final.v $(foreach c,slow typical fast,$(FLOW_DIR)/spef/$(c).spef)
+	status=0; \
+	$(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || status=1; \
+	$(MAKE) npc-check || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF_DIR=$(FLOW_DIR)/spef || status=1; \
+	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_DIR)/final.odb || status=1; \
+	tools/xcheck.sh $(FLOW_DIR)/final.odb || status=1; \
+	$(MAKE) switch-test SWITCH_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) sram-paths || status=1; \
+	echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 # ===========================================================================
 # Hand-off views
