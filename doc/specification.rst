@@ -308,6 +308,20 @@ register. Every reset synchronizer is bypassed while test_mode is 1, to
 avoid a domain being reset by chain data passing through it. scan_en opens
 each clock gate through its test enable.
 
+In mode shift every port is timed against scan_clk, and the port
+registers must see it within 1.2 ns of their mean. scan_clk enters at the
+east edge and reaches the test muxes of the core root and the reference
+branches in the middle of the north row, and that of the hclk root at the
+west end, over a buffered net of 5.5 mm. The roots' own trees differ as
+well, so the hclk root's port registers saw scan_clk about 3.9 ns after
+the core root's. The flow therefore measures, at the slow corner in mode
+shift, the mean arrival of the port registers behind each root (the
+synchronizers, for a reference branch), and puts delay cells on the scan
+leg of each earlier test mux until its mean is within 0.05 ns of the
+latest. The functional legs are untouched, so the insertion in modes hf
+and lf does not change. Shift hold is repaired after this, at both
+corners.
+
 7.5 Resets
 ----------
 
@@ -485,26 +499,40 @@ registers under the north pins. Each lane is placed below its history
 bank, and the beam output sits between the delay banks above the south
 pins.
 
-Macros sit flush with the core edge, because a row of less than 14 um
-between a macro and the edge gets no tap cells. Channels between macros
-are at least 60 um wide. Each macro has its port 0 clock, select, write
-enable and upper address pins on its west edge and port 1 pins on its east
-edge. Both sides need room for pin access and for the cells that tie
-port 1. The north row takes 3,692 um of macros and 300 um of channels,
-which leaves about 1,550 um of the core width for the two ends and the
-center gap.
+Macros sit flush with the core edge, because a row piece with less than
+14 um free beside a macro is dropped when rows are cut, and gets no tap
+cells. Channels between macros are at least 60 um wide. Each macro has its
+port 0 clock, select, write enable and upper address pins on its west edge
+and port 1 pins on its east edge. Both sides need room for pin access and
+for the cells that tie port 1. The north row takes 3,692 um of macros and
+300 um of channels, which leaves about 1,550 um of the core width for the
+two ends and the center gap.
 
-9.3 Die margin
---------------
+9.3 Die margin and port 1 ties
+------------------------------
 
 The die extends at least 12 um beyond the core on every side. Since the
 macros are flush with the core edge, some port 1 pins face the boundary:
 clk1, addr1[0] and addr1[1] of each 512x32 macro and clk1 and addr1[0] of
-each 256x32 macro, 24 met4 pins in all. They can only be reached from
-outside the macro. Each is tied with a short met4 stub into the margin
-and a met3 run along the edge to a tie cell in the nearest channel. At a
-met3 pitch of 0.68 um, 12 um gives about 17 tracks for these wires and
-their spacing to the die edge.
+each 256x32 macro. They can only be reached from outside the macro, along
+the margin. At a met3 pitch of 0.68 um, 12 um gives about 17 tracks for
+these wires and their spacing to the die edge.
+
+Port 1 of every macro is tied off, and the tie nets must meet the slew
+limit like any other net. The pins of each macro are therefore taken in
+groups of one value on one edge, no longer than 120 um, and each group gets
+a tie cell of its own, placed by script before global placement in the
+free row nearest to it, one row clear of the macro halo. The cell is
+fixed, with a free site held on each side until fill. A group on the outer
+edge is reached from the channel at the macro's corner. Every port 1 pin
+must lie within 140 um of its tie cell, and the floorplan check holds this
+rule. Other constant inputs get a tie cell each, placed at the load.
+
+Seven rows between each macro and the core edge were tried first, which
+would have put every tie beside its pins. Fewer rows are dropped when rows
+are cut, and seven narrowed the band by 38 um, so that global routing
+overflowed in 1,946 gcells around the band center against 441 with flush
+macros (runs C6 and C8 of the run log).
 
 9.4 Pins
 --------
@@ -528,77 +556,76 @@ east   scan_clk, scan_en, test_mode, scan_in, scan_out                 19     al
 --------------
 
 The core root (glitch-free mux, then test mux) sits in the gap between the
-tap banks. A designed trunk runs south from it to the center of the band,
-and from there a binary H-tree runs east and west along the band on met3 at
-double width and spacing. Eight tap points sit at the centers of the eight
-equal segments of the band, 692 um apart and 346 um from each end. Every
-tap point has the same number of buffer stages and the same wire length
-from the root. The south run of the trunk is on met4, also at double width
-and spacing. The lane and bank clock gates are the first level under
-their tap point, and the tree builder builds the local trees from the tap
-points to one common latency target. The hclk tree stays at the west end.
+tap banks, 60 um below the reference pins, so that their buffers drive
+short nets. A designed trunk of clkinv_16 stages runs south from it to the
+center of the band, where a pair of stage-2 inverters drives a run to each
+quarter point along the band. The trunk nets are on met3 and met4 at double
+width and spacing.
 
-Each trunk stage drives a long run, because wide met3 has little wire
-delay and an extra buffer stage costs about 0.4 ns. The trunk stages are listed
-below for the 5540 um core.
+The band is cut into eight segments of 690 um. The four inner segments
+hold most of the 10,300 core registers, and take their taps from the
+stage-2 runs through clkbuf_16 buffers, which keep the root's polarity.
+A segment with more than 1,400 sinks gets further tap buffers on its run,
+and its sinks are split between them by area. The outer segments are
+reached as in an H-tree, through a stage-3 inverter at each quarter point
+and a pair of stage-4 inverters at each eighth point. Each lane clock gate
+gets its own copy of its segment's tap cell, on the same input, so that it
+is the first level under the trunk. The hclk tree stays at the west end.
 
-=====  ==============================  ==========================  ===============
-Stage  Placed at                       Drives                      Wire (um)
-=====  ==============================  ==========================  ===============
-1      core root                       trunk to the band center    up to 550
-2      band center, one each way       run to the quarter point    1,385
-3      quarter points                  runs to two eighth points   2 x 692
-4      eighth points                   runs to two tap points      2 x 346
-=====  ==============================  ==========================  ===============
+The trunk stages are listed below.
+
+=====  ==============  ===============================  ==========================  ===========
+Stage  Cell            Placed at                        Drives                      Wire (um)
+=====  ==============  ===============================  ==========================  ===========
+1      clkinv_16       core root                        trunk to the band center    about 500
+2      clkinv_16       band center, one each way        run to the quarter point    1,380
+tap    clkbuf_16       on the run, inner segments       local tree of a segment     --
+3      clkinv_16       quarter points, outward          run to the eighth point     690
+4      clkinv_16       eighth points, one each way      local tree of a segment     --
+=====  ==============  ===============================  ==========================  ===========
+
+Below each tap the local tree is built by clustering, not by the tree
+builder. The tree builder splits a tap's area in two at every level, and
+took five buffer levels under a tap of 3,000 registers (run S3). Leaf
+buffers take groups of up to 32 sinks within a span of 150 um, mid
+buffers take groups of leaves, and the tap or gate drives what is left.
+Each branch is built with three sets of limits and keeps the one whose
+latest sink is earliest. Clock gates among the sinks (the SRAM wrappers')
+join one level above the leaves, since a gate delays its registers by
+about a buffer level. The faster branches are then brought to the latest
+by delay cells in front of their tap cell, where each drives one input.
 
 10.2 Insertion budget
 ---------------------
 
-The insertion is budgeted stage by stage at the slow corner, from the
-Liberty tables of the kit. The budget assumes clkbuf_16 trunk stages, 0.12 fF/um on the wide
-met3, and up to 256 registers under each clock gate (two first-level
-buffers, eight second-level buffers each, sixteen registers each).
+The latest core sink of the closing layout (run C8 of the run log) is a
+lane register, reached as listed below. The figures are from the routed
+layout's extracted parasitics at the slow corner with the late derate.
 
-==============================================  ===========================  ==========
-Stage                                           Cells                        Delay (ns)
-==============================================  ===========================  ==========
-glitch-free mux and core test mux               four nand2_4                 0.42
-trunk                                           four clkbuf_16               1.72
-clock gate                                      sdlclkp_4                    0.47
-first local level                               clkbuf_16                    0.38
-second local level                              clkbuf_8                     0.36
-total                                                                        3.36
-total with the 5% late derate                                                3.53
-==============================================  ===========================  ==========
+==============================================  ==================  ==========
+Part                                            Cells               Delay (ns)
+==============================================  ==================  ==========
+reference port net and buffer                   clkbuf_8            0.32
+glitch-free mux and core test mux               four nand2_4        0.52
+trunk stages 1 and 2                            two clkinv_16       0.57
+gate tap on the stage-2 run                     clkbuf_16           0.58
+lane clock gate                                 sdlclkp_4           0.52
+local tree                                      two clkbuf_16       1.00
+total                                                               3.51
+==============================================  ==================  ==========
 
-This leaves 0.27 ns against the insertion limit. The same tree gives about
-1.40 ns at the fast corner, which sets the hold repair at the inputs
-(section 11.5).
+The insertion is 3.513 ns in mode hf and 3.545 ns in mode lf, which leaves
+0.25 ns under the 3.8 ns limit, more than the 0.1 ns kept for a later
+ECO. The registers under the taps are reached through a tap buffer and two
+local levels, and the padded branches end between 3.0 and 3.5 ns. The
+skew over all core sinks is 0.50 ns, and the port registers lie within
+0.18 ns of their mean. At the fast corner the insertion is 1.36 to
+1.37 ns, which sets the hold repair at the inputs (section 11.5).
 
-The first built tree (run C5 of the run log, with the reference buffers
-of run S3) differs from this budget in three places. The trunk uses
-clkinv_16 stages, four of them so that the polarity is kept, because a
-clkbuf_16 stage took 0.55 ns on the 1,380 um run against 0.33 ns for the
-inverter. Only about 1,000 of the 10,300 core registers sit behind a
-clock gate, so each tap drives 1,900 to 3,100 ungated registers, and the
-local trees take four buffer levels in place of a gate and two levels.
-The faster branches are padded with delay cells to the slowest. Each
-reference also passes a clock buffer beside its pin, which every switching
-port needs. The latest sink of C5 is reached as follows.
-
-==============================================  ==========
-Part                                            Delay (ns)
-==============================================  ==========
-reference port net and buffer                   0.23 to 0.35
-glitch-free mux and core test mux               0.60
-trunk, four clkinv_16                           1.22
-local tree, four clkbuf_16 levels               1.65
-==============================================  ==========
-
-The insertion therefore comes to 3.83 to 3.97 ns at the slow corner with
-the late derate, over the 3.8 ns limit, while the skew (0.22 ns) and the
-port registers' spread (0.01 ns) meet theirs. Closing the insertion needs
-more tap points or gated registers under each tap, and is open.
+The tree of run S3 reached 4.139 ns on the same extraction, with eight
+taps behind four stages each, four local levels from the tree builder,
+and the faster branches padded to the slowest. The estimate from placed
+wires read about 0.2 ns less than the extraction in both runs.
 
 10.3 Tree limits
 ----------------
@@ -650,16 +677,39 @@ about 0.15 ns of flop setup, about 5.0 ns remain in HF and 5.4 ns in LF. The mac
 the capture flop may be up to the skew limit apart, which still leaves
 about 4.4 ns for the wire to a capture flop within 150 um.
 
+On the routed layout (run C8, extracted, slow corner) every capture flop
+lies within 16 um of its macro pin. The history reads keep 3.79 to
+4.45 ns of slack in HF and 4.19 to 4.86 ns in LF, and the tap bank reads
+4.49 ns in HF. These figures rest on the typical-only view with its 10%
+derate, and are estimates.
+
 11.2 Tap word
 -------------
 
 The word of the active bank is registered at the macro and re-registered
 once on each side of the strip before it reaches the lanes. Both banks feed
-both sides, and the side registers sit near the inner lanes (lanes 1 and 2),
-where each hop from either bank and on to the outer lane is at most
-1.5 mm. A buffered 1.5 mm hop takes about 1.1 ns, against a cycle of
-12.207 ns less about 0.35 ns uncertainty, 0.8 ns clock-to-output, 0.15 ns
-setup and up to 0.6 ns skew, which leaves 10.3 ns.
+both sides. The plan placed the side registers near the inner lanes, with
+every hop at most 1.5 mm. Placement keeps them beside the tap banks
+instead, so the hops to the outer lanes are longer. The budget is
+therefore restated from the paths of the routed layout, extracted at the
+slow corner (run C8 of the run log), as listed below.
+
+=============================  =========  ==========  =============
+Hop                            Span (um)  Delay (ns)  Slack HF (ns)
+=============================  =========  ==========  =============
+tap bank register to side      525        --          8.21
+side register to lane 0        1,930      2.62        8.08
+side register to lane 2        1,554      2.19        8.20
+side register to lane 3        2,271      2.87        7.61
+=============================  =========  ==========  =============
+
+A repeated hop takes about 1.3 ns per mm at this corner. The restated
+budget is a hop of up to 2.5 mm, at most 3.3 ns, against the 10.3 ns that
+a cycle of 12.207 ns leaves after about 0.35 ns uncertainty, 0.8 ns
+clock-to-output, 0.15 ns setup and up to 0.6 ns skew, which keeps about
+7 ns of margin. The side registers and the lanes are register to register,
+so these figures do not rest on the SRAM view. The bank read that feeds
+them does, and is an estimate (section 11.1).
 
 11.3 Accumulate
 ---------------
@@ -707,7 +757,7 @@ The budgets above are summed up below.
 Path                                     Available (ns)      Planned use
 =======================================  ==================  ==============================================
 SRAM read, falling edge to capture flop  5.0 HF, 5.4 LF      capture flop within 150 um of the macro
-tap word, each hop                       10.3                one register on each side, hops up to 1.5 mm
+tap word, each hop                       10.3                one register on each side, hops up to 2.5 mm
 30-bit accumulate with clear             10.9                registered products, prefix adder
 beam output, clock to pin                3.16 HF, 3.67 LF    output registers next to their pins
 sample input, pin to register            9.40 HF, 8.91 LF    input registers next to their pins, delay cells

@@ -154,6 +154,65 @@ foreach flop $captured {
 }
 
 # ===========================================================================
+# Constant loads
+# ===========================================================================
+
+# Synthesis leaves one tie cell for each value, whose net reaches constant
+# inputs across the die and breaks the slew limit. Each load inside the
+# core gets a tie cell of its own at the load, as the port 1 ties have.
+set tie_master [[ord::get_db] findMaster $tie_cell]
+set constant_loads {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tie_master || [string match port1_tie_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend constant_loads [list [[$iterm getMTerm] getName] $load]
+      }
+    }
+  }
+}
+set tie_index 0
+foreach entry $constant_loads {
+  lassign $entry value load
+  set tie [odb::dbInst_create $block $tie_master constant_tie_[incr tie_index]]
+  set net [odb::dbNet_create $block constant_tie_${tie_index}_net]
+  [$tie findITerm $value] connect $net
+  $load disconnect
+  $load connect $net
+  set box [[$load getInst] getBBox]
+  $tie setLocation [$box xMin] [$box yMin]
+  $tie setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tie_master} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] > 1} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+        odb::dbNet_destroy [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+puts "Constant loads: $tie_index tie cells placed at their loads"
+
+# ===========================================================================
 # Repair
 # ===========================================================================
 

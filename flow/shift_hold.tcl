@@ -41,14 +41,18 @@ set db    [ord::get_db]
 # Scan clock balance
 # ===========================================================================
 
-# In shift the port registers sit behind the core root or the hclk root,
-# which scan_clk reaches through test muxes at opposite ends of the strip.
-# The earlier root gets delay cells on its scan leg alone, until the mean
-# arrivals of the two groups of port registers meet, so the functional
-# trees keep their insertion.
+# In shift every domain root takes scan_clk through its test mux: the core
+# root and the two reference branches in the middle of the north row, the
+# hclk root at the west end. Port registers sit behind all four, and the
+# reference branches hold only the mux synchronizers. The earlier roots
+# get delay cells on their scan legs alone, until the mean arrival of the
+# port registers behind each root (every register, for a reference
+# branch) meets the latest, so the functional trees keep their insertion.
 set scan_roots {
   core u_clock_root.u_core_test_mux
   bus  u_clock_root.u_bus_test_mux
+  hf   u_clock_root.u_hf_test_mux
+  lf   u_clock_root.u_lf_test_mux
 }
 set scan_pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -115,14 +119,24 @@ foreach port $functional_ports {
       continue
     }
     set root [clock_root_of [$inst findITerm CLK]]
-    if {$root ne ""} {
+    if {$root in {core bus}} {
       dict lappend port_clock_pins $root [get_pins -of_objects $cell -filter "name == CLK"]
     }
   }
 }
+foreach cell [get_cells u_clock_root.u_*_sync.*] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set root [clock_root_of [$inst findITerm CLK]]
+  if {$root in {hf lf}} {
+    dict lappend port_clock_pins $root [get_pins -of_objects $cell -filter "name == CLK"]
+  }
+}
 foreach {root prefix} $scan_roots {
   if {![dict exists $port_clock_pins $root]} {
-    error "no port register found behind the $root root"
+    error "no register found behind the $root root"
   }
 }
 
@@ -135,63 +149,72 @@ proc mean_arrival {root} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc scan_gap {} {
-  return [expr {[mean_arrival core] - [mean_arrival bus]}]
+set means_before [dict create]
+foreach {root prefix} $scan_roots {
+  dict set means_before $root [mean_arrival $root]
 }
+set target [tcl::mathfunc::max {*}[dict values $means_before]]
 
-set gap [scan_gap]
-set gap_before $gap
-set early  [expr {$gap > 0 ? "bus" : "core"}]
-set sign   [expr {$gap > 0 ? 1 : -1}]
-set leg    [$block findInst "[dict get $scan_roots $early].u_nand_scan"]
-set leg_pin [$leg findITerm A]
-set scan_pads {}
-foreach pad $scan_pad_cells {
-  while {$sign * $gap > $scan_balance_tolerance} {
-    set net  [$leg_pin getNet]
-    set name scan_leg_pad_[llength $scan_pads]
-    set inst [odb::dbInst_create $block [$db findMaster $pad] $name]
-    set out  [odb::dbNet_create $block ${name}_out]
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $out
-    $leg_pin disconnect
-    $leg_pin connect $out
-    set box [$leg getBBox]
-    $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus PLACED
+set scan_pads [dict create]
+foreach {root prefix} $scan_roots {
+  set leg     [$block findInst "$prefix.u_nand_scan"]
+  set leg_pin [$leg findITerm A]
+  set mean    [mean_arrival $root]
+  dict set scan_pads $root {}
+  foreach pad $scan_pad_cells {
+    while {$target - $mean > $scan_balance_tolerance} {
+      set net  [$leg_pin getNet]
+      set name scan_leg_${root}_pad_[llength [dict get $scan_pads $root]]
+      set inst [odb::dbInst_create $block [$db findMaster $pad] $name]
+      set out  [odb::dbNet_create $block ${name}_out]
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $out
+      $leg_pin disconnect
+      $leg_pin connect $out
+      set box [$leg getBBox]
+      $inst setLocation [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
 
-    estimate_parasitics -placement
-    set trial [scan_gap]
-    if {$sign * $trial >= -$scan_balance_tolerance} {
-      set gap $trial
-      lappend scan_pads $inst
-      continue
+      estimate_parasitics -placement
+      set trial [mean_arrival $root]
+      if {$trial <= $target + $scan_balance_tolerance} {
+        set mean $trial
+        dict lappend scan_pads $root $inst
+        continue
+      }
+      $leg_pin disconnect
+      $leg_pin connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      estimate_parasitics -placement
+      break
     }
-    $leg_pin disconnect
-    $leg_pin connect $net
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out
-    estimate_parasitics -placement
-    break
   }
 }
 
 # The pads join the test mux's region, which keeps other cells out
-foreach inst $scan_pads {
-  foreach region [$block getRegions] {
-    foreach member [$region getRegionInsts] {
-      if {$member eq $leg} {
+set pad_count 0
+foreach {root prefix} $scan_roots {
+  set leg [$block findInst "$prefix.u_nand_scan"]
+  foreach inst [dict get $scan_pads $root] {
+    foreach region [$block getRegions] {
+      if {$leg in [$region getRegionInsts]} {
         $region addInst $inst
       }
     }
+    $inst setDoNotTouch 1
+    incr pad_count
   }
-  $inst setDoNotTouch 1
 }
 detailed_placement
 estimate_parasitics -placement
-set gap [scan_gap]
-puts [format "scan clock balance: %s leg, %d pads, gap %.3f ns before, %.3f ns after" \
-  $early [llength $scan_pads] $gap_before $gap]
+set means_after [dict create]
+foreach {root prefix} $scan_roots {
+  dict set means_after $root [mean_arrival $root]
+  puts [format "scan clock balance: %-4s root %.3f ns before, %.3f ns after, %d pads" $root \
+    [dict get $means_before $root] [dict get $means_after $root] [llength [dict get $scan_pads $root]]]
+}
+set spread_after [expr {[tcl::mathfunc::max {*}[dict values $means_after]] - [tcl::mathfunc::min {*}[dict values $means_after]]}]
 
 set cell_count [llength [$block getInsts]]
 puts "shift hold before repair: [format %.3f [sta::worst_slack -min]] ns"
@@ -220,9 +243,11 @@ estimate_parasitics -placement
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set report [open $report_dir/shift_hold.rpt w]
-report_line $report "scan clock gap before balance, core minus bus (ns)" [format %.3f $gap_before]
-report_line $report "scan clock gap after balance (ns)"  [format %.3f $gap]
-report_line $report "scan leg pad cells ($early root)"   [llength $scan_pads]
+foreach {root prefix} $scan_roots {
+  report_line $report "scan clock mean, $root root (ns)" [format "%.3f before, %.3f after, %d pads" \
+    [dict get $means_before $root] [dict get $means_after $root] [llength [dict get $scan_pads $root]]]
+}
+report_line $report "scan clock spread of root means (ns)" [format %.3f $spread_after]
 report_line $report "cells added by shift hold repair"  $hold_cells
 report_line $report "cells added by test-net repair"    $slew_cells
 report_line $report "worst shift hold slack, both corners (ns)"  [format %.3f [sta::worst_slack -min]]
