@@ -532,7 +532,7 @@ Seven rows between each macro and the core edge were tried first, which
 would have put every tie beside its pins. Fewer rows are dropped when rows
 are cut, and seven narrowed the band by 38 um, so that global routing
 overflowed in 1,946 gcells around the band center against 441 with flush
-macros (runs C6 and C8 of the run log).
+macros (runs C7 and C9 of the run log).
 
 9.4 Pins
 --------
@@ -598,7 +598,7 @@ by delay cells in front of their tap cell, where each drives one input.
 10.2 Insertion budget
 ---------------------
 
-The latest core sink of the closing layout (run C8 of the run log) is a
+The latest core sink of the closing layout (run C9 of the run log) is a
 lane register, reached as listed below. The figures are from the routed
 layout's extracted parasitics at the slow corner with the late derate.
 
@@ -677,7 +677,7 @@ about 0.15 ns of flop setup, about 5.0 ns remain in HF and 5.4 ns in LF. The mac
 the capture flop may be up to the skew limit apart, which still leaves
 about 4.4 ns for the wire to a capture flop within 150 um.
 
-On the routed layout (run C8, extracted, slow corner) every capture flop
+On the routed layout (run C9, extracted, slow corner) every capture flop
 lies within 16 um of its macro pin. The history reads keep 3.79 to
 4.45 ns of slack in HF and 4.19 to 4.86 ns in LF, and the tap bank reads
 4.49 ns in HF. These figures rest on the typical-only view with its 10%
@@ -692,7 +692,7 @@ both sides. The plan placed the side registers near the inner lanes, with
 every hop at most 1.5 mm. Placement keeps them beside the tap banks
 instead, so the hops to the outer lanes are longer. The budget is
 therefore restated from the paths of the routed layout, extracted at the
-slow corner (run C8 of the run log), as listed below.
+slow corner (run C9 of the run log), as listed below.
 
 =============================  =========  ==========  =============
 Hop                            Span (um)  Delay (ns)  Slack HF (ns)

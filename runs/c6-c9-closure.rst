@@ -1,5 +1,5 @@
 =========================================
-Closure of the sign-off misses (C6 to C8)
+Closure of the sign-off misses (C6 to C9)
 =========================================
 
 1. Runs
@@ -8,7 +8,7 @@ Closure of the sign-off misses (C6 to C8)
 Run S3 ended with four classes of misses: core insertion over 3.8 ns, the
 port skew of mode shift, the slew of the port 1 tie nets, and the sdc rows
 of the AHB budgets, whose locked limit was corrected at the freeze. C6 to
-C8 rebuilt the floorplan's ties, the core tree and the shift balance on
+C9 rebuilt the floorplan's ties, the core tree and the shift balance on
 the frozen RTL (df14c78) and outline. Insertion is measured by the clock
 report on the extracted layout (flow/extract.tcl, the RC rules and cut
 resistances of sign-off) at the slow corner with the late derate, unless
@@ -23,17 +23,18 @@ C6    seven rows at the macros' outer edges,       clock tree          5.201 est
       first clustered local trees
 C7    as C6, inner taps on the stage-2 runs,       detailed routing    3.454 est  1,946        1 open    --
       branches split above 1,400 sinks
-C8    macros flush again, ties in the channels,    sign-off            3.513      441          0         531,761
-      a tie at every constant load, four roots
-      balanced in shift
+C8    macros flush again, ties in the channels,    sign-off, some     3.467      391          0         --
+      core and hclk roots balanced in shift        checks (S4)
+C9    as C8, a tie at every constant load, four    sign-off            3.513      441          0         531,761
+      roots balanced in shift
 ====  ===========================================  ==================  =========  ===========  ========  ===========
 
 "est" marks the tree stage's own figure with wires estimated from the
-placement, which read about 0.2 ns under the extraction in S3 and C8. The
+placement, which read about 0.2 ns under the extraction in S3 and C9. The
 cell area is that of the routed logic cells, with taps (63,055 um2), fill
 and decap left out. The die is 5,545.30 x 1,131.52 um (6.2747 mm2) in
 every run, and utilization with taps and macros is 47.22% in S3 and 47.15%
-in C8.
+in C9.
 
 2. Core insertion
 =================
@@ -77,7 +78,7 @@ local levels. Each branch also keeps the best of three sets of limits,
 and the padding moved in front of the tap cell, since a delay cell at the
 root of a tap net could not drive it.
 
-C8's latest sink is a lane 1 register at 3.513 ns (hf) and 3.545 ns (lf),
+C9's latest sink is a lane 1 register at 3.513 ns (hf) and 3.545 ns (lf),
 skew 0.502 ns, port registers within 0.184 ns of their mean, and 1.355 to
 1.369 ns at the fast corner. The tree stage added 373 hold buffers,
 against 369 in S3.
@@ -99,16 +100,17 @@ in S3, all around the band center (x 2,250 to 2,750 um), and the router
 left one open at u_delay_odd.u_macro/addr1[7] after seven rounds, and
 540 antenna violations that it did not get to.
 
-C8 keeps the macros flush. The grid stage groups the port 1 pins of each
+C8 and C9 keep the macros flush. The grid stage groups the port 1 pins of each
 macro by value and edge, and places a fixed tie for each group in the
 nearest free row, a row clear of the halo and 6 um aside of the pins.
 The outer-edge groups are reached from the channel at the macro's corner,
 about 90 um away. Each tie keeps a free site on either side, held by a
 placement blockage until fill. The floorplan check holds every port 1
-pin within 140 um of its tie (96 of 96 in C8). S4 then showed that the
+pin within 140 um of its tie (96 of 96 in C9). S4, the slack, electrical,
+clocks and sdc checks of sign-off on C8, then showed that the
 other constant inputs shared one tie for each value across the die (the
 first stages of the reset synchronizers reached 3.0 ns of slew), so each
-such load now gets a tie of its own at the load (72 in C8).
+such load now gets a tie of its own at the load (72 in C9).
 
 4. Shift-mode port skew
 =======================
@@ -120,7 +122,7 @@ the west end is reached last. C7 delayed the scan leg of the core test
 mux until the mean arrivals of the two groups met (gap -2.722 ns before,
 -0.006 ns after). S4 then failed on one port register behind the ref_hf
 branch's own test mux (5.64 ns at ss), whose synchronizers see scan_clk
-at 3.8 ns. C8 balances all four roots to the latest, the hclk root:
+at 3.8 ns. C9 balances all four roots to the latest, the hclk root:
 
 ==========  ===========  ===========  ==========
 Root        Before (ns)  After (ns)   Delay cells
@@ -156,7 +158,7 @@ be either) in detailed placement, the tree, the shift stage and the
 router's antenna repair, and the fill stage puts a fill_1, which has no
 NPC, in each free site beside them. scripts/check_npc.py checks every
 abutting pair of the final DEF against the rule and fails on
-tests/cases/npc_abutting.def. C8 passes with 372,771 abutting pairs of
+tests/cases/npc_abutting.def. C9 passes with 372,771 abutting pairs of
 6,815 kinds.
 
 6. Not checked
