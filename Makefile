@@ -231,7 +231,8 @@ ci-scan-shift: ci-flow
 # Routing and GDS
 # ===========================================================================
 
-ROUTE_DB      := $(call stage_db,9_route) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
+ROUTE_DB      := $(call stage_db,9_route) $(call stage_db,9_fill)
+FINAL_DB      := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
 FINAL_GDS     := $(FLOW_DIR)/final.gds
 PYTHON_EXE    ?= python3
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/sky130hd
@@ -244,6 +245,8 @@ KIT_GDS       := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_h
 
 INPUTS_shift          := flow/shift_hold.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) $(FLOW_DIR)/8_cts.odb
 INPUTS_route          := flow/route.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) $(FLOW_DIR)/8_shift.odb
+INPUTS_eco            := flow/eco.tcl $(COMMON) $(SDC_INPUTS) $(VIEWS) $(FLOW_DIR)/9_fill.odb \
+                         $(FLOW_DIR)/spef_9_fill/slow.spef $(FLOW_DIR)/spef_9_fill/fast.spef
 INPUTS_route_checks   := scripts/check_route.tcl flow/settings.tcl flow/common.tcl \
                          $(FLOW_DIR)/final.odb $(REPORT_DIR)/route.rpt
 INPUTS_gds            := scripts/merge_gds.py $(FLOW_DIR)/final.def $(GDS_TECH) $(GDS_LEFS) $(KIT_GDS)
@@ -256,6 +259,14 @@ $(call stage_db,8_shift) $(REPORT_DIR)/shift_hold.rpt &: $(HASH_DIR)/shift.sha
 $(ROUTE_DB) $(REPORT_DIR)/route.rpt &: $(HASH_DIR)/route.sha
 	$(call run_stage,route,9_route)
 	cat $(REPORT_DIR)/route.rpt
+
+# Parasitics of the filled layout for the repair that follows
+$(FLOW_DIR)/spef_9_fill/%.spef: $(FLOW_DIR)/9_fill.odb flow/extract.tcl flow/settings.tcl flow/common.tcl | $(LOG_DIR)
+	EXTRACT_LAYOUT=9_fill EXTRACT_CORNER=$* $(call run_stage,extract,extract_9_fill_$*)
+
+$(FINAL_DB) $(REPORT_DIR)/eco.rpt &: $(HASH_DIR)/eco.sha
+	$(call run_stage,eco,10_eco)
+	cat $(REPORT_DIR)/eco.rpt
 
 $(REPORT_DIR)/route_checks.rpt: $(HASH_DIR)/route_checks.sha
 	$(call layout_stage,scripts/check_route.tcl,$(LOG_DIR)/check_route.log) > $@.new \

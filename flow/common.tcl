@@ -87,7 +87,90 @@ proc capture_flops {} {
   return $triples
 }
 
+# Items of a router or congestion report, each opened by "violation type:"
+proc count_violations {path} {
+  if {![file exists $path]} {
+    error "no report $path"
+  }
+  set channel [open $path r]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 proc report_line {channel label value} {
   puts $channel [format "%-40s %s" $label $value]
   puts [format "%-40s %s" $label $value]
+}
+
+# Fill of a routed layout. The padded cells keep a free site beside them,
+# and a decap there would break npc.2 (0.27 um), so each free site next to
+# one gets a plain fill_1, which has no nitride poly cut. The blockages
+# beside the port 1 ties have kept their sites free until now.
+proc insert_fill {} {
+  set block [ord::get_db_block]
+  set npc_cells [dict keys $::npc_padding]
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+
+  set fill_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+  set site_width  [$fill_master getWidth]
+  set row_spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  set npc_fills [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] NPC_FILL_*]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $npc_cells} {
+      continue
+    }
+    set box [$inst getBBox]
+    set y   [$box yMin]
+    set orient [expr {[$inst getOrient] in {MX R180} ? "MX" : "R0"}]
+    foreach x [list [expr {[$box xMin] - $site_width}] [$box xMax]] {
+      set free 0
+      if {[dict exists $row_spans $y]} {
+        foreach span [dict get $row_spans $y] {
+          lassign $span low high
+          if {$x >= $low && $x + $site_width <= $high} {
+            set free 1
+          }
+        }
+      }
+      if {$free && [dict exists $occupied $y]} {
+        foreach span [dict get $occupied $y] {
+          lassign $span low high
+          if {$x < $high && $x + $site_width > $low} {
+            set free 0
+          }
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set fill [odb::dbInst_create $block $fill_master NPC_FILL_[incr npc_fills]]
+      $fill setOrient $orient
+      $fill setLocation $x $y
+      $fill setPlacementStatus PLACED
+      dict lappend occupied $y [list $x [expr {$x + $site_width}]]
+    }
+  }
+  foreach master $npc_cells {
+    set_placement_padding -masters $master -left 0 -right 0
+  }
+
+  # Decap in every gap of three sites or more, plain fill in the rest
+  filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2}
+  global_connect
+  check_placement -verbose
 }

@@ -599,6 +599,7 @@ set cell_count [llength [$block getInsts]]
 
 estimate_parasitics -placement
 repair_timing -setup
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire
 set setup_cells [expr {[llength [$block getInsts]] - $cell_count}]
 
 repair_timing -hold -hold_margin 0.1

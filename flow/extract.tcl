@@ -9,13 +9,21 @@ source flow/common.tcl
 set corner $::env(EXTRACT_CORNER)
 set rules  [dict get $extract_rules $corner]
 
+# The ECO stage reads the filled layout before its repair
+set layout final
+set spef_dir $build_dir/spef
+if {[info exists ::env(EXTRACT_LAYOUT)]} {
+  set layout   $::env(EXTRACT_LAYOUT)
+  set spef_dir $build_dir/spef_$layout
+}
+
 load_timing_views
-read_db $build_dir/final.odb
+read_db $build_dir/$layout.odb
 foreach {layer ohms} $cut_resistance {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rules
-file mkdir $build_dir/spef
-write_spef $build_dir/spef/$corner.spef
+file mkdir $spef_dir
+write_spef $spef_dir/$corner.spef

@@ -236,7 +236,7 @@ foreach port {ref_hf ref_lf} {
     -location [list $x $y] -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire
 set_case_analysis 0 $test_ports
 
 report_design_area

@@ -21,10 +21,9 @@ tapcell \
 # SRAM port 1 ties
 # ===========================================================================
 
-# Port 1 of every SRAM is tied off. Its pins lie on all four edges, most of
-# them on the outer one, so each group of pins of one value on one edge
-# gets a tie cell of its own in the rows beside it. The ties stay fixed,
-# with a free site on each side (nitride poly cut spacing), which a
+# Port 1 of every SRAM is tied off. Its pins lie on all four edges, so
+# each pin gets a tie cell of its own in the rows beside it. The ties stay
+# fixed, with a free site on each side (nitride poly cut spacing), which a
 # placement blockage holds until the fill stage.
 set db         [ord::get_db]
 set block      [ord::get_db_block]
@@ -128,7 +127,7 @@ foreach macro [$block getInsts] {
   }
   set macro_box [$macro getBBox]
 
-  # Pins by value and edge, each group no longer than the reach
+  # Pins by value and edge
   set groups [dict create]
   foreach iterm [$macro getITerms] {
     if {![regexp {^(clk1|csb1|addr1\[\d+\])$} [[$iterm getMTerm] getName]]} {
@@ -160,16 +159,9 @@ foreach macro [$block getInsts] {
   foreach key [lsort [dict keys $groups]] {
     lassign $key value edge
     set pins [lsort -integer -index 0 [dict get $groups $key]]
-    set clusters {}
-    set cluster {}
-    foreach entry $pins {
-      if {[llength $cluster] > 0 && [lindex $entry 0] - [lindex $cluster 0 0] > $reach} {
-        lappend clusters $cluster
-        set cluster {}
-      }
-      lappend cluster $entry
-    }
-    lappend clusters $cluster
+    # Each pin has a tie of its own. Two adjacent pins of one net, 0.3 um
+    # apart and off the met4 tracks, were left open by the router.
+    set clusters [lmap entry $pins {list $entry}]
 
     foreach cluster $clusters {
       set sum_x 0
@@ -180,14 +172,15 @@ foreach macro [$block getInsts] {
       }
       set x [expr {$sum_x / [llength $cluster]}]
       set y [expr {$sum_y / [llength $cluster]}]
-      # One row clear of the halo and a few um aside, so that the pins
-      # keep their own access column free
-      set aside [dbu 6.0]
+      # Two rows clear of the halo and 15 um aside, to keep the pins'
+      # access free. A pin on the outer edge is reached from the channel.
+      set aside [dbu 15.0]
+      set core  [$block getCoreArea]
       switch $edge {
-        north { set y [expr {[$macro_box yMax] + $halo + $tie_height}]
-                set x [expr {$x - $aside}] }
-        south { set y [expr {[$macro_box yMin] - $halo - 2 * $tie_height}]
-                set x [expr {$x - $aside}] }
+        north { set y [expr {[$macro_box yMax] + $halo + 2 * $tie_height}]
+                if {$y < [$core yMax]} { set x [expr {$x - $aside}] } }
+        south { set y [expr {[$macro_box yMin] - $halo - 3 * $tie_height}]
+                if {$y > [$core yMin]} { set x [expr {$x - $aside}] } }
         east  { set x [expr {[$macro_box xMax] + $halo + 2 * $tie_width}] }
         west  { set x [expr {[$macro_box xMin] - $halo - 3 * $tie_width}] }
       }

@@ -32,16 +32,6 @@ proc count_cells {pattern} {
   return $count
 }
 
-# Items of a router or congestion report, each opened by "violation type:"
-proc count_violations {path} {
-  if {![file exists $path]} {
-    error "no report $path"
-  }
-  set channel [open $path r]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
 
 # ===========================================================================
 # Global route
@@ -145,83 +135,7 @@ save_stage 9_route
 # ===========================================================================
 
 set start [clock milliseconds]
-
-# The padded cells keep a free site beside them, and a decap there would
-# break npc.2 (0.27 um). Each free site next to one gets a plain fill_1,
-# which has no nitride poly cut.
-set npc_cells [dict keys $npc_padding]
-
-# The blockages beside the port 1 ties have kept their sites free
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
-
-set fill_master [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
-set site_width  [$fill_master getWidth]
-set row_spans [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [$box xMin] [$box xMax]
-}
-set occupied [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend occupied [$box yMin] [$box xMin] [$box xMax]
-  }
-}
-proc site_free {x y width} {
-  set inside 0
-  if {[dict exists $::row_spans $y]} {
-    foreach {low high} [dict get $::row_spans $y] {
-      if {$x >= $low && $x + $width <= $high} {
-        set inside 1
-      }
-    }
-  }
-  if {!$inside} {
-    return 0
-  }
-  if {[dict exists $::occupied $y]} {
-    foreach {low high} [dict get $::occupied $y] {
-      if {$x < $high && $x + $width > $low} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-set npc_fills 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $npc_cells} {
-    continue
-  }
-  set box [$inst getBBox]
-  set y   [$box yMin]
-  set orient R0
-  if {[$inst getOrient] in {MX R180}} {
-    set orient MX
-  }
-  foreach x [list [expr {[$box xMin] - $site_width}] [$box xMax]] {
-    if {![site_free $x $y $site_width]} {
-      continue
-    }
-    set fill [odb::dbInst_create $block $fill_master NPC_FILL_[incr npc_fills]]
-    $fill setOrient $orient
-    $fill setLocation $x $y
-    $fill setPlacementStatus PLACED
-    dict lappend occupied $y $x [expr {$x + $site_width}]
-  }
-}
-foreach master $npc_cells {
-  set_placement_padding -masters $master -left 0 -right 0
-}
-
-# Decap in every gap of three sites or more, plain fill in the rest
-filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2}
-global_connect
-check_placement -verbose
+insert_fill
 report_line $summary "fill time (s)" [seconds_since $start]
 report_line $summary "decap cells"   [count_cells sky130_fd_sc_hd__decap_*]
 report_line $summary "fill cells"    [count_cells sky130_fd_sc_hd__fill_*]
@@ -234,6 +148,6 @@ set final_violations [count_violations $final_drc_file]
 report_line $summary "design rule check time (s)"          [seconds_since $start]
 report_line $summary "design rule violations, after fill"  $final_violations
 
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
+write_db  $build_dir/9_fill.odb
+write_def $build_dir/9_fill.def
 close $summary

@@ -18,7 +18,13 @@ if {[info exists ::env(SDC_FILE)]} {
 
 # Mode shift, for its own hold repair after the tree
 set shift_sdc_file    constraints/shift.sdc
-set shift_hold_margin 0.05
+set shift_hold_margin 0.15
+
+# Routed layout repair on its extracted parasitics. Paths between domain
+# roots in shift read 0.24 ns less hold slack at the fast corner once
+# extracted than the placement estimate gave (run C10).
+set eco_hold_margin   0.05
+set eco_slew_margin   5
 
 set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -114,7 +120,7 @@ set macro_halo        4.0
 # seven rows (pieces with less than 14 um free are dropped when rows are
 # cut), which narrowed the band until global routing overflowed.
 set macro_edge_rows   0
-set port1_tie_reach   120.0
+set port1_tie_reach   150.0
 
 # Read data registers of the SRAM wrappers (wrapper path, then this name)
 set capture_register  rdata
@@ -155,6 +161,14 @@ set scan_enable_port  scan_en
 # ===========================================================================
 # Placement
 # ===========================================================================
+
+# Repairs keep part of each slew and capacitance limit in hand, and no
+# wire runs further than max_wire unbuffered, because the extracted layout
+# read slews up to 18% above the placement estimate, and 0.88 ns at the
+# end of a 1.5 mm hop that the estimate had passed (runs C9 and C10)
+set slew_margin       25
+set cap_margin        20
+set max_wire          700
 
 set signal_layers     met1-met4
 set clock_layers      met3-met4

@@ -232,7 +232,7 @@ set hold_cells [expr {[llength [$block getInsts]] - $cell_count}]
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 set cell_count [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire
 set_case_analysis 1 $test_ports
 set slew_cells [expr {[llength [$block getInsts]] - $cell_count}]
 

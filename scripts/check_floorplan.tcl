@@ -33,7 +33,7 @@ set die_margin_min      12.0
 set channel_min_target  60.0
 set flush_tolerance     0.01
 set edge_rows_target    0
-set tie_reach_target    140.0
+set tie_reach_target    160.0
 set signal_layer_range  {met1 met2 met3 met4}
 
 # Macro rows west to east, with the orientation that faces port 0 to the band
