@@ -61,8 +61,48 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 pad_npc_cells
 
+# scan_en and test_mode are held by case analysis, which would keep the
+# repair off their trees
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire
+set_case_analysis 1 $test_ports
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# The repair leaves clock nets alone, and in shift the scan clock's
+# repeaters are on one. A driver whose net still breaks the slew limit is
+# swapped for its drive-4 twin, or its strongest one below that.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set upsized 0
+foreach line [split $violators "\n"] {
+  if {![regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$pin eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> base size]
+      || $size >= 4 || [$inst getMaster] eq "NULL"} {
+    continue
+  }
+  foreach stronger {4 3 2} {
+    if {$stronger > $size && [[ord::get_db] findMaster ${base}_$stronger] ne "NULL"} {
+      replace_cell [$inst getName] ${base}_$stronger
+      incr upsized
+      break
+    }
+  }
+}
+report_line $summary "drivers upsized for slew" $upsized
 
 set touched {}
 foreach inst [$block getInsts] {

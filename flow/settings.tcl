@@ -24,7 +24,7 @@ set shift_hold_margin 0.15
 # roots in shift read 0.24 ns less hold slack at the fast corner once
 # extracted than the placement estimate gave (run C10).
 set eco_hold_margin   0.05
-set eco_slew_margin   5
+set eco_slew_margin   20
 
 set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef

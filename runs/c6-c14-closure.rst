@@ -1,6 +1,6 @@
-=========================================
-Closure of the sign-off misses (C6 to C9)
-=========================================
+==========================================
+Closure of the sign-off misses (C6 to C15)
+==========================================
 
 1. Runs
 =======
@@ -161,7 +161,59 @@ abutting pair of the final DEF against the rule and fails on
 tests/cases/npc_abutting.def. C9 passes with 372,771 abutting pairs of
 6,815 kinds.
 
-6. Not checked
+6. Repair on the extracted layout (C10 to C15)
+==============================================
+
+S5, the slack, electrical and clocks checks on C9, passed clocks and
+failed two items. Shift hold at ff missed by 0.079 ns on two paths
+between the hclk and core roots, where the shift stage had estimated
++0.101 ns. 153 pins broke the 0.75 ns slew limit at ss by up to 0.13 ns,
+on repeater nets that the estimate had passed (a buf_8 at the end of a
+1,546 um hop read 0.88 ns).
+
+====  ===============================================  ==========================================
+Run   Change                                           Result
+====  ===============================================  ==========================================
+C10   repairs keep 25% of the slew limit in hand       S6: 55 pins over (0.88 ns), shift hold
+                                                       -0.091 ns at ff on 36 endpoints
+C11   as C10, shift hold margin 0.40 ns, no wire       10,598 hold buffers in the shift stage,
+      over 700 um                                      every chain link; not kept
+C12   repair on the extracted layout (ECO stage),      two port 1 pins open at the router
+      ties for groups of pins
+C13   as C12, a tie for each port 1 pin                S7: 4 pins over (0.85 ns), setup -1.83 ns
+                                                       on a scan link from ref_lf into the core
+C14   as C13, the scan links between the idle          S8: slack passes, 4 pins over (0.85 ns)
+      reference and the core bounded                   on the scan_en tree
+C15   as C14, scan_en's tree repaired in the ECO       see the closing runs
+      stage
+====  ===============================================  ==========================================
+
+The margin of C11 made the shift stage buffer every chain link, since
+all chain links sit at the same hold slack, while only the paths between
+roots were short. The error lies in the estimate of the long scan clock
+net at the fast corner, so C12 added a stage that reads the routed and
+filled layout with its own extracted parasitics at both corners, repairs
+slew (20% in hand) and shift hold (0.05 ns in hand), legalizes only new
+and resized cells, destroys the wires of their nets, routes those again
+incrementally and fills. On C15 it started from +0.029 ns of shift hold
+and six slew violations, and added or resized 266 cells on 448 nets,
+with no router or antenna violation and no DRC marker after fill.
+
+In C12 the router twice left open two adjacent addr1 pins on the inner
+edge of a 512x32 macro (addr1[7] and addr1[8], 0.3 um apart and off the
+met4 tracks) that shared one tie net. In S3 each had had its own tie.
+C13 gives every port 1 pin a tie of its own (96), two rows clear of the
+halo and 15 um aside.
+
+C13's setup miss was a scan link from u_clock_root.u_lf_sync.q into the
+focus engine. In mode hf ref_lf clocks only that synchronizer, and the
+link carries data only in shift, so mode hf bounds it by 12 ns like the
+other crossings between clocks, and mode lf does the same for ref_hf. The
+four slew misses of S8 were on the scan_en tree, which case analysis held
+out of the ECO stage's repair (C15 releases scan_en and test_mode for the
+repair, as the shift stage does).
+
+7. Not checked
 ==============
 
 The trials of section 2 ran the tree stage only, with estimated wires.
