@@ -116,18 +116,14 @@ set_false_path -hold -from [get_clocks ref_hf] -to [get_clocks ref_lf]
 set_false_path -hold -from [get_clocks ref_lf] -to [get_clocks ref_hf]
 
 # ref_lf clocks only the enable synchronizer of its own mux leg, which
-# reaches core registers through scan links alone. These carry data only
-# in shift, so they are bounded like the other crossings.
+# reaches a core register through one scan link of the stitched chains
+# (u_clock_root.u_lf_sync.q). The link carries data only in shift, so it
+# is bounded like the other crossings. The stitch order places no such
+# link in mode lf.
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ref_lf] -to [get_clocks core_hf]
 
-# Scan links into the idle leg's synchronizer, bounded the same way.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_hf] -to [get_clocks ref_lf]
-
-# Hold is not checked across the scan links between ref_lf and the core.
+# Hold is not checked across that scan link.
 set_false_path -hold -from [get_clocks ref_lf] -to [get_clocks core_hf]
-
-# Hold is not checked across the scan links between the core and ref_lf.
-set_false_path -hold -from [get_clocks core_hf] -to [get_clocks ref_lf]
 
 # rst_n asserts asynchronously and is released through reset synchronizers.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]

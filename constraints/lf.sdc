@@ -115,20 +115,6 @@ set_false_path -hold -from [get_clocks ref_hf] -to [get_clocks ref_lf]
 # Hold is not checked between the two references.
 set_false_path -hold -from [get_clocks ref_lf] -to [get_clocks ref_hf]
 
-# ref_hf clocks only the enable synchronizer of its own mux leg, which
-# reaches core registers through scan links alone. These carry data only
-# in shift, so they are bounded like the other crossings.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ref_hf] -to [get_clocks core_lf]
-
-# Scan links into the idle leg's synchronizer, bounded the same way.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_lf] -to [get_clocks ref_hf]
-
-# Hold is not checked across the scan links between ref_hf and the core.
-set_false_path -hold -from [get_clocks ref_hf] -to [get_clocks core_lf]
-
-# Hold is not checked across the scan links between the core and ref_hf.
-set_false_path -hold -from [get_clocks core_lf] -to [get_clocks ref_hf]
-
 # rst_n asserts asynchronously and is released through reset synchronizers.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
 
