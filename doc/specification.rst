@@ -519,14 +519,14 @@ the margin. At a met3 pitch of 0.68 um, 12 um gives about 17 tracks for
 these wires and their spacing to the die edge.
 
 Port 1 of every macro is tied off, and the tie nets must meet the slew
-limit like any other net. The pins of each macro are therefore taken in
-groups of one value on one edge, no longer than 120 um, and each group gets
-a tie cell of its own, placed by script before global placement in the
-free row nearest to it, one row clear of the macro halo. The cell is
-fixed, with a free site held on each side until fill. A group on the outer
-edge is reached from the channel at the macro's corner. Every port 1 pin
-must lie within 140 um of its tie cell, and the floorplan check holds this
-rule. Other constant inputs get a tie cell each, placed at the load.
+limit like any other net. Each port 1 pin therefore gets a tie cell of its
+own, placed by script before global placement in the nearest free row,
+two rows clear of the macro halo and 15 um aside of the pin, so that the
+pin's own access stays free. The cell is fixed, with a free site held on
+each side until fill. A pin on the outer edge is reached from the channel
+at the macro's corner. Every port 1 pin must lie within 160 um of its tie
+cell, and the floorplan check holds this rule. Every other constant input
+gets a tie cell at the load.
 
 Seven rows between each macro and the core edge were tried first, which
 would have put every tie beside its pins. Fewer rows are dropped when rows

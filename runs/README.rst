@@ -10,29 +10,55 @@ Slacks are at the slow corner (ss_100C_1v60) with the implementation
 constraints, ideal clocks and estimated wires unless the stage says
 otherwise. Each run with a record has its own file in this folder.
 
-====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
-Run   Source      Stage reached       WNS hf ns   WNS lf ns  TNS ns      Hold ns      Overflow  DRC    Util %      Record
-====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
-P1    stand-in    detailed placement  +0.437      +1.250     0           not run      not run   --     45.5        none (stub RTL, flow bring-up)
-P2    63dab38 wt  detailed placement  +0.318      +0.520     0           not run      not run   --     --          p2-p5-first-placement.rst
-P3    63dab38 wt  detailed placement  +0.385      +0.845     0           not run      28 edges  --     --          p2-p5-first-placement.rst
-P4    63dab38 wt  detailed placement  +0.251      +0.939     0           not run      not run   --     --          p2-p5-first-placement.rst
-P5    63dab38 wt  detailed placement  -0.248      -0.248     -0.496      not run      not run   --     --          p2-p5-first-placement.rst
-P6    63dab38 wt  detailed placement  +0.280      +0.672     0           not run      0         --     46.77       p2-p5-first-placement.rst
-P7    63dab38 wt  detailed placement  +0.399      +0.496     0           not run      0         --     46.90       p7-p9-lane-placement.rst
-P8    fc92a9f     detailed placement  +0.092      +0.407     0           not run      0         --     46.76       p7-p9-lane-placement.rst
-P9    e3056e9 wt  detailed placement  +0.989      +1.272     0           not run      0         --     46.87       p7-p9-lane-placement.rst
-P10   96034fa     detailed placement  +0.989      +1.272     0           not run      0         --     46.87       none (CI run in a fresh clone, same as P9)
-P11   88ae666     detailed placement  +0.976      +1.272     0           not run      0         --     46.89       none (CI run, eight scan chains stitched)
-C3    eb61f75 wt  clock tree          +0.060      +0.060     0           -1.353       not run   --     --          c1-c5-clock-tree.rst
-C4    12c4b6d wt  detailed routing    --          --         --          --           0         0      --          c1-c5-clock-tree.rst
-C5    3ac93d5     detailed routing    +0.408      +0.408     0           +0.101       0         0      --          c1-c5-clock-tree.rst
-S2    3ac93d5     sign-off            -0.552      -0.552     -0.552      -5.063       0         1      --          s1-s3-first-signoff.rst
-S3    bddc958     sign-off            +0.703      +1.060     0           +0.060       0         0      47.22       s1-s3-first-signoff.rst
-====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  ==============================
+====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
+Run   Source      Stage reached       WNS hf ns   WNS lf ns  TNS ns      Hold ns      Overflow  DRC    Util %      Die mm2    Record
+====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
+P1    stand-in    detailed placement  +0.437      +1.250     0           not run      not run   --     45.5        --         none (stub RTL, flow bring-up)
+P2    63dab38 wt  detailed placement  +0.318      +0.520     0           not run      not run   --     --          --         p2-p5-first-placement.rst
+P3    63dab38 wt  detailed placement  +0.385      +0.845     0           not run      28 edges  --     --          --         p2-p5-first-placement.rst
+P4    63dab38 wt  detailed placement  +0.251      +0.939     0           not run      not run   --     --          --         p2-p5-first-placement.rst
+P5    63dab38 wt  detailed placement  -0.248      -0.248     -0.496      not run      not run   --     --          --         p2-p5-first-placement.rst
+P6    63dab38 wt  detailed placement  +0.280      +0.672     0           not run      0         --     46.77       --         p2-p5-first-placement.rst
+P7    63dab38 wt  detailed placement  +0.399      +0.496     0           not run      0         --     46.90       --         p7-p9-lane-placement.rst
+P8    fc92a9f     detailed placement  +0.092      +0.407     0           not run      0         --     46.76       --         p7-p9-lane-placement.rst
+P9    e3056e9 wt  detailed placement  +0.989      +1.272     0           not run      0         --     46.87       --         p7-p9-lane-placement.rst
+P10   96034fa     detailed placement  +0.989      +1.272     0           not run      0         --     46.87       6.2747     none (CI run in a fresh clone, same as P9)
+P11   88ae666     detailed placement  +0.976      +1.272     0           not run      0         --     46.89       6.2747     none (CI run, eight scan chains stitched)
+C3    eb61f75 wt  clock tree          +0.060      +0.060     0           -1.353       not run   --     --          6.2747     c1-c5-clock-tree.rst
+C4    12c4b6d wt  detailed routing    --          --         --          --           0         0      --          6.2747     c1-c5-clock-tree.rst
+C5    3ac93d5     detailed routing    +0.408      +0.408     0           +0.101       0         0      --          6.2747     c1-c5-clock-tree.rst
+S2    3ac93d5     sign-off            -0.552      -0.552     -0.552      -5.063       0         1      --          6.2747     s1-s3-first-signoff.rst
+S3    bddc958     sign-off            +0.703      +1.060     0           +0.060       0         0      47.22       6.2747     s1-s3-first-signoff.rst
+C6    e074e14 wt  clock tree          +0.117      +0.117     0           +0.100       not run   --     --          6.2747     c6-c15-closure.rst
+C7    e074e14 wt  detailed routing    +0.309      +0.309     0           +0.106       1,946     1      --          6.2747     c6-c15-closure.rst
+C8    e074e14     detailed routing    +0.945      +0.945     0           +0.101       391       0      --          6.2747     c6-c15-closure.rst
+S4    e074e14     sign-off, some      +0.778      --         --          +0.004       --        --     --          6.2747     c6-c15-closure.rst
+C9    f5ce68f     detailed routing    +0.824      +0.824     0           +0.101       441       0      47.15       6.2747     c6-c15-closure.rst
+S5    f5ce68f     sign-off, some      +0.590      --         --          -0.079       --        --     47.15       6.2747     c6-c15-closure.rst
+C10   bbc2080 wt  detailed routing    +0.675      +0.675     0           +0.101       372       0      --          6.2747     c6-c15-closure.rst
+S6    bbc2080 wt  sign-off, some      +0.340      --         --          -0.091       --        --     --          6.2747     c6-c15-closure.rst
+C11   bbc2080 wt  detailed routing    +0.275      +0.275     0           +0.103       754       0      --          6.2747     c6-c15-closure.rst
+C12   0fdcf5c wt  detailed routing    --          --         --          --           466       2      --          6.2747     c6-c15-closure.rst
+C13   0fdcf5c     ECO and fill        --          --         --          --           210       0      --          6.2747     c6-c15-closure.rst
+S7    0fdcf5c     sign-off, some      -1.826      --         --          +0.083       --        --     --          6.2747     c6-c15-closure.rst
+C14   0fdcf5c wt  ECO and fill        --          --         --          --           210       0      --          6.2747     c6-c15-closure.rst
+S8    0fdcf5c wt  sign-off, some      +0.937      --         0           +0.128       --        --     --          6.2747     c6-c15-closure.rst
+C15   23d2c56     ECO and fill        --          --         --          --           210       0      --          6.2747     c6-c15-closure.rst
+S9    23d2c56     sign-off, some      +0.937      --         0           +0.128       --        --     --          6.2747     c6-c15-closure.rst
+S10   23d2c56     sign-off, record    +0.937      --         0           +0.128       --        --     47.30       6.2747     none (writes runs/signoff.csv)
+====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
-constraints were still being written. For the clock-tree runs the slacks
+constraints were still being written or the change was being tried.
+"sign-off, record" is the bench, size, placement, routing, slack, power,
+exceptions and constrained checks on C15, from whose reports
+scripts/write_record.py wrote runs/signoff.csv before the closing run (the
+exceptions and constrained checks ran again at commit 809e759, after
+four unmatched bounds left the constraints). "sign-off, some" marks a
+sign-off run of some checks only (slack,
+electrical and clocks, with sdc in S4), whose slacks are the worst over
+every mode and corner. From C13 on the layout is routed, repaired on its
+extracted parasitics and filled. For the clock-tree runs the slacks
 are the worst over both corners after repair, as the clock stage reports
 them (C5 gives one figure for both modes), and DRC is the router's own
 count after fill. Overflow is that of a global route

@@ -23,7 +23,7 @@ C6    seven rows at the macros' outer edges,       clock tree          5.201 est
       first clustered local trees
 C7    as C6, inner taps on the stage-2 runs,       detailed routing    3.454 est  1,946        1 open    --
       branches split above 1,400 sinks
-C8    macros flush again, ties in the channels,    sign-off, some     3.467      391          0         --
+C8    macros flush again, ties in the channels,    some sign-off       3.467      391          0         --
       core and hclk roots balanced in shift        checks (S4)
 C9    as C8, a tie at every constant load, four    sign-off            3.513      441          0         531,761
       roots balanced in shift
