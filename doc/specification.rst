@@ -598,29 +598,32 @@ by delay cells in front of their tap cell, where each drives one input.
 10.2 Insertion budget
 ---------------------
 
-The latest core sink of the closing layout (run C9 of the run log) is a
-lane register, reached as listed below. The figures are from the routed
-layout's extracted parasitics at the slow corner with the late derate.
+The latest core sink of the closing layout (run C15 of the run log) is a
+register of lane 0, reached as listed below. The figures are from the
+routed layout's extracted parasitics at the slow corner with the late
+derate.
 
 ==============================================  ==================  ==========
 Part                                            Cells               Delay (ns)
 ==============================================  ==================  ==========
 reference port net and buffer                   clkbuf_8            0.32
 glitch-free mux and core test mux               four nand2_4        0.52
-trunk stages 1 and 2                            two clkinv_16       0.57
-gate tap on the stage-2 run                     clkbuf_16           0.58
-lane clock gate                                 sdlclkp_4           0.52
-local tree                                      two clkbuf_16       1.00
-total                                                               3.51
+trunk stages 1 and 2                            two clkinv_16       0.58
+trunk stage 3 to the eighth point               clkinv_16           0.57
+gate tap beside the eighth point                clkinv_16           0.21
+lane clock gate                                 sdlclkp_4           0.56
+local tree                                      two clock buffers   0.84
+total                                                               3.60
 ==============================================  ==================  ==========
 
-The insertion is 3.513 ns in mode hf and 3.545 ns in mode lf, which leaves
-0.25 ns under the 3.8 ns limit, more than the 0.1 ns kept for a later
-ECO. The registers under the taps are reached through a tap buffer and two
-local levels, and the padded branches end between 3.0 and 3.5 ns. The
-skew over all core sinks is 0.50 ns, and the port registers lie within
-0.18 ns of their mean. At the fast corner the insertion is 1.36 to
-1.37 ns, which sets the hold repair at the inputs (section 11.5).
+The insertion is 3.599 ns in mode hf and 3.619 ns in mode lf, which leaves
+0.18 ns under the 3.8 ns limit, more than the 0.1 ns kept for a later
+ECO. The skew over all core sinks is 0.48 ns, and the port registers lie
+within 0.11 ns of their mean. At the fast corner the insertion is 1.37 to
+1.38 ns, which sets the hold repair at the inputs (section 11.5). The
+routed repair of the final stage (run log, C12 onwards) added about
+0.09 ns to the figure of run C9 (3.513 ns), through the repeaters that it
+puts on long hops.
 
 The tree of run S3 reached 4.139 ns on the same extraction, with eight
 taps behind four stages each, four local levels from the tree builder,
@@ -677,10 +680,10 @@ about 0.15 ns of flop setup, about 5.0 ns remain in HF and 5.4 ns in LF. The mac
 the capture flop may be up to the skew limit apart, which still leaves
 about 4.4 ns for the wire to a capture flop within 150 um.
 
-On the routed layout (run C9, extracted, slow corner) every capture flop
-lies within 16 um of its macro pin. The history reads keep 3.79 to
-4.45 ns of slack in HF and 4.19 to 4.86 ns in LF, and the tap bank reads
-4.49 ns in HF. These figures rest on the typical-only view with its 10%
+On the routed layout (run C15, extracted, slow corner) every capture flop
+lies within 24 um of its macro pin. The history reads keep 3.79 to
+4.41 ns of slack in HF and 4.21 to 4.83 ns in LF, and the tap bank reads
+4.51 ns in HF. These figures rest on the typical-only view with its 10%
 derate, and are estimates.
 
 11.2 Tap word
@@ -692,24 +695,25 @@ both sides. The plan placed the side registers near the inner lanes, with
 every hop at most 1.5 mm. Placement keeps them beside the tap banks
 instead, so the hops to the outer lanes are longer. The budget is
 therefore restated from the paths of the routed layout, extracted at the
-slow corner (run C9 of the run log), as listed below.
+slow corner (run C15 of the run log), as listed below.
 
 =============================  =========  ==========  =============
 Hop                            Span (um)  Delay (ns)  Slack HF (ns)
 =============================  =========  ==========  =============
-tap bank register to side      525        --          8.21
-side register to lane 0        1,930      2.62        8.08
-side register to lane 2        1,554      2.19        8.20
-side register to lane 3        2,271      2.87        7.61
+side register to lane 0        2,259      3.83        6.85
+side register to lane 1        1,322      --          8.34
+side register to lane 2        1,282      --          8.46
+side register to lane 3        2,145      3.23        7.30
 =============================  =========  ==========  =============
 
-A repeated hop takes about 1.3 ns per mm at this corner. The restated
-budget is a hop of up to 2.5 mm, at most 3.3 ns, against the 10.3 ns that
-a cycle of 12.207 ns leaves after about 0.35 ns uncertainty, 0.8 ns
-clock-to-output, 0.15 ns setup and up to 0.6 ns skew, which keeps about
-7 ns of margin. The side registers and the lanes are register to register,
-so these figures do not rest on the SRAM view. The bank read that feeds
-them does, and is an estimate (section 11.1).
+A repeated hop of 2.2 mm takes 3.2 to 3.8 ns at this corner, where the
+flow puts a repeater at least every 700 um. The restated budget is a hop
+of up to 2.5 mm, at most 4.3 ns, against the 10.3 ns that a cycle of
+12.207 ns leaves after about 0.35 ns uncertainty, 0.8 ns clock-to-output,
+0.15 ns setup and up to 0.6 ns skew, which keeps about 6 ns of margin.
+The side registers and the lanes are register to register, so these
+figures do not rest on the SRAM view. The bank read that feeds them does,
+and is an estimate (section 11.1).
 
 11.3 Accumulate
 ---------------

@@ -199,6 +199,19 @@ incrementally and fills. On C15 it started from +0.029 ns of shift hold
 and six slew violations, and added or resized 266 cells on 448 nets,
 with no router or antenna violation and no DRC marker after fill.
 
+The repairs of C10 to C15 put repeaters on long hops, and the clock
+report of C15 reads 3.599 ns (hf) and 3.619 ns (lf) at ss, 0.09 ns over
+C9, with skew 0.482 ns, port registers within 0.111 ns of their mean,
+and 1.373 to 1.381 ns at ff. The lines below are from its report.
+
+::
+
+   mode  corner  sinks insert max insert min    skew  ports  port mean  port sprd  result
+   hf    slow   10308      3.599      3.117   0.482     78      3.430      0.111  pass
+   lf    slow   10308      3.619      3.137   0.482     78      3.450      0.111  pass
+   hf    fast   10308      1.373      1.158   0.215     78      1.276      0.049  pass
+   lf    fast   10308      1.381      1.166   0.215     78      1.284      0.049  pass
+
 In C12 the router twice left open two adjacent addr1 pins on the inner
 edge of a 512x32 macro (addr1[7] and addr1[8], 0.3 um apart and off the
 met4 tracks) that shared one tie net. In S3 each had had its own tie.
