@@ -336,6 +336,9 @@ $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb flow/netlist.tcl
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_LOG := build/signoff/$(DESIGN).log
+
+# --release adds the release bars, with nothing left open
+SIGNOFF_FLAGS ?=
 CELL_GDS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 
 .PHONY: signoff own-checks npc-check
@@ -347,11 +350,11 @@ CELL_GDS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.
 signoff: final
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 10 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j 10 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1 || true); \
 	echo "verdict: $${verdict:-none}"; \
-	[ "$$verdict" = "SIGNOFF PASS" ] || status=1; \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	exit $$status
 
 npc-check: $(FLOW_DIR)/final.def
