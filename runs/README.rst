@@ -47,6 +47,7 @@ C15   23d2c56     ECO and fill        --          --         --          --     
 S9    23d2c56     sign-off, some      +0.937      --         0           +0.128       --        --     --          6.2747     c6-c15-closure.rst
 S10   23d2c56     sign-off, record    +0.937      --         0           +0.128       --        --     47.30       6.2747     none (writes runs/signoff.csv)
 S11   d15d239     sign-off            +0.937      --         0           +0.128       --        0      47.30       6.2747     s11-s12-closing-signoff.rst
+S12   e7db40f     sign-off, release   +0.937      --         0           +0.128       --        0      47.30       6.2747     s11-s12-closing-signoff.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the

@@ -15,6 +15,8 @@ own check.
 Run    Commit   Command                      Verdict              Own checks  Wall time
 =====  =======  ===========================  ===================  ==========  ===========
 S11    d15d239  make signoff                 SIGNOFF PASS         PASS        72 min
+S12    e7db40f  make signoff                 SIGNOFF PASS         PASS        74 min
+                SIGNOFF_FLAGS=--release      (release)
 =====  =======  ===========================  ===================  ==========  ===========
 
 The rebuilt layout of S11 is C15: its final.def has the sha256
@@ -108,8 +110,31 @@ takes a line that starts with ``SIGNOFF PASS`` and a space, and was seen
 to give 0 on S11's log and 1 on a SIGNOFF FAIL line and on a line reading
 SIGNOFF PASSED.
 
-3. Not run in S11
-=================
+3. Run S12
+==========
+
+S12 ran ``signoff run --release`` through ``make signoff`` in a fresh
+clone at e7db40f, whose flow, constraints and configuration equal those
+of d15d239, and rebuilt the same layout. Every check passed as in S11,
+with the same figures, and make exited 0. The run's report marks it as a
+release run. Its closing lines are below.
+
+::
+
+   PASS  drc          3 of 3 items passed, 4148 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_hf_mac_cycles=448 bench_lf_mac_cycles=960 synth_cells=34424
+     die_area_um2=6.2746e+06 core_area_um2=6.0953e+06 cell_area_um2=5.406e+05
+     wire_length_um=2.596e+06 power_mw=94.215 period_ns=12.207
+     setup_slack_ns=0.93703 hold_slack_ns=0.12781 timed_endpoints=64851
+     exceptions=47 excepted_endpoints=450 max_delays_ns=12
+   SIGNOFF PASS umpqua_rlp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own checks: PASS
+   verdict: SIGNOFF PASS umpqua_rlp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+4. Not run in S11 and S12
+=========================
 
 The timed switch test (SDF of the extracted layout) is not one of the own
 checks, because it misses by duty-cycle distortion, as listed in the
