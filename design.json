@@ -10,6 +10,7 @@
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/clock_root.sv",
+    "rtl/id_revision.sv",
     "rtl/ahb_regs.sv",
     "rtl/cdc.sv",
     "rtl/core_regs.sv",

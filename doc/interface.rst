@@ -166,7 +166,7 @@ Any other address gets an ERROR response.
 =============  ==============  ======  ======  ===========================================
 Offset         Name            Domain  Access  Function
 =============  ==============  ======  ======  ===========================================
-0x000          ID              hclk    RO      0x554D_0100
+0x000          ID              hclk    RO      0x554D_0101 (section 3.6)
 0x004          STATUS          hclk    RO      reset, clock switch and sticky status
 0x008          IRQ_ENABLE      hclk    RW      interrupt enables for STATUS[5:3]
 0x00C          MODE            select  RW      live clock select: 0 HF, 1 LF
@@ -193,7 +193,9 @@ The fields of each register are as follows.
 ===============  ======  ======  ==============  =================================================
 Register         Bits    Reset   Name            Function
 ===============  ======  ======  ==============  =================================================
-ID               31:0    --      ID              constant 0x554D_0100
+ID               31:16   --      CODE            constant 0x554D
+ID               15:8    --      VERSION         constant 0x01
+ID               7:0     --      REVISION        0x01 in release 1.1, set by metal (section 3.6)
 STATUS           0       1       CORE_RESET      core domain in reset, seen on hclk
 STATUS           1       0       SWITCHING       a clock switch has not finished
 STATUS           2       0       LIVE_LF         live clock select
@@ -261,6 +263,17 @@ value is then loaded into the live select and the glitch-free mux changes
 source within a few reference cycles. STATUS.SWITCHING is 1 from the
 accepted write until the new source's enable is seen on hclk with the old
 one's off.
+
+3.6 Revision field
+------------------
+
+ID reads 0x554D_0101 in release 1.1. ID[7:0] is the revision field, which
+a metal-only change can set to any value, so that a revised block can be
+told apart by software without a new base layer set. Each bit comes from a
+tie cell of its own whose other output lies one metal connection away.
+The field counts metal revisions of a release: 0x01 for release 1.1 as
+built, raised by each later metal change. Release 1.0 has no revision
+field and reads 0x554D_0100.
 
 4. Ordering and conflicts
 =========================

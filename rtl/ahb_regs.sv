@@ -32,7 +32,7 @@ module ahb_regs (
   output logic        mode_lf_wdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h554D_0100;
+  localparam logic [23:0] ID_BASE = 24'h554D_01;
 
   localparam logic [9:0] WORD_ID         = 10'h000;
   localparam logic [9:0] WORD_STATUS     = 10'h001;
@@ -185,6 +185,11 @@ module ahb_regs (
 
   logic [2:0]  irq_enable;
   logic [31:0] local_rdata;
+  logic [7:0]  revision;
+
+  id_revision u_revision (
+    .revision (revision)
+  );
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -196,7 +201,7 @@ module ahb_regs (
 
   always_comb begin
     case (word_q[1:0])
-      WORD_ID[1:0]:         local_rdata = ID_VALUE;
+      WORD_ID[1:0]:         local_rdata = {ID_BASE, revision};
       WORD_STATUS[1:0]:     local_rdata = {26'd0, sticky, live_lf, switching, core_in_reset};
       WORD_IRQ_ENABLE[1:0]: local_rdata = {29'd0, irq_enable};
       default:              local_rdata = {31'd0, live_lf};

@@ -23,7 +23,11 @@ package rlp_model;
   localparam logic [11:0] WINDOW_TAPS       = 12'h400;
   localparam logic [11:0] WINDOW_SEEDS      = 12'h800;
 
-  localparam logic [31:0] ID_VALUE          = 32'h554D_0100;
+  // ID fields, release 1.1
+  localparam logic [15:0] ID_CODE           = 16'h554D;
+  localparam logic [7:0]  ID_VERSION        = 8'h01;
+  localparam logic [7:0]  ID_REVISION       = 8'h01;
+  localparam logic [31:0] ID_VALUE          = {ID_CODE, ID_VERSION, ID_REVISION};
 
   // STATUS bits
   localparam int STATUS_CORE_RESET    = 0;

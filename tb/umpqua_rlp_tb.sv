@@ -719,6 +719,24 @@ module umpqua_rlp_tb;
     ahb_run();
   endtask
 
+  // ID fields
+  function automatic void id_check(logic [31:0] data, string name);
+    string whole;
+    whole = $sformatf("(ID 0x%08h, expected 0x%08h)", data, ID_VALUE);
+    if (data[31:16] !== ID_CODE)
+      fail($sformatf("%s CODE read 0x%04h, expected 0x%04h %s", name, data[31:16], ID_CODE, whole));
+    if (data[15:8] !== ID_VERSION)
+      fail($sformatf("%s VERSION read 0x%02h, expected 0x%02h %s", name, data[15:8], ID_VERSION, whole));
+    if (data[7:0] !== ID_REVISION)
+      fail($sformatf("%s REVISION read 0x%02h, expected 0x%02h %s", name, data[7:0], ID_REVISION, whole));
+  endfunction
+
+  task automatic id_expect(logic [11:0] addr, string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    id_check(data, $sformatf("%s (0x%03h)", name, addr));
+  endtask
+
   task automatic poll_bit(logic [11:0] addr, int bit_index, bit value, int attempts, string what);
     logic [31:0] data;
     for (int k = 0; k < attempts; k++) begin
@@ -1305,7 +1323,7 @@ module umpqua_rlp_tb;
     int          waits;
 
     // reset values
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    id_expect(REG_ID, "ID");
     reg_expect(REG_STATUS, 0, 32'hFFFF_FFFF, "STATUS");
     reg_expect(REG_IRQ_ENABLE, 0, 32'hFFFF_FFFF, "IRQ_ENABLE");
     reg_expect(REG_MODE, 0, 32'hFFFF_FFFF, "MODE");
@@ -1330,7 +1348,7 @@ module umpqua_rlp_tb;
     reg_write(12'hFFC, 32'h1, 1);
 
     // low address bits ignored
-    reg_expect(12'h003, ID_VALUE, 32'hFFFF_FFFF, "ID at offset 3");
+    id_expect(12'h003, "ID at offset 3");
 
     // field widths
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -1372,8 +1390,9 @@ module umpqua_rlp_tb;
     ahb_run();
     if (ahb_results[0].error || ahb_results[0].waits != 0 || ahb_results[1].error || ahb_results[1].waits != 0)
       fail("IDLE or BUSY transfer not given a zero-wait OKAY");
-    if (ahb_results[2].rdata !== ID_VALUE || ahb_results[3].rdata !== 32'd64 || ahb_results[4].rdata !== 0)
+    if (ahb_results[3].rdata !== 32'd64 || ahb_results[4].rdata !== 0)
       fail("back-to-back reads returned wrong data");
+    id_check(ahb_results[2].rdata, "ID in back-to-back reads");
     if (ahb_results[2].waits != 0)
       fail("ID read took wait states");
 
