@@ -16,7 +16,7 @@ start=$(date +%s)
 
 # eqcheck refuses paths through a symbolic link (build/ is one) and inputs
 # in its working folder, so it runs in the real folder with inputs below it.
-work=$(realpath -m build)/eq
+work=$(realpath -m "${EQ_WORK:-build/eq}")
 input=$work/input
 rm -rf "$input"
 mkdir -p "$input"
@@ -32,8 +32,10 @@ EOF
 )
 libraries=$(for lib in $libraries; do realpath -e "$lib"; done)
 
+# The RTL comes from design.json, or from the file DESIGN_JSON names
+design=${DESIGN_JSON:-design.json}
 design_field() {
-  python3 -c "import json; print($1)" < design.json
+  python3 -c "import json; print($1)" < "$design"
 }
 top=$(design_field 'json.load(open(0))["top"]')
 rtl_files=$(design_field '" ".join(json.load(open(0))["files"])')
