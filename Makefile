@@ -479,3 +479,41 @@ $(REPORT_DIR)/sram_paths.rpt: $(HASH_DIR)/sram_paths.sha
 
 .PHONY: sram-paths
 sram-paths: $(REPORT_DIR)/sram_paths.rpt
+
+# ===========================================================================
+# Base-layer compare
+# ===========================================================================
+
+# A metal-only change must leave every layer below mcon as it was:
+# make base-compare BASE_REFERENCE=A.gds BASE_CANDIDATE=B.gds
+BASECMP_DIR   := build/basecmp
+base_compare   = $(PYTHON_EXE) scripts/compare_base_layers.py --top $(DESIGN) \
+                   --reference $(1) --candidate $(2) --report $(BASECMP_DIR)/$(3).rpt
+
+.PHONY: base-compare base-compare-test
+
+base-compare:
+	@test -n "$(BASE_REFERENCE)" -a -n "$(BASE_CANDIDATE)" \
+	  || { echo "base-compare needs BASE_REFERENCE and BASE_CANDIDATE"; false; }
+	mkdir -p $(BASECMP_DIR)
+	$(call base_compare,$(BASE_REFERENCE),$(BASE_CANDIDATE),base_compare)
+
+# The compare must pass final.gds against itself and fail it against a copy
+# with one logic cell moved by one site. The GDS files of the flow are taken
+# as they are, with no prerequisite that could rebuild them.
+base-compare-test:
+	@test -f $(FINAL_GDS) -a -f $(FLOW_DIR)/final.def \
+	  || { echo "base-compare-test needs $(FINAL_GDS) and $(FLOW_DIR)/final.def"; false; }
+	mkdir -p $(BASECMP_DIR)
+	$(PYTHON_EXE) scripts/move_cell.py $(FLOW_DIR)/final.def $(BASECMP_DIR)/moved.def
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BASECMP_DIR)/moved.def --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --top $(DESIGN) --out $(BASECMP_DIR)/moved.gds \
+	  > $(BASECMP_DIR)/moved_gds.log 2>&1 || { tail -20 $(BASECMP_DIR)/moved_gds.log; false; }
+	$(call base_compare,$(FINAL_GDS),$(FINAL_GDS),self)
+	status=0; \
+	$(call base_compare,$(FINAL_GDS),$(BASECMP_DIR)/moved.gds,moved) || status=$$?; \
+	test $$status -eq 1 || { echo "moved cell: exit $$status, not 1"; false; }
+	tail -1 $(BASECMP_DIR)/moved.rpt | grep -qx 'BASE LAYERS DIFFER'
+	awk '($$1 == "diff.drawing" || $$1 == "poly.drawing") && $$6 > 0 { found++ } END { exit found != 2 }' \
+	  $(BASECMP_DIR)/moved.rpt || { echo "moved cell: no difference on diff and poly"; false; }
+	@echo "base-compare-test: PASS"
