@@ -481,6 +481,62 @@ $(REPORT_DIR)/sram_paths.rpt: $(HASH_DIR)/sram_paths.sha
 sram-paths: $(REPORT_DIR)/sram_paths.rpt
 
 # ===========================================================================
+# Metal-only ECO
+# ===========================================================================
+
+# make metal-eco ECO_FILE=LIST applies an edit list to the routed layout of
+# ECO_BASE and writes the result, its netlist, parasitics and GDS to
+# ECO_DIR. The SRAM views are copied from the base, so that a later build
+# of the flow cannot change them under the ECO's netlist and parasitics.
+ECO_FILE      ?=
+ECO_BASE      ?= build/flow
+ECO_DIR       ?= build/eco
+ECO_HASH      := $(ECO_DIR)/hash/metal_eco.sha
+ECO_DB        := $(ECO_DIR)/final.odb $(ECO_DIR)/final.def
+ECO_OUTPUTS   := $(ECO_DIR)/final.v $(foreach c,$(RC_CORNERS),$(ECO_DIR)/spef/$(c).spef) $(ECO_DIR)/final.gds
+ECO_GDS_LEFS  := $(subst $(FLOW_DIR)/views/,$(ECO_DIR)/views/,$(GDS_LEFS))
+
+ifneq ($(filter $(abspath $(ECO_DIR)),$(abspath $(FLOW_DIR) $(ECO_BASE))),)
+$(error ECO_DIR must differ from FLOW_DIR and ECO_BASE)
+endif
+
+# $(call eco_stage,SCRIPT,LOG): a layout stage in the ECO folder
+eco_stage = FLOW_DIR=$(ECO_DIR) $(call layout_stage,$(1),$(ECO_DIR)/logs/$(2).log) > /dev/null \
+              || { tail -20 $(ECO_DIR)/logs/$(2).log; false; }
+
+# The base is hashed and not made a prerequisite, so that make never
+# rebuilds a stage of the flow under an ECO
+$(ECO_HASH): FORCE
+	@test -n "$(ECO_FILE)" || { echo "ECO_FILE is not set"; false; }
+	@mkdir -p $(@D)
+	@{ echo "$(TOOL_VERSIONS)"; echo "$(ECO_FILE) $(ECO_BASE)"; \
+	   sha256sum flow/metal_eco.tcl $(COMMON) $(SDC_INPUTS) $(ECO_FILE) \
+	     $(ECO_BASE)/final.odb $(ECO_BASE)/views/*; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The report is no target, so that it stays when the stage fails
+$(ECO_DB) &: $(ECO_HASH)
+	rm -rf $(ECO_DB) $(ECO_OUTPUTS) $(ECO_DIR)/views
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	cp -r $(ECO_BASE)/views $(ECO_DIR)/views
+	ECO_FILE=$(ECO_FILE) ECO_BASE=$(ECO_BASE) $(call eco_stage,flow/metal_eco.tcl,metal_eco)
+	cat $(ECO_DIR)/reports/metal_eco.rpt
+
+$(ECO_DIR)/final.v: $(ECO_DIR)/final.odb flow/netlist.tcl
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call eco_stage,flow/netlist.tcl,final_netlist)
+
+$(ECO_DIR)/spef/%.spef: $(ECO_DIR)/final.odb flow/extract.tcl flow/settings.tcl flow/common.tcl
+	EXTRACT_CORNER=$* $(call eco_stage,flow/extract.tcl,extract_$*)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --tech $(GDS_TECH) \
+	  $(addprefix --lef ,$(ECO_GDS_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --top $(DESIGN) --out $@ \
+	  > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; false; }
+
+.PHONY: metal-eco
+metal-eco: $(ECO_OUTPUTS)
+
+# ===========================================================================
 # Base-layer compare
 # ===========================================================================
 
