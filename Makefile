@@ -223,6 +223,19 @@ ci-early: ci-flow
 
 ci-floorplan: ci-flow
 	$(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log)
+	$(MAKE) floorplan-check-drop
+
+# The spare reach rule must fail with one cluster left out. Without cluster
+# 27, in the south channel at the band centre, over a thousand cells are out
+# of reach.
+SPARE_DROP ?= 27
+
+.PHONY: floorplan-check-drop
+floorplan-check-drop: $(FLOW_DIR)/7_detail.def
+	SPARE_DROP=$(SPARE_DROP) $(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan_drop.log) \
+	  > $(REPORT_DIR)/floorplan_drop.rpt || true
+	grep -A3 '^MISS  cells within' $(REPORT_DIR)/floorplan_drop.rpt
+	grep -q '^FLOORPLAN CHECK FAILED: 1 misses' $(REPORT_DIR)/floorplan_drop.rpt
 
 ci-scan-shift: ci-flow
 	$(MAKE) scan-shift
@@ -363,7 +376,8 @@ npc-check: $(FLOW_DIR)/final.def
 # Each own check runs even when one before it failed
 own-checks: final $(FLOW_DIR)/final.v $(foreach c,slow typical fast,$(FLOW_DIR)/spef/$(c).spef)
 	status=0; \
-	$(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) || status=1; \
+	PLACED_DEF=$(FLOW_DIR)/final.def $(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) \
+	  || status=1; \
 	$(MAKE) npc-check || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF_DIR=$(FLOW_DIR)/spef || status=1; \
 	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_DIR)/final.odb || status=1; \

@@ -66,6 +66,8 @@ set row_height  [um [$site_master getHeight]]
 set site_width  [um [$site_master getWidth]]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+set core_sized  [list $core_width $core_height]
+lassign $core_frozen core_width core_height
 set band        [expr {$core_height - 2.0 * $macro_height_max}]
 
 set core_llx $die_margin_x
@@ -96,6 +98,7 @@ report_line $channel "tap share of free rows"        [format %.4f $tap_share]
 report_line $channel "target utilization"            $core_utilization
 report_line $channel "core area at target (um2)"     [format %.0f $core_area]
 report_line $channel "core (um)"                     [format "%.2f x %.2f" $core_width $core_height]
+report_line $channel "core at target, not used (um)" [format "%.2f x %.2f" {*}$core_sized]
 report_line $channel "die (um)"                      [format "%.2f x %.2f" $die_urx $die_ury]
 report_line $channel "die margin x, y (um)"          [format "%.2f, %.2f" $die_margin_x $die_margin_y]
 report_line $channel "logic band between rows (um)"  [format %.2f $band]

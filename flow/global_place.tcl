@@ -145,6 +145,39 @@ foreach triple [capture_flops] {
 }
 puts "Locked [llength $captured] SRAM capture flops beside their data pins"
 
+# Each SRAM clock gate drives its macro's clk0 alone, through a wire that
+# must meet the clock slew limit. Left free, placement may pull a gate
+# towards its lane, 450 um from the pin (0.77 ns at the slow corner), so
+# it is locked just outside the halo in front of the pin as well.
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set pin  [$macro findITerm clk0]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "no clock gate drives [plain_name $macro]/clk0"
+  }
+  set pin_box   [$pin getBBox]
+  set macro_box [$macro getBBox]
+  set width     [um [[$gate getMaster] getWidth]]
+  set y [expr {$core_lly + round(([um [$pin_box yCenter]] - $core_lly) / $row_height) * $row_height}]
+  if {[$pin_box xCenter] < [$macro_box xCenter]} {
+    set x [expr {[um [$macro_box xMin]] - $macro_halo - $width - $site_width}]
+  } else {
+    set x [expr {[um [$macro_box xMax]] + $macro_halo + $site_width}]
+  }
+  set x [expr {round($x / $site_width) * $site_width}]
+  $gate setLocation [dbu $x] [dbu $y]
+  $gate setPlacementStatus LOCKED
+  lappend captured $gate
+}
+
 global_placement \
   -timing_driven \
   -density $place_density
@@ -163,7 +196,7 @@ foreach flop $captured {
 set tie_master [[ord::get_db] findMaster $tie_cell]
 set constant_loads {}
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $tie_master || [string match port1_tie_* [$inst getName]]} {
+  if {[$inst getMaster] ne $tie_master || [$inst isDoNotTouch] || [string match port1_tie_* [$inst getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -190,7 +223,7 @@ foreach entry $constant_loads {
   $tie setPlacementStatus PLACED
 }
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $tie_master} {
+  if {[$inst getMaster] ne $tie_master || [$inst isDoNotTouch]} {
     continue
   }
   set used 0

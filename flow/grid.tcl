@@ -233,6 +233,12 @@ dict for {name net} $old_nets {
 puts "Port 1 ties: $tie_count placed, $removed synthesis ties removed"
 
 # ===========================================================================
+# Spare cells
+# ===========================================================================
+
+source flow/spares.tcl
+
+# ===========================================================================
 # Supply nets
 # ===========================================================================
 
@@ -301,6 +307,9 @@ set report [open $build_dir/reports/grid.rpt w]
 report_line $report "tap cells"       $taps
 report_line $report "tap area (um2)"  [format %.0f $tap_area]
 report_line $report "port 1 ties"     $tie_count
+report_line $report "spare clusters"  $cluster_index
+report_line $report "spare cells"     $spare_count
+report_line $report "spare area (um2)" [format %.0f $spare_area]
 close $report
 
 save_stage 4_grid

@@ -84,6 +84,11 @@ foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # Spare flops stay out of the chains, with their scan pins tied
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set clock_pin [$inst findITerm CLK]
   set falling   0
   if {$clock_pin eq "NULL"} {

@@ -26,6 +26,12 @@ set shift_hold_margin 0.15
 set eco_hold_margin   0.05
 set eco_slew_margin   20
 
+# Register slew of a clock leaf at the slow corner above which the repair
+# splits the leaf. A leaf of 40 registers that read 0.240 ns here read
+# 0.154 ns at the typical corner, over the 0.15 ns clock slew limit (run
+# C18).
+set eco_clock_slew    0.22
+
 set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
@@ -71,6 +77,10 @@ set synth_threads 8
 set core_utilization  0.45
 set core_aspect       5.0
 set band_min          200.0
+
+# Core of release 1.0 (um), which the 45% utilization gave. Later releases
+# keep it, since chip integration has placed the block.
+set core_frozen       {5519.54 1104.32}
 
 # At least 12 um on every side, on the met4 pitch in x and the row grid in y
 set die_margin_x      12.88
@@ -121,6 +131,50 @@ set macro_halo        4.0
 # cut), which narrowed the band until global routing overflowed.
 set macro_edge_rows   0
 set port1_tie_reach   150.0
+
+# Spare cells for metal-only fixes, in fixed clusters of two rows placed
+# with the grid, so that every row lies within spare_reach of a cluster.
+# Planning keeps spare_margin in hand for rows between the sample points.
+# The boxes of spare_keepout are the band centre and the lane 1 band, where
+# global routing of release 1.0 overflowed (run C15), and the clock root.
+set spare_reach       300.0
+set spare_margin      20.0
+set spare_keepout {
+  {2450.0 400.0 2850.0 720.0}
+  {1480.0 540.0 1600.0 710.0}
+  {2720.0 1010.0 2830.0 1118.0}
+}
+set spare_pin_clearance 60.0
+
+# Cells of one cluster, lower row then upper row, as name and master. The
+# flops and the clock gate are tied to LO, the gates to HI.
+set spare_rows {
+  {
+    sdfrtp      sky130_fd_sc_hd__sdfrtp_1
+    sdfxtp      sky130_fd_sc_hd__sdfxtp_1
+    tie         sky130_fd_sc_hd__conb_1
+    a22o        sky130_fd_sc_hd__a22o_1
+    xor2        sky130_fd_sc_hd__xor2_1
+  }
+  {
+    clock_gate  sky130_fd_sc_hd__sdlclkp_1
+    mux2        sky130_fd_sc_hd__mux2_1
+    nand2_0     sky130_fd_sc_hd__nand2_1
+    nand2_1     sky130_fd_sc_hd__nand2_1
+    nor2_0      sky130_fd_sc_hd__nor2_1
+    nor2_1      sky130_fd_sc_hd__nor2_1
+    a21oi       sky130_fd_sc_hd__a21oi_1
+    o21ai       sky130_fd_sc_hd__o21ai_1
+    inv_2       sky130_fd_sc_hd__inv_2
+    inv_4       sky130_fd_sc_hd__inv_4
+    buf_2       sky130_fd_sc_hd__buf_2
+    buf_4       sky130_fd_sc_hd__buf_4
+  }
+}
+set spare_low_masters {sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdlclkp_1}
+
+# Revision field of ID: one tie cell per bit, kept as synthesized
+set revision_ties {u_ahb_regs.u_revision.g_bit*.u_tie}
 
 # Read data registers of the SRAM wrappers (wrapper path, then this name)
 set capture_register  rdata

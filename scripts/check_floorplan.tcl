@@ -34,6 +34,7 @@ set channel_min_target  60.0
 set flush_tolerance     0.01
 set edge_rows_target    0
 set tie_reach_target    160.0
+set spare_reach_target  300.0
 set signal_layer_range  {met1 met2 met3 met4}
 
 # Macro rows west to east, with the orientation that faces port 0 to the band
@@ -371,7 +372,7 @@ proc port_driver {net} {
     }
     set inst [$source getInst]
     set master_name [[$inst getMaster] getName]
-    if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} $master_name]} {
+    if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)_} $master_name]} {
       return $master_name
     }
     set net [[$inst findITerm A] getNet]
@@ -435,6 +436,171 @@ expect [expr {$port1_pins > 0 && [llength $port1_far] == 0}] \
   [format "port 1 pins with a tie within %.0f um: %d of %d" $tie_reach_target \
     [expr {$port1_pins - [llength $port1_far]}] $port1_pins]
 foreach entry [lrange $port1_far 0 9] {
+  puts "      $entry"
+}
+
+# ===========================================================================
+# Spare cells
+# ===========================================================================
+
+# Every spare stands as the grid stage placed it, with each input on its
+# cluster's tie nets and nothing else on them. SPARE_DROP leaves one
+# cluster out of the reach rule, to show that the rule can fail.
+set spare_map $build_dir/reports/spares.txt
+if {[info exists ::env(SPARE_MAP)]} {
+  set spare_map $::env(SPARE_MAP)
+}
+set spare_drop ""
+if {[info exists ::env(SPARE_DROP)]} {
+  set spare_drop $::env(SPARE_DROP)
+}
+
+set spare_entries [dict create]
+if {[file exists $spare_map]} {
+  set channel [open $spare_map r]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[llength $line] != 5} {
+      expect 0 "spare map line not understood: $line"
+      continue
+    }
+    dict set spare_entries [lindex $line 0] [lrange $line 1 end]
+  }
+  close $channel
+}
+expect [expr {[dict size $spare_entries] > 0}] "spare map $spare_map: [dict size $spare_entries] cells"
+
+set spare_changed {}
+set spare_found   0
+set cluster_boxes [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+    continue
+  }
+  incr spare_found
+  if {![dict exists $spare_entries $name]} {
+    lappend spare_changed "$name: not in the spare map"
+    continue
+  }
+  lassign [dict get $spare_entries $name] master_name x y orient
+  lassign [$inst getLocation] inst_x inst_y
+  if {[[$inst getMaster] getName] ne $master_name || $inst_x != $x || $inst_y != $y
+      || [$inst getOrient] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+    lappend spare_changed "$name: [[$inst getMaster] getName] at $inst_x $inst_y [$inst getOrient]\
+      [$inst getPlacementStatus], placed as $master_name at $x $y $orient FIRM"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)\$" [$net getName]]} {
+        lappend spare_changed "$name/$pin: not on its cluster's tie"
+      }
+    } elseif {[string match *_tie $name]} {
+      set wanted [dict get {LO low HI high} $pin]
+      if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_$wanted"} {
+        lappend spare_changed "$name/$pin: does not drive spare_${cluster}_$wanted"
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend spare_changed "$name/$pin: drives [$net getName]"
+    }
+  }
+  if {$cluster ne $spare_drop} {
+    set box [$inst getBBox]
+    if {[dict exists $cluster_boxes $cluster]} {
+      lassign [dict get $cluster_boxes $cluster] llx lly urx ury
+      dict set cluster_boxes $cluster [list [expr {min($llx, [$box xMin])}] [expr {min($lly, [$box yMin])}] \
+        [expr {max($urx, [$box xMax])}] [expr {max($ury, [$box yMax])}]]
+    } else {
+      dict set cluster_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+foreach name [dict keys $spare_entries] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend spare_changed "$name: removed"
+  }
+}
+foreach net [$block getNets] {
+  if {![regexp {^spare_\d+_(low|high)$} [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![string match spare_* [[$iterm getInst] getName]]} {
+      lappend spare_changed "[$net getName]: reaches [[$iterm getInst] getName]"
+    }
+  }
+}
+expect [expr {$spare_found > 0 && [llength $spare_changed] == 0}] \
+  "spares as placed, tied and unloaded: $spare_found cells, [llength $spare_changed] changed"
+foreach entry [lrange $spare_changed 0 9] {
+  puts "      $entry"
+}
+
+# Every standard cell, fill and decap aside, within reach of a cluster
+set reach [expr {round($spare_reach_target * [$block getDbUnitsPerMicron])}]
+set spare_far {}
+set cells_checked 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match spare_* [$inst getName]]
+      || [regexp {__(fill|decap)_} [$master getName]]} {
+    continue
+  }
+  incr cells_checked
+  set box [$inst getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set nearest ""
+  dict for {cluster cluster_box} $cluster_boxes {
+    lassign $cluster_box llx lly urx ury
+    set distance [expr {max(0, $llx - $x, $x - $urx) + max(0, $lly - $y, $y - $ury)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest > $reach} {
+    lappend spare_far [format "%s at %.1f, %.1f" [$inst getName] [um $x] [um $y]]
+  }
+}
+expect [expr {$cells_checked > 0 && [llength $spare_far] == 0}] \
+  [format "cells within %.0f um of a spare cluster: %d of %d (%d clusters%s)" $spare_reach_target \
+    [expr {$cells_checked - [llength $spare_far]}] $cells_checked [dict size $cluster_boxes] \
+    [expr {$spare_drop eq "" ? "" : ", cluster $spare_drop left out"}]]
+foreach entry [lrange $spare_far 0 9] {
+  puts "      $entry"
+}
+
+# ===========================================================================
+# Revision ties
+# ===========================================================================
+
+# Each bit of the revision field comes from a tie of its own, one output
+# wired and the other free for a metal change
+set revision_bits 0
+set revision_misses {}
+foreach inst [$block getInsts] {
+  if {![string match $revision_ties [string map {\\ ""} [$inst getName]]]} {
+    continue
+  }
+  incr revision_bits
+  set wired 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr wired
+    }
+  }
+  if {[[$inst getMaster] getName] ne $tie_cell || $wired != 1} {
+    lappend revision_misses "[$inst getName]: [[$inst getMaster] getName], $wired outputs wired"
+  }
+}
+expect [expr {$revision_bits == 8 && [llength $revision_misses] == 0}] \
+  "revision ties with one output wired: [expr {$revision_bits - [llength $revision_misses]}] of 8"
+foreach entry $revision_misses {
   puts "      $entry"
 }
 

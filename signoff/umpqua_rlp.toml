@@ -5,10 +5,14 @@
 include = "signoff/umpqua_rlp.limits.toml"
 design  = "design.json"
 
+# Layout folder: build/flow, or another with -D layout=FOLDER
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/umpqua_rlp.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$layout/synth/umpqua_rlp.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -34,12 +38,12 @@ sdc  = ["constraints/shift.sdc"]
 # areas on the inputs, which the kit's LEFs lack.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef   = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef   = "$layout/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
