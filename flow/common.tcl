@@ -9,6 +9,54 @@ proc load_timing_views {} {
   }
 }
 
+# A saved stage timed in the functional and shift modes at the slow and
+# fast corners, as four scenes, with the parasitics of spef_dir if given.
+# A repair then keeps the slack of every scene.
+proc open_mode_scenes {name {spef_dir ""}} {
+  set fast_lib [file join [file dirname $::slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
+  read_liberty $::slow_lib
+  read_liberty $fast_lib
+  foreach lib $::sram_libs {
+    read_liberty $lib
+  }
+  read_db $::build_dir/$name.odb
+  set ::clock_tree_built 1
+
+  set spef_args {slow {} fast {}}
+  if {$spef_dir ne ""} {
+    foreach corner {slow fast} {
+      read_spef -name $corner $spef_dir/$corner.spef
+      dict set spef_args $corner [list -spef $corner]
+    }
+  }
+  set_mode func
+  set_mode shift
+  foreach mode {func shift} {
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_lib $::sram_libs] {*}[dict get $spef_args slow]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $fast_lib $::sram_libs] {*}[dict get $spef_args fast]
+  }
+  read_sdc -mode func  $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  foreach mode {func shift} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  source $::rc_file
+  set_dont_use $::layout_dont_use
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc worst_scene_slack {type} {
+  set worst ""
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set slack [sta::worst_slack -$type -scene $scene]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [format %.3f $worst]
+}
+
 proc open_stage {name} {
   load_timing_views
   read_db $::build_dir/$name.odb

@@ -6,39 +6,24 @@ source flow/settings.tcl
 source flow/common.tcl
 
 # ===========================================================================
-# Routed layout at both corners
+# Routed layout in both modes at both corners
 # ===========================================================================
 
 # The placement estimate misses two things that only the extraction shows:
 # the skew between the domain roots in shift at the fast corner, and the
-# slew at the end of long repeated hops. Both are repaired here, in mode
-# shift, whose constraints time every register against one clock.
-set fast_lib [file join [file dirname $slow_lib] sky130_fd_sc_hd__ff_n40C_1v95.lib]
-
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
-foreach lib $sram_libs {
-  read_liberty -corner slow $lib
-  read_liberty -corner fast $lib
-}
-read_db $build_dir/9_fill.odb
-
-set ::clock_tree_built 1
-read_sdc $shift_sdc_file
-source $rc_file
-set_dont_use $layout_dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_propagated_clock [all_clocks]
-read_spef -corner slow $build_dir/spef_9_fill/slow.spef
-read_spef -corner fast $build_dir/spef_9_fill/fast.spef
+# slew at the end of long repeated hops. Both are repaired here. The hold
+# repair of mode shift sees the functional setup slack too, since the pads
+# that it put on port paths in mode shift alone took up to 1.8 ns of
+# functional setup at the slow corner (run C17).
+open_mode_scenes 9_fill $build_dir/spef_9_fill
 
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 set summary [open $report_dir/eco.rpt w]
 
-report_line $summary "worst shift hold slack before, extracted (ns)"  [format %.3f [sta::worst_slack -min]]
+report_line $summary "worst setup slack before, extracted (ns)"       [worst_scene_slack max]
+report_line $summary "worst hold slack before, extracted (ns)"        [worst_scene_slack min]
 report_line $summary "slew violations before, extracted"              [sta::max_slew_violation_count]
 
 # ===========================================================================
@@ -104,11 +89,77 @@ foreach line [split $violators "\n"] {
 }
 report_line $summary "drivers upsized for slew" $upsized
 
+# A clock leaf, which drives registers alone, whose registers see more
+# slew than eco_clock_slew here gets a second driver of its kind. That
+# takes the half of the registers furthest from the first, and its input
+# joins the leaf driver's.
+set split_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![regexp {__clkbuf_(8|16)$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    if {![regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} [plain_name [$iterm getInst]]]/[[$iterm getMTerm] getName]"]
+    set slew [expr {$pin eq "" ? "" : [get_property $pin slew_max_rise]}]
+    if {[string is double -strict $slew]} {
+      set worst [expr {max($worst, $slew)}]
+    }
+    lappend sinks $iterm
+  }
+  if {$worst <= $eco_clock_slew || [llength $sinks] < 4} {
+    continue
+  }
+
+  set inst [$driver getInst]
+  set driver_x [[$inst getBBox] xCenter]
+  set driver_y [[$inst getBBox] yCenter]
+  set ranked [lsort -integer -index 0 [lmap iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    list [expr {abs([$box xCenter] - $driver_x) + abs([$box yCenter] - $driver_y)}] $iterm
+  }]]
+  set moved [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+
+  set name  [$inst getName]_split
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  set clone_net [odb::dbNet_create $block ${name}_out]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm X] connect $clone_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $moved {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [$box xCenter]
+    incr sum_y [$box yCenter]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $clone setPlacementStatus PLACED
+  lappend split_nets $net
+  puts [format "clock leaf %s: %.3f ns, %d of %d registers to %s" [$net getName] $worst \
+    [llength $moved] [llength $sinks] $name]
+}
+report_line $summary "clock leaves split for slew" [llength $split_nets]
+
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   } else {
     lappend touched $inst
   }
@@ -135,6 +186,9 @@ foreach inst $touched {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $split_nets {
+  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]
@@ -167,7 +221,8 @@ drt::check_drc -output_file $final_drc_file
 report_line $summary "design rule violations, after fill" [count_violations $final_drc_file]
 
 estimate_parasitics -placement
-report_line $summary "worst shift hold slack after, estimated (ns)" [format %.3f [sta::worst_slack -min]]
+report_line $summary "worst setup slack after, estimated (ns)" [worst_scene_slack max]
+report_line $summary "worst hold slack after, estimated (ns)"  [worst_scene_slack min]
 close $summary
 
 write_db  $build_dir/final.odb
