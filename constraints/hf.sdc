@@ -115,16 +115,6 @@ set_false_path -hold -from [get_clocks ref_hf] -to [get_clocks ref_lf]
 # Hold is not checked between the two references.
 set_false_path -hold -from [get_clocks ref_lf] -to [get_clocks ref_hf]
 
-# ref_lf clocks only the enable synchronizer of its own mux leg, which
-# reaches a core register through one scan link of the stitched chains
-# (u_clock_root.u_lf_sync.q). The link carries data only in shift, so it
-# is bounded like the other crossings. The stitch order places no such
-# link in mode lf.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ref_lf] -to [get_clocks core_hf]
-
-# Hold is not checked across that scan link.
-set_false_path -hold -from [get_clocks ref_lf] -to [get_clocks core_hf]
-
 # rst_n asserts asynchronously and is released through reset synchronizers.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
 
