@@ -587,3 +587,33 @@ base-compare-test:
 	awk '($$1 == "diff.drawing" || $$1 == "poly.drawing") && $$6 > 0 { found++ } END { exit found != 2 }' \
 	  $(BASECMP_DIR)/moved.rpt || { echo "moved cell: no difference on diff and poly"; false; }
 	@echo "base-compare-test: PASS"
+
+# ===========================================================================
+# Trial metal change
+# ===========================================================================
+
+# A metal change tried on a copy of the release layout and not released:
+# the edit list, its netlist proven equal to the RTL changed the same way,
+# the base layers compared with the release GDS, and the clock report
+# after the new clock load. Sign-off runs on it with -D layout=$(TRIAL_DIR).
+TRIAL_NAME := trial_t1
+TRIAL_DIR  := build/eco_$(TRIAL_NAME)
+
+.PHONY: eco-trial
+eco-trial: $(FINAL_GDS)
+	$(MAKE) metal-eco ECO_FILE=eco/$(TRIAL_NAME).eco ECO_BASE=$(FLOW_DIR) ECO_DIR=$(TRIAL_DIR)
+	rm -rf $(TRIAL_DIR)/source $(TRIAL_DIR)/synth
+	mkdir -p $(TRIAL_DIR)/source $(TRIAL_DIR)/synth
+	cp -r rtl $(TRIAL_DIR)/source/
+	patch -s -p1 -d $(TRIAL_DIR)/source < eco/$(TRIAL_NAME).patch
+	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	  $(TRIAL_DIR)/source $(TRIAL_DIR)/design.json
+	cp $(NETLIST) $(TRIAL_DIR)/synth/
+	DESIGN_JSON=$(TRIAL_DIR)/design.json EQ_WORK=$(TRIAL_DIR)/eq tools/equivalence.sh $(TRIAL_DIR)/final.v
+	mkdir -p $(BASECMP_DIR)
+	$(call base_compare,$(FINAL_GDS),$(TRIAL_DIR)/final.gds,$(TRIAL_NAME))
+	FLOW_DIR=$(TRIAL_DIR) CLOCK_DB=$(TRIAL_DIR)/final.odb CLOCK_SPEF_DIR=$(TRIAL_DIR)/spef \
+	  $(call layout_stage,scripts/clock_report.tcl,$(TRIAL_DIR)/logs/clock_report.log) > /dev/null \
+	  || { cat $(TRIAL_DIR)/reports/clock_report.rpt; false; }
+	cat $(TRIAL_DIR)/reports/clock_report.rpt
