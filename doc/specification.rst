@@ -598,8 +598,8 @@ by delay cells in front of their tap cell, where each drives one input.
 10.2 Insertion budget
 ---------------------
 
-The latest core sink of the closing layout (run C15 of the run log) is a
-register of lane 0, reached as listed below. The figures are from the
+The latest core sink of the closing layout of release 1.0 (run C15 of the
+run log) is a register of lane 0, reached as listed below. The figures are from the
 routed layout's extracted parasitics at the slow corner with the late
 derate.
 
@@ -624,6 +624,14 @@ within 0.11 ns of their mean. At the fast corner the insertion is 1.37 to
 routed repair of the final stage (run log, C12 onwards) added about
 0.09 ns to the figure of run C9 (3.513 ns), through the repeaters that it
 puts on long hops.
+
+The same tree in the layout of release 1.1 (run C19), with the spare
+clusters in place, reaches 3.520 ns in mode hf and 3.536 ns in mode lf at
+a register of lane 1, 0.26 ns under the limit. Its skew is 0.47 ns, the
+port registers lie within 0.04 ns of their mean, and the fast corner
+reads 1.37 ns. Each SRAM clock gate is now held in front of its clk0 pin
+during placement, and a clock leaf whose registers read more than
+0.22 ns of slew at the slow corner after routing is split in two.
 
 The tree of run S3 reached 4.139 ns on the same extraction, with eight
 taps behind four stages each, four local levels from the tree builder,
@@ -829,3 +837,113 @@ core   5,519.54 x 1,104.32     5.00
 The core sits 12.88 um inside the die on the west and east and 13.60 um on
 the south and north. Later changes to the RTL need a reason from a report,
 a review or a failing test.
+
+Release 1.1 changes the RTL once, to add the revision field of ID
+(section 14.4). The outline of release 1.0 is kept as it stands, since
+chip integration has placed the block, so the floorplan no longer derives
+the core from the cell area but takes the size above.
+
+14. Spare cells and metal changes
+=================================
+
+Release 1.1 carries spare cells and a revision field that a change of the
+metal layers alone can use, so that a late fix needs no new base layers.
+A metal-only change connects spare cells and existing nets, and leaves
+every cell where it stands.
+
+14.1 Spare mix
+--------------
+
+A late fix most likely touches the control units, the register file and
+the sequencers, or an enable or a mux of the datapath. Each cluster holds
+the cells below, chosen for those fixes: a register with and without
+reset, a clock gate for a new register group, a mux, the two-input gates
+and the and-or and or-and gates that carry most control logic, an xor for
+a parity or a compare, and inverters and buffers of two drives to repair
+polarity and long wires. The a22o is the most common gate of the
+datapath.
+
+====================  =====  ==========  ==========================================
+Cell                  Count  Area (um2)  Use
+====================  =====  ==========  ==========================================
+sdfrtp_1              1      31.28       register with asynchronous reset
+sdfxtp_1              1      26.28       register without reset
+sdlclkp_1             1      18.77       clock gate with test enable
+mux2_1                1      11.26       select
+a22o_1                1      8.76        datapath mux term
+xor2_1                1      8.76        parity, compare
+nand2_1, nor2_1       2, 2   15.01       decode
+a21oi_1, o21ai_1      1, 1   10.01       and-or and or-and terms
+inv_2, inv_4          1, 1   10.01       polarity
+buf_2, buf_4          1, 1   12.51       repeaters
+conb_1                1      3.75        tie of the cluster
+====================  =====  ==========  ==========================================
+
+A cluster is 16 spare cells and its tie, 156.4 um2 in two rows. The 59
+clusters hold 944 spare cells and 59 ties, 9,228 um2 in all, which is
+1.7% of the 540,600 um2 of standard cells of release 1.0 (taps, fill and
+decap aside). The count follows from the reach below, not from the logic
+area, because the strip is 5.5 mm long. A larger cluster would put more
+cells where few fixes land, and a smaller one would leave a fix of more
+than a few gates without a register or a clock gate at hand.
+
+14.2 Placement
+--------------
+
+The clusters are placed by script with the power grid, before global
+placement, and are fixed. Every standard cell must lie within 300 um
+(Manhattan) of a cluster, counted from the cell's center to the nearest
+edge of the cluster. The script samples every other row each 20 um and
+covers every sample within 280 um, which keeps 20 um for rows between the
+samples, so that the rule holds wherever placement puts a cell. The
+floorplan check holds the rule on the routed layout, and fails with one
+cluster left out.
+
+No cluster stands in the band center (x 2,450 to 2,850 um) or over
+lane 1 (x 1,480 to 1,600 um, north half of the band), where global
+routing of release 1.0 overflowed, nor within 60 um of a pin, where the
+port buffers and the bus regions go, nor at the clock root.
+
+14.3 Ties and test
+------------------
+
+Each cluster has its own tie cell, with a free site on each side for the
+nitride poly cut rule. Its LO output holds every input of the registers
+and the clock gate, clock and reset included, so that the clock tree
+carries no spare load. Its HI output holds every gate input. Outputs are
+left open. No stage may move, resize, buffer or remove a spare or touch
+its tie nets, and the floorplan check compares every spare of the routed
+layout with the cluster map written at placement.
+
+The spare registers are not stitched into the scan chains. A spare
+register put to use by a metal change is therefore neither controlled nor
+observed by scan, and the faults of its logic add to the untested ones,
+unless the same change also breaks a chain and routes it through the
+register's SCD pin, with SCE joined to scan_en.
+
+14.4 Revision field
+-------------------
+
+ID[7:0] is the revision field (interface specification, section 3.6). Its
+value is a named constant of module id_revision, whose eight bits each
+come from a conb_1 of their own. Synthesis keeps the eight cells, and the
+layout keeps them where placement put them. A bit is 1 when the read
+logic is wired to the cell's HI output and 0 when it is wired to LO, so
+that one metal connection flips it. Release 1.1 reads revision 0x01.
+
+14.5 Metal-only changes
+-----------------------
+
+A metal-only change is given as a list of netlist edits against named
+spare cells, revision ties and nets. The ECO stage applies it to the
+routed and filled layout, routes the touched nets again, extracts the
+parasitics and writes the database, netlist and GDS. It stops if any
+cell was added, removed, moved or resized, fill, taps, decap and antenna
+diodes included, or if the router or the antenna check reports a
+violation, since no diode can be added.
+
+A change is proven metal-only by comparing the base layers of its GDS
+with those of the released GDS, shape by shape: every layer below mcon,
+from the wells and diffusion to li1. The change is then proven equal to
+the RTL changed the same way, and signed off on timing, electrical rules,
+clocks, LVS and DRC.
