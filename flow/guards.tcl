@@ -40,17 +40,23 @@ with_output_to_variable setup_messages {
 }
 puts $setup_messages
 
-# Port 1 of every SRAM is tied off with its clock low, so its clock pin is
-# the one unclocked pin allowed.
+# Port 1 of every SRAM is tied off with its clock low, and so is every
+# spare register, so their clock pins are the unclocked pins allowed.
 set setup_misses 0
+set spare_clocks 0
 foreach line [split $setup_messages "\n"] {
   if {[regexp {^Warning:} $line] && ![regexp {unclocked register/latch pins} $line]} {
     incr setup_misses
-  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && ![string match "*u_macro/clk1" $pin]} {
-    incr setup_misses
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[regexp {^spare_\d+_sdf[rx]tp/CLK$} $pin]} {
+      incr spare_clocks
+    } elseif {![string match "*u_macro/clk1" $pin]} {
+      incr setup_misses
+    }
   }
 }
 guard [expr {$setup_misses == 0}] "check_setup reports no unconstrained endpoint, unclocked register or loop ($setup_misses)"
+puts "spare register clocks tied off: $spare_clocks"
 
 # ===========================================================================
 # Macros
