@@ -23,6 +23,7 @@ gui::show "
   gui::set_display_controls {Nets/Ground}          visible false
   gui::set_display_controls {Instances/Physical/*} visible false
   gui::set_display_controls {Misc/Scale bar}       visible true
+  select -type Inst -name spare_* -highlight 2
   save_image -width 2400 $image
 " false
 
