@@ -10,7 +10,8 @@ between the front end, which delivers decimated complex baseband of 16
 receive elements, and the image line buffer, which takes four beam words
 for every range cell. The host controls it over AHB-Lite on the fabric
 clock. The block is one flat level (umpqua_rlp) in sky130hd with nine SRAM
-macros and 44,785 cells besides taps, fill and decap (run S10). It is a
+macros and 44,997 cells besides taps, fill and decap, 1,003 of them spare
+cells and their ties (release 1.1, run S18). It is a
 strip of 5,545.30 x 1,131.52 um whose north edge faces the front end and
 whose south edge faces the line buffer.
 
@@ -29,16 +30,16 @@ test                  east   scan_clk  interface specification, section 2.6
 The sample input is never back-pressured, and a beat offered while the
 core is in reset is lost. The line buffer receives whole range cells only.
 
-Every measured figure in these notes comes from run C15 of the run log
-(commit 23d2c56), the closing layout. It is routed, repaired on its
-extracted parasitics and filled, and is extracted at the slow, typical and
-fast corners. Each table names the run and the check that gave its
-figures. The sign-off figures come from run S9 (slack and electrical
-checks) and run S10 (bench, size, placement, slack and power) on this
-layout, and a figure taken from an earlier run names that run. Figures
+The notes describe release 1.1, whose layout is run C19 of the run log
+(commit e83d87a). It is routed, repaired on its extracted parasitics and
+filled, and is extracted at the slow, typical and fast corners. Each
+table names the run and the check that gave its figures. The sign-off
+figures come from run S18, the complete sign-off of release 1.1, and a
+figure taken from another run names that run. Figures of release 1.0
+(run C15) are kept where they are compared. Figures
 that rest on the typical-only SRAM views, on the assumed SRAM power or on
 an abstract are marked as estimates. The items still open are listed in
-section 9. The final sign-off verdict and the release of the block are
+section 10. The final sign-off verdict and the release of the block are
 given in the README.
 
 2. Hand-off views
@@ -50,7 +51,8 @@ given in the README.
 ``make handoff`` writes every view of the closing layout into build/handoff
 (the make variable HANDOFF_DIR), with a checksum list and the reports of the
 abstract and the model check. The views are built from the layout and are
-never committed. For run C15 the whole set took about two minutes.
+never committed. For run C19 (release 1.1) the whole set took about ten
+minutes on four threads beside other runs.
 
 Each timing view is written in a session of its own with one mode and one
 corner loaded. A model written with several corners loaded can take the
@@ -60,7 +62,7 @@ at the top.
 2.2 Views
 ---------
 
-The views of run C15 are listed below with how each one is made.
+The views of run C19 are listed below with how each one is made.
 
 =====================================  ===============================================  ================================================
 File                                   Made by                                          Content
@@ -69,9 +71,9 @@ umpqua_rlp.odb, umpqua_rlp.def         copy of the final database and DEF       
 umpqua_rlp.gds                         copy of the final GDS of the gds target          merged layout of the block, cells and macros
 umpqua_rlp.lef                         abstract writer, every used layer blocked,       abstract, pins, antenna data, met5 supply straps
                                        then opened on met5
-umpqua_rlp.v                           copy of the final netlist                        44,794 instances with the nine macros, taps,
+umpqua_rlp.v                           copy of the final netlist                        45,006 instances with the nine macros, taps,
                                                                                         fill and decap left out
-umpqua_rlp_pg.v                        netlist writer with supply pins                  all 375,917 instances, for LVS at the top
+umpqua_rlp_pg.v                        netlist writer with supply pins                  all 375,780 instances, for LVS at the top
 spef/umpqua_rlp_<corner>.spef          extraction with the max, nom and min rules       parasitics at ss, tt and ff, with the rules and
                                                                                         cut resistances of sign-off
 lib/umpqua_rlp_<mode>_<corner>.lib     timing model writer, one mode and corner with    nine models (hf, lf and shift at ss, tt and ff),
@@ -90,7 +92,7 @@ arrival of scan_clk, and that register depends on the corner.
 2.3 Limits of the views
 -----------------------
 
-The abstract of run C15 obstructs the whole die on nwell, pwell, li1 and
+The abstract of run C19 obstructs the whole die on nwell, pwell, li1 and
 met1 to met4, and gives no detail below met5. The top can therefore route
 over the block on met5 alone, and reaches the block only at its pins. The
 187 signal pins lie on met2 on the north and south edges (79 pins) and on
@@ -120,25 +122,27 @@ hold with derates, early and late clock-to-output, and clock insertion. It
 fails on an optimistic error over 10 ps, a pessimistic error over 0.15 ns,
 an insertion error over 10 ps, an arc without a partner, or a file it can't
 read. ``make model-check`` runs it on any model, such as one written at
-another corner. Its results on the views of run C15 are listed below.
+another corner. Its results on the views of run C19 are listed below.
 
 =========================  =====  ================================================
-Models                     Arcs   Result (model check, run C15)
+Models                     Arcs   Result (model check, run C19)
 =========================  =====  ================================================
-hf and lf, every corner    622    pass, every arc within 10 ps, largest error 8 ps
-shift, ss_100C_1v60        676    pass, 29 arcs pessimistic by up to 0.123 ns
-shift, tt_025C_1v80        676    pass, 18 arcs pessimistic by up to 0.062 ns
-shift, ff_n40C_1v95        676    pass, 21 arcs pessimistic by up to 0.039 ns
+hf and lf, ss_100C_1v60    622    pass, 6 arcs pessimistic by up to 0.015 ns
+hf and lf, tt and ff       622    pass, every arc within 10 ps
+shift, ss_100C_1v60        676    pass, 16 arcs pessimistic by up to 0.035 ns
+shift, tt_025C_1v80        676    pass, 2 arcs pessimistic by up to 0.034 ns
+shift, ff_n40C_1v95        676    pass, 1 arc pessimistic by 0.014 ns
 =========================  =====  ================================================
 
-The pessimistic arcs of the shift models are the hold and setup checks of
-the AHB control inputs into u_ahb_regs and the clock-to-output of
-ahb_hreadyout, and at ss also the early clock-to-output of ahb_hrdata. The
-largest error (0.123 ns at ss) is on the early clock-to-output of
-ahb_hreadyout. In run S3 the errors on the AHB control inputs were traced
-to the model writer. On the views of run S3 the check also failed, as it
-must, with 622 problems when the hf model of the fast corner was compared
-with the block at the slow corner.
+The pessimistic arcs are clock-to-output arcs of ahb_hrdata and
+ahb_hreadyout: the late one of ahb_hrdata in modes hf and lf at ss, and
+the early and late ones in mode shift, the largest (0.035 ns at ss) on
+the early clock-to-output of ahb_hrdata. The views of release 1.0 (run
+C15) were pessimistic by up to 0.123 ns in mode shift, on the AHB control
+inputs and ahb_hreadyout, which run S3 traced to the model writer. On the
+views of run S3 the check also failed, as it must, with 622 problems when
+the hf model of the fast corner was compared with the block at the slow
+corner.
 
 3. Clocks
 =========
@@ -169,7 +173,7 @@ to each other. scan_clk may be held low outside test.
 3.2 Insertion
 -------------
 
-The insertion from each clock pin in the Liberty models of run C15 is
+The insertion from each clock pin in the Liberty models of run C19 is
 listed below. The figures are for a rising edge with no slew at the pin
 and carry no derate. A slow edge at the pin adds about 0.3 ns at ss at the
 0.75 ns slew limit, and the models also hold the falling-edge tables. In
@@ -180,35 +184,40 @@ and the reference that is not selected clocks nothing else.
 ========  ======  ======================  ===============  ===============  ===============
 Pin       Mode    Sinks                   ss min, max      tt min, max      ff min, max
 ========  ======  ======================  ===============  ===============  ===============
-ref_hf    hf      core and synchronizers  0.892, 3.373     0.480, 1.885     0.320, 1.289
-ref_lf    lf      core and synchronizers  0.907, 3.390     0.487, 1.896     0.324, 1.297
-ref_hf    lf      synchronizers only      0.892, 0.912     0.480, 0.490     0.320, 0.325
-ref_lf    hf      synchronizers only      0.907, 0.920     0.487, 0.493     0.324, 0.327
-hclk      hf, lf  hclk domain             2.358, 2.508     1.303, 1.398     0.869, 0.932
-scan_clk  shift   every register          10.185, 10.759   5.469, 5.738     3.489, 3.745
+ref_hf    hf      core and synchronizers  0.906, 3.298     0.486, 1.876     0.323, 1.282
+ref_lf    lf      core and synchronizers  0.908, 3.307     0.486, 1.884     0.323, 1.287
+ref_hf    lf      synchronizers only      0.906, 0.930     0.486, 0.498     0.323, 0.330
+ref_lf    hf      synchronizers only      0.908, 0.928     0.486, 0.496     0.323, 0.329
+hclk      hf, lf  hclk domain             2.946, 3.036     1.625, 1.682     1.075, 1.121
+scan_clk  shift   every register          10.718, 11.167   5.630, 6.056     3.523, 3.950
 ========  ======  ======================  ===============  ===============  ===============
+
+The hclk tree of release 1.1 is about 0.5 ns longer than that of release
+1.0 (2.358 to 2.508 ns at ss), and the AHB budgets are met from the pin
+with it.
 
 All figures are in ns. The core tree is checked against its limits
 (design specification, section 10.3) by the clock report, which reads the
-extracted parasitics of run C15 and applies the derates and the port
-driver of the constraints. It covers the core registers and macros only,
-at the slow and fast corners, as listed below.
+extracted parasitics of run C19 (release 1.1) and applies the derates and
+the port driver of the constraints. It covers the core registers and
+macros only, at the slow and fast corners, as listed below.
 
 =====  ======  =====  ==============  ==============  =========  ===============  =================
 Mode   Corner  Sinks  Insertion max   Insertion min   Skew       Port regs, mean  Port regs, spread
 =====  ======  =====  ==============  ==============  =========  ===============  =================
-hf     ss      10308  3.599           3.117           0.482      3.430            0.111
-lf     ss      10308  3.619           3.137           0.482      3.450            0.111
-hf     ff      10308  1.373           1.158           0.215      1.276            0.049
-lf     ff      10308  1.381           1.166           0.215      1.284            0.049
+hf     ss      10308  3.520           3.050           0.469      3.365            0.043
+lf     ss      10308  3.536           3.067           0.469      3.381            0.043
+hf     ff      10308  1.365           1.184           0.182      1.259            0.014
+lf     ff      10308  1.373           1.191           0.182      1.266            0.014
 limit  ss      --     3.8             --              0.6        --               0.3
 =====  ======  =====  ==============  ==============  =========  ===============  =================
 
 All figures are in ns. Every figure meets its limit in both modes, and the
-latest insertion leaves 0.18 ns under the limit in mode lf. The latest
-sink at ss is a register of lane 0 (g_lane[0].u_lane.tap_q[7]). The port
+latest insertion leaves 0.26 ns under the limit in mode lf. The latest
+sink at ss is a register of lane 1 (g_lane[1].u_lane.sum_q[11]). The port
 registers are the 78 registers of the sample input and beam output ports
-on the two long edges.
+on the two long edges. Release 1.0 (run C15) read 3.599 and 3.619 ns,
+with 0.482 ns of skew and 0.111 ns of port spread.
 
 3.3 Port budgets
 ----------------
@@ -266,8 +275,9 @@ low is not signed off.
 4.2 Chains
 ----------
 
-Chain k runs from scan_in[k] to scan_out[k]. The chains of run C15, as the
-scan stage stitched them, are listed below.
+Chain k runs from scan_in[k] to scan_out[k]. The chains of run C19
+(release 1.1), as the scan stage stitched them, are listed below. The
+spare registers are in no chain.
 
 =====  =====  ============  =================================  ======================
 Chain  Flops  Shift cycles  Lockup latch                       Domains
@@ -276,26 +286,26 @@ Chain  Flops  Shift cycles  Lockup latch                       Domains
 1      1302   1302          scan_lockup_1_0, hclk to core      hclk, core
 2      1302   1302          none                               core
 3      1302   1302          none                               core
-4      1302   1302          scan_lockup_4_0, hclk to core      hclk, core
-5      1302   1300          none                               ref_hf, ref_lf, core
-6      1302   1302          none                               core
+4      1302   1302          none                               core
+5      1301   1301          scan_lockup_5_0, hclk to core      ref_hf, hclk, core
+6      1301   1301          scan_lockup_6_0, hclk to core      ref_lf, hclk, core
 7      1302   1302          none                               core
 =====  =====  ============  =================================  ======================
 
-The chains hold all 10,417 scan flops. Chain 5 starts with the
-synchronizers of the glitch-free mux on the two reference branches, whose
-second stages capture on the falling edge, so it shifts in two cycles
-fewer than it has flops. Its links from the ref_hf to the ref_lf branch
-and on to the core need no latch. Chains 1 and 4 start with one bit each
-of the hclk synchronizer that returns the mux state to the bus side
-(u_clock_root.u_enable_sync). Each of the three lockup latches sits where
-a chain passes from the hclk domain to the core. A full load takes 1,303
-shift cycles, which is 52.1 us at 25 MHz. The scan shift check of run C15
-shifts a walking one through every chain of the routed netlist with
-zero-delay cell models, and found no mismatch in 20,864 bits.
+The chains hold all 10,417 scan flops. Chains 5 and 6 start with the
+synchronizer of the glitch-free mux on one reference branch each, whose
+second stage captures on the falling edge, then pass through one bit of
+the hclk synchronizer that returns the mux state to the bus side
+(u_clock_root.u_enable_sync) into the core. Each of the four lockup
+latches sits where a chain passes from the hclk domain to the core. A
+full load takes 1,303 shift cycles, which is 52.1 us at 25 MHz. The scan
+shift check of run C19 shifts a walking one through every chain of the
+routed netlist with zero-delay cell models, and found no mismatch in
+20,864 bits.
 
-scan_en drives the scan enable of every scan flop and clock gate, 10,428
-loads at the scan stage of run C15, through a buffer tree built by the
+scan_en drives the scan enable of every scan flop and clock gate, 10,430
+loads at the scan stage (the spare registers take their scan
+enable from their tie), through a buffer tree built by the
 layout flow's repair. The ECO stage repairs the slew of that tree on the
 extracted layout like any other net. Mode shift holds scan_en at 1 by case
 analysis, so the delay of the tree is not timed, and the tester must let
@@ -317,34 +327,35 @@ end. The flow puts delay cells on the scan leg of each earlier root, and
 on that leg only, until the mean arrival of the port registers behind it
 (the synchronizers, for a reference branch) meets that of the latest
 root. The functional trees therefore keep their insertion. The balance of
-run C15, as the shift stage measured it at ss in mode shift with
+run C19, as the shift stage measured it at ss in mode shift with
 estimated wires, is listed below.
 
 =============  ===========  ==========  ===========
 Root           Before (ns)  After (ns)  Delay cells
 =============  ===========  ==========  ===========
-core           7.670        11.039      5
-hclk           11.044       11.044      0
-ref_hf branch  5.595        11.028      6
-ref_lf branch  5.572        11.039      6
+core           7.523        11.661      5
+hclk           11.560       11.560      0
+ref_hf branch  5.429        11.708      8
+ref_lf branch  5.423        11.692      8
 =============  ===========  ==========  ===========
 
-The means of the four roots end within 0.015 ns of each other. The shift
-stage then added 123 cells for shift hold and 13 on the test nets. After
-routing, the ECO stage found a worst shift hold slack of +0.029 ns on the
-extracted layout, under the 0.05 ns that it keeps in hand, and repaired
-it. In the shift models scan_clk reaches every register between 10.185
-and 10.759 ns at ss (section 3.2), so the port registers lie well within
-the 1.2 ns of their mean that the design specification requires (section
-7.4). The shift slacks of run C15, from the slack check of run S10 with
+The means of the four roots end within 0.148 ns of each other. The shift
+stage then added 111 cells for shift hold and 25 on the test nets. After
+routing, the repair of the routed layout, which times the functional and
+shift modes together, found a worst hold slack of -0.115 ns on the
+extracted layout and repaired it without taking functional setup slack.
+In the shift models scan_clk reaches every register between 10.718 and
+11.167 ns at ss (section 3.2), so the port registers lie well within the
+1.2 ns of their mean that the design specification requires (section
+7.4). The shift slacks of run C19, from the slack check of run S18 with
 extracted parasitics, are listed below.
 
 ======  ==========  =========
 Corner  Setup (ns)  Hold (ns)
 ======  ==========  =========
-ss      +12.425     +0.452
-tt      +15.874     +0.248
-ff      +17.263     +0.128
+ss      +16.957     +0.350
+tt      +18.280     +0.205
+ff      +18.922     +0.120
 ======  ==========  =========
 
 5. Resets and start-up
@@ -433,7 +444,7 @@ Signals are routed on met1 to met4, and met5 carries the power grid alone.
 The grid has met1 rails along the cell rows, vertical met4 straps clear of
 the macros, and horizontal met5 straps across the whole block, which join
 the met4 rings of the macros. The supply pins are the met5 straps, whose
-place in the abstract of run C15 is listed below.
+place in the abstract of run C19 is listed below.
 
 =====  ======  ==========  ================  ==========  =====================
 Net    Straps  Width (um)  First strap (um)  Pitch (um)  Extent in x (um)
@@ -453,18 +464,20 @@ The static drop may not exceed 3% of the supply on each rail, which is
 the block together. The block's own drop is computed with the activity of
 the sustained HF workload on the final netlist and 3 mW for each SRAM, fed
 at the met5 pins, and the drop of the SoC grid up to those pins adds to
-it. The static drop of run C15 has not been measured yet, and its figure
-is given in the release section of the README.
+it. The block's own drop in run S18 is 0.662 mV (0.037%) on each rail,
+so almost all of the 3% is left to the SoC grid.
 
-The power of run C15 is listed below. It is an estimate, because the SRAMs
+The power of run C19 is listed below. It is an estimate, because the SRAMs
 are counted at an assumed 3 mW each.
 
 ==========================  ================  ====================================================
-Figure                      Value (run S10)   Conditions
+Figure                      Value (run S18)   Conditions
 ==========================  ================  ====================================================
-power                       94.22 mW          typical corner, sustained HF workload (hf_workload,
+power                       94.40 mW          typical corner, sustained HF workload (hf_workload,
                                               seed 1), 3 mW for each SRAM, 34.74 mW for the nine
                                               macros together
+clock network               19.00 mW          included above
+static drop, each rail      0.66 mV (0.037%)  fed at the met5 pins
 ==========================  ================  ====================================================
 
 The activity comes from a simulation without cell delays, so glitch power
@@ -483,55 +496,62 @@ meets, and those pins are held to 0.75 ns instead.
 
 Only port 0 of each macro is used. Port 1 is tied inactive, and each of
 its 96 pins has a tie cell of its own within 160 um (floorplan check, run
-C15). The 24 pins that face the die edge are reached along the die margin
+C19). The 24 pins that face the die edge are reached along the die margin
 from the channel at the macro's corner, and the abstract covers those
 wires. The tie nets meet the slew limit at every corner (electrical check,
-run S9).
+run S18).
 
-The read and tap-word paths of run C15, at the slow corner with extracted
-parasitics, are listed below from the SRAM path report. Every SRAM read
-and tap-word path meets setup in modes hf and lf. The rows through a macro
-rest on the typical-only views and are estimates.
+The read and tap-word paths of run C19 (release 1.1), at the slow corner
+with extracted parasitics, are listed below from the SRAM path report.
+Every SRAM read and tap-word path meets setup in modes hf and lf. The rows
+through a macro rest on the typical-only views and are estimates.
 
 ==========================================  ===========================  ===========================
 Path                                        Mode hf                      Mode lf
 ==========================================  ===========================  ===========================
-history read to capture flop, setup slack   3.79 to 4.41 ns (estimate)   4.21 to 4.83 ns (estimate)
-tap bank read, setup slack                  4.51 ns (estimate)           4.92 ns (estimate)
-history read net, dout0 to capture flop     23.2 um at most              23.2 um at most
-tap word, worst setup slack                 6.85 ns (lane 0)             7.66 ns (lane 0)
-tap word stage to lane 0                    2.26 mm, 3.83 ns             2.26 mm, 3.83 ns
-tap word stage to lane 3                    2.14 mm, 3.23 ns             2.14 mm, 3.23 ns
+history read to capture flop, setup slack   3.83 to 4.46 ns (estimate)   4.24 to 4.87 ns (estimate)
+tap bank read, setup slack                  4.53 ns (estimate)           4.94 ns (estimate)
+history read net, dout0 to capture flop     28.9 um at most              28.9 um at most
+tap word, worst setup slack                 6.76 ns (lane 3)             7.57 ns (lane 3)
+tap word stage to lane 0                    1.82 mm, 3.43 ns             1.82 mm, 3.43 ns
+tap word stage to lane 2                    1.63 mm, 2.67 ns             1.63 mm, 2.67 ns
+tap word stage to lane 3                    2.47 mm, 3.53 ns             2.47 mm, 3.53 ns
 ==========================================  ===========================  ===========================
 
 The stages listed are the register-to-register stages longer than 1.5 mm.
-The stages to lanes 1 and 2 span 1.32 mm and 1.28 mm. The design
-specification, section 11.2, holds a stage to at most 2.5 mm and 4.3 ns.
+The stage to lane 1 spans 0.76 mm. The design specification, section
+11.2, holds a stage to at most 2.5 mm and 4.3 ns. Release 1.0 (run C15)
+had stages of 2.26 mm to lane 0 and 2.14 mm to lane 3.
 
 8. Clock switch test
 ====================
 
-The switch test runs the routed netlist of run C15 through clock switches
-at random phase between running references, and measures the shortest
-high and low times at the core root and at two registers at the ends of
-the strip. The west register is u_cdc.result_rdata[27] (x = 28.75 um,
-seven tree stages below the root) and the east one
+The switch test runs the routed netlist through clock switches at random
+phase between running references, and measures the shortest high and low
+times at the core root and at two registers at the ends of the strip. On
+run C19 (release 1.1) the west register is u_cdc.u_bus_reset_sync.second
+(x = 34.73 um, seven tree stages below the root) and the east one
 g_history[3].u_history.rdata[23] (x = 5,017.45 um, six stages). No high or
 low time may be shorter than half the period of ref_hf, 6.1035 ns (design
-specification, section 7.2). The results of run C15 are listed below.
+specification, section 7.2). The results of runs C19 and C15 are listed
+below.
 
 ==========================  ===============  ===============  ===============  ========================
 Run (seed 1)                Root (ns)        West reg (ns)    East reg (ns)    Verdict
 ==========================  ===============  ===============  ===============  ========================
-unit delays                 6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass
-SDF, slow corner            6.1048, 6.1024   6.2502, 5.9570   6.1680, 6.0392   miss, duty-cycle
+C19, unit delays            6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S18)
+C19, SDF, slow corner       6.1064, 6.1006   6.2187, 5.9883   6.1691, 6.0379   miss, duty-cycle
                                                                                distortion
-SDF, fast corner            6.1047, 6.1023   6.1617, 6.0453   6.1290, 6.0780   miss, duty-cycle
+C19, SDF, fast corner       6.1064, 6.1006   6.1413, 6.0657   6.1303, 6.0767   miss, duty-cycle
+                                                                               distortion
+C15, SDF, slow corner       6.1048, 6.1024   6.2502, 5.9570   6.1680, 6.0392   miss, duty-cycle
+                                                                               distortion
+C15, SDF, fast corner       6.1047, 6.1023   6.1617, 6.0453   6.1290, 6.0780   miss, duty-cycle
                                                                                distortion
 ==========================  ===============  ===============  ===============  ========================
 
 Each pair is the shortest high time, then the shortest low time. The SDF
-runs are annotated from the extracted layout on all 44,595 cells. The
+runs of C19 are annotated from the extracted layout on all 44,743 cells. The
 references are driven with high and low times of 6.1035 to 6.1645 ns
 (ref_hf) and 6.5100 to 6.5750 ns (ref_lf). The test makes 31 switches from
 HF to LF and 30 back, five each way with the core in reset and five each
@@ -541,46 +561,129 @@ write, which was held for one wait state and accepted. With the interlock
 of the mux cut, the unit-delay test of run S3 failed as it must, with a
 runt of 0.1282 ns at the root.
 
-The timed misses are not runts. At the slow corner a falling edge takes
-1.2 to 1.6 ps longer than a rising edge from the reference pin to the core
-root, so every low time at the root is that much shorter than at the pin.
-At the fast corner the root's low times differ from the pin's by up to
-1.2 ps either way. The tree adds more distortion on the way to the
-registers, up to 0.147 ns at the west register and 0.065 ns at the east
-one at the slow corner (0.058 ns and 0.026 ns at the fast corner). No
+The timed misses are not runts. On C19 a falling edge takes 2.9 to
+4.4 ps longer than a rising edge from the reference pin to the core root
+at the slow corner (0.9 to 2.9 ps at the fast corner), so every low time
+at the root is that much shorter than at the pin. The tree adds more
+distortion on the way to the registers, up to 0.117 ns at the west
+register and 0.067 ns at the east one at the slow corner (0.038 ns and
+0.027 ns at the fast corner). No
 pulse during a switch is shorter than the shortest steady pulse, so the
 switch itself adds nothing. A reference whose duty cycle is below 50%
 shortens these pulses further. The only timing-check violations of the
 SDF runs are on the first stages of synchronizers (six at the slow
 corner, three at the fast corner), which sample asynchronous data.
 
-9. Open items
-=============
+9. Spare cells and metal-only changes
+=====================================
 
-The items below are open on run C15. Each is carried with its figure until
-a later run closes it.
+9.1 Spare map and mix
+---------------------
+
+Release 1.1 carries 59 fixed clusters of spare cells, so that a late fix
+can be made in the metal layers alone. Every standard cell lies within
+300 um (Manhattan) of a cluster, and no cluster stands in the band center
+or over lane 1, where routing is densest. Each cluster holds the cells
+below, named spare_K_KIND for cluster K (1 to 59), with the tie
+spare_K_tie. The map of every spare with its master, place and
+orientation is written by the grid stage (build/flow/reports/spares.txt).
+
+==================  ================================================
+Kinds               Cells
+==================  ================================================
+sdfrtp, sdfxtp      scan flip-flops with and without reset
+clock_gate          sdlclkp_1
+mux2, a22o, xor2    mux2_1, a22o_1, xor2_1
+nand2_0, nand2_1    nand2_1
+nor2_0, nor2_1      nor2_1
+a21oi, o21ai        a21oi_1, o21ai_1
+inv_2, inv_4        inv_2, inv_4
+buf_2, buf_4        buf_2, buf_4
+==================  ================================================
+
+The tie's LO output (net spare_K_low) holds every input of the two
+registers and the clock gate, clock and reset included, and its HI output
+(spare_K_high) every gate input. Outputs are open. The spares are not in
+the scan chains, so a register put to use is not scanned unless the same
+change routes a chain through it.
+
+9.2 Revision field
+------------------
+
+ID[7:0] is the revision field, 0x01 in release 1.1 (interface
+specification, section 3.6). Bit N comes from the tie
+u_ahb_regs.u_revision.g_bit[N].u_tie: the read logic is wired to its HI
+output for a 1 and to LO for a 0, and the other output is free. Each
+metal change of the release should set a new value.
+
+9.3 ECO stage
+-------------
+
+A change is written as an edit list (connect, disconnect, create_net and
+revision lines, against spare cells, revision ties and nets of the
+layout database) and applied by ``make metal-eco ECO_FILE=LIST
+ECO_BASE=build/flow ECO_DIR=FOLDER``. The stage reroutes only the edited
+nets on the routed and filled layout, extracts SPEF at three corners and
+writes the database, netlist and GDS. It stops on any added, removed,
+moved, resized or turned cell, fill, taps, decap and diodes included, and
+on any router, DRC or antenna violation, since a metal change can place
+no diode.
+
+A change is proven metal-only by ``make base-compare
+BASE_REFERENCE=build/flow/final.gds BASE_CANDIDATE=FOLDER/final.gds``,
+which compares every layer below mcon, shape by shape over the flattened
+layout, and fails on any difference. The change's netlist is then proven
+equal to the RTL changed the same way (tools/equivalence.sh with
+DESIGN_JSON naming the changed RTL), and the sign-off command runs on the
+changed layout with ``-D layout=FOLDER``.
+
+9.4 Trial change
+----------------
+
+A trial change, T1, was made on a copy of layout C19 and is not
+released: revision 0x02, and ID[5] read from the spare register of
+cluster 11, which samples IRQ_ENABLE[0] xor IRQ_ENABLE[1] on hclk with
+clock and reset from the nearest hclk leaf and hresetn branch
+(eco/trial_t1.eco). The stage rerouted 10 nets and changed no cell, the
+netlist is equal to the RTL changed the same way (eco/trial_t1.patch),
+and the base layers match those of release 1.1. Setup and hold slack
+stayed within 1 ps of C19's, the core clocks were unchanged, and the new
+register arrives 0.127 ns after the mean of the hclk port registers. The
+trial misses the 0.75 ns slew limit on its three lengthened data nets,
+each driven by a drive-1 register about 200 um from the cluster, which
+a released change must avoid by taking stronger drivers or buffering
+with the cluster's buf_4. LVS and DRC of the trial pass (run S20), and
+runs/t1-trial-metal-change.rst holds the figures.
+
+10. Open items
+==============
+
+The items below are open on run C19 (release 1.1). Each is carried with
+its figure until a later run closes it.
 
 ======================================  =============================================  ==============================
 Item                                    Figure                                         Source
 ======================================  =============================================  ==============================
-timed switch test                       root low time 6.1024 ns at ss and 6.1023 ns    switch test, run C15
-                                        at ff, 5.9570 ns at the west register (ss)
-shift models pessimistic                up to 0.123 ns at ss, 0.062 ns at tt and       model check, run C15
-                                        0.039 ns at ff
-abstract obstructs met1 to met4         whole die                                      hand-off views, run C15
-surviving control mutant                one mutant, equivalent to the design           sign-off, run S3
+timed switch test                       root low time 6.1006 ns at ss and ff,          switch test, run C19
+                                        5.9883 ns at the west register (ss)
+shift models pessimistic                up to 0.035 ns at ss, 0.034 ns at tt and       model check, run C19
+                                        0.014 ns at ff
+abstract obstructs met1 to met4         whole die                                      hand-off views, run C19
+surviving control mutant                one mutant, equivalent to the design           sign-off, runs S3 and S18
 focusing engine listed as retimed       141 registers paired wrongly                   sign-off, run S3
-tap word stages longer than 1.5 mm      2.26 mm and 3.83 ns to lane 0, 2.14 mm and     SRAM path report, run C15
-                                        3.23 ns to lane 3, setup met
+tap word stages longer than 1.5 mm      1.82 mm to lane 0, 1.63 mm to lane 2,          SRAM path report, run C19
+                                        2.47 mm and 3.53 ns to lane 3, setup met
+trial change T1 over the slew limit     1.419 ns at ss on its lengthened nets          sign-off, run S19
+spare registers outside the chains      118 registers, untested by scan if used        floorplan check, run C19
 ======================================  =============================================  ==============================
 
 The items are explained below.
 
 * The timed switch test misses 6.1035 ns by duty-cycle distortion, not by
-  a runt (section 8). The root misses by 1.1 ps at ss and 1.2 ps at ff, and
-  the tree adds up to 0.147 ns at the west register.
-* The shift models are pessimistic on the AHB control inputs and the
-  clock-to-output of ahb_hreadyout (section 2.4). The error is on the safe
+  a runt (section 8). The root misses by 2.9 ps, and the tree adds up to
+  0.117 ns at the west register at ss.
+* The shift models are pessimistic on the early and late clock-to-output
+  of ahb_hrdata and ahb_hreadyout (section 2.4). The error is on the safe
   side, and costs the top that much margin in mode shift.
 * The abstract gives no detail below met5, so the top can't route over the
   block on met1 to met4 even where the block leaves tracks free.
@@ -592,17 +695,14 @@ The items are explained below.
 * The RTL check paired 141 registers of the focusing engine wrongly, so the
   engine is listed as retimed, and the equivalence checker proves the
   placed netlist equal to the RTL.
-* The tap word registers sit beside the tap banks, so the stages to lanes
-  0 and 3 are longer than the 1.5 mm of the plan (section 7). The design
+* The tap word registers sit beside the tap banks, so three stages are
+  longer than the 1.5 mm of the plan (section 7). The design
   specification, section 11.2, restates the budget as a stage of up to
-  2.5 mm and 4.3 ns, which both stages meet, and the worst tap word slack
-  is 6.85 ns in mode hf.
+  2.5 mm and 4.3 ns, which every stage meets, and the worst tap word slack
+  is 6.76 ns in mode hf.
+* The trial change T1 is not released. Its lengthened nets break the slew
+  limit because they are driven by drive-1 registers (section 9.4).
+* A spare register put to use is not scanned unless the change also
+  routes a chain through it (section 9.1).
 
-Run C15 closes the misses that run S3 left open, as recorded in the run
-log. The core insertion meets its limit (section 3.2), the four scan roots
-are balanced in mode shift (section 4.3), every port 1 pin has a tie of its
-own and its net meets the slew limit, and the AHB and hresetn budgets are
-counted from the hclk pin and met. The record check will run again in the
-final sign-off, together with the static IR drop, DRC and LVS of run C15,
-which are not measured yet. The final sign-off verdict and the release are
-given in the README.
+The final sign-off verdict and the releases are given in the README.

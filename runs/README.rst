@@ -48,19 +48,36 @@ S9    23d2c56     sign-off, some      +0.937      --         0           +0.128 
 S10   23d2c56     sign-off, record    +0.937      --         0           +0.128       --        --     47.30       6.2747     none (writes runs/signoff.csv)
 S11   d15d239     sign-off            +0.937      --         0           +0.128       --        0      47.30       6.2747     s11-s12-closing-signoff.rst
 S12   e7db40f     sign-off, release   +0.937      --         0           +0.128       --        0      47.30       6.2747     s11-s12-closing-signoff.rst
+C16   2b80edd wt  ECO and fill        --          --         --          --           92        0      --          6.2746     c16-c19-release-1-1.rst
+S13   2b80edd wt  sign-off, some      +0.122      --         0           +0.065       --        --     --          6.2746     c16-c19-release-1-1.rst
+C17   2b80edd wt  ECO and fill        --          --         --          --           94        0      --          6.2746     c16-c19-release-1-1.rst
+S14   2b80edd wt  sign-off, some      -0.977      --         -0.977      +0.121       --        --     --          6.2746     c16-c19-release-1-1.rst
+C18   2b80edd wt  ECO and fill        --          --         --          --           94        0      --          6.2746     c16-c19-release-1-1.rst
+S15   2b80edd wt  sign-off, some      +0.184      --         0           +0.120       --        --     --          6.2746     c16-c19-release-1-1.rst
+C19   e83d87a     ECO and fill        --          --         --          --           94        0      --          6.2746     c16-c19-release-1-1.rst
+S16   e83d87a     sign-off, some      +0.181      --         0           +0.120       --        --     --          6.2746     c16-c19-release-1-1.rst
+S17   8593782     sign-off, record    +0.181      --         0           +0.120       --        --     47.35       6.2746     c16-c19-release-1-1.rst
+S18   9dcbf3d     sign-off            +0.181      --         0           +0.120       --        0      47.35       6.2746     c16-c19-release-1-1.rst
+T1    e79f553     metal-only ECO      --          --         --          --           --        0      47.35       6.2746     t1-trial-metal-change.rst
+S19   e79f553     sign-off, some      +0.180      --         0           +0.120       --        --     --          6.2746     t1-trial-metal-change.rst
+S20   e79f553     sign-off, lvs, drc  --          --         --          --           --        0      --          6.2746     t1-trial-metal-change.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
 constraints were still being written or the change was being tried.
 "sign-off, record" is the bench, size, placement, routing, slack, power,
-exceptions and constrained checks on C15, from whose reports
+exceptions and constrained checks on C15 (S10), from whose reports
 scripts/write_record.py wrote runs/signoff.csv before the closing run (the
 exceptions and constrained checks ran again at commit 809e759, after
 four unmatched bounds left the constraints). "sign-off, some" marks a
 sign-off run of some checks only (slack,
 electrical and clocks, with sdc in S4), whose slacks are the worst over
 every mode and corner. From C13 on the layout is routed, repaired on its
-extracted parasitics and filled. For the clock-tree runs the slacks
+extracted parasitics and filled. S17 is the same set on C19, from whose
+reports scripts/write_record.py wrote runs/signoff.csv for
+release 1.1 (c16-c19-release-1-1.rst, section 3). T1 is a trial metal
+change on a copy of C19, whose routing is the only change, and S19 and
+S20 are the sign-off runs on it. For the clock-tree runs the slacks
 are the worst over both corners after repair, as the clock stage reports
 them (C5 gives one figure for both modes), and DRC is the router's own
 count after fill. Overflow is that of a global route
