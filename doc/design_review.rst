@@ -12,7 +12,8 @@ corners, the clock and power plans, and the design's own hazards. Only
 faults that could be shown with a failing case were kept. Each was fixed in
 the design specification or the interface specification, and no target was
 eased. A second review of the specification found six more cases, which
-were fixed the same way.
+were fixed the same way. The cases of the release 1.2 change are listed
+with their outcomes in section 4.
 
 A finding is high when it corrupts data or the clock, or misses a limit, in
 a sequence that the host or the SoC may use. It is medium when it needs an
@@ -99,7 +100,37 @@ S6     Output FIFO overflow delivered part of a range   medium    Fixed. A cell 
 The input_errors run covers the input error cases of the interface
 specification, section 2.2, which no finding raised.
 
-4. Checked and found sound
+4. Cases of release 1.2
+=======================
+
+Release 1.2 adds STATUS.SWITCH_DONE and its interrupt enable,
+IRQ_ENABLE[3], as a metal change. The cases that the new bit meets are
+listed below with their outcome and the run that checks each.
+
+=====  ===============================================  ========  ====================================================  ===================================
+ID     Case                                             Severity  Outcome                                               Test or run
+=====  ===============================================  ========  ====================================================  ===================================
+W1     A host writes 1 to STATUS bit 6 in the cycle a   high      The switch wins and SWITCH_DONE stays set (interface  mode_switch, the clear moved across
+       clock switch ends. If the clear won, the switch            specification, section 4).                            the end of switches in both
+       would go unreported and a host waiting for the                                                                   directions
+       interrupt would stall.
+W2     A MODE write refused with ERROR, while running   medium    Nothing is set. A switch already in progress still    mode_switch
+       or while SWITCHING is 1. A set would report a              sets SWITCH_DONE when it ends.
+       switch that never took place.
+W3     Release of rst_n, hresetn or the power-on        medium    Nothing is set, because SWITCHING does not fall.      core_reset, bus_reset, mode_switch,
+       reset. A set at the release would raise a false                                                                  and STATUS after power-on in every
+       interrupt.                                                                                                       run
+W4     hresetn alone during a clock switch. The switch  medium    SWITCH_DONE and IRQ_ENABLE are cleared, and the       mode_switch, bus_reset
+       would be lost, or reported from the state                  switch sets SWITCH_DONE when it ends after the
+       before the reset.                                          release.
+                                                                  An end in the first cycle after it is not seen.
+W5     A MODE write of the live select. A host that     medium    The write is accepted, SWITCHING stays 0 and nothing  mode_switch
+       waits for SWITCH_DONE after it stalls.                     is set (interface specification, section 4).
+W6     rst_n alone with SWITCH_DONE set. A core reset   medium    SWITCH_DONE is an hclk register and is kept.          mode_switch
+       that cleared it would lose the report.
+=====  ===============================================  ========  ====================================================  ===================================
+
+5. Checked and found sound
 ==========================
 
 The review also recomputed the following and found them sound: the macro

@@ -142,8 +142,10 @@ normally.
 2.5 Interrupt
 -------------
 
-ahb_irq is high while any sticky bit of STATUS[5:3] is set and enabled by
-the matching bit of IRQ_ENABLE. It is driven from a register on hclk.
+ahb_irq is high while any sticky bit of STATUS[6:3] is set and enabled by
+the matching bit of IRQ_ENABLE (IRQ_ENABLE[0] for STATUS[3] up to
+IRQ_ENABLE[3] for STATUS[6]). It is driven from a register on hclk, so it
+follows a change of a sticky bit or an enable one hclk cycle later.
 
 2.6 Test port
 -------------
@@ -163,24 +165,24 @@ every clock gate. Before the chains are stitched, scan_out is tied low.
 The control port decodes the following map. Addresses are byte offsets.
 Any other address gets an ERROR response.
 
-=============  ==============  ======  ======  ===========================================
-Offset         Name            Domain  Access  Function
-=============  ==============  ======  ======  ===========================================
-0x000          ID              hclk    RO      0x554D_0101 (section 3.6)
-0x004          STATUS          hclk    RO      reset, clock switch and sticky status
-0x008          IRQ_ENABLE      hclk    RW      interrupt enables for STATUS[5:3]
-0x00C          MODE            select  RW      live clock select: 0 HF, 1 LF
-0x010          CONTROL         core    RW      RUN in bit 0
-0x014          CORE_STATUS     core    RW1C    pipeline state and sticky bits
-0x018          SWAP            core    WO      tap bank swap request
-0x01C          SCALE           core    RW      delay-line scaling shift
-0x020          SEGMENT_CELLS   core    RW      range cells per focusing segment
-0x024          BEAT_COUNT      core    RO      beats accepted since core reset
-0x028          CELL_COUNT      core    RO      range cells formed since core reset
-0x02C          MAC_CYCLES      core    RO/W    longest tap-issue span of a period
-0x400 - 0x7FC  TAPS            core    WO      tap window of the loading bank
-0x800 - 0xBFC  SEEDS           core    WO      seeds table window
-=============  ==============  ======  ======  ===========================================
+=============  ==============  ======  =============  ===========================================
+Offset         Name            Domain  Access         Function
+=============  ==============  ======  =============  ===========================================
+0x000          ID              hclk    RO             0x554D_0102 (section 3.6)
+0x004          STATUS          hclk    RO, bit 6 W1C  reset, clock switch and sticky status
+0x008          IRQ_ENABLE      hclk    RW             interrupt enables for STATUS[6:3]
+0x00C          MODE            select  RW             live clock select: 0 HF, 1 LF
+0x010          CONTROL         core    RW             RUN in bit 0
+0x014          CORE_STATUS     core    RW1C           pipeline state and sticky bits
+0x018          SWAP            core    WO             tap bank swap request
+0x01C          SCALE           core    RW             delay-line scaling shift
+0x020          SEGMENT_CELLS   core    RW             range cells per focusing segment
+0x024          BEAT_COUNT      core    RO             beats accepted since core reset
+0x028          CELL_COUNT      core    RO             range cells formed since core reset
+0x02C          MAC_CYCLES      core    RO/W           longest tap-issue span of a period
+0x400 - 0x7FC  TAPS            core    WO             tap window of the loading bank
+0x800 - 0xBFC  SEEDS           core    WO             seeds table window
+=============  ==============  ======  =============  ===========================================
 
 Reads of write-only locations return zero with an OKAY response. Bits not
 listed read as zero and are ignored on write.
@@ -195,14 +197,15 @@ Register         Bits    Reset   Name            Function
 ===============  ======  ======  ==============  =================================================
 ID               31:16   --      CODE            constant 0x554D
 ID               15:8    --      VERSION         constant 0x01
-ID               7:0     --      REVISION        0x01 in release 1.1, set by metal (section 3.6)
+ID               7:0     --      REVISION        0x02 in release 1.2, set by metal (section 3.6)
 STATUS           0       1       CORE_RESET      core domain in reset, seen on hclk
 STATUS           1       0       SWITCHING       a clock switch has not finished
 STATUS           2       0       LIVE_LF         live clock select
 STATUS           3       0       FIFO_OVERFLOW   copy of CORE_STATUS[3], synchronized to hclk
 STATUS           4       0       INPUT_OVERRUN   copy of CORE_STATUS[4], synchronized to hclk
 STATUS           5       0       SEQUENCE_ERROR  copy of CORE_STATUS[5], synchronized to hclk
-IRQ_ENABLE       2:0     0       ENABLE          enables for STATUS[3], [4] and [5]
+STATUS           6       0       SWITCH_DONE     sticky, set when a clock switch ends, write 1 to clear
+IRQ_ENABLE       3:0     0       ENABLE          enables for STATUS[3], [4], [5] and [6]
 MODE             0       0       LF              live clock select (power-on reset only)
 CONTROL          0       0       RUN             stage incoming sample sets
 CORE_STATUS      0       0       BUSY            pipeline not idle
@@ -218,6 +221,9 @@ BEAT_COUNT       31:0    0       COUNT           wraps at 2^32
 CELL_COUNT       31:0    0       COUNT           wraps at 2^32
 MAC_CYCLES       10:0    0       CYCLES          any write clears it
 ===============  ======  ======  ==============  =================================================
+
+STATUS[6] is the only bit of STATUS that a write changes. STATUS[5:3]
+follow CORE_STATUS and are cleared there.
 
 The pipeline is idle when RUN is 0, no sample set is held, and no period is
 being filtered or focused. Words waiting in the output FIFO do not count.
@@ -264,16 +270,24 @@ source within a few reference cycles. STATUS.SWITCHING is 1 from the
 accepted write until the new source's enable is seen on hclk with the old
 one's off.
 
+STATUS.SWITCH_DONE is set at the end of the hclk cycle in which SWITCHING
+falls, that is, the first cycle in which SWITCHING reads 0 after reading 1
+in the cycle before. It reads 1 from the next cycle and raises ahb_irq when
+IRQ_ENABLE[3] is set (section 2.5). Switches in both directions set it.
+The bit stays set until a write of 1 to STATUS bit 6 or hresetn clears
+it. A write of 0 to bit 6 leaves it, and a core reset does not touch it.
+
 3.6 Revision field
 ------------------
 
-ID reads 0x554D_0101 in release 1.1. ID[7:0] is the revision field, which
+ID reads 0x554D_0102 in release 1.2. ID[7:0] is the revision field, which
 a metal-only change can set to any value, so that a revised block can be
 told apart by software without a new base layer set. Each bit comes from a
 tie cell of its own whose other output lies one metal connection away.
 The field counts metal revisions of a release: 0x01 for release 1.1 as
-built, raised by each later metal change. Release 1.0 has no revision
-field and reads 0x554D_0100.
+built, raised by each later metal change. Release 1.2 is the metal change
+that adds STATUS.SWITCH_DONE and IRQ_ENABLE[3], and reads revision 0x02.
+Release 1.0 has no revision field and reads 0x554D_0100.
 
 4. Ordering and conflicts
 =========================
@@ -305,6 +319,19 @@ beat during a core reset                     s_axis_tready is low, the beat is n
 CONTROL.RUN cleared mid-set                  the partial set is discarded; held sets are processed
 sticky event and write-one-to-clear in the   the event wins and the bit stays set
 same cycle
+switch end and a write of 1 to STATUS bit 6  the switch wins, SWITCH_DONE stays set, and ahb_irq rises if
+in the same cycle                            IRQ_ENABLE[3] is set
+MODE write that gets ERROR                   nothing is set. A switch already in progress still sets
+                                             SWITCH_DONE when it ends
+release of rst_n, hresetn or the power-on    nothing is set, because SWITCHING does not fall. The power-on
+reset                                        reset returns the select to HF without a switch
+MODE write of the live select                accepted, but SWITCHING stays 0 and SWITCH_DONE is not set,
+                                             so the host must not wait for it
+hresetn during a clock switch                SWITCH_DONE and IRQ_ENABLE are cleared, the switch goes on,
+                                             and SWITCH_DONE is set when it ends after the release. A
+                                             switch that ends in the first hclk cycle after the release
+                                             is not seen, because hresetn also clears the copy of
+                                             SWITCHING from the cycle before
 ===========================================  =============================================================
 
 5. Resets
@@ -331,10 +358,10 @@ in which s_axis_tready is high.
 5.2 Bus reset alone
 -------------------
 
-hresetn resets the AHB slave, IRQ_ENABLE and the hclk half of every
-handshake. The core keeps running, its registers keep their values, and the
-core clock source does not change. MODE reads the live select in the first
-cycle after release.
+hresetn resets the AHB slave, IRQ_ENABLE, STATUS.SWITCH_DONE and the hclk
+half of every handshake. The core keeps running, its registers keep their
+values, and the core clock source does not change. MODE reads the live
+select in the first cycle after release.
 
 5.3 Power-on reset
 ------------------

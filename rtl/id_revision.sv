@@ -6,7 +6,7 @@ module id_revision (
   output logic [7:0] revision
 );
 
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 
   // One tie cell per bit, so that a metal change can move any bit from one
   // output of its cell to the other
