@@ -23,10 +23,10 @@ package rlp_model;
   localparam logic [11:0] WINDOW_TAPS       = 12'h400;
   localparam logic [11:0] WINDOW_SEEDS      = 12'h800;
 
-  // ID fields, release 1.1
+  // ID fields, release 1.2
   localparam logic [15:0] ID_CODE           = 16'h554D;
   localparam logic [7:0]  ID_VERSION        = 8'h01;
-  localparam logic [7:0]  ID_REVISION       = 8'h01;
+  localparam logic [7:0]  ID_REVISION       = 8'h02;
   localparam logic [31:0] ID_VALUE          = {ID_CODE, ID_VERSION, ID_REVISION};
 
   // STATUS bits
@@ -36,6 +36,12 @@ package rlp_model;
   localparam int STATUS_FIFO_OVERFLOW = 3;
   localparam int STATUS_INPUT_OVERRUN = 4;
   localparam int STATUS_SEQUENCE      = 5;
+  localparam int STATUS_SWITCH_DONE   = 6;
+
+  // IRQ_ENABLE bits, one for each sticky STATUS bit from bit 3
+  localparam int          IRQ_ENABLE_WIDTH  = 4;
+  localparam int          IRQ_SWITCH_DONE   = 3;
+  localparam logic [31:0] IRQ_ENABLE_MASK   = 32'h0000_000F;
 
   // CORE_STATUS bits
   localparam int CORE_BUSY            = 0;
@@ -140,6 +146,50 @@ package rlp_model;
     word_q = 16'(sat16(q));
     return {word_q, word_i};
   endfunction
+
+  // ==========================================================================
+  // Bus-side registers
+  // ==========================================================================
+
+  // IRQ_ENABLE and STATUS.SWITCH_DONE are hclk registers, which hresetn
+  // clears and a core reset leaves alone.
+  class rlp_bus_registers;
+    logic [IRQ_ENABLE_WIDTH-1:0] irq_enable;
+    bit                          switch_done;
+
+    function new();
+      bus_reset();
+    endfunction
+
+    function void bus_reset();
+      irq_enable  = '0;
+      switch_done = 0;
+    endfunction
+
+    function void irq_enable_write(logic [31:0] data);
+      irq_enable = data[IRQ_ENABLE_WIDTH-1:0];
+    endfunction
+
+    // Only bit 6 of STATUS can be written. Callers apply a switch that ends
+    // in the cycle of the write after it, so that the switch wins.
+    function void status_write(logic [31:0] data);
+      if (data[STATUS_SWITCH_DONE])
+        switch_done = 0;
+    endfunction
+
+    function void switch_finished();
+      switch_done = 1;
+    endfunction
+
+    function logic [31:0] status_value(bit core_in_reset, bit switching, bit live_lf, logic [2:0] sticky);
+      return {25'h0, switch_done, sticky, live_lf, switching, core_in_reset};
+    endfunction
+
+    // level that ahb_irq takes one hclk cycle later
+    function bit irq_level(logic [2:0] sticky);
+      return (|(sticky & irq_enable[2:0])) || (switch_done && irq_enable[IRQ_SWITCH_DONE]);
+    endfunction
+  endclass
 
   // ==========================================================================
   // Reference model

@@ -24,9 +24,10 @@ module switch_tb;
   localparam logic [11:0] REG_MODE        = 12'h00C;
   localparam logic [11:0] REG_CORE_STATUS = 12'h014;
 
-  localparam int STATUS_CORE_RESET = 0;
-  localparam int STATUS_SWITCHING  = 1;
-  localparam int STATUS_LIVE_LF    = 2;
+  localparam int STATUS_CORE_RESET  = 0;
+  localparam int STATUS_SWITCHING   = 1;
+  localparam int STATUS_LIVE_LF     = 2;
+  localparam int STATUS_SWITCH_DONE = 6;
 
   int    seed            = 1;
   int    single_switches = 20;
@@ -124,6 +125,11 @@ module switch_tb;
 
   function automatic string source_name(bit lf);
     return lf ? "LF" : "HF";
+  endfunction
+
+  // Whole STATUS word, with the sticky data-path bits clear
+  function automatic logic [31:0] status_word(bit done, bit lf, bit switching, bit core_reset);
+    return {25'd0, done, 3'b000, lf, switching, core_reset};
   endfunction
 
   function automatic string response_name(logic error);
@@ -493,6 +499,9 @@ module switch_tb;
 
   // Waits for SWITCHING to clear, then checks the select and the period at
   // the core root over four cycles. The switch window closes at the end.
+  //
+  // SWITCH_DONE is checked on a second read, because the poll that first
+  // sees SWITCHING low can fall in the cycle before the bit is set.
   task automatic finish_switch(bit to_lf, output bit done);
     logic [31:0] status;
     real         low;
@@ -516,6 +525,9 @@ module switch_tb;
       fail($sformatf("switch to %s left STATUS 0x%08h", source_name(to_lf), status));
       return;
     end
+    read_register(REG_STATUS, status);
+    if (status !== status_word(1, to_lf, 0, !rst_n))
+      fail($sformatf("STATUS 0x%08h after switch to %s", status, source_name(to_lf)));
 
     low     = (to_lf ? LF_PERIOD : HF_PERIOD) - 0.002;
     high    = (to_lf ? LF_PERIOD : HF_PERIOD) * (1.0 + JITTER) + 0.002;
@@ -551,46 +563,60 @@ module switch_tb;
   endtask
 
   // One MODE write, followed at once by a STATUS read that must show the
-  // switch in progress
-  task automatic single_switch(bit to_lf, output bit done, output int waits);
+  // switch in progress. SWITCH_DONE of the switch before is cleared by a
+  // STATUS write just ahead, so the read must show it low. The power-on
+  // write has no clear, because it must be the first access and hresetn
+  // has cleared the bit.
+  task automatic single_switch(bit to_lf, bit clear, output bit done, output int waits);
     transfer_t list [$];
+    transfer_t mode;
+    transfer_t status;
 
     done          = 0;
     switch_window = 1;
+    if (clear)
+      list.push_back(write_of(REG_STATUS, 32'd1 << STATUS_SWITCH_DONE));
     list.push_back(write_of(REG_MODE, {31'd0, to_lf}));
     list.push_back(read_of(REG_STATUS));
     bus_run(list);
-    waits = list[0].waits;
-    check_response(list[0], 1'b0, $sformatf("MODE write to %s", source_name(to_lf)));
-    check_response(list[1], 1'b0, "STATUS read after MODE write");
-    if (list[1].rdata[STATUS_SWITCHING] !== 1'b1 || list[1].rdata[STATUS_LIVE_LF] !== to_lf)
-      fail($sformatf("STATUS 0x%08h right after MODE write to %s", list[1].rdata, source_name(to_lf)));
-    if (list[0].error !== 1'b0)
+    mode   = list[list.size() - 2];
+    status = list[list.size() - 1];
+    waits  = mode.waits;
+    if (clear)
+      check_response(list[0], 1'b0, "STATUS write to clear SWITCH_DONE");
+    check_response(mode, 1'b0, $sformatf("MODE write to %s", source_name(to_lf)));
+    check_response(status, 1'b0, "STATUS read after MODE write");
+    if (status.rdata !== status_word(0, to_lf, 1, !rst_n))
+      fail($sformatf("STATUS 0x%08h right after MODE write to %s", status.rdata, source_name(to_lf)));
+    if (mode.error !== 1'b0)
       return;
-    count_phase(to_lf, list[0]);
+    count_phase(to_lf, mode);
 
     finish_switch(to_lf, done);
     if (done)
       switches[to_lf]++;
   endtask
 
-  // Two MODE writes back to back. The second reaches the slave while the
-  // first switch is in progress and must be refused.
+  // Two MODE writes back to back, after a STATUS write that clears
+  // SWITCH_DONE. The second reaches the slave while the first switch is in
+  // progress and must be refused.
   task automatic paired_switch(bit to_lf, output bit done);
     transfer_t list [$];
 
     done          = 0;
     switch_window = 1;
+    list.push_back(write_of(REG_STATUS, 32'd1 << STATUS_SWITCH_DONE));
     list.push_back(write_of(REG_MODE, {31'd0, to_lf}));
     list.push_back(write_of(REG_MODE, {31'd0, !to_lf}));
     bus_run(list);
-    check_response(list[0], 1'b0, $sformatf("first MODE write to %s", source_name(to_lf)));
-    check_response(list[1], 1'b1, $sformatf("second MODE write to %s", source_name(!to_lf)));
-    if (list[1].error === 1'b1)
+    check_response(list[0], 1'b0, "STATUS write to clear SWITCH_DONE");
+    check_response(list[1], 1'b0, $sformatf("first MODE write to %s", source_name(to_lf)));
+    check_response(list[2], 1'b1, $sformatf("second MODE write to %s", source_name(!to_lf)));
+    if (list[2].error === 1'b1)
       refused_seconds++;
-    if (list[0].error !== 1'b0)
+    if (list[1].error !== 1'b0)
       return;
-    count_phase(to_lf, list[0]);
+    count_phase(to_lf, list[1]);
 
     finish_switch(to_lf, done);
     if (done) begin
@@ -729,7 +755,7 @@ module switch_tb;
 
     // MODE write as the first access after power-on, with the core still
     // in reset. It is held until the select's reset synchronizer releases.
-    single_switch(1, done, power_on_waits);
+    single_switch(1, 0, done, power_on_waits);
     if (!done)
       finish_run();
     at_power_on[1]++;
@@ -737,14 +763,16 @@ module switch_tb;
     #(uniform(state) * BUS_PERIOD);
     rst_n = 1;
     wait_core_ready();
+
+    // The core reset release leaves SWITCH_DONE of the power-on switch set
     read_register(REG_STATUS, status);
-    if (status !== {29'd0, live_lf, 2'b00})
+    if (status !== status_word(1, live_lf, 0, 0))
       fail($sformatf("STATUS 0x%08h after power-on reset", status));
 
     // Single switches at random bus cycles
     for (int k = 0; k < 2 * single_switches; k++) begin
       bus_idle(pick(state, 0, 15));
-      single_switch(!live_lf, done, waits);
+      single_switch(!live_lf, 1, done, waits);
       if (!done)
         finish_run();
     end
@@ -763,9 +791,11 @@ module switch_tb;
       fail($sformatf("core reset not seen, STATUS 0x%08h", status));
       finish_run();
     end
+    if (status !== status_word(1, live_lf, 0, 1))
+      fail($sformatf("STATUS 0x%08h in core reset", status));
     for (int k = 0; k < 2 * reset_switches; k++) begin
       bus_idle(pick(state, 0, 15));
-      single_switch(!live_lf, done, waits);
+      single_switch(!live_lf, 1, done, waits);
       if (!done)
         finish_run();
       in_reset[live_lf]++;
@@ -773,6 +803,9 @@ module switch_tb;
     #(uniform(state) * BUS_PERIOD);
     rst_n = 1;
     wait_core_ready();
+    read_register(REG_STATUS, status);
+    if (status !== status_word(1, live_lf, 0, 0))
+      fail($sformatf("STATUS 0x%08h after core reset", status));
 
     // Back-to-back MODE writes
     for (int k = 0; k < 2 * paired_switches; k++) begin
@@ -785,6 +818,9 @@ module switch_tb;
     read_register(REG_MODE, status);
     if (status !== {31'd0, live_lf})
       fail($sformatf("MODE reads 0x%08h at the end", status));
+    read_register(REG_STATUS, status);
+    if (status !== status_word(1, live_lf, 0, 0))
+      fail($sformatf("STATUS 0x%08h at the end", status));
     finish_run();
   end
 

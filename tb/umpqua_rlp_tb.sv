@@ -23,6 +23,7 @@ module umpqua_rlp_tb;
   rlp_random    traffic_rng;
   rlp_random    ready_rng;
   rlp_reference model;
+  rlp_bus_registers bus_model;
 
   // ==========================================================================
   // Design under test
@@ -137,8 +138,7 @@ module umpqua_rlp_tb;
   longint      cells_received;
   longint      cells_dropped;
 
-  // host copies of hclk-domain state
-  logic [2:0]  irq_enable_value;
+  // cycles since IRQ_ENABLE was last nonzero
   int          irq_enable_zero_cycles;
 
   // stimulus tables
@@ -513,6 +513,7 @@ module umpqua_rlp_tb;
     bit          error;
     bit          aborted;
     int          waits;
+    logic        irq;
   } ahb_result_t;
 
   ahb_request_t ahb_requests [$];
@@ -534,7 +535,7 @@ module umpqua_rlp_tb;
   endfunction
 
   function automatic void bus_reset_effects();
-    irq_enable_value       = 3'b000;
+    bus_model.bus_reset();
     irq_enable_zero_cycles = 0;
   endfunction
 
@@ -582,9 +583,11 @@ module umpqua_rlp_tb;
       fail($sformatf("%s (0x%03h) read 0x%08h, expected 0x%08h under mask 0x%08h", request.name,
                      request.addr, result.rdata, request.expected, request.mask));
     if (request.write && request.addr[11:2] == REG_IRQ_ENABLE[11:2] && !result.error) begin
-      irq_enable_value       = request.data[2:0];
+      bus_model.irq_enable_write(request.data);
       irq_enable_zero_cycles = 0;
     end
+    if (request.write && request.addr[11:2] == REG_STATUS[11:2] && !result.error)
+      bus_model.status_write(request.data);
   endfunction
 
   // The master is one process, and callers hand it a batch of queued
@@ -619,6 +622,7 @@ module umpqua_rlp_tb;
       result.error   = 0;
       result.aborted = 0;
       result.waits   = 0;
+      result.irq     = 1'bx;
       foreach (ahb_requests[k])
         ahb_results.push_back(result);
 
@@ -669,6 +673,7 @@ module umpqua_rlp_tb;
           if (data_index >= 0) begin
             ahb_results[data_index].rdata = ahb_hrdata;
             ahb_results[data_index].error = ahb_hresp;
+            ahb_results[data_index].irq   = ahb_irq;
             check_transfer(ahb_requests[data_index], ahb_results[data_index]);
             data_index = -1;
           end
@@ -752,9 +757,13 @@ module umpqua_rlp_tb;
     poll_bit(REG_STATUS, STATUS_CORE_RESET, 0, 200, "STATUS.CORE_RESET = 0");
   endtask
 
-  task automatic wait_switch_done(bit lf);
+  // Callers clear switched when no switch has ended since the last clear or
+  // bus reset, so that SWITCH_DONE must still read 0.
+  task automatic wait_switch_done(bit lf, bit switched = 1);
     poll_bit(REG_STATUS, STATUS_SWITCHING, 0, 200, "STATUS.SWITCHING = 0");
-    reg_expect(REG_STATUS, {29'h0, lf, 2'b00}, 32'h0000_0006, "STATUS after a switch");
+    if (switched)
+      bus_model.switch_finished();
+    reg_expect(REG_STATUS, bus_model.status_value(0, 0, lf, 3'b000), 32'h0000_0046, "STATUS after a switch");
     reg_expect(REG_MODE, lf, 32'hFFFF_FFFF, "MODE after a switch");
     bench_lf            = lf;
     model.mode_lf       = lf;
@@ -889,6 +898,7 @@ module umpqua_rlp_tb;
     monitors_on = 1;
     wait_core_out_of_reset();
     poll_bit(REG_STATUS, STATUS_SWITCHING, 0, 200, "STATUS.SWITCHING = 0 after power-on");
+    reg_expect(REG_STATUS, 0, 32'h0000_0040, "STATUS.SWITCH_DONE after power-on");
     reg_expect(REG_MODE, 0, 32'hFFFF_FFFF, "MODE after power-on");
     clock_settled = 1;
     if (wait_for_clearing)
@@ -1091,7 +1101,7 @@ module umpqua_rlp_tb;
           last_idle_phase = !(ahb_hsel && ahb_htrans[1]);
 
         // interrupt stays low while every enable has been clear
-        if (irq_enable_value == 3'b000)
+        if (bus_model.irq_enable == '0)
           irq_enable_zero_cycles++;
         else
           irq_enable_zero_cycles = 0;
@@ -1138,7 +1148,7 @@ module umpqua_rlp_tb;
   task automatic check_quiet_end(bit lf);
     check_counters();
     check_core_status({3'b000, model.active_bank, 2'b00}, "CORE_STATUS at the end");
-    reg_expect(REG_STATUS, {29'h0, lf, 2'b00}, 32'h0000_003F, "STATUS at the end");
+    reg_expect(REG_STATUS, bus_model.status_value(0, 0, lf, 3'b000), 32'h0000_007F, "STATUS at the end");
   endtask
 
   // host reads while the survey runs
@@ -1352,7 +1362,7 @@ module umpqua_rlp_tb;
 
     // field widths
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
-    reg_expect(REG_IRQ_ENABLE, 7, 32'hFFFF_FFFF, "IRQ_ENABLE width");
+    reg_expect(REG_IRQ_ENABLE, IRQ_ENABLE_MASK, 32'hFFFF_FFFF, "IRQ_ENABLE width");
     reg_write(REG_IRQ_ENABLE, 0);
     reg_write(REG_SCALE, 32'hFFFF_FFF3);
     reg_expect(REG_SCALE, 3, 32'hFFFF_FFFF, "SCALE width");
@@ -1472,14 +1482,15 @@ module umpqua_rlp_tb;
         queue_transfer(0, REG_MODE, '0);
         queue_transfer(1, REG_IRQ_ENABLE, 32'h2);
         queue_transfer(0, REG_IRQ_ENABLE, '0);
+        queue_transfer(0, REG_STATUS, '0);
         ahb_run(1);
         if (ahb_results[0].error || ahb_results[0].rdata !== 32'h1)
           fail($sformatf("MODE in the first cycle after hresetn in LF: %s 0x%08h, expected OKAY 1",
                          response_name(ahb_results[0].error), ahb_results[0].rdata));
         if (ahb_results[1].error || ahb_results[2].error || ahb_results[2].rdata !== 32'h2)
           fail("IRQ_ENABLE write and read after hresetn did not complete correctly");
-        else
-          irq_enable_value = 3'b010;
+        if (ahb_results[3].rdata[STATUS_SWITCH_DONE] !== 1'b0)
+          fail("STATUS.SWITCH_DONE not cleared by hresetn");
       end
     join
     idle_cycles(1);
@@ -1699,8 +1710,172 @@ module umpqua_rlp_tb;
   // Test: clock switches
   // ==========================================================================
 
+  task automatic switch_done_expect(bit value, string name);
+    reg_expect(REG_STATUS, {25'h0, value, 6'h00}, 32'h0000_0040, name);
+  endtask
+
+  // The sticky error bits stay clear in the switch run, so the model's
+  // level stands for ahb_irq two cycles after the last register write.
+  task automatic irq_expect(string name);
+    bit level;
+    level = bus_model.irq_level(3'b000);
+    bus_cycles(2);
+    if (ahb_irq !== level)
+      fail($sformatf("ahb_irq is %b %s, expected %b", ahb_irq, name, level));
+  endtask
+
+  // One switch with a write of 1 to STATUS bit 6 placed offset cycles after
+  // the MODE write, and STATUS read in every other cycle. The offset then
+  // moves toward the cycle in which SWITCHING falls, and met counts the
+  // switches that ended in the cycle of the write.
+  task automatic switch_against_clear(bit lf, inout int offset, inout int met);
+    int    last;
+    bit    ended_after;
+    string label;
+    label = $sformatf("switch to %s with the clear %0d cycles after MODE", lf ? "LF" : "HF", offset);
+    last  = offset + 6;
+    clock_settled = 0;
+    queue_transfer(1, REG_MODE, {31'h0, lf});
+    for (int k = 1; k < offset; k++)
+      queue_transfer(0, REG_STATUS, '0);
+    queue_transfer(1, REG_STATUS, 32'h0000_0040);
+    for (int k = offset + 1; k <= last; k++)
+      queue_transfer(0, REG_STATUS, '0);
+    ahb_run();
+    if (ahb_results[0].error || ahb_results[offset].error)
+      abort_run($sformatf("%s: MODE or STATUS write got ERROR", label));
+
+    // SWITCHING in the cycles either side of the write places the fall
+    ended_after = ahb_results[offset - 1].rdata[STATUS_SWITCHING] === 1'b1;
+    if (!ended_after) begin
+      if (ahb_results[offset + 1].rdata[STATUS_SWITCH_DONE] !== 1'b0 ||
+          ahb_results[last].rdata[STATUS_SWITCH_DONE] !== 1'b0)
+        fail($sformatf("%s: SWITCH_DONE not cleared by a write after the switch ended", label));
+      offset = offset > 2 ? offset - 1 : 2;
+    end else if (ahb_results[offset + 1].rdata[STATUS_SWITCHING] === 1'b0 &&
+                 ahb_results[offset + 1].rdata[STATUS_SWITCH_DONE] === 1'b1) begin
+      met++;
+      if (ahb_results[offset + 2].irq !== bus_model.irq_enable[IRQ_SWITCH_DONE])
+        fail($sformatf("%s: ahb_irq %b one cycle after SWITCH_DONE met its clear", label,
+                       ahb_results[offset + 2].irq));
+    end else begin
+      offset = offset < 10 ? offset + 1 : 10;
+    end
+    if (ended_after && ahb_results[last].rdata[STATUS_SWITCHING] === 1'b0 &&
+        ahb_results[last].rdata[STATUS_SWITCH_DONE] !== 1'b1)
+      fail($sformatf("%s: SWITCH_DONE clear after a switch that ended in or after the cycle of the write", label));
+    wait_switch_done(lf, ended_after);
+  endtask
+
+  // One switch with STATUS read in the offset cycles after the MODE write,
+  // then hresetn held over one rising edge of hclk, which starts the first
+  // cycle after the release. STATUS is read again from the cycle after that,
+  // and IRQ_ENABLE[3] is set. The offset then moves toward the cycle in which
+  // SWITCHING falls, and met counts the switches that ended in the first
+  // cycle after the release.
+  task automatic switch_across_bus_reset(bit lf, inout int offset, inout int met);
+    localparam int READS = 12;
+    int    last_high;
+    int    first_low;
+    bit    ended_before;
+    bit    done;
+    bit    expected;
+    string ending;
+    string label;
+    label = $sformatf("switch to %s with hresetn after %0d STATUS reads", lf ? "LF" : "HF", offset);
+
+    // MODE, then STATUS up to the cycle before the release
+    clock_settled = 0;
+    queue_transfer(1, REG_MODE, {31'h0, lf});
+    for (int k = 0; k < offset; k++)
+      queue_transfer(0, REG_STATUS, '0);
+    ahb_run();
+    if (ahb_results[0].error)
+      abort_run($sformatf("%s: MODE write got ERROR", label));
+    last_high = 0;
+    for (int k = 1; k <= offset; k++)
+      if (ahb_results[k].rdata[STATUS_SWITCHING] === 1'b1)
+        last_high = k;
+    ended_before = ahb_results[offset].rdata[STATUS_SWITCHING] !== 1'b1;
+
+    // hresetn is asserted just after the last read has taken its data, not
+    // at the falling edge, so that SWITCHING is known for the cycle before
+    // the release and the reset holds exactly one rising edge.
+    #(period_bus / 10.0);
+    hresetn = 0;
+    bus_idle();
+    bus_reset_effects();
+    @(negedge hclk);
+    hresetn = 1;
+
+    // STATUS from the first cycle it can be read, then IRQ_ENABLE[3]
+    for (int k = 0; k < READS; k++)
+      queue_transfer(0, REG_STATUS, '0);
+    queue_checked(1, REG_IRQ_ENABLE, 32'h0000_0008, 0);
+    for (int k = 0; k < 4; k++)
+      queue_transfer(0, REG_STATUS, '0);
+    ahb_run(1);
+    first_low = -1;
+    for (int k = READS - 1; k >= 0; k--)
+      if (ahb_results[k].rdata[STATUS_SWITCHING] === 1'b0)
+        first_low = k;
+    if (first_low < 0)
+      abort_run($sformatf("%s: SWITCHING still 1 in cycle %0d after the release", label, READS + 1));
+
+    // Place the end. No transfer has its data phase in the first cycle
+    // after the release, so an end there reads like an end in the second
+    // cycle until SWITCH_DONE stays clear, where the second would set it.
+    // SWITCH_DONE already set in the first read can only come from an end
+    // in the first cycle, and counts as one.
+    if (ended_before) begin
+      done   = 0;
+      ending = "before the release";
+      offset = last_high > 1 ? last_high : 1;
+    end else if (first_low == 0) begin
+      done = ahb_results[0].rdata[STATUS_SWITCH_DONE] !== 1'b1 &&
+             ahb_results[1].rdata[STATUS_SWITCH_DONE] === 1'b1;
+      if (done) begin
+        ending = "in the second cycle after the release";
+        offset = offset < READS ? offset + 1 : READS;
+      end else begin
+        ending = "in the first cycle after the release";
+        met++;
+      end
+    end else begin
+      done   = 1;
+      ending = "later";
+      offset = offset + first_low + 1 < READS ? offset + first_low + 1 : READS;
+    end
+    if (verbose)
+      note($sformatf("%s: ended %s", label, ending));
+
+    // SWITCH_DONE in every read, ahb_irq once the enable is in
+    for (int k = 0; k < READS + 5; k++) begin
+      if (k == READS)
+        continue;
+      expected = !ended_before && k > 0 && (first_low == 0 ? done : k > first_low);
+      if (ahb_results[k].rdata[STATUS_SWITCH_DONE] !== expected) begin
+        fail($sformatf("%s: STATUS.SWITCH_DONE read %b in cycle %0d after the release, expected %b", label,
+                       ahb_results[k].rdata[STATUS_SWITCH_DONE], k + 2, expected));
+        break;
+      end
+    end
+    for (int k = READS + 2; k < READS + 5; k++) begin
+      if (ahb_results[k].irq !== done) begin
+        fail($sformatf("%s: ahb_irq %b with IRQ_ENABLE[3] set, expected %b", label, ahb_results[k].irq, done));
+        break;
+      end
+    end
+    wait_switch_done(lf, done);
+  endtask
+
   task automatic test_mode_switch();
     logic [31:0] data;
+    int          fall;
+    int          offsets [2];
+    int          met [2];
+    bit          target;
+    bit          crossed;
     power_on();
     ready_percent    = 90;
     sample_amplitude = 1000.0;
@@ -1723,6 +1898,28 @@ module umpqua_rlp_tb;
                      response_name(ahb_results[0].error), response_name(ahb_results[1].error)));
     wait_switch_done(1);
 
+    // SWITCH_DONE is kept by writes without bit 6, by writes to other
+    // registers and by reads with bit 6 left on the write data
+    irq_expect("with IRQ_ENABLE clear");
+    reg_write(REG_STATUS, 32'h0000_0000);
+    reg_write(REG_STATUS, 32'hFFFF_FFBF);
+    reg_expect(REG_STATUS, 32'h0000_0044, 32'hFFFF_FFFF, "STATUS after writes without bit 6");
+    queue_transfer(1, REG_STATUS, 32'h0000_0040, 3'd1);
+    ahb_run();
+    if (!ahb_results[0].error)
+      fail("halfword write to STATUS got OKAY");
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0047);
+    irq_expect("with only the enables of STATUS[5:3] set");
+    reg_expect(REG_STATUS, 32'h0000_0044, 32'hFFFF_FFFF, "STATUS after bit 6 written to IRQ_ENABLE");
+
+    // IRQ_ENABLE[3] alone raises ahb_irq, and writing 1 to bit 6 clears
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFF8);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_0008, 32'hFFFF_FFFF, "IRQ_ENABLE with bit 3 alone");
+    irq_expect("with SWITCH_DONE and IRQ_ENABLE[3] set");
+    reg_write(REG_STATUS, 32'h0000_0040);
+    switch_done_expect(0, "STATUS.SWITCH_DONE after writing 1");
+    irq_expect("after SWITCH_DONE was cleared");
+
     // LF traffic, MODE refused while running
     reg_write(REG_MAC_CYCLES, 0);
     start_survey(11, 16);
@@ -1733,13 +1930,16 @@ module umpqua_rlp_tb;
         core_cycles(2 * PERIOD_LF);
         reg_write(REG_MODE, 0, 1);
         reg_expect(REG_MODE, 1, 32'hFFFF_FFFF, "MODE after a refused write");
-        reg_expect(REG_STATUS, 32'h4, 32'h0000_0007, "STATUS after a refused write");
+        bus_cycles(8);
+        reg_expect(REG_STATUS, 32'h4, 32'h0000_0047, "STATUS after a refused write");
       end
     join
     idle_cycles(1);
     drain_beams();
     report_mac_cycles("lf_mac_cycles", 8 * TAPS_LF, 0);
     stop_survey();
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq high after a refused MODE write");
 
     // back to HF, with STATUS read in the cycle after the write
     clock_settled = 0;
@@ -1755,6 +1955,21 @@ module umpqua_rlp_tb;
       if (ahb_results[k].rdata[STATUS_SWITCHING] === 1'b1)
         data = k;
     note($sformatf("STATUS.SWITCHING read 1 up to %0d hclk cycles after the MODE write", data));
+
+    // SWITCH_DONE reads 1 from the cycle after SWITCHING falls, and
+    // ahb_irq follows one cycle later
+    fall = int'(data) + 1;
+    if (fall > 10) begin
+      fail("switch to HF too long to follow SWITCH_DONE and ahb_irq");
+    end else begin
+      for (int k = 1; k <= fall; k++)
+        if (ahb_results[k].rdata[STATUS_SWITCH_DONE] !== 1'b0 || ahb_results[k].irq !== 1'b0)
+          fail($sformatf("SWITCH_DONE or ahb_irq set %0d cycles after the MODE write, before the switch ended", k));
+      if (ahb_results[fall + 1].rdata[STATUS_SWITCH_DONE] !== 1'b1)
+        fail("STATUS.SWITCH_DONE not set in the cycle after SWITCHING fell");
+      if (ahb_results[fall + 1].irq !== 1'b0 || ahb_results[fall + 2].irq !== 1'b1)
+        fail("ahb_irq did not rise one cycle after STATUS.SWITCH_DONE");
+    end
     wait_switch_done(0);
     reg_write(REG_MAC_CYCLES, 0);
     start_survey(10, 16);
@@ -1764,11 +1979,63 @@ module umpqua_rlp_tb;
     report_mac_cycles("hf_mac_cycles", 8 * TAPS_HF, 0);
     stop_survey();
     check_counters();
+    switch_done_expect(1, "STATUS.SWITCH_DONE after HF traffic");
 
-    // power-on reset from LF returns the select to HF
-    reg_write(REG_MODE, 1);
-    clock_settled = 0;
-    wait_switch_done(1);
+    // write-one-to-clear in the cycle the switch ends, in both directions
+    offsets = '{3, 3};
+    met     = '{0, 0};
+    for (int attempt = 0; attempt < 16 && (met[0] == 0 || met[1] == 0); attempt++) begin
+      target = !bench_lf;
+      switch_against_clear(target, offsets[target], met[target]);
+    end
+    note($sformatf("switches that ended in the cycle of the clear: %0d to HF, %0d to LF", met[0], met[1]));
+    if (met[0] == 0 || met[1] == 0)
+      fail("no switch in one direction ended in the cycle of a write 1 to STATUS bit 6");
+
+    // hresetn alone in mid-switch clears SWITCH_DONE, and the switch sets
+    // it again when it ends after the release. A switch that has ended by
+    // the first cycle after the release says nothing of this, and is
+    // cleared and tried again.
+    crossed = 0;
+    for (int attempt = 0; attempt < 4 && !crossed; attempt++) begin
+      if (bench_lf) begin
+        reg_write(REG_MODE, 0);
+        clock_settled = 0;
+        wait_switch_done(0);
+      end
+      clock_settled = 0;
+      reg_write(REG_MODE, 1);
+      bus_reset_pulse(1);
+      queue_transfer(0, REG_STATUS, '0);
+      ahb_run(1);
+      crossed = ahb_results[0].rdata[STATUS_SWITCHING] === 1'b1;
+      if (ahb_results[0].rdata[STATUS_SWITCH_DONE] !== 1'b0)
+        fail("STATUS.SWITCH_DONE not cleared by hresetn in mid-switch");
+      if (!crossed)
+        reg_write(REG_STATUS, 32'h0000_0040);
+      wait_switch_done(1, crossed);
+    end
+    if (!crossed)
+      fail("no switch to LF lasted past the release of hresetn");
+
+    // a switch that ends in the first cycle after hresetn is not seen, in
+    // both directions
+    offsets = '{1, 1};
+    met     = '{0, 0};
+    for (int attempt = 0; attempt < 16 && (met[0] == 0 || met[1] == 0); attempt++) begin
+      target = !bench_lf;
+      switch_across_bus_reset(target, offsets[target], met[target]);
+    end
+    note($sformatf("switches that ended in the first cycle after hresetn: %0d to HF, %0d to LF", met[0], met[1]));
+    if (met[0] == 0 || met[1] == 0)
+      fail("no switch in one direction ended in the first cycle after the release of hresetn");
+    if (!bench_lf) begin
+      clock_settled = 0;
+      reg_write(REG_MODE, 1);
+      wait_switch_done(1);
+    end
+
+    // power-on reset from LF returns the select to HF, with no switch
     @(negedge hclk);
     rst_n   = 0;
     hresetn = 0;
@@ -1785,7 +2052,7 @@ module umpqua_rlp_tb;
     bus_cycles(10);
     rst_n = 1;
     wait_core_out_of_reset();
-    wait_switch_done(0);
+    wait_switch_done(0, 0);
 
     // MODE as the first access after a power-on reset is held, then taken
     @(negedge hclk);
@@ -1809,15 +2076,36 @@ module umpqua_rlp_tb;
     if (ahb_results[0].error) begin
       fail("MODE write as the first access after a power-on reset got ERROR");
       wait_core_out_of_reset();
-      wait_switch_done(0);
+      wait_switch_done(0, 0);
       wait_clearing();
       reg_write(REG_MODE, 1);
     end
     wait_core_out_of_reset();
     wait_switch_done(1);
 
-    // LF traffic after the power-on, with ACTIVE_BANK back at 0
+    // a core reset leaves SWITCH_DONE, and its release sets nothing
+    core_reset_pulse(4);
+    wait_core_out_of_reset();
+    switch_done_expect(1, "STATUS.SWITCH_DONE after a core reset");
+    reg_write(REG_STATUS, 32'h0000_0040);
+    core_reset_pulse(4);
+    wait_core_out_of_reset();
+    switch_done_expect(0, "STATUS.SWITCH_DONE after the release of a core reset");
     wait_clearing();
+
+    // a MODE write of the live select starts no switch
+    queue_transfer(1, REG_MODE, 32'h1);
+    for (int k = 0; k < 8; k++)
+      queue_transfer(0, REG_STATUS, '0);
+    ahb_run();
+    if (ahb_results[0].error)
+      fail("MODE write of the live select got ERROR");
+    for (int k = 1; k < 9; k++)
+      if (ahb_results[k].rdata[STATUS_SWITCHING] !== 1'b0 || ahb_results[k].rdata[STATUS_SWITCH_DONE] !== 1'b0)
+        fail($sformatf("STATUS reads 0x%02h %0d cycles after a MODE write of the live select",
+                       ahb_results[k].rdata[6:0], k));
+
+    // LF traffic after the power-on, with ACTIVE_BANK back at 0
     idle_swap();
     start_survey(11, 16);
     ping_next(0);
@@ -2027,6 +2315,7 @@ module umpqua_rlp_tb;
     traffic_rng = new(longint'(seed) + 64'd1000);
     ready_rng   = new(longint'(seed) + 64'd2000);
     model       = new();
+    bus_model   = new();
     make_tap_tables();
     make_seed_tables();
 
