@@ -14,7 +14,18 @@ LOG_DIR       := $(FLOW_DIR)/logs
 REPORT_DIR    := $(FLOW_DIR)/reports
 THREADS       := 8
 
-RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
+# rtl/ holds the RTL of release 1.2, a metal-only change on the layout of
+# release 1.1. The layout is built from the 1.1 RTL, which is rtl/ with the
+# change's RTL patch taken back out.
+RELEASE_RTL   := $(sort $(wildcard rtl/*.sv))
+RELEASE_PATCH := eco/release_1_2.patch
+RELEASE_ECO   := eco/release_1_2.eco
+RELEASE_DIR   := build/release
+RELEASE_NETLIST := $(RELEASE_DIR)/synth/$(DESIGN).v
+BASE_DIR      := build/base
+BASE_RTL      := $(addprefix $(BASE_DIR)/,$(RELEASE_RTL))
+
+RTL_FILES     ?= $(BASE_RTL)
 SDC_FILE      ?= constraints/$(DESIGN).sdc
 export RTL_FILES SDC_FILE FLOW_DIR
 
@@ -63,6 +74,16 @@ FORCE:
 
 $(VIEWS) &: $(HASH_DIR)/views.sha
 	tclsh flow/macro_views.tcl
+
+# The 1.1 RTL, and a design description that names it
+$(BASE_RTL) $(BASE_DIR)/design.json &: $(RELEASE_RTL) $(RELEASE_PATCH) design.json
+	rm -rf $(BASE_DIR)/rtl
+	mkdir -p $(BASE_DIR)
+	cp -r rtl $(BASE_DIR)/
+	patch -s -R -p1 -d $(BASE_DIR) < $(RELEASE_PATCH)
+	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	  $(BASE_DIR) $(BASE_DIR)/design.json
 
 $(NETLIST): $(HASH_DIR)/synth.sha
 	$(SYNTHESIS) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; false; }
@@ -134,8 +155,9 @@ clean:
 
 .PHONY: equivalence
 
-equivalence: $(FLOW_DIR)/7_detail.odb
-	tools/equivalence.sh $<
+# The placed layout against the RTL it was built from
+equivalence: $(FLOW_DIR)/7_detail.odb $(BASE_DIR)/design.json
+	DESIGN_JSON=$(BASE_DIR)/design.json tools/equivalence.sh $<
 
 # ===========================================================================
 # Clock switch test
@@ -144,20 +166,21 @@ equivalence: $(FLOW_DIR)/7_detail.odb
 # The register pins at the strip ends are measured only on a routed netlist,
 # whose layout lies beside it. SWITCH_DELAYS takes unit, zero, sdf_slow or
 # sdf_fast.
-SWITCH_NETLIST ?= $(NETLIST)
+SWITCH_NETLIST ?= $(RELEASE_NETLIST)
 SWITCH_LAYOUT  ?= $(if $(filter final.v,$(notdir $(SWITCH_NETLIST))),$(dir $(SWITCH_NETLIST))final.odb,none)
 SWITCH_SEED    ?= 1
 SWITCH_DELAYS  ?= unit
 SWITCH_WORK    ?= build/switch
-SDF_DIR        ?= $(FLOW_DIR)/sdf
+SDF_LAYOUT     ?= $(RELEASE_DIR)
+SDF_DIR        ?= $(SDF_LAYOUT)/sdf
 SWITCH_SDF      = $(if $(filter sdf_%,$(SWITCH_DELAYS)),$(SDF_DIR)/$(SWITCH_DELAYS:sdf_%=%).sdf)
 switch_run      = SWITCH_WORK=$(SWITCH_WORK) tools/switch_test.sh $(1) $(SWITCH_SEED) $(2) $(SWITCH_LAYOUT) $(3)
 
 .PHONY: switch-test switch-test-timed switch-mutant sdf
 
-$(SDF_DIR)/%.sdf: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/%.spef flow/sdf.tcl flow/settings.tcl
+$(SDF_DIR)/%.sdf: $(SDF_LAYOUT)/final.odb $(SDF_LAYOUT)/spef/%.spef flow/sdf.tcl flow/settings.tcl
 	mkdir -p $(SDF_DIR)
-	SDF_CORNER=$* SDF_FILE=$@ $(call layout_stage,flow/sdf.tcl,$(SDF_DIR)/$*.log) > /dev/null \
+	SDF_CORNER=$* SDF_FILE=$@ FLOW_DIR=$(SDF_LAYOUT) $(call layout_stage,flow/sdf.tcl,$(SDF_DIR)/$*.log) > /dev/null \
 	  || { tail -20 $(SDF_DIR)/$*.log; false; }
 
 sdf: $(SDF_DIR)/slow.sdf $(SDF_DIR)/fast.sdf
@@ -194,6 +217,29 @@ $(REPORT_DIR)/guards.rpt: $(FLOW_DIR)/6_global.odb flow/guards.tcl $(COMMON) $(S
 
 .PHONY: guards
 guards: $(REPORT_DIR)/guards.rpt
+
+# ===========================================================================
+# RTL mutants
+# ===========================================================================
+
+# Hand-written mutants of the release 1.2 register logic. Each must fail
+# one of its bench runs, or pass them all where its entry gives the reason.
+# Every entry of the bad list must be caught, and the run must fail.
+MUTANT_DIR      := build/rtl_mutants
+MUTANT_LIST     := tests/cases/release_1_2_mutants.txt
+MUTANT_BAD_LIST := tests/cases/rtl_mutants_bad.txt
+
+.PHONY: rtl-mutants rtl-mutants-bad
+
+rtl-mutants:
+	tools/rtl_mutants.sh $(MUTANT_LIST)
+
+rtl-mutants-bad:
+	mkdir -p $(MUTANT_DIR)
+	status=0; tools/rtl_mutants.sh $(MUTANT_BAD_LIST) > $(MUTANT_DIR)/bad.txt || status=$$?; \
+	cat $(MUTANT_DIR)/bad.txt; \
+	test $$status -ne 0 || { echo "rtl-mutants-bad: the bad list passed"; false; }
+	test "$$(grep -c '^MUTANTS FAIL: [a-z0-9_]*: ' $(MUTANT_DIR)/bad.txt)" -eq "$$(grep -c '^mutant ' $(MUTANT_BAD_LIST))"
 
 # ===========================================================================
 # Continuous integration
@@ -317,6 +363,43 @@ SCAN_DELAYS   ?= zero
 scan-shift: $(SCAN_LAYOUT) $(SCAN_CHAINS)
 	tools/scan_shift.sh $(SCAN_LAYOUT) $(SCAN_CHAINS) $(SCAN_SEED) $(SCAN_DELAYS)
 
+# A metal change that stitches spare registers gets its chain file from
+# its own layout: make scan-trace SCAN_DB=LAYOUT [SCAN_CHAINS_OUT=FILE].
+# The layout is taken as it is, with no prerequisite that could rebuild a
+# stage of the flow under it.
+SCAN_DB          ?= $(FLOW_DIR)/final.odb
+SCAN_TRACE_DIR   ?= build/scan_trace_$(notdir $(patsubst %/,%,$(dir $(SCAN_DB))))
+SCAN_CHAINS_OUT  ?= $(SCAN_TRACE_DIR)/scan_chains.txt
+SCAN_TRACE_TEST  := build/scan_trace_test
+SCAN_TRACE_TRIAL := build/eco_trial_t1/check/final.odb
+
+.PHONY: scan-trace scan-trace-test
+
+scan-trace:
+	@test -f $(SCAN_DB) || { echo "SCAN TRACE FAIL: no layout at $(SCAN_DB)"; false; }
+	mkdir -p $(dir $(SCAN_CHAINS_OUT))
+	SCAN_DB=$(SCAN_DB) SCAN_CHAINS_OUT=$(SCAN_CHAINS_OUT) \
+	  $(call layout_stage,scripts/scan_trace.tcl,$(basename $(SCAN_CHAINS_OUT)).log) > /dev/null \
+	  || { grep -E '^(FAIL|SCAN TRACE)' $(basename $(SCAN_CHAINS_OUT)).rpt 2>/dev/null \
+	       || tail -5 $(basename $(SCAN_CHAINS_OUT)).log; false; }
+	cat $(basename $(SCAN_CHAINS_OUT)).rpt
+
+# The trace must give back the stitch stage's chain file from the final
+# layout of the flow, and fail on trial T1 (the layout that make eco-trial
+# leaves in its check folder), whose spare register is in use and on no
+# chain
+scan-trace-test:
+	@test -f $(FLOW_DIR)/final.odb -a -f $(REPORT_DIR)/scan_chains.txt -a -f $(SCAN_TRACE_TRIAL) \
+	  || { echo "scan-trace-test needs $(FLOW_DIR)/final.odb, its chain file and $(SCAN_TRACE_TRIAL)"; false; }
+	$(MAKE) scan-trace SCAN_DB=$(FLOW_DIR)/final.odb SCAN_CHAINS_OUT=$(SCAN_TRACE_TEST)/flow.txt
+	cmp $(SCAN_TRACE_TEST)/flow.txt $(REPORT_DIR)/scan_chains.txt
+	status=0; \
+	$(MAKE) scan-trace SCAN_DB=$(SCAN_TRACE_TRIAL) SCAN_CHAINS_OUT=$(SCAN_TRACE_TEST)/trial_t1.txt || status=$$?; \
+	test $$status -ne 0 || { echo "trial T1: the trace passed"; false; }
+	test ! -e $(SCAN_TRACE_TEST)/trial_t1.txt
+	grep -q '^FAIL  spare_11_sdfrtp is on no chain, but in use' $(SCAN_TRACE_TEST)/trial_t1.rpt
+	@echo "scan-trace-test: PASS"
+
 # ===========================================================================
 # Clock tree
 # ===========================================================================
@@ -356,34 +439,47 @@ CELL_GDS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.
 
 .PHONY: signoff own-checks npc-check
 
-# Every stage from a clean checkout to GDS, the sign-off command, then the
-# project's own checks of what it does not measure. The own checks run
-# after any verdict, and make fails unless the verdict is SIGNOFF PASS and
-# every own check passed.
-signoff: final
+# Every stage from a clean checkout to the 1.1 layout, the 1.2 metal change
+# on it, the sign-off command on the changed layout, then the project's own
+# checks of what it does not measure. The own checks run after any verdict,
+# and make fails unless the verdict is SIGNOFF PASS and every own check
+# passed.
+signoff: release
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j 10 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(RELEASE_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j 10 2>&1 \
+	  | tee $(SIGNOFF_LOG) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOG) | tail -1 || true); \
 	echo "verdict: $${verdict:-none}"; \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac; \
 	exit $$status
 
-npc-check: $(FLOW_DIR)/final.def
+NPC_DEF ?= $(FLOW_DIR)/final.def
+
+npc-check: $(NPC_DEF)
 	$(PYTHON_EXE) scripts/check_npc.py --def $< --gds $(CELL_GDS) $(addprefix --lef ,$(GDS_LEFS))
 
-# Each own check runs even when one before it failed
-own-checks: final $(FLOW_DIR)/final.v $(foreach c,slow typical fast,$(FLOW_DIR)/spef/$(c).spef)
+# Each own check runs on the changed layout, even when one before it failed.
+# The scan shift test reads the chains traced from that layout.
+release_stage = FLOW_DIR=$(RELEASE_DIR) $(call layout_stage,$(1),$(RELEASE_DIR)/logs/$(2).log) > /dev/null
+
+own-checks: release
 	status=0; \
-	PLACED_DEF=$(FLOW_DIR)/final.def $(call layout_stage,scripts/check_floorplan.tcl,$(LOG_DIR)/check_floorplan.log) \
-	  || status=1; \
-	$(MAKE) npc-check || status=1; \
-	$(MAKE) clock-report CLOCK_DB=$(FLOW_DIR)/final.odb CLOCK_SPEF_DIR=$(FLOW_DIR)/spef || status=1; \
-	$(MAKE) scan-shift SCAN_LAYOUT=$(FLOW_DIR)/final.odb || status=1; \
-	tools/xcheck.sh $(FLOW_DIR)/final.odb || status=1; \
-	$(MAKE) switch-test SWITCH_NETLIST=$(FLOW_DIR)/final.v || status=1; \
-	$(MAKE) sram-paths || status=1; \
+	PLACED_DEF=$(RELEASE_DIR)/final.def ECO_FILE=$(RELEASE_ECO) \
+	  $(call layout_stage,scripts/check_floorplan.tcl,$(RELEASE_DIR)/logs/check_floorplan.log) || status=1; \
+	$(MAKE) npc-check NPC_DEF=$(RELEASE_DIR)/final.def || status=1; \
+	CLOCK_DB=$(RELEASE_DIR)/final.odb CLOCK_SPEF_DIR=$(RELEASE_DIR)/spef \
+	  $(call release_stage,scripts/clock_report.tcl,clock_report) || status=1; \
+	cat $(RELEASE_DIR)/reports/clock_report.rpt || status=1; \
+	{ $(MAKE) scan-trace SCAN_DB=$(RELEASE_DIR)/final.odb SCAN_CHAINS_OUT=$(RELEASE_CHAINS) \
+	  && $(MAKE) scan-shift SCAN_LAYOUT=$(RELEASE_DIR)/final.odb SCAN_CHAINS=$(RELEASE_CHAINS); } || status=1; \
+	tools/xcheck.sh $(RELEASE_DIR)/final.odb || status=1; \
+	$(MAKE) switch-test SWITCH_NETLIST=$(RELEASE_DIR)/final.v || status=1; \
+	$(call release_stage,scripts/sram_paths.tcl,sram_paths) || status=1; \
+	cat $(RELEASE_DIR)/reports/sram_paths.rpt || status=1; \
+	$(MAKE) release-equivalence || status=1; \
+	$(MAKE) release-compare || status=1; \
 	echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -392,6 +488,7 @@ own-checks: final $(FLOW_DIR)/final.v $(foreach c,slow typical fast,$(FLOW_DIR)/
 # ===========================================================================
 
 HANDOFF_DIR     := build/handoff
+HANDOFF_LAYOUT  := $(RELEASE_DIR)
 HANDOFF_MODES   := hf lf shift
 RC_CORNERS      := slow typical fast
 HANDOFF_SESSION := flow/handoff_session.tcl flow/settings.tcl $(SDC_INPUTS)
@@ -411,52 +508,56 @@ HANDOFF_REPORTS := $(HANDOFF_DIR)/reports/abstract.rpt \
                    $(foreach m,$(HANDOFF_MODES),$(foreach c,$(RC_CORNERS),\
                      $(HANDOFF_DIR)/reports/model_$(m)_$(corner_$(c)).rpt))
 
-$(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/reports:
+$(HANDOFF_DIR) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/logs:
 	mkdir -p $@
 
 # Parasitics with the RC rules of sign-off, one corner a session
 $(FLOW_DIR)/spef/%.spef: $(FLOW_DIR)/final.odb flow/extract.tcl flow/settings.tcl flow/common.tcl | $(LOG_DIR)
 	EXTRACT_CORNER=$* $(call run_stage,extract,extract_$*)
 
-# The closing layout and its netlist as they are
-$(HANDOFF_DIR)/$(DESIGN).%: $(FLOW_DIR)/final.% | $(HANDOFF_DIR)
+# The released layout and its netlist as they are
+$(HANDOFF_DIR)/$(DESIGN).%: $(HANDOFF_LAYOUT)/final.% | $(HANDOFF_DIR)
 	cp $< $@
 
 $(FLOW_DIR)/final.v: | $(LOG_DIR)
 
+# $(call handoff_stage,SCRIPT,LOG): a stage that reads the released layout
+handoff_stage = FLOW_DIR=$(HANDOFF_LAYOUT) $(call layout_stage,$(1),$(HANDOFF_DIR)/logs/$(2).log) > /dev/null \
+                  || { tail -20 $(HANDOFF_DIR)/logs/$(2).log; false; }
+
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_pg.v $(HANDOFF_DIR)/reports/abstract.rpt &: \
-    $(FLOW_DIR)/final.odb flow/handoff_views.tcl flow/settings.tcl flow/common.tcl | $(HANDOFF_DIR)/reports $(LOG_DIR)
-	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_stage,handoff_views,handoff_views)
+    $(HANDOFF_LAYOUT)/final.odb flow/handoff_views.tcl flow/settings.tcl flow/common.tcl | $(HANDOFF_DIR)/reports $(HANDOFF_DIR)/logs
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call handoff_stage,flow/handoff_views.tcl,handoff_views)
 	cat $(HANDOFF_DIR)/reports/abstract.rpt
 
 # $(call compare_model,MODEL,MODE,CORNER,REPORT): a Liberty model against
 # the routed block in one mode and corner
-compare_model = COMPARE_MODEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) COMPARE_REPORT=$(4).new \
-                  $(call layout_stage,scripts/compare_models.tcl,$(LOG_DIR)/compare_$(2)_$(3).log) > /dev/null \
-                  || { grep FAIL $(4).new 2>/dev/null | head -20 || tail -5 $(LOG_DIR)/compare_$(2)_$(3).log; false; }; \
+compare_model = COMPARE_MODEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) COMPARE_REPORT=$(4).new FLOW_DIR=$(5) \
+                  $(call layout_stage,scripts/compare_models.tcl,$(dir $(4))compare_$(2)_$(3).log) > /dev/null \
+                  || { grep FAIL $(4).new 2>/dev/null | head -20 || tail -5 $(dir $(4))compare_$(2)_$(3).log; false; }; \
                 mv $(4).new $(4); tail -1 $(4)
 
 # Timing views are written one mode and corner to a session, because with
 # several corners loaded the fast model takes the slow clock-to-output.
 # $(call timing_views,MODE,CORNER)
 define timing_views
-$(HANDOFF_DIR)/lib/$(call handoff_name,$(1),$(2)).lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/$(2).spef \
-    flow/handoff_timing.tcl $(HANDOFF_SESSION) | $(HANDOFF_DIR)/lib $(LOG_DIR)
+$(HANDOFF_DIR)/lib/$(call handoff_name,$(1),$(2)).lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/spef/$(2).spef \
+    flow/handoff_timing.tcl $(HANDOFF_SESSION) | $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/logs
 	HANDOFF_VIEW=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_FILE=$$@ \
-	  $$(call run_stage,handoff_timing,handoff_liberty_$(1)_$(2))
+	  $$(call handoff_stage,flow/handoff_timing.tcl,handoff_liberty_$(1)_$(2))
 
-$(HANDOFF_DIR)/sdc/$(call handoff_name,$(1),$(2)).sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/$(2).spef \
-    flow/handoff_timing.tcl $(HANDOFF_SESSION) | $(HANDOFF_DIR)/sdc $(LOG_DIR)
+$(HANDOFF_DIR)/sdc/$(call handoff_name,$(1),$(2)).sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/spef/$(2).spef \
+    flow/handoff_timing.tcl $(HANDOFF_SESSION) | $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/logs
 	HANDOFF_VIEW=sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_FILE=$$@ \
-	  $$(call run_stage,handoff_timing,handoff_sdc_$(1)_$(2))
+	  $$(call handoff_stage,flow/handoff_timing.tcl,handoff_sdc_$(1)_$(2))
 
 $(HANDOFF_DIR)/reports/model_$(1)_$(corner_$(2)).rpt: $(HANDOFF_DIR)/lib/$(call handoff_name,$(1),$(2)).lib \
     scripts/compare_models.tcl $(HANDOFF_SESSION) | $(HANDOFF_DIR)/reports $(LOG_DIR)
-	$$(call compare_model,$$<,$(1),$(2),$$@)
+	$$(call compare_model,$$<,$(1),$(2),$$@,$(HANDOFF_LAYOUT))
 endef
 
 define corner_views
-$(HANDOFF_DIR)/spef/$(DESIGN)_$(corner_$(1)).spef: $(FLOW_DIR)/spef/$(1).spef | $(HANDOFF_DIR)/spef
+$(HANDOFF_DIR)/spef/$(DESIGN)_$(corner_$(1)).spef: $(HANDOFF_LAYOUT)/spef/$(1).spef | $(HANDOFF_DIR)/spef
 	cp $$< $$@
 endef
 
@@ -474,10 +575,13 @@ CHECK_CORNER  ?= slow
 .PHONY: spef handoff model-check
 
 spef:    $(foreach c,$(RC_CORNERS),$(FLOW_DIR)/spef/$(c).spef)
-handoff: $(HANDOFF_DIR)/SHA256SUMS
 
-model-check: $(FLOW_DIR)/final.odb $(FLOW_DIR)/spef/$(CHECK_CORNER).spef | $(REPORT_DIR) $(LOG_DIR)
-	$(call compare_model,$(CHECK_MODEL),$(CHECK_MODE),$(CHECK_CORNER),$(REPORT_DIR)/model_check.rpt)
+# The release layout is made first, then the views from it
+handoff: release
+	$(MAKE) $(HANDOFF_DIR)/SHA256SUMS
+
+model-check: | $(HANDOFF_DIR)/reports
+	$(call compare_model,$(CHECK_MODEL),$(CHECK_MODE),$(CHECK_CORNER),$(HANDOFF_DIR)/reports/model_check.rpt,$(HANDOFF_LAYOUT))
 
 # ===========================================================================
 # SRAM read paths
@@ -502,11 +606,15 @@ sram-paths: $(REPORT_DIR)/sram_paths.rpt
 # ECO_BASE and writes the result, its netlist, parasitics and GDS to
 # ECO_DIR. The SRAM views are copied from the base, so that a later build
 # of the flow cannot change them under the ECO's netlist and parasitics.
+# These are written only when the touched nets meet their slew, load and
+# slack limits at both corners.
 ECO_FILE      ?=
 ECO_BASE      ?= build/flow
 ECO_DIR       ?= build/eco
 ECO_HASH      := $(ECO_DIR)/hash/metal_eco.sha
 ECO_DB        := $(ECO_DIR)/final.odb $(ECO_DIR)/final.def
+ECO_CHECK_DIR := $(ECO_DIR)/check
+ECO_CORNERS   := slow fast
 ECO_OUTPUTS   := $(ECO_DIR)/final.v $(foreach c,$(RC_CORNERS),$(ECO_DIR)/spef/$(c).spef) $(ECO_DIR)/final.gds
 ECO_GDS_LEFS  := $(subst $(FLOW_DIR)/views/,$(ECO_DIR)/views/,$(GDS_LEFS))
 
@@ -524,17 +632,29 @@ $(ECO_HASH): FORCE
 	@test -n "$(ECO_FILE)" || { echo "ECO_FILE is not set"; false; }
 	@mkdir -p $(@D)
 	@{ echo "$(TOOL_VERSIONS)"; echo "$(ECO_FILE) $(ECO_BASE)"; \
-	   sha256sum flow/metal_eco.tcl $(COMMON) $(SDC_INPUTS) $(ECO_FILE) \
+	   sha256sum flow/metal_eco.tcl flow/eco_check.tcl $(COMMON) $(SDC_INPUTS) $(ECO_FILE) \
 	     $(ECO_BASE)/final.odb $(ECO_BASE)/views/*; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The report is no target, so that it stays when the stage fails
+# The reports are no targets, so that they stay when the stage fails. The
+# edited layout waits in the check folder and is moved to final.odb and
+# final.def only when the check passes at every corner. Each corner is
+# timed in a session of its own, and both run even when the first fails.
 $(ECO_DB) &: $(ECO_HASH)
-	rm -rf $(ECO_DB) $(ECO_OUTPUTS) $(ECO_DIR)/views
+	rm -rf $(ECO_DB) $(ECO_OUTPUTS) $(ECO_DIR)/views $(ECO_CHECK_DIR) $(ECO_DIR)/reports/eco_check_*.rpt
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	cp -r $(ECO_BASE)/views $(ECO_DIR)/views
 	ECO_FILE=$(ECO_FILE) ECO_BASE=$(ECO_BASE) $(call eco_stage,flow/metal_eco.tcl,metal_eco)
 	cat $(ECO_DIR)/reports/metal_eco.rpt
+	status=0; \
+	for corner in $(ECO_CORNERS); do \
+	  ECO_CHECK_CORNER=$$corner FLOW_DIR=$(ECO_DIR) \
+	    $(call layout_stage,flow/eco_check.tcl,$(ECO_DIR)/logs/eco_check_$$corner.log) > /dev/null || status=1; \
+	  cat $(ECO_DIR)/reports/eco_check_$$corner.rpt 2>/dev/null || tail -20 $(ECO_DIR)/logs/eco_check_$$corner.log; \
+	done; \
+	exit $$status
+	mv $(ECO_CHECK_DIR)/final.odb $(ECO_DIR)/final.odb
+	mv $(ECO_CHECK_DIR)/final.def $(ECO_DIR)/final.def
 
 $(ECO_DIR)/final.v: $(ECO_DIR)/final.odb flow/netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ $(call eco_stage,flow/netlist.tcl,final_netlist)
@@ -592,28 +712,58 @@ base-compare-test:
 # Trial metal change
 # ===========================================================================
 
-# A metal change tried on a copy of the release layout and not released:
-# the edit list, its netlist proven equal to the RTL changed the same way,
-# the base layers compared with the release GDS, and the clock report
-# after the new clock load. Sign-off runs on it with -D layout=$(TRIAL_DIR).
+# Trial T1 on the 1.1 layout, not released. Its spare register and xor
+# take IRQ_ENABLE[1:0] over long nets from drive-1 registers, which broke
+# sign-off's slew limit, so the ECO stage's own check must stop it before
+# the stage writes its layout.
 TRIAL_NAME := trial_t1
 TRIAL_DIR  := build/eco_$(TRIAL_NAME)
 
 .PHONY: eco-trial
 eco-trial: $(FINAL_GDS)
-	$(MAKE) metal-eco ECO_FILE=eco/$(TRIAL_NAME).eco ECO_BASE=$(FLOW_DIR) ECO_DIR=$(TRIAL_DIR)
-	rm -rf $(TRIAL_DIR)/source $(TRIAL_DIR)/synth
-	mkdir -p $(TRIAL_DIR)/source $(TRIAL_DIR)/synth
-	cp -r rtl $(TRIAL_DIR)/source/
-	patch -s -p1 -d $(TRIAL_DIR)/source < eco/$(TRIAL_NAME).patch
-	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
-	  $(TRIAL_DIR)/source $(TRIAL_DIR)/design.json
-	cp $(NETLIST) $(TRIAL_DIR)/synth/
-	DESIGN_JSON=$(TRIAL_DIR)/design.json EQ_WORK=$(TRIAL_DIR)/eq tools/equivalence.sh $(TRIAL_DIR)/final.v
+	status=0; \
+	$(MAKE) metal-eco ECO_FILE=eco/$(TRIAL_NAME).eco ECO_BASE=$(FLOW_DIR) ECO_DIR=$(TRIAL_DIR) || status=$$?; \
+	test $$status -ne 0 || { echo "eco-trial: the ECO check passed trial T1"; false; }
+	test ! -e $(TRIAL_DIR)/final.odb
+	grep -E '^FAIL .*slew [0-9.]+ ns' $(TRIAL_DIR)/reports/eco_check_slow.rpt | head -5
+	@echo "eco-trial: the ECO check stopped trial T1"
+
+# ===========================================================================
+# Release 1.2
+# ===========================================================================
+
+# The edit list applied to the 1.1 layout, and the 1.2 RTL synthesized as
+# the base was, for sign-off's comparison of the changed layout with its RTL
+RELEASE_CHAINS  := $(RELEASE_DIR)/reports/scan_chains.txt
+
+INPUTS_release_synth := tools/synth.tcl $(COMMON) $(RELEASE_RTL) $(SDC_INPUTS) $(VIEWS)
+
+$(RELEASE_NETLIST): $(HASH_DIR)/release_synth.sha
+	mkdir -p $(RELEASE_DIR)/logs
+	FLOW_DIR=$(RELEASE_DIR) RTL_FILES="$(RELEASE_RTL)" $(SYNTHESIS) > $(RELEASE_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $(RELEASE_DIR)/logs/synth.log; false; }
+	cat $(RELEASE_DIR)/synth/counts.rpt
+
+.PHONY: release release-equivalence release-compare spare-map
+
+release: $(FINAL_GDS)
+	$(MAKE) metal-eco ECO_FILE=$(RELEASE_ECO) ECO_BASE=$(FLOW_DIR) ECO_DIR=$(RELEASE_DIR)
+	$(MAKE) $(RELEASE_NETLIST)
+
+# The changed netlist against the 1.2 RTL, and the 1.1 netlist against the
+# 1.1 RTL
+release-equivalence: $(BASE_DIR)/design.json $(FLOW_DIR)/final.v
+	EQ_WORK=$(RELEASE_DIR)/eq tools/equivalence.sh $(RELEASE_DIR)/final.v
+	DESIGN_JSON=$(BASE_DIR)/design.json EQ_WORK=$(FLOW_DIR)/eq tools/equivalence.sh $(FLOW_DIR)/final.v
+
+# The spare map of the integration notes, from the changed layout
+spare-map:
+	SPARE_DB=$(RELEASE_DIR)/final.odb SPARE_MAP_OUT=$(RELEASE_DIR)/reports/spare_map.txt SPARE_MAP_RST=doc/spare_map.rst \
+	  $(call release_stage,scripts/spare_map.tcl,spare_map)
+	tail -3 $(RELEASE_DIR)/reports/spare_map.txt
+
+# Metal only: the layers below the first metal cut of the changed GDS
+# against the 1.1 GDS
+release-compare: $(FINAL_GDS)
 	mkdir -p $(BASECMP_DIR)
-	$(call base_compare,$(FINAL_GDS),$(TRIAL_DIR)/final.gds,$(TRIAL_NAME))
-	FLOW_DIR=$(TRIAL_DIR) CLOCK_DB=$(TRIAL_DIR)/final.odb CLOCK_SPEF_DIR=$(TRIAL_DIR)/spef \
-	  $(call layout_stage,scripts/clock_report.tcl,$(TRIAL_DIR)/logs/clock_report.log) > /dev/null \
-	  || { cat $(TRIAL_DIR)/reports/clock_report.rpt; false; }
-	cat $(TRIAL_DIR)/reports/clock_report.rpt
+	$(call base_compare,$(FINAL_GDS),$(RELEASE_DIR)/final.gds,release_1_2)

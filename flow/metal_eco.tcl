@@ -477,8 +477,26 @@ if {[llength $moved] > 0} {
 if {[llength $failures] > 0} {
   stop [join $failures ", "]
 }
+
+# ===========================================================================
+# Staged layout
+# ===========================================================================
+
+# The layout waits in check/ with the nets that eco_check.tcl times, and
+# make promotes it to final.odb and final.def once both corners pass
+set check_dir $build_dir/check
+file mkdir $check_dir
+set channel [open $check_dir/nets.txt w]
+foreach name [dict keys $nets] {
+  puts $channel "edited $name"
+}
+foreach name $moved {
+  puts $channel "moved $name"
+}
+close $channel
+report_line $summary "nets for the slew, load and slack check" [expr {[dict size $nets] + [llength $moved]}]
 puts $summary "PASS"
 close $summary
 
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
+write_db  $check_dir/final.odb
+write_def $check_dir/final.def

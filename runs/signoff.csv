@@ -9,8 +9,8 @@ umpqua_rlp,exceptions,45
 umpqua_rlp,hold_slack_ns,0.119891
 umpqua_rlp,max_delays_ns,12
 umpqua_rlp,period_ns,12.207
-umpqua_rlp,power_mw,94.4017
-umpqua_rlp,setup_slack_ns,0.181307
-umpqua_rlp,synth_cells,34568
-umpqua_rlp,timed_endpoints,64854
-umpqua_rlp,wire_length_um,2.48017e+06
+umpqua_rlp,power_mw,94.4243
+umpqua_rlp,setup_slack_ns,0.138978
+umpqua_rlp,synth_cells,34636
+umpqua_rlp,timed_endpoints,64878
+umpqua_rlp,wire_length_um,2.4904e+06

@@ -443,9 +443,11 @@ foreach entry [lrange $port1_far 0 9] {
 # Spare cells
 # ===========================================================================
 
-# Every spare stands as the grid stage placed it, with each input on its
-# cluster's tie nets and nothing else on them. SPARE_DROP leaves one
-# cluster out of the reach rule, to show that the rule can fail.
+# Every spare stands as the grid stage placed it. A spare is unused, with
+# each input on its cluster's tie nets and its outputs open, or used by a
+# metal change whose edit list (ECO_FILE) names it. Without an edit list no
+# spare may be used. SPARE_DROP leaves one cluster out of the reach rule,
+# to show that the rule can fail.
 set spare_map $build_dir/reports/spares.txt
 if {[info exists ::env(SPARE_MAP)]} {
   set spare_map $::env(SPARE_MAP)
@@ -453,6 +455,10 @@ if {[info exists ::env(SPARE_MAP)]} {
 set spare_drop ""
 if {[info exists ::env(SPARE_DROP)]} {
   set spare_drop $::env(SPARE_DROP)
+}
+set eco_file ""
+if {[info exists ::env(ECO_FILE)]} {
+  set eco_file $::env(ECO_FILE)
 }
 
 set spare_entries [dict create]
@@ -469,7 +475,33 @@ if {[file exists $spare_map]} {
 }
 expect [expr {[dict size $spare_entries] > 0}] "spare map $spare_map: [dict size $spare_entries] cells"
 
+# Cells and nets named by the edit list, without the escapes of the database
+set eco_names [dict create]
+if {$eco_file ne ""} {
+  set eco_edits 0
+  if {[file readable $eco_file]} {
+    set channel [open $eco_file r]
+    foreach line [split [read $channel] \n] {
+      set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+      switch [lindex $words 0] {
+        connect    { dict set eco_names [string map {\\ ""} [lindex $words 1]] 1
+                     dict set eco_names [string map {\\ ""} [lindex $words 3]] 1 }
+        disconnect { dict set eco_names [string map {\\ ""} [lindex $words 1]] 1 }
+        create_net { dict set eco_names [string map {\\ ""} [lindex $words 1]] 1 }
+        default    { continue }
+      }
+      incr eco_edits
+    }
+    close $channel
+    expect [expr {$eco_edits > 0}] "edit list $eco_file: $eco_edits edits"
+  } else {
+    expect 0 "edit list $eco_file can be read"
+  }
+}
+
 set spare_changed {}
+set spare_used    {}
+set spare_unnamed {}
 set spare_found   0
 set cluster_boxes [dict create]
 foreach inst [$block getInsts] {
@@ -489,25 +521,51 @@ foreach inst [$block getInsts] {
     lappend spare_changed "$name: [[$inst getMaster] getName] at $inst_x $inst_y [$inst getOrient]\
       [$inst getPlacementStatus], placed as $master_name at $x $y $orient FIRM"
   }
+
+  # A tie keeps its nets and is used once they reach beyond its cluster
+  set tie_nets [list spare_${cluster}_low spare_${cluster}_high]
+  set uses {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
     }
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal]} {
-      if {$net eq "NULL" || ![regexp "^spare_${cluster}_(low|high)\$" [$net getName]]} {
-        lappend spare_changed "$name/$pin: not on its cluster's tie"
-      }
-    } elseif {[string match *_tie $name]} {
+    if {[string match *_tie $name]} {
       set wanted [dict get {LO low HI high} $pin]
       if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_$wanted"} {
         lappend spare_changed "$name/$pin: does not drive spare_${cluster}_$wanted"
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {![string match spare_${cluster}_* [[$other getInst] getName]]} {
+          lappend uses "$pin reaches [string map {\\ ""} [[$other getInst] getName]]"
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend uses "$pin open"
+      } elseif {[$net getName] ni $tie_nets} {
+        lappend uses "$pin on [string map {\\ ""} [$net getName]]"
       }
     } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend spare_changed "$name/$pin: drives [$net getName]"
+      lappend uses "$pin drives [string map {\\ ""} [$net getName]]"
     }
   }
+  if {[llength $uses] > 0} {
+    set named [dict exists $eco_names $name]
+    if {[string match *_tie $name]} {
+      foreach net $tie_nets {
+        set named [expr {$named || [dict exists $eco_names $net]}]
+      }
+    }
+    set entry "$name: [join $uses {, }]"
+    lappend spare_used $entry
+    if {!$named} {
+      lappend spare_unnamed $entry
+    }
+  }
+
   if {$cluster ne $spare_drop} {
     set box [$inst getBBox]
     if {[dict exists $cluster_boxes $cluster]} {
@@ -524,20 +582,17 @@ foreach name [dict keys $spare_entries] {
     lappend spare_changed "$name: removed"
   }
 }
-foreach net [$block getNets] {
-  if {![regexp {^spare_\d+_(low|high)$} [$net getName]]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![string match spare_* [[$iterm getInst] getName]]} {
-      lappend spare_changed "[$net getName]: reaches [[$iterm getInst] getName]"
-    }
-  }
-}
 expect [expr {$spare_found > 0 && [llength $spare_changed] == 0}] \
-  "spares as placed, tied and unloaded: $spare_found cells, [llength $spare_changed] changed"
+  "spares as placed, ties on their nets: $spare_found cells, [llength $spare_changed] changed"
 foreach entry [lrange $spare_changed 0 9] {
   puts "      $entry"
+}
+
+set spare_rule [expr {$eco_file eq "" ? "unused, no edit list given" : "unused or named in $eco_file"}]
+expect [expr {$spare_found > 0 && [llength $spare_unnamed] == 0}] \
+  "spares $spare_rule: [llength $spare_used] used, [llength $spare_unnamed] of them not named"
+foreach entry [lrange $spare_used 0 9] {
+  puts "      [expr {$entry in $spare_unnamed ? "not named" : "named    "}]  $entry"
 }
 
 # Every standard cell, fill and decap aside, within reach of a cluster

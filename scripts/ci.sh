@@ -42,6 +42,7 @@ rm -f build/ci/function.rc
 function_pid=$!
 
 step reset_check make ci-reset-check
+step rtl_mutants make rtl-mutants
 step flow make ci-flow THREADS=6
 step equivalence make ci-equivalence THREADS=6
 step early make ci-early
