@@ -744,7 +744,7 @@ $(RELEASE_NETLIST): $(HASH_DIR)/release_synth.sha
 	  || { tail -20 $(RELEASE_DIR)/logs/synth.log; false; }
 	cat $(RELEASE_DIR)/synth/counts.rpt
 
-.PHONY: release release-equivalence release-compare spare-map
+.PHONY: release release-equivalence release-compare spare-map release-picture
 
 release: $(FINAL_GDS)
 	$(MAKE) metal-eco ECO_FILE=$(RELEASE_ECO) ECO_BASE=$(FLOW_DIR) ECO_DIR=$(RELEASE_DIR)
@@ -755,6 +755,14 @@ release: $(FINAL_GDS)
 release-equivalence: $(BASE_DIR)/design.json $(FLOW_DIR)/final.v
 	EQ_WORK=$(RELEASE_DIR)/eq tools/equivalence.sh $(RELEASE_DIR)/final.v
 	DESIGN_JSON=$(BASE_DIR)/design.json EQ_WORK=$(FLOW_DIR)/eq tools/equivalence.sh $(FLOW_DIR)/final.v
+
+# The layout picture of the README, with the clusters that the change
+# uses in a second colour
+RELEASE_CLUSTERS := 3 5 6 7 9 16
+
+release-picture:
+	FLOW_DIR=$(RELEASE_DIR) PICTURE_STAGE=final PICTURE_MARK="$(foreach c,$(RELEASE_CLUSTERS),spare_$(c)_*)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(RELEASE_DIR)/logs/picture.log 2>&1
 
 # The spare map of the integration notes, from the changed layout
 spare-map:

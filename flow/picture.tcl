@@ -10,6 +10,13 @@ if {[info exists ::env(PICTURE_STAGE)]} {
 }
 set image $build_dir/$stage.png
 
+# Instances to mark in a second colour, such as the clusters a metal
+# change uses
+set marked {}
+if {[info exists ::env(PICTURE_MARK)]} {
+  set marked $::env(PICTURE_MARK)
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
@@ -24,6 +31,9 @@ gui::show "
   gui::set_display_controls {Instances/Physical/*} visible false
   gui::set_display_controls {Misc/Scale bar}       visible true
   select -type Inst -name spare_* -highlight 2
+  foreach pattern {$marked} {
+    select -type Inst -name \$pattern -highlight 4
+  }
   save_image -width 2400 $image
 " false
 
