@@ -11,7 +11,7 @@ receive elements, and the image line buffer, which takes four beam words
 for every range cell. The host controls it over AHB-Lite on the fabric
 clock. The block is one flat level (umpqua_rlp) in sky130hd with nine SRAM
 macros and 44,997 cells besides taps, fill and decap, 1,003 of them spare
-cells and their ties (release 1.1, run S18). It is a
+cells and their ties, of which release 1.2 puts 66 to use (run S23). It is a
 strip of 5,545.30 x 1,131.52 um whose north edge faces the front end and
 whose south edge faces the line buffer.
 
@@ -30,13 +30,14 @@ test                  east   scan_clk  interface specification, section 2.6
 The sample input is never back-pressured, and a beat offered while the
 core is in reset is lost. The line buffer receives whole range cells only.
 
-The notes describe release 1.1, whose layout is run C19 of the run log
-(commit e83d87a). It is routed, repaired on its extracted parasitics and
-filled, and is extracted at the slow, typical and fast corners. Each
-table names the run and the check that gave its figures. The sign-off
-figures come from run S18, the complete sign-off of release 1.1, and a
-figure taken from another run names that run. Figures of release 1.0
-(run C15) are kept where they are compared. Figures
+The notes describe release 1.2, whose layout M1 of the run log is layout
+C19 of release 1.1 (commit e83d87a) with a metal-only change (section
+9.5). It is routed, repaired on its extracted parasitics and filled, and
+is extracted at the slow, typical and fast corners. Each table names the
+run and the check that gave its figures. The sign-off figures come from
+run S23, the complete sign-off of release 1.2, and a figure taken from
+another run names that run. Figures of releases 1.0 (run C15) and 1.1
+(run C19) are kept where they are compared. Figures
 that rest on the typical-only SRAM views, on the assumed SRAM power or on
 an abstract are marked as estimates. The items still open are listed in
 section 10. The final sign-off verdict and the release of the block are
@@ -48,11 +49,12 @@ given in the README.
 2.1 Building the views
 ----------------------
 
-``make handoff`` writes every view of the closing layout into build/handoff
-(the make variable HANDOFF_DIR), with a checksum list and the reports of the
-abstract and the model check. The views are built from the layout and are
-never committed. For run C19 (release 1.1) the whole set took about ten
-minutes on four threads beside other runs.
+``make handoff`` writes every view of the released layout into
+build/handoff (the make variable HANDOFF_DIR), with a checksum list and the
+reports of the abstract and the model check. It builds release 1.2 first
+(build/release) and takes its views from there. The views are built from
+the layout and are never committed. For layout M1 (release 1.2) the whole
+set took about two minutes on four threads beside other runs.
 
 Each timing view is written in a session of its own with one mode and one
 corner loaded. A model written with several corners loaded can take the
@@ -62,7 +64,7 @@ at the top.
 2.2 Views
 ---------
 
-The views of run C19 are listed below with how each one is made.
+The views of layout M1 are listed below with how each one is made.
 
 =====================================  ===============================================  ================================================
 File                                   Made by                                          Content
@@ -92,7 +94,7 @@ arrival of scan_clk, and that register depends on the corner.
 2.3 Limits of the views
 -----------------------
 
-The abstract of run C19 obstructs the whole die on nwell, pwell, li1 and
+The abstract of layout M1 obstructs the whole die on nwell, pwell, li1 and
 met1 to met4, and gives no detail below met5. The top can therefore route
 over the block on met5 alone, and reaches the block only at its pins. The
 187 signal pins lie on met2 on the north and south edges (79 pins) and on
@@ -122,22 +124,23 @@ hold with derates, early and late clock-to-output, and clock insertion. It
 fails on an optimistic error over 10 ps, a pessimistic error over 0.15 ns,
 an insertion error over 10 ps, an arc without a partner, or a file it can't
 read. ``make model-check`` runs it on any model, such as one written at
-another corner. Its results on the views of run C19 are listed below.
+another corner. Its results on the views of layout M1 are listed below.
 
 =========================  =====  ================================================
-Models                     Arcs   Result (model check, run C19)
+Models                     Arcs   Result (model check, layout M1)
 =========================  =====  ================================================
-hf and lf, ss_100C_1v60    622    pass, 6 arcs pessimistic by up to 0.015 ns
+hf and lf, ss_100C_1v60    622    pass, 7 arcs pessimistic by up to 0.015 ns
 hf and lf, tt and ff       622    pass, every arc within 10 ps
-shift, ss_100C_1v60        676    pass, 16 arcs pessimistic by up to 0.035 ns
-shift, tt_025C_1v80        676    pass, 2 arcs pessimistic by up to 0.034 ns
-shift, ff_n40C_1v95        676    pass, 1 arc pessimistic by 0.014 ns
+shift, ss_100C_1v60        676    pass, 15 arcs pessimistic by up to 0.022 ns
+shift, tt_025C_1v80        676    pass, 1 arc pessimistic by 0.010 ns
+shift, ff_n40C_1v95        676    pass, every arc within 10 ps
 =========================  =====  ================================================
 
 The pessimistic arcs are clock-to-output arcs of ahb_hrdata and
 ahb_hreadyout: the late one of ahb_hrdata in modes hf and lf at ss, and
-the early and late ones in mode shift, the largest (0.035 ns at ss) on
-the early clock-to-output of ahb_hrdata. The views of release 1.0 (run
+the early and late ones in mode shift, the largest 0.022 ns at ss. The
+views of release 1.1 (run C19) were pessimistic by up to 0.035 ns in mode
+shift. The views of release 1.0 (run
 C15) were pessimistic by up to 0.123 ns in mode shift, on the AHB control
 inputs and ahb_hreadyout, which run S3 traced to the model writer. On the
 views of run S3 the check also failed, as it must, with 622 problems when
@@ -173,7 +176,7 @@ to each other. scan_clk may be held low outside test.
 3.2 Insertion
 -------------
 
-The insertion from each clock pin in the Liberty models of run C19 is
+The insertion from each clock pin in the Liberty models of layout M1 is
 listed below. The figures are for a rising edge with no slew at the pin
 and carry no derate. A slow edge at the pin adds about 0.3 ns at ss at the
 0.75 ns slew limit, and the models also hold the falling-edge tables. In
@@ -184,30 +187,32 @@ and the reference that is not selected clocks nothing else.
 ========  ======  ======================  ===============  ===============  ===============
 Pin       Mode    Sinks                   ss min, max      tt min, max      ff min, max
 ========  ======  ======================  ===============  ===============  ===============
-ref_hf    hf      core and synchronizers  0.906, 3.298     0.486, 1.876     0.323, 1.282
-ref_lf    lf      core and synchronizers  0.908, 3.307     0.486, 1.884     0.323, 1.287
-ref_hf    lf      synchronizers only      0.906, 0.930     0.486, 0.498     0.323, 0.330
-ref_lf    hf      synchronizers only      0.908, 0.928     0.486, 0.496     0.323, 0.329
-hclk      hf, lf  hclk domain             2.946, 3.036     1.625, 1.682     1.075, 1.121
-scan_clk  shift   every register          10.718, 11.167   5.630, 6.056     3.523, 3.950
+ref_hf    hf      core and synchronizers  0.906, 3.298     0.486, 1.877     0.347, 1.321
+ref_lf    lf      core and synchronizers  0.953, 3.416     0.522, 1.885     0.323, 1.322
+ref_hf    lf      synchronizers only      0.906, 0.930     0.486, 0.498     0.330, 0.347
+ref_lf    hf      synchronizers only      0.953, 0.962     0.522, 0.526     0.323, 0.352
+hclk      hf, lf  hclk domain             2.951, 3.113     1.556, 1.723     1.076, 1.098
+scan_clk  shift   every register          10.721, 11.167   5.634, 6.056     3.525, 3.951
 ========  ======  ======================  ===============  ===============  ===============
 
 The hclk tree of release 1.1 is about 0.5 ns longer than that of release
 1.0 (2.358 to 2.508 ns at ss), and the AHB budgets are met from the pin
-with it.
+with it. Release 1.2 hangs its three new registers on three hclk leaves
+with longer wires, so the latest hclk sink arrives 0.08 ns later than in
+release 1.1 (3.036 ns at ss, run C19).
 
 All figures are in ns. The core tree is checked against its limits
 (design specification, section 10.3) by the clock report, which reads the
-extracted parasitics of run C19 (release 1.1) and applies the derates and
+extracted parasitics of layout M1 (release 1.2) and applies the derates and
 the port driver of the constraints. It covers the core registers and
 macros only, at the slow and fast corners, as listed below.
 
 =====  ======  =====  ==============  ==============  =========  ===============  =================
 Mode   Corner  Sinks  Insertion max   Insertion min   Skew       Port regs, mean  Port regs, spread
 =====  ======  =====  ==============  ==============  =========  ===============  =================
-hf     ss      10308  3.520           3.050           0.469      3.365            0.043
+hf     ss      10308  3.520           3.051           0.469      3.365            0.043
 lf     ss      10308  3.536           3.067           0.469      3.381            0.043
-hf     ff      10308  1.365           1.184           0.182      1.259            0.014
+hf     ff      10308  1.366           1.184           0.182      1.259            0.014
 lf     ff      10308  1.373           1.191           0.182      1.266            0.014
 limit  ss      --     3.8             --              0.6        --               0.3
 =====  ======  =====  ==============  ==============  =========  ===============  =================
@@ -216,8 +221,10 @@ All figures are in ns. Every figure meets its limit in both modes, and the
 latest insertion leaves 0.26 ns under the limit in mode lf. The latest
 sink at ss is a register of lane 1 (g_lane[1].u_lane.sum_q[11]). The port
 registers are the 78 registers of the sample input and beam output ports
-on the two long edges. Release 1.0 (run C15) read 3.599 and 3.619 ns,
-with 0.482 ns of skew and 0.111 ns of port spread.
+on the two long edges. The metal change of release 1.2 touches no core
+clock net, and the figures are those of release 1.1 (run C19) within
+1 ps. Release 1.0 (run C15) read 3.599 and 3.619 ns, with 0.482 ns of
+skew and 0.111 ns of port spread.
 
 3.3 Port budgets
 ----------------
@@ -250,7 +257,8 @@ budget in every mode and corner.
 
 The survey mode changes only between survey legs, with RUN cleared and the
 pipeline idle. The host clears CONTROL.RUN, waits until CORE_STATUS.BUSY
-reads 0, writes MODE and waits for STATUS.SWITCHING to read 0. It then
+reads 0, writes MODE and waits for STATUS.SWITCHING to read 0, or from
+release 1.2 for STATUS.SWITCH_DONE or its interrupt (section 9.5). It then
 loads taps for the new mode if they differ, and sets RUN again. A MODE
 write at any other time gets an ERROR response and leaves the clock as it
 is. The switch itself is covered in section 8.
@@ -275,14 +283,16 @@ low is not signed off.
 4.2 Chains
 ----------
 
-Chain k runs from scan_in[k] to scan_out[k]. The chains of run C19
-(release 1.1), as the scan stage stitched them, are listed below. The
-spare registers are in no chain.
+Chain k runs from scan_in[k] to scan_out[k]. The chains of layout M1
+(release 1.2), as traced from the layout by scripts/scan_trace.tcl
+(``make scan-trace``), are listed below. The metal change stitched its
+three registers into chain 0 (section 9.5). The other spare registers are
+in no chain.
 
 =====  =====  ============  =================================  ======================
 Chain  Flops  Shift cycles  Lockup latch                       Domains
 =====  =====  ============  =================================  ======================
-0      1303   1303          scan_lockup_0_0, hclk to core      hclk, core
+0      1306   1306          scan_lockup_0_0, hclk to core      hclk, core
 1      1302   1302          scan_lockup_1_0, hclk to core      hclk, core
 2      1302   1302          none                               core
 3      1302   1302          none                               core
@@ -292,20 +302,22 @@ Chain  Flops  Shift cycles  Lockup latch                       Domains
 7      1302   1302          none                               core
 =====  =====  ============  =================================  ======================
 
-The chains hold all 10,417 scan flops. Chains 5 and 6 start with the
+The chains hold all 10,420 scan flops in use. Chains 5 and 6 start with the
 synchronizer of the glitch-free mux on one reference branch each, whose
 second stage captures on the falling edge, then pass through one bit of
 the hclk synchronizer that returns the mux state to the bus side
 (u_clock_root.u_enable_sync) into the core. Each of the four lockup
 latches sits where a chain passes from the hclk domain to the core. A
-full load takes 1,303 shift cycles, which is 52.1 us at 25 MHz. The scan
-shift check of run C19 shifts a walking one through every chain of the
-routed netlist with zero-delay cell models, and found no mismatch in
-20,864 bits.
+full load takes 1,306 shift cycles, which is 52.2 us at 25 MHz (1,303
+cycles in release 1.1). The scan shift check of layout M1 shifts a
+walking one through every chain of the routed netlist, as traced from the
+layout, with zero-delay cell models, and found no mismatch in 20,912
+bits.
 
 scan_en drives the scan enable of every scan flop and clock gate, 10,430
-loads at the scan stage (the spare registers take their scan
-enable from their tie), through a buffer tree built by the
+loads at the scan stage (the unused spare registers take their scan
+enable from their tie, and the three that release 1.2 uses from the
+nearest branch of the tree), through a buffer tree built by the
 layout flow's repair. The ECO stage repairs the slew of that tree on the
 extracted layout like any other net. Mode shift holds scan_en at 1 by case
 analysis, so the delay of the tree is not timed, and the tester must let
@@ -347,13 +359,14 @@ extracted layout and repaired it without taking functional setup slack.
 In the shift models scan_clk reaches every register between 10.718 and
 11.167 ns at ss (section 3.2), so the port registers lie well within the
 1.2 ns of their mean that the design specification requires (section
-7.4). The shift slacks of run C19, from the slack check of run S18 with
-extracted parasitics, are listed below.
+7.4). The shift slacks of layout M1, from the slack check of run S23 with
+extracted parasitics, are listed below. They are those of release 1.1
+(run S18) within 1 ps.
 
 ======  ==========  =========
 Corner  Setup (ns)  Hold (ns)
 ======  ==========  =========
-ss      +16.957     +0.350
+ss      +16.956     +0.350
 tt      +18.280     +0.205
 ff      +18.922     +0.120
 ======  ==========  =========
@@ -464,19 +477,19 @@ The static drop may not exceed 3% of the supply on each rail, which is
 the block together. The block's own drop is computed with the activity of
 the sustained HF workload on the final netlist and 3 mW for each SRAM, fed
 at the met5 pins, and the drop of the SoC grid up to those pins adds to
-it. The block's own drop in run S18 is 0.662 mV (0.037%) on each rail,
+it. The block's own drop in run S23 is 0.662 mV (0.037%) on each rail,
 so almost all of the 3% is left to the SoC grid.
 
-The power of run C19 is listed below. It is an estimate, because the SRAMs
+The power of layout M1 is listed below. It is an estimate, because the SRAMs
 are counted at an assumed 3 mW each.
 
 ==========================  ================  ====================================================
-Figure                      Value (run S18)   Conditions
+Figure                      Value (run S23)   Conditions
 ==========================  ================  ====================================================
-power                       94.40 mW          typical corner, sustained HF workload (hf_workload,
+power                       94.42 mW          typical corner, sustained HF workload (hf_workload,
                                               seed 1), 3 mW for each SRAM, 34.74 mW for the nine
                                               macros together
-clock network               19.00 mW          included above
+clock network               19.01 mW          included above
 static drop, each rail      0.66 mV (0.037%)  fed at the met5 pins
 ==========================  ================  ====================================================
 
@@ -501,8 +514,10 @@ from the channel at the macro's corner, and the abstract covers those
 wires. The tie nets meet the slew limit at every corner (electrical check,
 run S18).
 
-The read and tap-word paths of run C19 (release 1.1), at the slow corner
-with extracted parasitics, are listed below from the SRAM path report.
+The read and tap-word paths of layout M1 (release 1.2), at the slow corner
+with extracted parasitics, are listed below from the SRAM path report of
+run S23's own checks. They are those of run C19, which the metal change
+does not touch.
 Every SRAM read and tap-word path meets setup in modes hf and lf. The rows
 through a macro rest on the typical-only views and are estimates.
 
@@ -533,12 +548,18 @@ run C19 (release 1.1) the west register is u_cdc.u_bus_reset_sync.second
 (x = 34.73 um, seven tree stages below the root) and the east one
 g_history[3].u_history.rdata[23] (x = 5,017.45 um, six stages). No high or
 low time may be shorter than half the period of ref_hf, 6.1035 ns (design
-specification, section 7.2). The results of runs C19 and C15 are listed
-below.
+specification, section 7.2). The bench of release 1.2 also expects
+STATUS.SWITCH_DONE after every switch. The results of layouts M1, C19 and
+C15 are listed below.
 
 ==========================  ===============  ===============  ===============  ========================
 Run (seed 1)                Root (ns)        West reg (ns)    East reg (ns)    Verdict
 ==========================  ===============  ===============  ===============  ========================
+M1, unit delays             6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S23)
+M1, SDF, slow corner        6.1065, 6.1007   6.2189, 5.9883   6.1692, 6.0380   miss, duty-cycle
+                                                                               distortion
+M1, SDF, fast corner        6.1064, 6.1006   6.1413, 6.0657   6.1303, 6.0767   miss, duty-cycle
+                                                                               distortion
 C19, unit delays            6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S18)
 C19, SDF, slow corner       6.1064, 6.1006   6.2187, 5.9883   6.1691, 6.0379   miss, duty-cycle
                                                                                distortion
@@ -605,13 +626,21 @@ The tie's LO output (net spare_K_low) holds every input of the two
 registers and the clock gate, clock and reset included, and its HI output
 (spare_K_high) every gate input. Outputs are open. The spares are not in
 the scan chains, so a register put to use is not scanned unless the same
-change routes a chain through it.
+change routes a chain through it, as release 1.2 does.
+
+Release 1.2 uses 66 spares in clusters 3, 5, 6, 7, 9 and 16, and leaves
+937. The map below is generated from layout M1 (``make spare-map``); the
+cells used in each cluster are named, and every other cluster is whole.
+The floorplan check accepts a used spare only where the edit list names
+it.
+
+.. include:: spare_map.rst
 
 9.2 Revision field
 ------------------
 
-ID[7:0] is the revision field, 0x01 in release 1.1 (interface
-specification, section 3.6). Bit N comes from the tie
+ID[7:0] is the revision field, 0x01 in release 1.1 and 0x02 in release
+1.2 (interface specification, section 3.6). Bit N comes from the tie
 u_ahb_regs.u_revision.g_bit[N].u_tie: the read logic is wired to its HI
 output for a 1 and to LO for a 0, and the other output is free. Each
 metal change of the release should set a new value.
@@ -627,7 +656,13 @@ nets on the routed and filled layout, extracts SPEF at three corners and
 writes the database, netlist and GDS. It stops on any added, removed,
 moved, resized or turned cell, fill, taps, decap and diodes included, and
 on any router, DRC or antenna violation, since a metal change can place
-no diode.
+no diode. Before it writes anything, it checks every touched net at the
+slow and fast corners, each in a session of its own, in modes hf, lf and
+shift: slew within 0.75 ns and the Liberty limit, load within the driver's
+maximum capacitance, and no negative setup or hold slack through the net
+(build/ECO_DIR/reports/eco_check_slow.rpt and _fast.rpt). Its extraction
+reads about 11% more wire capacitance than sign-off's, and it leaves out
+sign-off's 5% derates, so its hold figures read high by some tens of ps.
 
 A change is proven metal-only by ``make base-compare
 BASE_REFERENCE=build/flow/final.gds BASE_CANDIDATE=FOLDER/final.gds``,
@@ -635,7 +670,8 @@ which compares every layer below mcon, shape by shape over the flattened
 layout, and fails on any difference. The change's netlist is then proven
 equal to the RTL changed the same way (tools/equivalence.sh with
 DESIGN_JSON naming the changed RTL), and the sign-off command runs on the
-changed layout with ``-D layout=FOLDER``.
+changed layout with ``-D layout=FOLDER``, where its frozen check compares
+ports, placement, base layers, pins and outline with the 1.1 DEF.
 
 9.4 Trial change
 ----------------
@@ -653,28 +689,70 @@ trial misses the 0.75 ns slew limit on its three lengthened data nets,
 each driven by a drive-1 register about 200 um from the cluster, which
 a released change must avoid by taking stronger drivers or buffering
 with the cluster's buf_4. LVS and DRC of the trial pass (run S20), and
-runs/t1-trial-metal-change.rst holds the figures.
+runs/t1-trial-metal-change.rst holds the figures. The ECO stage's check,
+added for release 1.2, stops the trial before it writes a layout (run K1:
+1.45 to 1.58 ns of slew at ss), and ``make eco-trial`` requires that
+stop.
+
+9.5 Release 1.2 change
+----------------------
+
+Release 1.2 adds STATUS[6] SWITCH_DONE, set when a clock switch ends and
+cleared by a write of 1 to STATUS bit 6 or by hresetn, and IRQ_ENABLE[3],
+which enables it onto ahb_irq (interface specification, sections 2.5, 3.2
+and 3.5). ID reads 0x554D_0102. Software that changes the survey mode may
+wait for the interrupt in place of polling STATUS.SWITCHING (section 3.4).
+The change is made on layout C19 in metal alone, from the spares and the
+revision ties. Its edit list is eco/release_1_2.eco, and the RTL changed
+the same way is rtl/ (eco/release_1_2.patch holds the difference from the
+1.1 RTL). The design specification, section 14.6, gives where each new
+term joins the existing logic and why.
+
+The change was proven metal-only as listed below.
+
+===========================================  ==============================================  ==========
+Proof                                        Result                                          Run
+===========================================  ==============================================  ==========
+ECO stage, cells against the base            375,780 compared, none added, removed, moved,   M1
+                                             resized or turned; 104 nets routed again
+base layers against the 1.1 GDS              BASE LAYERS MATCH, 29 layer and datatype pairs  S23
+                                             below mcon
+frozen check against the 1.1 DEF             ports, placement, base layers, pins, pin order  S23
+                                             and outline unchanged
+changed netlist against the 1.2 RTL          EQUIVALENT                                      S23
+1.1 netlist against the 1.1 RTL              EQUIVALENT                                      S23
+===========================================  ==============================================  ==========
+
+The three new registers are scan flops of the spare clusters, clocked
+from the nearest hclk leaf, reset from a padded hresetn branch, and
+stitched into chain 0, which now holds 1,306 flops (section 4.2). Of them,
+spare_9_sdfrtp arrives farthest from the mean of the hclk port registers,
+0.097 ns after it at ss. A top that times the block flat, or that takes
+an earlier netlist, must take release 1.2's netlist and parasitics from
+the hand-off views, which are rebuilt from layout M1.
 
 10. Open items
 ==============
 
-The items below are open on run C19 (release 1.1). Each is carried with
+The items below are open on layout M1 (release 1.2). Each is carried with
 its figure until a later run closes it.
 
 ======================================  =============================================  ==============================
 Item                                    Figure                                         Source
 ======================================  =============================================  ==============================
-timed switch test                       root low time 6.1006 ns at ss and ff,          switch test, run C19
+timed switch test                       root low time 6.1006 ns at ss and ff,          switch test, layout M1
                                         5.9883 ns at the west register (ss)
-shift models pessimistic                up to 0.035 ns at ss, 0.034 ns at tt and       model check, run C19
-                                        0.014 ns at ff
-abstract obstructs met1 to met4         whole die                                      hand-off views, run C19
-surviving control mutant                one mutant, equivalent to the design           sign-off, runs S3 and S18
+shift models pessimistic                up to 0.022 ns at ss and 0.010 ns at tt        model check, layout M1
+abstract obstructs met1 to met4         whole die                                      hand-off views, layout M1
+surviving control mutants               two mutants, one equivalent to the design,     sign-off, runs S3 and S23
+                                        one on undefined output data
 focusing engine listed as retimed       141 registers paired wrongly                   sign-off, run S3
-tap word stages longer than 1.5 mm      1.82 mm to lane 0, 1.63 mm to lane 2,          SRAM path report, run C19
+tap word stages longer than 1.5 mm      1.82 mm to lane 0, 1.63 mm to lane 2,          SRAM path report, layout M1
                                         2.47 mm and 3.53 ns to lane 3, setup met
 trial change T1 over the slew limit     1.419 ns at ss on its lengthened nets          sign-off, run S19
-spare registers outside the chains      118 registers, untested by scan if used        floorplan check, run C19
+spare registers outside the chains      115 registers, untested by scan if used        scan trace, layout M1
+switch end right after a bus reset      not flagged by SWITCH_DONE                     interface specification,
+                                                                                       section 4
 ======================================  =============================================  ==============================
 
 The items are explained below.
@@ -687,11 +765,16 @@ The items are explained below.
   side, and costs the top that much margin in mode shift.
 * The abstract gives no detail below met5, so the top can't route over the
   block on met1 to met4 even where the block leaves tracks free.
-* The surviving mutant sets the state term of last_write in mf_sequencer
-  to 1. The write slot wraps to 0 on the last history write, so it reaches
-  its last value only in the writing state. The bench ran unchanged with
-  the mutation applied by hand, and the sign-off proof did not finish
-  within its time.
+* The first surviving mutant sets the state term of last_write in
+  mf_sequencer to 1. The write slot wraps to 0 on the last history write,
+  so it reaches its last value only in the writing state. The bench ran
+  unchanged with the mutation applied by hand, and the sign-off proof did
+  not finish within its time. The second, drawn since the RTL of release
+  1.2 shifted the draw, holds 'fill > 1' in beam_out at 1, which changes
+  beam_data only while beam_valid is low, where the interface
+  specification leaves it undefined. The mutant run over the release 1.2
+  logic (``make rtl-mutants``) kills 32 of its 34 mutants and leaves two
+  that are equivalent, each with its reason.
 * The RTL check paired 141 registers of the focusing engine wrongly, so the
   engine is listed as retimed, and the equivalence checker proves the
   placed netlist equal to the RTL.
@@ -703,6 +786,10 @@ The items are explained below.
 * The trial change T1 is not released. Its lengthened nets break the slew
   limit because they are driven by drive-1 registers (section 9.4).
 * A spare register put to use is not scanned unless the change also
-  routes a chain through it (section 9.1).
+  routes a chain through it (section 9.1). Release 1.2 stitched its three.
+* hresetn clears the copy of SWITCHING from the cycle before, so a switch
+  that ends in the first hclk cycle after a bus reset sets nothing. A host
+  that resets the bus during a switch must read STATUS.SWITCHING after
+  the release.
 
 The final sign-off verdict and the releases are given in the README.

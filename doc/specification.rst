@@ -919,7 +919,8 @@ The spare registers are not stitched into the scan chains. A spare
 register put to use by a metal change is therefore neither controlled nor
 observed by scan, and the faults of its logic add to the untested ones,
 unless the same change also breaks a chain and routes it through the
-register's SCD pin, with SCE joined to scan_en.
+register's SCD pin, with SCE joined to scan_en. Release 1.2 does so for
+each register it uses (section 14.6).
 
 14.4 Revision field
 -------------------
@@ -929,7 +930,8 @@ value is a named constant of module id_revision, whose eight bits each
 come from a conb_1 of their own. Synthesis keeps the eight cells, and the
 layout keeps them where placement put them. A bit is 1 when the read
 logic is wired to the cell's HI output and 0 when it is wired to LO, so
-that one metal connection flips it. Release 1.1 reads revision 0x01.
+that one metal connection flips it. Release 1.1 reads revision 0x01 and
+release 1.2 reads 0x02.
 
 14.5 Metal-only changes
 -----------------------
@@ -942,8 +944,112 @@ cell was added, removed, moved or resized, fill, taps, decap and antenna
 diodes included, or if the router or the antenna check reports a
 violation, since no diode can be added.
 
+Before the stage writes anything, it checks every touched net at the slow
+and fast corners, each in a session of its own, in modes hf, lf and
+shift, on parasitics that it extracts from the edited layout. Slew must
+stay within 0.75 ns and the Liberty limit, the driver's load within its
+maximum capacitance, and the setup and hold slack of every path through
+the net must not be negative. The check stopped trial T1, whose three
+lengthened nets reached 1.45 to 1.58 ns of slew at ss. Its extraction
+reads about 11% more wire capacitance than sign-off's, so it errs on the
+safe side.
+
 A change is proven metal-only by comparing the base layers of its GDS
 with those of the released GDS, shape by shape: every layer below mcon,
 from the wells and diffusion to li1. The change is then proven equal to
 the RTL changed the same way, and signed off on timing, electrical rules,
 clocks, LVS and DRC.
+
+14.6 Release 1.2 change
+-----------------------
+
+Release 1.2 adds STATUS.SWITCH_DONE and IRQ_ENABLE[3] (interface
+specification, sections 3.2 and 3.5) and sets the revision to 0x02, in
+metal alone on the layout of release 1.1. Its edit list is
+eco/release_1_2.eco. The change needs three registers, which are the
+sdfrtp of three clusters, because each cluster holds one register with a
+reset. The table below lists them.
+
+==================  ===============  ==================  ==========  =============================
+Register            Spare            hclk leaf           hresetn     Scan chain 0, after
+==================  ===============  ==================  ==========  =============================
+SWITCHING delayed   spare_9_sdfrtp   clknet_leaf_18      net8426     u_cdc.bus_addr_q[7]
+SWITCH_DONE         spare_5_sdfrtp   clknet_leaf_8       net11453    u_cdc.bus_wdata_q[6]
+IRQ_ENABLE[3]       spare_7_sdfrtp   clknet_leaf_13      net8426     u_cdc.bus_wdata_q[1]
+==================  ===============  ==================  ==========  =============================
+
+Each register takes its clock from the nearest hclk leaf and its reset
+from a branch of hresetn after the removal padding of the AHB registers
+(net8426 and net11453 feed the AHB state and word registers). The branch
+that feeds the live select's reset synchronizer was avoided, because its
+recovery path has the least slack of any hresetn path. Chain 0 grows from
+1,303 to 1,306 registers. The registers' output nets carry the names of
+the RTL registers (u_ahb_regs.switching_q, u_ahb_regs.switch_done and
+u_ahb_regs.irq_enable[3]), by which sign-off pairs the netlist with the
+RTL. With names of the edit list's own, the RTL check of run S21 paired
+none of the three and failed.
+
+The read paths of the AHB outputs hold the least setup slack of release
+1.1. Its worst path reads STATUS.SWITCHING into ahb_hrdata[1], from the
+synchronized mux enables, which cross the strip from the clock root at x
+2,646 um to the read logic near x 440 um. The switching net itself, an
+o31a_4 at x 666 um, lies on that path. A draft that sampled it (run D1,
+eco/draft_switching_tap.eco) left the path at -0.023 ns in the ECO check,
+against +0.156 ns before the change (run M0), and the check stopped it.
+The change therefore rebuilds SWITCHING in cluster 16,
+where the two enables and the live select pass on repeaters with drive to
+spare, and sends it to the register in cluster 9 on a spare buf_4. The
+read terms join the read paths of bits 3 and 6, which have about a
+nanosecond more slack, at the gates that take the ID term of the same
+bit: _18453_ for bit 3 and _18479_ for bit 6. The revision ties of those
+bits move into the new and-or terms, so that the revision field keeps
+every bit. The interrupt term joins the interrupt register's input at
+_35452_, where the path has over 16 ns.
+
+The bus write data reach the new registers from the pins with a minimum
+input delay of 0 ns, while the registers are clocked about 1.2 ns after
+the pin at the fast corner, so each write data bit needs that much delay.
+The spare mix has no delay cell, so spare gates serve as delay lines, with
+the idle inputs of each gate tied so that it passes its input: 18 stages
+in clusters 3, 9 and 7 for HWDATA[3], and 18 in clusters 6 and 5 for
+HWDATA[6]. A first form of the HWDATA[3] line, without the three stages
+of cluster 9 (eco/draft_first_form.eco), met hold by only 0.023 ns at
+the fast corner in sign-off (run S21), which applies a 5% early derate
+that the stage's check leaves out.
+
+Every input comes from a net with drive to spare, and every long net
+that the change creates is driven by a spare buffer or inverter, with two
+exceptions, which the check holds within the slew limit. HWDATA[3] has no
+tap inside the block other than its input buffer, a dlygate4sd1_1, and
+cluster 7, the cluster nearest the AHB logic, is 228 um away, so a spare
+buffer cannot shorten the weak nets of the word decode and the write
+enable. The scan path out of spare_7_sdfrtp leaves from the register
+itself, because the change uses every gate of cluster 7. The table below
+gives the ECO check's figures on the nets that the change loads or
+rewires (runs M0 and M1, slow corner, mode hf, stage extraction).
+
+=======================  ==========================  ===========  ===========  ==============
+Net                      Driver and role             Slew (M1)    Setup (M0)   Setup (M1)
+=======================  ==========================  ===========  ===========  ==============
+net7309                  inv_8, enable into          0.383 ns     +0.156 ns    +0.109 ns
+                         SWITCHING, worst read path
+net7318                  inv_8, enable into          0.368 ns     +0.420 ns    +0.335 ns
+                         SWITCHING
+net1159                  inv_8, ID select            0.394 ns     +1.228 ns    +1.093 ns
+net1137                  inv_6, state LOCAL          0.365 ns     +1.109 ns    +0.826 ns
+net1074                  clkbuf_4, word bit 0        0.606 ns     +1.169 ns    +0.998 ns
+net10139                 inv_1, word bit 1           0.595 ns     --           +0.498 ns
+eco_read3                buf_4, bit 3 term           0.190 ns     --           +0.498 ns
+eco_read6                buf_2, bit 6 term           0.431 ns     --           +0.526 ns
+net1013                  dlygate4sd1_1, HWDATA[3]    0.575 ns     +5.224 ns    +3.942 ns
+_14790_                  inv_1, IRQ_ENABLE write     0.528 ns     --           +14.328 ns
+u_ahb_regs.              spare_7_sdfrtp, scan path   0.626 ns     --           +2.070 ns
+irq_enable[3]
+=======================  ==========================  ===========  ===========  ==============
+
+Setup slack on net10139 in M0 is that of its old loads alone, which lie
+off the read paths. The worst slew of the change is 0.656 ns, on the
+buf_4 net that carries SWITCHING from cluster 16 to cluster 9, and its
+tightest hold is +0.293 ns at the fast corner, at the end of the
+HWDATA[6] delay line. The spare map after the change is in the
+integration notes, section 9.

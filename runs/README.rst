@@ -61,6 +61,14 @@ S18   9dcbf3d     sign-off            +0.181      --         0           +0.120 
 T1    e79f553     metal-only ECO      --          --         --          --           --        0      47.35       6.2746     t1-trial-metal-change.rst
 S19   e79f553     sign-off, some      +0.180      --         0           +0.120       --        --     --          6.2746     t1-trial-metal-change.rst
 S20   e79f553     sign-off, lvs, drc  --          --         --          --           --        0      --          6.2746     t1-trial-metal-change.rst
+M0    938a95a wt  metal-only ECO      +0.156      +0.156     0           +0.329       --        0      47.35       6.2746     m1-release-1-2.rst
+D1    938a95a wt  metal-only ECO      -0.023      -0.023     -0.023      +0.105       --        0      --          6.2746     m1-release-1-2.rst
+D2    938a95a wt  metal-only ECO      +0.109      +0.109     0           +0.105       --        0      47.35       6.2746     m1-release-1-2.rst
+S21   938a95a wt  sign-off, some      +0.139      --         0           +0.023       --        --     47.35       6.2746     m1-release-1-2.rst
+K1    938a95a wt  metal-only ECO      +0.123      +0.123     0           +0.572       --        0      --          6.2746     m1-release-1-2.rst
+M1    938a95a wt  metal-only ECO      +0.109      +0.109     0           +0.293       --        0      47.35       6.2746     m1-release-1-2.rst
+S22   938a95a wt  sign-off, record    +0.139      --         0           +0.120       --        --     47.35       6.2746     none (writes runs/signoff.csv)
+S23   3695fe1     sign-off            +0.139      --         0           +0.120       --        0      47.35       6.2746     m1-release-1-2.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
@@ -80,5 +88,10 @@ change on a copy of C19, whose routing is the only change, and S19 and
 S20 are the sign-off runs on it. For the clock-tree runs the slacks
 are the worst over both corners after repair, as the clock stage reports
 them (C5 gives one figure for both modes), and DRC is the router's own
-count after fill. Overflow is that of a global route
+count after fill. M0 to M1 (K1 and the D runs included) are runs of the
+ECO stage on C19 with an edit list each; their slacks are the stage
+check's, the worst of paths through the touched nets in modes hf, lf and
+shift on the stage's own extraction, and hold is at the fast corner. M1
+is the layout of release 1.2; S21 to S23 are sign-off runs on D2 and M1,
+and S22 wrote runs/signoff.csv for release 1.2. Overflow is that of a global route
 run on the placed database. DRC is counted after detailed routing only.
