@@ -66,6 +66,8 @@ drive-1 register: IRQ_ENABLE[1] (671 um and 109 fF after the change,
 1.414 ns of slew at ss), IRQ_ENABLE[0] (1.350 ns) and the spare
 register's own output to the read logic (1.337 ns). A released change
 would take its inputs from nets with stronger drivers and buffer the
-spare register's output with the cluster's buf_4. The stage itself runs
-no electrical check, so the sign-off run is the one that finds such a
-load.
+spare register's output with the cluster's buf_4. The stage ran no
+electrical check at commit e79f553, so the sign-off run was the one that
+found such a load. Since release 1.2 the stage checks slew, load and
+slack on every touched net before it writes anything, and stops this
+edit list (run K1, runs/m1-release-1-2.rst).
