@@ -1017,16 +1017,21 @@ of cluster 9 (eco/draft_first_form.eco), met hold by only 0.023 ns at
 the fast corner in sign-off (run S21), which applies a 5% early derate
 that the stage's check leaves out.
 
-Every input comes from a net with drive to spare, and every long net
-that the change creates is driven by a spare buffer or inverter, with two
-exceptions, which the check holds within the slew limit. HWDATA[3] has no
-tap inside the block other than its input buffer, a dlygate4sd1_1, and
-cluster 7, the cluster nearest the AHB logic, is 228 um away, so a spare
-buffer cannot shorten the weak nets of the word decode and the write
-enable. The scan path out of spare_7_sdfrtp leaves from the register
-itself, because the change uses every gate of cluster 7. The table below
-gives the ECO check's figures on the nets that the change loads or
-rewires (runs M0 and M1, slow corner, mode hf, stage extraction).
+Every long net that the change creates is driven by a spare buffer or
+inverter, and most inputs come from nets with drive to spare. The
+exceptions, which the check holds within the slew limit, are of two
+kinds. Four inputs have no strong tap: HWDATA[3] has none inside the
+block but its input buffer, a dlygate4sd1_1 (net1013), and word bit 1
+(net10139, inv_1), the IRQ_ENABLE write enable (_14790_, inv_1) and the
+sticky-2 interrupt term (_00883_, nand2_1) exist only on weak drivers.
+Cluster 7, the nearest to the AHB logic, is 228 um away, so a spare
+buffer cannot shorten these nets. The scan paths out of spare_7_sdfrtp
+and spare_9_sdfrtp, about 220 um each, leave from the registers
+themselves (0.626 and 0.586 ns of slew at ss). Cluster 7 has no gate
+left for a buffer; cluster 9 has two free inverters that a later change
+could put in front of its scan path. The table below gives the ECO
+check's figures on the nets that the change loads or rewires (runs M0 and
+M1, slow corner, mode hf, stage extraction).
 
 =======================  ==========================  ===========  ===========  ==============
 Net                      Driver and role             Slew (M1)    Setup (M0)   Setup (M1)
