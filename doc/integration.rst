@@ -753,6 +753,8 @@ trial change T1 over the slew limit     1.419 ns at ss on its lengthened nets   
 spare registers outside the chains      115 registers, untested by scan if used        scan trace, layout M1
 switch end right after a bus reset      not flagged by SWITCH_DONE                     interface specification,
                                                                                        section 4
+weak drivers on release 1.2 nets        four inputs and two scan paths without a       ECO check, run M1
+                                        buffer, 0.626 ns of slew at most (ss)
 ======================================  =============================================  ==============================
 
 The items are explained below.
@@ -787,6 +789,11 @@ The items are explained below.
   limit because they are driven by drive-1 registers (section 9.4).
 * A spare register put to use is not scanned unless the change also
   routes a chain through it (section 9.1). Release 1.2 stitched its three.
+* Four inputs of release 1.2 come from drive-1 cells, because no spare
+  lies within 228 um of the AHB logic, and two scan paths leave spare
+  registers unbuffered (design specification, section 14.6). Each is
+  within the slew limit; a later change could buffer the scan path of
+  cluster 9 with its two free inverters.
 * hresetn clears the copy of SWITCHING from the cycle before, so a switch
   that ends in the first hclk cycle after a bus reset sets nothing. A host
   that resets the bus during a switch must read STATUS.SWITCHING after
