@@ -69,6 +69,8 @@ K1    938a95a wt  metal-only ECO      +0.123      +0.123     0           +0.572 
 M1    938a95a wt  metal-only ECO      +0.109      +0.109     0           +0.293       --        0      47.35       6.2746     m1-release-1-2.rst
 S22   938a95a wt  sign-off, record    +0.139      --         0           +0.120       --        --     47.35       6.2746     none (writes runs/signoff.csv)
 S23   3695fe1     sign-off            +0.139      --         0           +0.120       --        0      47.35       6.2746     m1-release-1-2.rst
+S24   17e7e9e     sign-off            +0.139      --         0           +0.120       --        0      47.35       6.2746     m1-release-1-2.rst
+S25   17e7e9e     sign-off, release   +0.139      --         0           +0.120       --        0      47.35       6.2746     m1-release-1-2.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
@@ -92,6 +94,7 @@ count after fill. M0 to M1 (K1 and the D runs included) are runs of the
 ECO stage on C19 with an edit list each; their slacks are the stage
 check's, the worst of paths through the touched nets in modes hf, lf and
 shift on the stage's own extraction, and hold is at the fast corner. M1
-is the layout of release 1.2; S21 to S23 are sign-off runs on D2 and M1,
-and S22 wrote runs/signoff.csv for release 1.2. Overflow is that of a global route
-run on the placed database. DRC is counted after detailed routing only.
+is the layout of release 1.2; S21 to S25 are sign-off runs on D2 and M1,
+S22 wrote runs/signoff.csv for release 1.2, S24 repeated S23 on
+another machine, and S25 applied the release bars to S24's layout.
+Overflow is that of a global route run on the placed database. DRC is counted after detailed routing only.

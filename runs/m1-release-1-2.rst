@@ -1,5 +1,5 @@
 ============================================================
-Release 1.2: switch-done interrupt in metal (runs M0 to S23)
+Release 1.2: switch-done interrupt in metal (runs M0 to S25)
 ============================================================
 
 1. Change
@@ -31,6 +31,8 @@ M1     eco/release_1_2.eco                 76dfaefc        check passes: setup +
                                                            at ff, slew 0.656 ns at most
 S22    sign-off on M1, 23 checks           76dfaefc        pass; writes runs/signoff.csv
 S23    make signoff in a fresh clone       76dfaefc        see section 4
+S24    make signoff in a fresh clone       76dfaefc        see section 4
+S25    sign-off with the release bars      76dfaefc        see section 4
 =====  ==================================  ==============  =============================================
 
 The check's figures are the worst over the touched nets, modes hf, lf and
@@ -168,3 +170,28 @@ and the base-layer compare (BASE LAYERS MATCH).
 
    own checks: PASS
    verdict: SIGNOFF PASS umpqua_rlp: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+S24 is the same ``make signoff`` in a fresh clone at commit 17e7e9e,
+whose changes since 3695fe1 are documents and the layout picture only,
+on a machine that had replaced the one of S23, again with an empty build
+folder. It rebuilt the base with final.def sha256 9c8bdf09 and layout M1
+with 76dfaefc, both the same as before, and gave the same verdict. Its
+figures equal those that S22 wrote to runs/signoff.csv (setup +0.13898
+ns, hold +0.11989 ns, 94.424 mW, 34,636 synthesized cells, 64,878 timed
+endpoints). make exited 0 after 68 minutes.
+
+::
+
+   own checks: PASS
+   verdict: SIGNOFF PASS umpqua_rlp: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``signoff lock`` passed in the working tree at commit 17e7e9e (LOCK
+PASS, none of the locked files missing or changed).
+
+S25 is ``signoff run --release`` on the layout of S24 in the same clone,
+which applies the release bars, under which any open item fails. It
+passed with the same figures:
+
+::
+
+   SIGNOFF PASS umpqua_rlp: 30 passed; not applicable: lock, rebuilt, levels, faults
