@@ -150,3 +150,13 @@ max    = 960
 [[goal]]
 figure = "die_area_um2"
 max    = 6274700
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# Power on the sustained HF workload at the typical corner, the SRAMs at
+# 3 mW each: 94.4 mW in release 1.2, and at most 85 mW from release 1.3 on
+[[goal]]
+figure = "power_mw"
+max    = 85.0
