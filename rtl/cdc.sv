@@ -16,7 +16,6 @@ module cdc (
   output logic [2:0]  sticky_bus,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        test_mode,
   output logic        reg_req,
   output logic        reg_write,
   output logic [11:2] reg_addr,
@@ -37,7 +36,6 @@ module cdc (
   reset_sync u_bus_reset_sync (
     .clk       (core_clk),
     .rst_n_in  (hresetn),
-    .test_mode (test_mode),
     .rst_n_out (bus_reset_core_n)
   );
 

@@ -70,7 +70,6 @@ module clock_root (
   reset_sync u_select_reset (
     .clk       (bus_clk),
     .rst_n_in  (power_on_n),
-    .test_mode (test_mode),
     .rst_n_out (select_rst_n)
   );
 
@@ -147,7 +146,6 @@ module clock_root (
   reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (rst_n),
-    .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
 

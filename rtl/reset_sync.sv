@@ -5,7 +5,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
@@ -22,8 +21,10 @@ module reset_sync (
     end
   end
 
-  // In test mode the pin drives the reset directly, so that shifted chain
-  // data never resets a domain.
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // The test-mode bypass (the pin drives the reset directly, so that shifted
+  // chain data never resets a domain) is put in with the scan flops. A reset
+  // that an input can reach by logic stops synthesis from gating any clock
+  // behind the registers that it clears.
+  assign rst_n_out = second;
 
 endmodule

@@ -151,7 +151,6 @@ module umpqua_rlp #(
     .sticky_bus    (sticky_bus),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
-    .test_mode     (test_mode),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
