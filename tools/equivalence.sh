@@ -99,6 +99,15 @@ gatesyn ref --top "$top" $lib_options $remove_options --threads $threads \
 
 library_list=$(for lib in $libraries; do printf "'%s', " "$lib"; done)
 
+# The hints of synthesis guide the pairing of registers behind its clock
+# gates, whose enables the job reads as the RTL's load enables
+hints=${EQ_HINTS:-build/flow/synth/hints}
+if [ ! -f "$hints/hints.lec" ]; then
+  echo "equivalence: no hints at $hints" >&2
+  exit 1
+fi
+cp -r "$hints" "$input/hints"
+
 # Test mode and scan shift are held off. With four clocks control_rule must
 # be off, which leaves glitches and clock-domain crossings unchecked.
 cat > "$work/job.yaml" <<EOF
@@ -113,6 +122,8 @@ golden_x: free
 coarse_cells: true
 clock: [$clocks]
 control_rule: off
+clock_gates: as_enables
+hints: ['input/hints']
 constants: {scan_en: 0, test_mode: 0}
 threads: $threads
 budget_wall_s: 600

@@ -50,6 +50,13 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Enables of eight bits or more become clock gates (see the register
+# activity table in runs/). Their test enables are tied off here and taken
+# to scan_en when the scan flops go in. The lanes stay behind their own
+# gate alone, since a second gate there made the lane clocks the latest of
+# the core by 1 ns.
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -except {g_lane*}
+
 # ===========================================================================
 # Build and reports
 # ===========================================================================
@@ -92,3 +99,8 @@ puts $channel [format "%-34s %8.3f" "worst slack (ns)"         [worst_slack -max
 close $channel
 
 write_netlist -flat -paths $out_dir/$design.v
+write_register_record $out_dir/registers.tsv
+
+# Hints for the equivalence checker, which pairs gated registers by them
+file delete -force $out_dir/hints
+write_hints $out_dir/hints
