@@ -14,18 +14,13 @@ LOG_DIR       := $(FLOW_DIR)/logs
 REPORT_DIR    := $(FLOW_DIR)/reports
 THREADS       := 8
 
-# rtl/ holds the RTL of release 1.2, a metal-only change on the layout of
-# release 1.1. The layout is built from the 1.1 RTL, which is rtl/ with the
-# change's RTL patch taken back out.
+# Release 1.3 is a new base layout of the 1.2 function, built from rtl/
+# as it stands. The flow's own folder is the release.
 RELEASE_RTL   := $(sort $(wildcard rtl/*.sv))
-RELEASE_PATCH := eco/release_1_2.patch
-RELEASE_ECO   := eco/release_1_2.eco
-RELEASE_DIR   := build/release
+RELEASE_DIR   := $(FLOW_DIR)
 RELEASE_NETLIST := $(RELEASE_DIR)/synth/$(DESIGN).v
-BASE_DIR      := build/base
-BASE_RTL      := $(addprefix $(BASE_DIR)/,$(RELEASE_RTL))
 
-RTL_FILES     ?= $(BASE_RTL)
+RTL_FILES     ?= $(RELEASE_RTL)
 SDC_FILE      ?= constraints/$(DESIGN).sdc
 export RTL_FILES SDC_FILE FLOW_DIR
 
@@ -74,16 +69,6 @@ FORCE:
 
 $(VIEWS) &: $(HASH_DIR)/views.sha
 	tclsh flow/macro_views.tcl
-
-# The 1.1 RTL, and a design description that names it
-$(BASE_RTL) $(BASE_DIR)/design.json &: $(RELEASE_RTL) $(RELEASE_PATCH) design.json
-	rm -rf $(BASE_DIR)/rtl
-	mkdir -p $(BASE_DIR)
-	cp -r rtl $(BASE_DIR)/
-	patch -s -R -p1 -d $(BASE_DIR) < $(RELEASE_PATCH)
-	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json")); \
-	  d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
-	  $(BASE_DIR) $(BASE_DIR)/design.json
 
 $(NETLIST): $(HASH_DIR)/synth.sha
 	$(SYNTHESIS) > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; false; }
@@ -156,8 +141,8 @@ clean:
 .PHONY: equivalence
 
 # The placed layout against the RTL it was built from
-equivalence: $(FLOW_DIR)/7_detail.odb $(BASE_DIR)/design.json
-	DESIGN_JSON=$(BASE_DIR)/design.json tools/equivalence.sh $<
+equivalence: $(FLOW_DIR)/7_detail.odb
+	tools/equivalence.sh $<
 
 # ===========================================================================
 # Clock switch test
@@ -222,17 +207,18 @@ guards: $(REPORT_DIR)/guards.rpt
 # RTL mutants
 # ===========================================================================
 
-# Hand-written mutants of the release 1.2 register logic. Each must fail
-# one of its bench runs, or pass them all where its entry gives the reason.
-# Every entry of the bad list must be caught, and the run must fail.
+# Hand-written mutants of the release 1.2 register logic and of the load
+# enables that drive the clock gates of release 1.3. Each must fail one of
+# its bench runs, or pass them all where its entry gives the reason. Every
+# entry of the bad list must be caught, and the run must fail.
 MUTANT_DIR      := build/rtl_mutants
-MUTANT_LIST     := tests/cases/release_1_2_mutants.txt
+MUTANT_LISTS    := tests/cases/release_1_2_mutants.txt tests/cases/release_1_3_mutants.txt
 MUTANT_BAD_LIST := tests/cases/rtl_mutants_bad.txt
 
 .PHONY: rtl-mutants rtl-mutants-bad
 
 rtl-mutants:
-	tools/rtl_mutants.sh $(MUTANT_LIST)
+	status=0; for list in $(MUTANT_LISTS); do tools/rtl_mutants.sh $$list || status=1; done; exit $$status
 
 rtl-mutants-bad:
 	mkdir -p $(MUTANT_DIR)
@@ -439,9 +425,8 @@ CELL_GDS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.
 
 .PHONY: signoff own-checks npc-check
 
-# Every stage from a clean checkout to the 1.1 layout, the 1.2 metal change
-# on it, the sign-off command on the changed layout, then the project's own
-# checks of what it does not measure. The own checks run after any verdict,
+# Every stage from a clean checkout to the released layout, the sign-off
+# command on it, then the project's own checks of what it does not measure. The own checks run after any verdict,
 # and make fails unless the verdict is SIGNOFF PASS and every own check
 # passed.
 signoff: release
@@ -460,13 +445,13 @@ NPC_DEF ?= $(FLOW_DIR)/final.def
 npc-check: $(NPC_DEF)
 	$(PYTHON_EXE) scripts/check_npc.py --def $< --gds $(CELL_GDS) $(addprefix --lef ,$(GDS_LEFS))
 
-# Each own check runs on the changed layout, even when one before it failed.
+# Each own check runs on the released layout, even when one before it failed.
 # The scan shift test reads the chains traced from that layout.
 release_stage = FLOW_DIR=$(RELEASE_DIR) $(call layout_stage,$(1),$(RELEASE_DIR)/logs/$(2).log) > /dev/null
 
 own-checks: release
 	status=0; \
-	PLACED_DEF=$(RELEASE_DIR)/final.def ECO_FILE=$(RELEASE_ECO) \
+	PLACED_DEF=$(RELEASE_DIR)/final.def \
 	  $(call layout_stage,scripts/check_floorplan.tcl,$(RELEASE_DIR)/logs/check_floorplan.log) || status=1; \
 	$(MAKE) npc-check NPC_DEF=$(RELEASE_DIR)/final.def || status=1; \
 	CLOCK_DB=$(RELEASE_DIR)/final.odb CLOCK_SPEF_DIR=$(RELEASE_DIR)/spef \
@@ -478,8 +463,9 @@ own-checks: release
 	$(MAKE) switch-test SWITCH_NETLIST=$(RELEASE_DIR)/final.v || status=1; \
 	$(call release_stage,scripts/sram_paths.tcl,sram_paths) || status=1; \
 	cat $(RELEASE_DIR)/reports/sram_paths.rpt || status=1; \
+	$(call release_stage,scripts/gate_paths.tcl,gate_paths) || status=1; \
+	cat $(RELEASE_DIR)/reports/gate_paths.rpt || status=1; \
 	$(MAKE) release-equivalence || status=1; \
-	$(MAKE) release-compare || status=1; \
 	echo "own checks: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
@@ -599,6 +585,106 @@ $(REPORT_DIR)/sram_paths.rpt: $(HASH_DIR)/sram_paths.sha
 sram-paths: $(REPORT_DIR)/sram_paths.rpt
 
 # ===========================================================================
+# Power
+# ===========================================================================
+
+# The project's own power figure: the locked bench on the routed netlist
+# (zero delay) writes the activity of every pin, and the report takes it
+# with the layout's typical SPEF at tt, by category and by unit. The
+# workloads are hf_workload, lf_workload and idle (tests/power/idle_tb.sv).
+# make power-placed times a placed layout with estimated wires.
+POWER_LAYOUT      ?= $(RELEASE_DIR)
+POWER_TEST        ?= hf_workload
+POWER_SEED        ?= $(if $(filter lf_workload,$(POWER_TEST)),2,1)
+POWER_PERIOD      ?= 12.207
+POWER_SDC         ?= constraints/$(if $(filter lf_workload,$(POWER_TEST)),lf,hf).sdc
+POWER_WORK        ?= build/power/$(notdir $(POWER_LAYOUT))_$(POWER_TEST)
+POWER_DB          ?= $(FLOW_DIR)/8_cts.odb
+POWER_PLACED_WORK ?= build/power/$(basename $(notdir $(POWER_DB)))_$(POWER_TEST)
+
+# $(call power_report,LAYOUT,VIEWS,SPEF,WORK)
+power_report = POWER_LAYOUT=$(1) POWER_VIEWS=$(2) POWER_SPEF=$(3) POWER_SDC=$(POWER_SDC) \
+                 POWER_ACTIVITY=$(4)/activity POWER_DIR=$(4)/report \
+                 $(call layout_stage,flow/power_report.tcl,$(4)/report.log) > /dev/null \
+               || { grep -E 'POWER FAIL|CHECK FAIL' $(4)/report.log || tail -5 $(4)/report.log; false; }
+
+.PHONY: power power-placed power-check
+
+power: THREADS := 4
+power:
+	tools/power_sim.sh $(POWER_LAYOUT)/final.v $(POWER_TEST) $(POWER_SEED) $(POWER_PERIOD) $(POWER_WORK)/activity
+	$(call power_report,$(POWER_LAYOUT)/final.odb,$(POWER_LAYOUT)/views,$(POWER_LAYOUT)/spef/typical.spef,$(POWER_WORK))
+	cat $(POWER_WORK)/report/summary.rpt
+
+power-placed: THREADS := 4
+power-placed:
+	FLOW_DIR=$(dir $(POWER_DB)) tools/power_sim.sh $(POWER_DB) $(POWER_TEST) $(POWER_SEED) $(POWER_PERIOD) \
+	  $(POWER_PLACED_WORK)/activity
+	$(call power_report,$(POWER_DB),$(dir $(POWER_DB))views,none,$(POWER_PLACED_WORK))
+	cat $(POWER_PLACED_WORK)/report/summary.rpt
+
+# The report must fail on activity read under the wrong scope
+power-check: THREADS := 4
+power-check:
+	@test -f $(POWER_WORK)/activity/activity.saif || { echo "power-check needs make power first"; false; }
+	status=0; \
+	POWER_SCOPE=TOP/umpqua_rlp_tb POWER_LAYOUT=$(POWER_LAYOUT)/final.odb POWER_VIEWS=$(POWER_LAYOUT)/views \
+	  POWER_SPEF=$(POWER_LAYOUT)/spef/typical.spef POWER_ACTIVITY=$(POWER_WORK)/activity \
+	  POWER_DIR=$(POWER_WORK)/scope_check \
+	  $(call layout_stage,flow/power_report.tcl,$(POWER_WORK)/scope_check.log) > /dev/null || status=$$?; \
+	test $$status -ne 0 || { echo "power-check: a report under the wrong scope passed"; false; }
+	grep -q '^Error: .*POWER FAIL: the SAIF gives 0 of' $(POWER_WORK)/scope_check.log
+	@echo "power-check: PASS"
+
+# ===========================================================================
+# Register activity
+# ===========================================================================
+
+# The register activity table of runs/ from a dump of the RTL registers on
+# the HF workload, with the register power of a power file (sign-off's
+# power/instances.tsv or make power's report/instances.tsv). Release 1.2's
+# table took --eco eco/release_1_2.eco for the spare registers of its metal
+# change; a gated netlist takes its register record (--registers) and the
+# clock-pin rates of a gate-level run (--activity).
+ACTIVITY_NETLIST ?= $(RELEASE_NETLIST)
+ACTIVITY_POWER   ?= $(SIGNOFF_OUT)/power/instances.tsv
+ACTIVITY_OPTIONS ?=
+ACTIVITY_OUT     ?= runs/register_activity.rst
+ACTIVITY_DUMP    := build/activity/registers.vcd
+
+.PHONY: register-activity
+
+$(ACTIVITY_DUMP): $(ACTIVITY_NETLIST) $(RELEASE_RTL) $(wildcard tb/*.sv) \
+                  tools/register_dump.sh runs/register_activity.py
+	tools/register_dump.sh $(ACTIVITY_NETLIST)
+
+register-activity: $(ACTIVITY_DUMP)
+	$(PYTHON_EXE) runs/register_activity.py table --netlist $(ACTIVITY_NETLIST) \
+	  --dump $(ACTIVITY_DUMP) --power $(ACTIVITY_POWER) $(ACTIVITY_OPTIONS) --out $(ACTIVITY_OUT)
+
+# ===========================================================================
+# Clock gate enables
+# ===========================================================================
+
+# Setup and hold into every clock gate of the routed layout, modes hf and
+# lf, slow and fast corners. GATE_MARGIN=N asks for N ns of slack, and a
+# margin of 5 ns must fail.
+GATE_MARGIN ?= 0.0
+
+.PHONY: gate-paths gate-paths-test
+
+gate-paths:
+	GATE_MARGIN=$(GATE_MARGIN) $(call layout_stage,scripts/gate_paths.tcl,$(LOG_DIR)/gate_paths.log) > /dev/null \
+	  || { cat $(REPORT_DIR)/gate_paths.rpt 2>/dev/null || tail -3 $(LOG_DIR)/gate_paths.log; false; }
+	cat $(REPORT_DIR)/gate_paths.rpt
+
+gate-paths-test:
+	status=0; $(MAKE) gate-paths GATE_MARGIN=5.0 > $(REPORT_DIR)/gate_paths_test.txt 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "gate-paths-test: a margin of 5 ns passed"; false; }
+	grep -q '^GATE PATHS FAIL' $(REPORT_DIR)/gate_paths.rpt
+	@echo "gate-paths-test: PASS"
+
+# ===========================================================================
 # Metal-only ECO
 # ===========================================================================
 
@@ -615,6 +701,7 @@ ECO_HASH      := $(ECO_DIR)/hash/metal_eco.sha
 ECO_DB        := $(ECO_DIR)/final.odb $(ECO_DIR)/final.def
 ECO_CHECK_DIR := $(ECO_DIR)/check
 ECO_CORNERS   := slow fast
+ECO_MODES     := hf lf shift
 ECO_OUTPUTS   := $(ECO_DIR)/final.v $(foreach c,$(RC_CORNERS),$(ECO_DIR)/spef/$(c).spef) $(ECO_DIR)/final.gds
 ECO_GDS_LEFS  := $(subst $(FLOW_DIR)/views/,$(ECO_DIR)/views/,$(GDS_LEFS))
 
@@ -631,8 +718,8 @@ eco_stage = FLOW_DIR=$(ECO_DIR) $(call layout_stage,$(1),$(ECO_DIR)/logs/$(2).lo
 $(ECO_HASH): FORCE
 	@test -n "$(ECO_FILE)" || { echo "ECO_FILE is not set"; false; }
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; echo "$(ECO_FILE) $(ECO_BASE)"; \
-	   sha256sum flow/metal_eco.tcl flow/eco_check.tcl $(COMMON) $(SDC_INPUTS) $(ECO_FILE) \
+	@{ echo "$(TOOL_VERSIONS)"; openroad -version; echo "$(ECO_FILE) $(ECO_BASE)"; \
+	   sha256sum flow/metal_eco.tcl flow/eco_timing.tcl flow/eco_check.tcl $(COMMON) $(SDC_INPUTS) $(ECO_FILE) \
 	     $(ECO_BASE)/final.odb $(ECO_BASE)/views/*; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -648,8 +735,13 @@ $(ECO_DB) &: $(ECO_HASH)
 	cat $(ECO_DIR)/reports/metal_eco.rpt
 	status=0; \
 	for corner in $(ECO_CORNERS); do \
-	  ECO_CHECK_CORNER=$$corner FLOW_DIR=$(ECO_DIR) \
-	    $(call layout_stage,flow/eco_check.tcl,$(ECO_DIR)/logs/eco_check_$$corner.log) > /dev/null || status=1; \
+	  for mode in $(ECO_MODES); do \
+	    ECO_CHECK_CORNER=$$corner ECO_CHECK_MODE=$$mode FLOW_DIR=$(ECO_DIR) \
+	      openroad -no_splash -no_init -threads 4 -exit flow/eco_timing.tcl \
+	      > $(ECO_DIR)/logs/eco_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  done; \
+	  ECO_CHECK_CORNER=$$corner FLOW_DIR=$(ECO_DIR) tclsh flow/eco_check.tcl \
+	    > $(ECO_DIR)/logs/eco_check_$$corner.log 2>&1 || status=1; \
 	  cat $(ECO_DIR)/reports/eco_check_$$corner.rpt 2>/dev/null || tail -20 $(ECO_DIR)/logs/eco_check_$$corner.log; \
 	done; \
 	exit $$status
@@ -729,49 +821,30 @@ eco-trial: $(FINAL_GDS)
 	@echo "eco-trial: the ECO check stopped trial T1"
 
 # ===========================================================================
-# Release 1.2
+# Release 1.3
 # ===========================================================================
 
-# The edit list applied to the 1.1 layout, and the 1.2 RTL synthesized as
-# the base was, for sign-off's comparison of the changed layout with its RTL
-RELEASE_CHAINS  := $(RELEASE_DIR)/reports/scan_chains.txt
+# The release is the flow's routed layout with its netlist and parasitics.
+# Chains traced from it go beside the stitch stage's own chain file.
+RELEASE_CHAINS  := $(RELEASE_DIR)/reports/scan_chains_traced.txt
 
-INPUTS_release_synth := tools/synth.tcl $(COMMON) $(RELEASE_RTL) $(SDC_INPUTS) $(VIEWS)
+.PHONY: release release-equivalence spare-map release-picture
 
-$(RELEASE_NETLIST): $(HASH_DIR)/release_synth.sha
-	mkdir -p $(RELEASE_DIR)/logs
-	FLOW_DIR=$(RELEASE_DIR) RTL_FILES="$(RELEASE_RTL)" $(SYNTHESIS) > $(RELEASE_DIR)/logs/synth.log 2>&1 \
-	  || { tail -20 $(RELEASE_DIR)/logs/synth.log; false; }
-	cat $(RELEASE_DIR)/synth/counts.rpt
+release: $(FINAL_GDS) $(FLOW_DIR)/final.v $(foreach c,$(RC_CORNERS),$(FLOW_DIR)/spef/$(c).spef)
 
-.PHONY: release release-equivalence release-compare spare-map release-picture
-
-release: $(FINAL_GDS)
-	$(MAKE) metal-eco ECO_FILE=$(RELEASE_ECO) ECO_BASE=$(FLOW_DIR) ECO_DIR=$(RELEASE_DIR)
-	$(MAKE) $(RELEASE_NETLIST)
-
-# The changed netlist against the 1.2 RTL, and the 1.1 netlist against the
-# 1.1 RTL
-release-equivalence: $(BASE_DIR)/design.json $(FLOW_DIR)/final.v
+# The routed netlist against the RTL, with the hints of synthesis for the
+# registers behind its clock gates
+release-equivalence: $(FLOW_DIR)/final.v
 	EQ_WORK=$(RELEASE_DIR)/eq tools/equivalence.sh $(RELEASE_DIR)/final.v
-	DESIGN_JSON=$(BASE_DIR)/design.json EQ_WORK=$(FLOW_DIR)/eq tools/equivalence.sh $(FLOW_DIR)/final.v
 
-# The layout picture of the README, with the clusters that the change
-# uses in a second colour
-RELEASE_CLUSTERS := 3 5 6 7 9 16
-
+# The layout picture of the README, with the spare clusters in a second
+# colour
 release-picture:
-	FLOW_DIR=$(RELEASE_DIR) PICTURE_STAGE=final PICTURE_MARK="$(foreach c,$(RELEASE_CLUSTERS),spare_$(c)_*)" \
+	FLOW_DIR=$(RELEASE_DIR) PICTURE_STAGE=final PICTURE_MARK="spare_*" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(RELEASE_DIR)/logs/picture.log 2>&1
 
-# The spare map of the integration notes, from the changed layout
+# The spare map of the integration notes, from the released layout
 spare-map:
 	SPARE_DB=$(RELEASE_DIR)/final.odb SPARE_MAP_OUT=$(RELEASE_DIR)/reports/spare_map.txt SPARE_MAP_RST=doc/spare_map.rst \
 	  $(call release_stage,scripts/spare_map.tcl,spare_map)
 	tail -3 $(RELEASE_DIR)/reports/spare_map.txt
-
-# Metal only: the layers below the first metal cut of the changed GDS
-# against the 1.1 GDS
-release-compare: $(FINAL_GDS)
-	mkdir -p $(BASECMP_DIR)
-	$(call base_compare,$(FINAL_GDS),$(RELEASE_DIR)/final.gds,release_1_2)

@@ -177,6 +177,69 @@ proc split_groups {items size span} {
                  [split_groups [lrange $sorted $half end] $size $span]]
 }
 
+# ===========================================================================
+# Clock gates of synthesis
+# ===========================================================================
+
+# Synthesis groups the bits of an enable with no regard to place, so a
+# gate may reach registers across the strip (2.6 ns of slew on one). Each
+# gate is copied until every copy drives one compact group, and stands at
+# its group's centre.
+set gate_group_size 16
+set gate_group_span 80.0
+set gate_copies 0
+
+# Loads of a gate's output as {x y iterm}
+proc gate_loads {gate} {
+  set items {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend items [list [um [$box xCenter]] [um [$box yCenter]] $iterm]
+    }
+  }
+  return $items
+}
+
+# The first group stays on the gate and each other group gets a copy
+proc spread_gate {inst groups} {
+  global block core_llx core_lly site_width row_height gate_copies
+  foreach group $groups index [lsearch -all $groups *] {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set gate $inst
+    if {$index > 0} {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy[incr gate_copies]]
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gate getName]_gclk]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set width [um [[$gate getMaster] getWidth]]
+    $gate setLocation [dbu [expr {$core_llx + round(($x - $width / 2.0 - $core_llx) / $site_width) * $site_width}]] \
+      [dbu [expr {$core_lly + round(($y - $core_lly) / $row_height) * $row_height}]]
+    $gate setPlacementStatus PLACED
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match clockgate* [$inst getName]]} {
+    spread_gate $inst [split_groups [gate_loads $inst] $gate_group_size $gate_group_span]
+  }
+}
 
 # A clock gate with a tree of registers behind it (a lane) gets its own
 # copy of the tap cell, on the same input, so that it is the first level
@@ -190,6 +253,10 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
+# Gates of whole units (the lanes) get a branch of their own, fed ahead of
+# the tap. The small gates of synthesis sit on the taps' local trees one
+# level above the flops, where the gate stands in for a leaf buffer.
+set gate_branch_loads 64
 set gate_nets    [dict create]
 set branch_sinks [dict create]
 foreach iterm $sinks {
@@ -199,7 +266,7 @@ foreach iterm $sinks {
   set target [lindex $tap_nets $tap]
 
   set gclk [$inst findITerm GCLK]
-  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL" && [llength [[$gclk getNet] getITerms]] > 2} {
+  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL" && [llength [[$gclk getNet] getITerms]] > $gate_branch_loads} {
     if {![dict exists $gate_nets $tap]} {
       set tap_cell [[$target getFirstOutput] getInst]
       set tap_box  [$tap_cell getBBox]
@@ -218,7 +285,7 @@ foreach iterm $sinks {
 # An inner segment with more sinks than two local levels serve well gets
 # further tap buffers on its run, and its sinks are split between them by
 # area. A buffer's input adds little load to the run.
-set tap_sinks_max 1400
+set tap_sinks_max 400
 foreach net $tap_nets {
   set tap_cell [[$net getFirstOutput] getInst]
   if {[$tap_cell getMaster] ne $tap_buffer} {
@@ -356,6 +423,9 @@ proc build_local_tree {net prefix tree_levels limit} {
 
   set created {}
   set level 0
+  if {[llength $items] + [llength $gates] == 0} {
+    return [list 0 {}]
+  }
   while {1} {
     if {$level == 1} {
       lappend items {*}$gates
@@ -483,6 +553,11 @@ foreach net [concat [lmap name $gated_nets {$block findNet $name}] $tap_nets [di
   foreach {levels limit} $options {
     incr index
     lassign [build_local_tree $net $prefix $levels $limit] count cells
+    if {[llength $cells] == 0} {
+      # A compact group behind a clock gate needs no tree
+      set best [list 0.0 $index $levels $limit]
+      break
+    }
     estimate_parasitics -placement
     set arrival [branch_arrival $net]
     if {$best eq "" || $arrival < [lindex $best 0]} {
@@ -576,6 +651,140 @@ set after [dict create]
 foreach net $branch_nets {
   dict set after [$net getName] [branch_arrival $net]
 }
+
+# ===========================================================================
+# Heavy gates
+# ===========================================================================
+
+# A gate whose output slew at the slow corner passes the limit has its
+# group split in two. 0.25 ns at ss is about sign-off's 150 ps at typical.
+set gate_slew_limit 0.25
+set heavy_gates 0
+foreach inst [$block getInsts] {
+  if {![string match clockgate* [$inst getName]]} {
+    continue
+  }
+  set pin  [get_pins [$inst getName]/GCLK]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set loads [gate_loads $inst]
+  if {$slew > $gate_slew_limit && [llength $loads] > 1} {
+    spread_gate $inst [split_groups $loads [expr {([llength $loads] + 1) / 2}] 1e9]
+    incr heavy_gates
+  }
+}
+estimate_parasitics -placement
+
+# ===========================================================================
+# Early leaves
+# ===========================================================================
+
+# Inside a branch, flops behind a clock gate and flops on a leaf buffer
+# part by up to half a nanosecond, more than the branch pads can see. Each
+# leaf cell of the core tree whose registers arrive more than the window
+# ahead of the target gets delay cells at its input in the same way.
+set leaf_window 0.25
+set leaf_cells {}
+set pending [list $root_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  set has_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clkbuf_|clkinv_|clkdlybuf|sdlclkp_)} $master]} {
+      lappend pending [[$inst getFirstOutput] getNet]
+    } elseif {[regexp {__s?df} $master]} {
+      set has_register 1
+    }
+  }
+  if {$has_register && $net ne $root_net} {
+    lappend leaf_cells [[$net getFirstOutput] getInst]
+  }
+}
+
+# The leaves are padded together, one size at a time and largest first:
+# a delay cell goes in front of every early leaf, and comes out again where
+# it overshoots the target, until a size fits nowhere.
+proc add_pad {driver master name} {
+  global block
+  set input_pin [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+  set input_net [$input_pin getNet]
+  set pad_net [odb::dbNet_create $block ${name}_out]
+  $pad_net setSigType CLOCK
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $pad_net
+  $input_pin disconnect
+  $input_pin connect $pad_net
+  set box [$driver getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc remove_pad {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set pad_net   [[$inst findITerm X] getNet]
+  foreach iterm [$pad_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $pad_net
+}
+
+set early [dict create]
+foreach driver $leaf_cells {
+  set latest [branch_arrival [[$driver getFirstOutput] getNet]]
+  if {$latest < $latency_target - $leaf_window} {
+    dict set early [$driver getName] $latest
+  }
+}
+set leaf_pads 0
+foreach pad $pad_cells {
+  while {[dict size $early] > 0} {
+    set trials [dict create]
+    foreach name [dict keys $early] {
+      set driver [$block findInst $name]
+      dict set trials $name [add_pad $driver [$db findMaster $pad] ${name}_leaf_pad_[incr leaf_pads]]
+    }
+    estimate_parasitics -placement
+    set kept 0
+    dict for {name inst} $trials {
+      set trial [branch_arrival [[[$block findInst $name] getFirstOutput] getNet]]
+      if {$trial <= $latency_target} {
+        dict set early $name $trial
+        if {$trial >= $latency_target - $leaf_window} {
+          dict unset early $name
+        }
+        lappend pad_insts $inst
+        incr kept
+      } else {
+        remove_pad $inst
+        dict unset early $name
+      }
+    }
+    estimate_parasitics -placement
+    if {$kept == 0} {
+      break
+    }
+  }
+  # Leaves that a smaller size may still lift
+  foreach driver $leaf_cells {
+    set name [$driver getName]
+    set latest [branch_arrival [[$driver getFirstOutput] getNet]]
+    if {$latest < $latency_target - $leaf_window} {
+      dict set early $name $latest
+    }
+  }
+}
+set leaf_pad_count [llength [lsearch -all -glob [lmap inst $pad_insts {$inst getName}] *_leaf_pad_*]]
 detailed_placement
 
 # The trunk, its taps and the delay cells keep their size and place
@@ -638,7 +847,7 @@ puts $report ""
 puts $report [format "%-20s %7s %7s %7s %12s %12s" branch sinks levels option "latest (ns)" "padded (ns)"]
 foreach net $branch_nets {
   set name [$net getName]
-  puts $report [format "%-20s %7d %7d %7d %12.3f %12.3f" $name [dict get $branch_sinks $name] \
+  puts $report [format "%-20s %7d %7d %7d %12.3f %12.3f" $name [expr {[dict exists $branch_sinks $name] ? [dict get $branch_sinks $name] : 0}] \
     [dict get $local_levels $name] [dict get $local_choice $name] [dict get $before $name] [dict get $after $name]]
 }
 puts $report ""
@@ -647,6 +856,10 @@ foreach name $gated_nets {
   puts $report [format "%-40s %7d %7d" $name [dict get $local_levels $name] [dict get $local_choice $name]]
 }
 report_line $report "local tree cells" [llength $local_cells]
+report_line $report "clock gate copies" $gate_copies
+report_line $report "heavy gates split" $heavy_gates
+report_line $report "leaf cells" [llength $leaf_cells]
+report_line $report "leaf pad cells" $leaf_pad_count
 close $report
 
 save_stage 8_cts

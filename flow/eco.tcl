@@ -50,7 +50,10 @@ pad_npc_cells
 # repair off their trees
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_design -slew_margin $eco_slew_margin -max_wire_length $max_wire
+# Nets that the repair itself adds are routed only after it, and one scan
+# enable branch to a moved clock gate came out 2.6 times its length, at
+# 0.79 ns of slew. A further 10% of margin covers such detours.
+repair_design -slew_margin [expr {$eco_slew_margin + 10}] -max_wire_length $max_wire
 set_case_analysis 1 $test_ports
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -3,7 +3,6 @@
 # ---------------------------------------------------------------------------
 
 source flow/settings.tcl
-source flow/common.tcl
 
 # ===========================================================================
 # Corner and inputs
@@ -20,7 +19,6 @@ if {![dict exists $corner_libraries $corner]} {
   error "unknown corner $corner"
 }
 set cell_library [dict get $corner_libraries $corner]
-set corner_lib   [file join [file dirname $slow_lib] $cell_library.lib]
 
 set check_dir   $build_dir/check
 set report_dir  $build_dir/reports
@@ -29,9 +27,9 @@ file mkdir $report_dir
 file delete $report_file
 
 set lines [list "ECO check of the touched nets, $corner corner" ""]
-lappend lines "layout:     $check_dir/final.odb"
+lappend lines "layout:     $check_dir/final.def"
 lappend lines "library:    $cell_library, SRAMs typical"
-lappend lines "modes:      $modes, constraints/<mode>.sdc"
+lappend lines "modes:      $modes, constraints/<mode>.sdc, one timing session each"
 set failures {}
 
 proc write_report {verdict} {
@@ -85,162 +83,122 @@ foreach {kind name} $net_list {
 lappend lines "nets:       [join [lmap {kind count} $kinds {list $count $kind}] {, }]"
 
 # ===========================================================================
-# Layout and parasitics
+# Figures of each mode
 # ===========================================================================
 
-read_liberty $corner_lib
-foreach lib $sram_libs {
-  read_liberty $lib
+# Each mode's session writes its figures file last. A file that is
+# missing, older than the layout, cut short or for another mode or corner
+# means that the session did not run to its end.
+set layout_file $check_dir/final.def
+if {![file isfile $layout_file]} {
+  stop "no layout $layout_file"
 }
-read_db $check_dir/final.odb
-
-# Same rules and cut resistances as the stage's own SPEF
-foreach {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file [dict get $extract_rules $corner]
-set spef_file $check_dir/$corner.spef
-write_spef $spef_file
-read_spef -name $corner $spef_file
-lappend lines "parasitics: extracted, $spef_file"
-
-# ===========================================================================
-# Modes
-# ===========================================================================
-
-# One corner a session, since with two loaded a generated clock takes the
-# other corner's latency and hold slack is wrong
-set ::clock_tree_built 1
+set figures [dict create]
+set mode_clocks [dict create]
 foreach mode $modes {
-  set_mode $mode
-}
-foreach mode $modes {
-  define_scene $mode -mode $mode -liberty [concat $corner_lib $sram_libs] -spef $corner
-}
-foreach mode $modes {
-  read_sdc -mode $mode constraints/$mode.sdc
-}
-foreach mode $modes {
-  set_mode $mode
-  set_propagated_clock [all_clocks]
-}
+  set figures_file $check_dir/${mode}_$corner.tsv
+  if {![file isfile $figures_file]} {
+    stop "$mode: no figures $figures_file, the timing session did not finish"
+  }
+  if {[file mtime $figures_file] < [file mtime $layout_file]} {
+    stop "$mode: $figures_file is older than $layout_file"
+  }
+  set channel [open $figures_file r]
+  set text [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
 
-# Drivers that the extraction missed
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set unannotated [dict create]
-foreach line [split [sta::redirect_string_end] "\n"] {
-  dict set unannotated [string trim $line] 1
-}
-
-# ===========================================================================
-# Limit checks
-# ===========================================================================
-
-# Pin, limit and value of each slew or load check on one net, from the
-# verbose report, whose limit is the smaller of the constraints' and the
-# library's. Any line that is not understood stops the check.
-proc limit_checks {type net scene count} {
-  sta::redirect_string_begin
-  report_check_types -$type -net $net -scenes $scene -max_count $count -digits 4 -verbose
-  set text [sta::redirect_string_end]
-
-  set quantity [dict get {max_slew slew max_capacitance capacitance} $type]
-  set checks {}
-  set pin ""
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max $quantity" || [regexp {^-+$} $line]} {
-      continue
+  lassign [lrange $text 0 3] mode_line corner_line clocks_line header
+  set end_line [lindex $text end]
+  set records [lrange $text 4 end-1]
+  if {$mode_line ne "mode\t$mode" || $corner_line ne "corner\t$corner"} {
+    stop "$mode: $figures_file is not for mode $mode at the $corner corner"
+  }
+  if {![regexp {^clocks\t(.*)$} $clocks_line -> clocks] || [llength $clocks] == 0} {
+    stop "$mode: no clocks in $figures_file"
+  }
+  if {$end_line ne "end\t[llength $records]" || [llength $records] != [llength $net_list] / 2} {
+    stop "$mode: $figures_file holds [llength $records] nets of [expr {[llength $net_list] / 2}]"
+  }
+  set columns [split $header "\t"]
+  set rows {}
+  foreach record $records {
+    set values [split $record "\t"]
+    if {[llength $values] != [llength $columns]} {
+      stop "$mode: unparsed line in $figures_file: $record"
     }
-    if {[regexp {^Pin (\S+) [\^v] \(corner (\S+)\)$} $line -> pin found_scene]} {
-      if {$found_scene ne $scene} {
-        stop "$type of [get_full_name $net]: scene $found_scene where $scene was asked"
+    set row [dict create]
+    foreach column $columns value $values {
+      dict set row $column $value
+    }
+    lappend rows $row
+  }
+  dict set figures $mode $rows
+  dict set mode_clocks $mode $clocks
+}
+lappend lines "parasitics: extracted in each session, $check_dir/$corner.spef"
+
+# ===========================================================================
+# Derates and uncertainty
+# ===========================================================================
+
+# Derates and uncertainty as timed, read back from each mode. Every mode
+# must scale cells and nets early and late, all modes alike, and give
+# every clock a setup and a hold uncertainty, as sign-off does.
+set derates {}
+foreach mode $modes {
+  set timed_sdc $check_dir/${mode}_$corner.sdc
+  if {![file isfile $timed_sdc]} {
+    stop "$mode: no timed constraints $timed_sdc"
+  }
+  set channel [open $timed_sdc r]
+  set mode_derates {}
+  set covered [dict create]
+  set uncertain [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "set_timing_derate *" $line]} {
+      lappend mode_derates $line
+      if {[regexp {^set_timing_derate((?: -[a-z_]+)+) [0-9.]+$} $line -> flags]} {
+        set sides [lsearch -all -inline -regexp $flags {^-(early|late)$}]
+        set kinds [lsearch -all -inline -regexp $flags {^-(cell|net)_delay$}]
+        if {[llength $sides] == 1 && [llength $flags] == [llength $kinds] + 1} {
+          if {[llength $kinds] == 0} {
+            set kinds {-cell_delay -net_delay}
+          }
+          foreach kind $kinds {
+            dict set covered "$sides $kind" 1
+          }
+        }
       }
-      set limit ""
-      set value ""
-      continue
+    } elseif {[string match "set_clock_uncertainty *" $line]} {
+      if {![regexp {^set_clock_uncertainty -(setup|hold) [0-9.]+ (\S+)$} $line -> type clock]} {
+        close $channel
+        stop "$mode: unparsed line in $timed_sdc: $line"
+      }
+      dict set uncertain $clock $type 1
     }
-    if {$pin ne "" && ([regexp "^max $quantity\\s+(\\S+)$" $line -> limit]
-                       || [regexp "^$quantity\\s+(\\S+)$" $line -> value])} {
-      continue
-    }
-    if {$pin eq "" || ![regexp {^Slack\s+\S+ \((MET|VIOLATED)\)$} $line]} {
-      stop "$type of [get_full_name $net] in $scene: unparsed line '$line'"
-    }
-    if {![finite $limit] || ![finite $value]} {
-      stop "$type of $pin in $scene: limit '$limit', value '$value'"
-    }
-    lappend checks [list $pin $limit $value]
-    set pin ""
   }
-  if {$pin ne ""} {
-    stop "$type of [get_full_name $net] in $scene: report ends inside $pin"
+  close $channel
+  foreach side {-early -late} {
+    foreach kind {-cell_delay -net_delay} {
+      if {![dict exists $covered "$side $kind"]} {
+        stop "$mode: no design-wide $side derate on [dict get {-cell_delay cells -net_delay nets} $kind] in $timed_sdc"
+      }
+    }
   }
-  return $checks
+  if {$derates eq ""} {
+    set derates [lsort $mode_derates]
+  } elseif {[lsort $mode_derates] ne $derates} {
+    stop "$mode: derates differ from those of mode [lindex $modes 0] ($timed_sdc)"
+  }
+  foreach clock [dict get $mode_clocks $mode] {
+    foreach type {setup hold} {
+      if {![dict exists $uncertain $clock $type]} {
+        stop "$mode: no $type uncertainty on clock $clock in $timed_sdc"
+      }
+    }
+  }
 }
-
-# max_capacitance of an output pin, from the corner's library file
-proc library_load_limit {cell pin} {
-  if {![info exists ::library_text]} {
-    set channel [open $::corner_lib r]
-    set ::library_text [read $channel]
-    close $channel
-  }
-  set cell_start [string first "cell (\"$cell\")" $::library_text]
-  set pin_start  [string first "pin (\"$pin\")" $::library_text $cell_start]
-  set pin_end    [string first "pin (" $::library_text [expr {$pin_start + 1}]]
-  set cell_end   [string first "cell (" $::library_text [expr {$cell_start + 1}]]
-  set ends [lsearch -all -inline -not -exact [list $pin_end $cell_end] -1]
-  set last [expr {[llength $ends] > 0 ? [tcl::mathfunc::min {*}$ends] - 1 : "end"}]
-  set text [string range $::library_text $pin_start $last]
-  if {$cell_start < 0 || $pin_start < 0 || ($cell_end >= 0 && $pin_start > $cell_end)
-      || ![regexp {max_capacitance\s*:\s*([0-9.eE+-]+)\s*;} $text -> limit]} {
-    stop "no max_capacitance for $cell/$pin in $::corner_lib"
-  }
-  return $limit
-}
-
-# Least margin of a list of checks, as {pin limit value}
-proc worst_check {checks} {
-  set worst {}
-  foreach check $checks {
-    lassign $check pin limit value
-    if {$worst eq "" || $limit - $value < [lindex $worst 1] - [lindex $worst 2]} {
-      set worst $check
-    }
-  }
-  return $worst
-}
-
-# ===========================================================================
-# Paths
-# ===========================================================================
-
-# Worst slack of the paths through any of the objects, and whether every
-# one of them crosses between clocks or starts unclocked
-proc worst_paths {through scene delay} {
-  set ends [find_timing_paths -through $through -path_delay $delay -scenes $scene \
-    -group_path_count 1 -endpoint_path_count 1]
-  set worst ""
-  set crossing 1
-  foreach end $ends {
-    set slack [get_property $end slack]
-    if {![finite $slack]} {
-      return [list $slack 0 [llength $ends]]
-    }
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-    set launch  [get_property $end startpoint_clock]
-    set capture [get_property $end endpoint_clock]
-    if {$launch ne "" && $capture ne "" && [get_name $launch] eq [get_name $capture]} {
-      set crossing 0
-    }
-  }
-  return [list $worst $crossing [llength $ends]]
-}
+lappend lines "derates:    [llength $derates] lines, alike in every mode, as timed in $check_dir/<mode>_$corner.sdc"
 
 # ===========================================================================
 # Nets
@@ -249,66 +207,56 @@ proc worst_paths {through scene delay} {
 set header [format "%-34s %-6s %-5s %-8s %7s %7s %7s %7s %8s %8s  %-10s %s" \
   net kind mode class slew limit load limit setup hold result "worst slew pin"]
 set rows {}
+set routes {}
 set row_failures 0
 
+set index 0
 foreach {kind name} $net_list {
-  set db_net [[ord::get_db_block] findNet $name]
-  if {$db_net eq "NULL"} {
-    lappend failures "$name: no such net in the layout"
-    continue
-  }
-  set net [sta::db_net_to_sta $db_net]
-  set net_name [get_full_name $net]
-  set pins  [get_pins -quiet -of_objects $net]
-  set ports [get_ports -quiet -of_objects $net]
-
-  set drivers {}
-  set loads   {}
-  foreach pin $pins {
-    if {[get_property $pin direction] eq "output"} {
-      lappend drivers $pin
-    } else {
-      lappend loads $pin
-    }
-  }
-  foreach port $ports {
-    if {[get_property $port direction] eq "input"} {
-      lappend drivers [sta::get_port_pin $port]
-    } else {
-      lappend loads $port
-    }
-  }
-  if {[llength $drivers] != 1} {
-    lappend failures "$net_name: [llength $drivers] drivers"
-    continue
-  }
-  set driver [lindex $drivers 0]
-  set driver_name [get_full_name $driver]
-  set pin_count [expr {[llength $pins] + [llength $ports]}]
-  if {[llength $loads] > 0 && [dict exists $unannotated $driver_name]} {
-    lappend failures "$net_name: no extracted parasitics"
-    continue
-  }
-
-  # The timer checks no load on a pin that is constant in the mode, so
-  # the figure comes from any mode where the driver is live. A cell that
-  # is constant in every mode (a tie) is held to its library limit, and a
-  # port constant in every mode (scan_en) has no figure.
-  set net_load {- -}
+  set mode_rows [dict create]
   foreach mode $modes {
-    set checks [limit_checks max_capacitance $net $mode $pin_count]
-    if {[llength $checks] > 1} {
-      stop "$net_name $mode: [llength $checks] load figures for one driver"
+    set row [lindex [dict get $figures $mode] $index]
+    if {[dict get $row kind] ne $kind} {
+      stop "$mode: net [expr {$index + 1}] of the figures is not $kind $name"
     }
-    if {[llength $checks] == 1} {
-      set net_load [list [lindex $checks 0 2] [lindex $checks 0 1]]
+    dict set mode_rows $mode $row
+  }
+  incr index
+
+  # Connections do not change with the mode
+  set first [dict get $mode_rows [lindex $modes 0]]
+  foreach mode [lrange $modes 1 end] {
+    foreach column {net status driver pins} {
+      if {[dict get $mode_rows $mode $column] ne [dict get $first $column]} {
+        stop "$name: $column differs between modes [lindex $modes 0] and $mode"
+      }
+    }
+  }
+  set net_name [dict get $first net]
+  set status   [dict get $first status]
+  set pin_count [dict get $first pins]
+  switch -regexp -matchvar match -- $status {
+    {^ok$}            {}
+    {^missing$}       { lappend failures "$name: no such net in the layout"; continue }
+    {^drivers=(\d+)$} { lappend failures "$net_name: [lindex $match 1] drivers"; continue }
+    {^unannotated$}   { lappend failures "$net_name: no extracted parasitics"; continue }
+    default           { stop "$name: unknown status '$status'" }
+  }
+
+  # The load figure comes from any mode where the driver is live. A cell
+  # that is constant in every mode (a tie) is held to its library limit,
+  # and a port constant in every mode (scan_en) has no figure.
+  set net_load {- -}
+  foreach source {checked library} {
+    foreach mode $modes {
+      set row [dict get $mode_rows $mode]
+      if {[dict get $row load_source] eq $source} {
+        set net_load [list [dict get $row load] [dict get $row load_limit]]
+        break
+      }
+    }
+    if {[lindex $net_load 0] ne "-"} {
       break
     }
-  }
-  if {[lindex $net_load 0] eq "-" && $driver in $pins} {
-    set port  [get_property $driver liberty_port]
-    set limit [library_load_limit [get_name [get_property $port lib_cell]] [get_name $port]]
-    set net_load [list [get_property $net capacitance] $limit]
   }
   if {[lindex $net_load 0] ne "-"} {
     lassign $net_load load load_limit
@@ -317,42 +265,36 @@ foreach {kind name} $net_list {
     }
     if {$load > $load_limit} {
       lappend failures [format "%s: load %.4f pF on %s, limit %.4f pF" \
-        $net_name $load $driver_name $load_limit]
+        $net_name $load [dict get $first driver] $load_limit]
     }
   }
 
   foreach mode $modes {
-    set_mode $mode
+    set row [dict get $mode_rows $mode]
+    set class [dict get $row class]
     set problems {}
 
-    # Class in this mode
-    set value [sta::pin_sim_logic_value $driver]
-    if {$value in {0 1}} {
-      set class constant
-    } elseif {[llength [get_property $driver clocks]] > 0} {
-      set class clock
-    } elseif {[llength $loads] == 0} {
-      set class unloaded
-    } else {
-      set class data
-    }
-
     # Slew at every pin
-    set slew  "-"
-    set slew_limit "-"
-    set slew_pin ""
+    set slew       [dict get $row slew]
+    set slew_limit [dict get $row slew_limit]
+    set slew_pin   [dict get $row slew_pin]
+    if {$slew_pin eq "-"} {
+      set slew_pin ""
+    }
     if {$class ne "constant"} {
-      set checks [limit_checks max_slew $net $mode $pin_count]
-      if {[llength $checks] != $pin_count} {
-        lappend failures "$net_name $mode: slew figures for [llength $checks] of $pin_count pins"
+      set slew_count [dict get $row slew_pins]
+      if {$slew_count != $pin_count} {
+        lappend failures "$net_name $mode: slew figures for $slew_count of $pin_count pins"
         lappend problems "slew figures"
-      } else {
-        lassign [worst_check $checks] slew_pin slew_limit slew
-        if {$slew > $slew_limit} {
-          lappend problems slew
-          lappend failures [format "%s %s: slew %.4f ns at %s, limit %.4f ns" \
-            $net_name $mode $slew $slew_pin $slew_limit]
-        }
+        set slew "-"
+        set slew_limit "-"
+        set slew_pin ""
+      } elseif {![finite $slew] || ![finite $slew_limit]} {
+        stop "$net_name $mode: slew '$slew', limit '$slew_limit'"
+      } elseif {$slew > $slew_limit} {
+        lappend problems slew
+        lappend failures [format "%s %s: slew %.4f ns at %s, limit %.4f ns" \
+          $net_name $mode $slew $slew_pin $slew_limit]
       }
     }
 
@@ -363,25 +305,10 @@ foreach {kind name} $net_list {
       lappend problems load
     }
 
-    # Setup and hold through any pin of a data net. A net with no path at
-    # all, not even an unconstrained one, although a clock reaches it, has
-    # had every path taken by a false path of the mode (the scan outputs in
-    # hf and lf), and is shown as excepted.
-    set setup "-"
-    set hold  "-"
+    # Setup and hold of a data net
+    set setup [dict get $row setup]
+    set hold  [dict get $row hold]
     if {$class eq "data"} {
-      set through [concat $pins $ports]
-      lassign [worst_paths $through $mode max] setup crossing setup_paths
-      if {$setup_paths == 0} {
-        set open_paths [find_timing_paths -unconstrained -through $through -path_delay max -scenes $mode]
-        if {[llength $open_paths] > 0} {
-          set setup unconstrained
-        } elseif {[llength [get_property $driver clock_domains]] == 0} {
-          set setup unclocked
-        } else {
-          set setup excepted
-        }
-      }
       if {$setup in {unconstrained unclocked} || ($setup ne "excepted" && ![finite $setup])} {
         lappend problems unconstrained
         lappend failures "$net_name $mode: no constrained setup path ($setup)"
@@ -389,32 +316,35 @@ foreach {kind name} $net_list {
         lappend problems setup
         lappend failures [format "%s %s: setup slack %.4f ns" $net_name $mode $setup]
       }
-
-      lassign [worst_paths $through $mode min] hold - hold_paths
-      if {$hold_paths == 0 && ($setup eq "excepted" || ([finite $setup] && $crossing))} {
-        set hold excepted
-      } elseif {$hold_paths == 0 || ![finite $hold]} {
-        set hold [expr {$hold_paths == 0 ? "none" : $hold}]
+      if {$hold ne "excepted" && ![finite $hold]} {
         lappend problems unconstrained
         lappend failures "$net_name $mode: no constrained hold path ($hold)"
-      } elseif {$hold < 0} {
+      } elseif {[finite $hold] && $hold < 0} {
         lappend problems hold
         lappend failures [format "%s %s: hold slack %.4f ns" $net_name $mode $hold]
+      }
+
+      foreach path_type {setup hold} {
+        set slack [set $path_type]
+        if {[finite $slack]} {
+          lappend routes [format "%-34s %-5s %-5s %8.3f  %s -> %s" $net_name $mode $path_type $slack \
+            [dict get $row ${path_type}_start] [dict get $row ${path_type}_end]]
+        }
       }
     }
 
     if {[llength $problems] > 0} {
       incr row_failures
     }
-    set figures {}
+    set values {}
     foreach figure [list $slew $slew_limit $load $load_limit $setup $hold] {
       if {[finite $figure]} {
         set figure [format %.3f $figure]
       }
-      lappend figures $figure
+      lappend values $figure
     }
     lappend rows [format "%-34s %-6s %-5s %-8s %7s %7s %7s %7s %8s %8s  %-10s %s" \
-      $net_name $kind $mode $class {*}$figures \
+      $net_name $kind $mode $class {*}$values \
       [expr {[llength $problems] == 0 ? "met" : [join [lsort -unique $problems] ,]}] $slew_pin]
   }
 }
@@ -445,6 +375,10 @@ lappend lines $header
 set lines [concat $lines $rows]
 lappend lines ""
 lappend lines "net and mode lines failing: $row_failures of [llength $rows]"
+lappend lines ""
+lappend lines "Worst path of each setup and hold figure, from start to end:"
+lappend lines ""
+set lines [concat $lines $routes]
 
 if {[llength $rows] == 0} {
   lappend failures "no net was checked"

@@ -62,6 +62,66 @@ foreach inst [$block getInsts] {
   dict incr swapped [$scan_master getName]
 }
 
+# ===========================================================================
+# Clock gate test enables
+# ===========================================================================
+
+# Synthesis ties the test enable of the gates it infers. Every gate opens on
+# scan_en, so that shift reaches every flop. Spare gates stay tied.
+set gates_taken 0
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set sce [$inst findITerm SCE]
+  if {[$sce getNet] ne $enable_net} {
+    $sce disconnect
+    $sce connect $enable_net
+    incr gates_taken
+  }
+}
+
+# ===========================================================================
+# Reset bypass
+# ===========================================================================
+
+# In test mode the reset pin drives each synchronized reset directly, so
+# that chain data shifted through a synchronizer never resets its domain
+set mode_term [$block findBTerm $test_mode_port]
+if {$mode_term eq "NULL"} {
+  error "no port $test_mode_port"
+}
+set mode_net      [$mode_term getNet]
+set bypass_master [$db findMaster $reset_bypass_cell]
+set bypasses 0
+foreach sync $reset_synchronizers {
+  set second [lsearch -inline -all [lmap inst [$block getInsts] {$inst getName}] "$sync.second\$*"]
+  if {[llength $second] != 1} {
+    error "no single second stage in $sync: $second"
+  }
+  set flop    [$block findInst [lindex $second 0]]
+  set out_net [[$flop findITerm Q] getNet]
+  set pin_net [[$flop findITerm RESET_B] getNet]
+
+  set reset_net [odb::dbNet_create $block $sync.reset_n]
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $reset_net
+    }
+  }
+  foreach bterm [$out_net getBTerms] {
+    error "$sync drives port [$bterm getName] directly"
+  }
+
+  set mux [odb::dbInst_create $block $bypass_master $sync.test_bypass]
+  [$mux findITerm A0] connect $out_net
+  [$mux findITerm A1] connect $pin_net
+  [$mux findITerm S]  connect $mode_net
+  [$mux findITerm X]  connect $reset_net
+  incr bypasses
+}
+
 global_connect
 
 # ===========================================================================
@@ -85,7 +145,20 @@ foreach master [lsort [dict keys $swapped]] {
 report_line $report "scan flops" $total
 report_line $report "plain flops left" $plain
 report_line $report "loads on $scan_enable_port" [llength [$enable_net getITerms]]
+report_line $report "clock gates taken to $scan_enable_port" $gates_taken
+report_line $report "reset bypasses" $bypasses
 close $report
+
+set open_gates 0
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+      && [[$inst findITerm SCE] getNet] ne $enable_net} {
+    incr open_gates
+  }
+}
+if {$open_gates > 0 || $bypasses != [llength $reset_synchronizers]} {
+  error "$open_gates clock gates without $scan_enable_port, $bypasses reset bypasses"
+}
 
 if {$total == 0 || $plain > 0} {
   error "scan swap left $plain plain flops and made $total scan flops"

@@ -181,6 +181,39 @@ foreach item $placed {
   incr count [llength [lindex $item 3]]
 }
 
+# The reference branch flops (hf, lf) hand over to the bus domain, whose
+# flops run on hclk in every functional mode. Straight into the core, the
+# scan path from a falling reference edge to the core clock of the other
+# mode would be timed as one of a few picoseconds. Branch flops in a slice
+# without bus flops go to the nearest slice that has them.
+proc slice_has {chain domain} {
+  global slice
+  return [expr {[lsearch -exact -index 2 $slice($chain) $domain] >= 0}]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {[slice_has $chain bus]} {
+    continue
+  }
+  set branch [lmap item $slice($chain) {expr {[lindex $item 2] in {hf lf} ? $item : [continue]}}]
+  if {[llength $branch] == 0} {
+    continue
+  }
+  set target ""
+  for {set step 1} {$step < $chain_count && $target eq ""} {incr step} {
+    foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+      if {$other >= 0 && $other < $chain_count && [slice_has $other bus]} {
+        set target $other
+        break
+      }
+    }
+  }
+  if {$target eq ""} {
+    error "no slice with bus flops for the branch flops of slice $chain"
+  }
+  set slice($chain) [lmap item $slice($chain) {expr {[lindex $item 2] in {hf lf} ? [continue] : $item}}]
+  lappend slice($target) {*}$branch
+}
+
 # Walk within each slice
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {

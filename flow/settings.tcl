@@ -70,6 +70,10 @@ set synth_dont_use [concat $layout_dont_use {
 }]
 set synth_threads 8
 
+# Inferred clock gates
+set clock_gate_cell     sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_min_bits 8
+
 # ===========================================================================
 # Floorplan
 # ===========================================================================
@@ -211,6 +215,12 @@ set met5_strap        {width 1.60 pitch 54.40 offset 27.20}
 # ===========================================================================
 
 set scan_enable_port  scan_en
+set test_mode_port    test_mode
+
+# Reset synchronizers whose output the reset pin drives directly in test
+# mode, and the mux that does it
+set reset_synchronizers {u_clock_root.u_core_reset u_clock_root.u_select_reset u_cdc.u_bus_reset_sync}
+set reset_bypass_cell   sky130_fd_sc_hd__mux2_2
 
 # ===========================================================================
 # Placement

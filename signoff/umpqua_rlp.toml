@@ -5,23 +5,15 @@
 include = "signoff/umpqua_rlp.limits.toml"
 design  = "design.json"
 
-# Layout folder: build/release (release 1.2), or another with
-# -D layout=FOLDER. base is the layout of release 1.1 that the metal change
-# of release 1.2 starts from.
+# Layout folder: build/flow, the flow's routed layout (release 1.3), or
+# another with -D layout=FOLDER
 [vars]
-layout = "build/release"
-base   = "build/flow"
+layout = "build/flow"
 
 [files]
 synth = "$layout/synth/umpqua_rlp.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
-
-# Release 1.2 is a metal-only change: the same cells in the same places,
-# fill and taps included, and the same pins and outline as release 1.1
-[frozen]
-start = "$base/final.def"
-keep  = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------------------
 # Modes
