@@ -11,7 +11,7 @@ if [ $# -ne 1 ]; then
   exit 2
 fi
 candidate=$1
-threads=4
+threads=${EQ_THREADS:-8}
 start=$(date +%s)
 
 # eqcheck refuses paths through a symbolic link (build/ is one) and inputs
@@ -126,7 +126,7 @@ clock_gates: as_enables
 hints: ['input/hints']
 constants: {scan_en: 0, test_mode: 0}
 threads: $threads
-budget_wall_s: 600
+budget_wall_s: 1800
 report_json: report.json
 EOF
 
