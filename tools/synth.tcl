@@ -61,7 +61,9 @@ set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -except 
 # Build and reports
 # ===========================================================================
 
-synthesize
+# The inner stages go into the hints and guide the equivalence checker;
+# the netlist is the same with and without them.
+synthesize -stages $out_dir/stages
 
 report_results                         > $out_dir/results.rpt
 report_cell_usage                      > $out_dir/cells.rpt
