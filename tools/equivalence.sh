@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# equivalence.sh  Placed netlist against the RTL with eqcheck
+# equivalence.sh  Netlist against the RTL with eqcheck
 # ---------------------------------------------------------------------------
 set -euo pipefail
 
@@ -100,7 +100,9 @@ gatesyn ref --top "$top" $lib_options $remove_options --threads $threads \
 library_list=$(for lib in $libraries; do printf "'%s', " "$lib"; done)
 
 # The hints of synthesis guide the pairing of registers behind its clock
-# gates, whose enables the job reads as the RTL's load enables
+# gates, whose enables the job reads as the RTL's load enables. Registers
+# keep their RTL names, so they are paired one to one; a free search for
+# a relation between them ran out of time on the gated netlist.
 hints=${EQ_HINTS:-build/flow/synth/hints}
 if [ ! -f "$hints/hints.lec" ]; then
   echo "equivalence: no hints at $hints" >&2
@@ -118,6 +120,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${library_list%, }]
 mode: replace
+registers: paired
 golden_x: free
 coarse_cells: true
 clock: [$clocks]
