@@ -140,8 +140,9 @@ clean:
 
 .PHONY: equivalence
 
-# The placed layout against the RTL it was built from
-equivalence: $(FLOW_DIR)/7_detail.odb
+# The synthesized netlist against the RTL, register by register. The
+# layout's netlist is proven equal to it by sign-off's equiv check.
+equivalence: $(NETLIST)
 	tools/equivalence.sh $<
 
 # ===========================================================================
@@ -832,10 +833,10 @@ RELEASE_CHAINS  := $(RELEASE_DIR)/reports/scan_chains_traced.txt
 
 release: $(FINAL_GDS) $(FLOW_DIR)/final.v $(foreach c,$(RC_CORNERS),$(FLOW_DIR)/spef/$(c).spef)
 
-# The routed netlist against the RTL, with the hints of synthesis for the
+# The release netlist against the RTL, with the hints of synthesis for the
 # registers behind its clock gates
-release-equivalence: $(FLOW_DIR)/final.v
-	EQ_WORK=$(RELEASE_DIR)/eq tools/equivalence.sh $(RELEASE_DIR)/final.v
+release-equivalence: $(RELEASE_NETLIST)
+	EQ_WORK=$(RELEASE_DIR)/eq tools/equivalence.sh $(RELEASE_NETLIST)
 
 # The layout picture of the README, with the spare clusters in a second
 # colour
