@@ -358,7 +358,7 @@ SCAN_DB          ?= $(FLOW_DIR)/final.odb
 SCAN_TRACE_DIR   ?= build/scan_trace_$(notdir $(patsubst %/,%,$(dir $(SCAN_DB))))
 SCAN_CHAINS_OUT  ?= $(SCAN_TRACE_DIR)/scan_chains.txt
 SCAN_TRACE_TEST  := build/scan_trace_test
-SCAN_TRACE_TRIAL := build/eco_trial_t1/check/final.odb
+SCAN_TRACE_TRIAL := build/eco_trial_t1_1_3/check/final.odb
 
 .PHONY: scan-trace scan-trace-test
 
@@ -805,11 +805,11 @@ base-compare-test:
 # Trial metal change
 # ===========================================================================
 
-# Trial T1 on the 1.1 layout, not released. Its spare register and xor
-# take IRQ_ENABLE[1:0] over long nets from drive-1 registers, which broke
-# sign-off's slew limit, so the ECO stage's own check must stop it before
-# the stage writes its layout.
-TRIAL_NAME := trial_t1
+# Trial T1, retargeted to the 1.3 layout and not released. Its spare
+# register and xor take IRQ_ENABLE[1:0] over long nets from drive-1
+# registers, which broke sign-off's slew limit on the 1.1 layout, so the
+# ECO stage's own check must stop it before the stage writes its layout.
+TRIAL_NAME := trial_t1_1_3
 TRIAL_DIR  := build/eco_$(TRIAL_NAME)
 
 .PHONY: eco-trial
@@ -820,6 +820,23 @@ eco-trial: $(FINAL_GDS)
 	test ! -e $(TRIAL_DIR)/final.odb
 	grep -E '^FAIL .*slew [0-9.]+ ns' $(TRIAL_DIR)/reports/eco_check_slow.rpt | head -5
 	@echo "eco-trial: the ECO check stopped trial T1"
+
+# The no-change list of the 1.3 layout reroutes the nets of the AHB
+# register file. It must pass the check at both corners, give back the
+# base netlist and leave every base layer of the GDS as it was.
+REFERENCE_FILE := eco/reference_1_3.eco
+REFERENCE_DIR  := build/eco_reference
+
+.PHONY: eco-reference
+eco-reference: $(FINAL_GDS) $(FLOW_DIR)/final.v
+	$(MAKE) metal-eco ECO_FILE=$(REFERENCE_FILE) ECO_BASE=$(FLOW_DIR) ECO_DIR=$(REFERENCE_DIR)
+	grep -qx PASS $(REFERENCE_DIR)/reports/eco_check_slow.rpt
+	grep -qx PASS $(REFERENCE_DIR)/reports/eco_check_fast.rpt
+	cmp $(FLOW_DIR)/final.v $(REFERENCE_DIR)/final.v \
+	  || { echo "eco-reference: the netlist differs from the base"; false; }
+	mkdir -p $(BASECMP_DIR)
+	$(call base_compare,$(FINAL_GDS),$(REFERENCE_DIR)/final.gds,eco_reference)
+	@echo "eco-reference: the no-change list passed"
 
 # ===========================================================================
 # Release 1.3
