@@ -10,8 +10,8 @@ between the front end, which delivers decimated complex baseband of 16
 receive elements, and the image line buffer, which takes four beam words
 for every range cell. The host controls it over AHB-Lite on the fabric
 clock. The block is one flat level (umpqua_rlp) in sky130hd with nine SRAM
-macros and 44,997 cells besides taps, fill and decap, 1,003 of them spare
-cells and their ties, of which release 1.2 puts 66 to use (run S23). It is a
+macros and 38,348 cells besides taps, fill and decap, 1,003 of them spare
+cells and their ties, none of them in use (run S31). It is a
 strip of 5,545.30 x 1,131.52 um whose north edge faces the front end and
 whose south edge faces the line buffer.
 
@@ -30,14 +30,17 @@ test                  east   scan_clk  interface specification, section 2.6
 The sample input is never back-pressured, and a beat offered while the
 core is in reset is lost. The line buffer receives whole range cells only.
 
-The notes describe release 1.2, whose layout M1 of the run log is layout
-C19 of release 1.1 (commit e83d87a) with a metal-only change (section
-9.5). It is routed, repaired on its extracted parasitics and filled, and
-is extracted at the slow, typical and fast corners. Each table names the
-run and the check that gave its figures. The sign-off figures come from
-run S23, the complete sign-off of release 1.2, and a figure taken from
-another run names that run. Figures of releases 1.0 (run C15) and 1.1
-(run C19) are kept where they are compared. Figures
+The notes describe release 1.3, whose layout G11 of the run log is a new
+base layout of the release 1.2 function with clock gates inferred from the
+load enables (section 6.3). It is routed, repaired on its extracted
+parasitics and filled, and is extracted at the slow, typical and fast
+corners. Each table names the run and the check that gave its figures.
+The sign-off figures of release 1.3 come from run S31, its complete
+sign-off. Tables that name run S23 or layout M1 hold figures of release
+1.2 (layout C19 of release 1.1 with the metal-only change of section 9.5)
+that were not taken again on G11, and are kept where the two releases
+are compared. Figures of releases 1.0 (run C15) and 1.1 (run C19) are
+kept where they are compared. Figures
 that rest on the typical-only SRAM views, on the assumed SRAM power or on
 an abstract are marked as estimates. The items still open are listed in
 section 10. The final sign-off verdict and the release of the block are
@@ -124,17 +127,18 @@ hold with derates, early and late clock-to-output, and clock insertion. It
 fails on an optimistic error over 10 ps, a pessimistic error over 0.15 ns,
 an insertion error over 10 ps, an arc without a partner, or a file it can't
 read. ``make model-check`` runs it on any model, such as one written at
-another corner. Its results on the views of layout M1 are listed below.
+another corner. Its results on the views of layouts G11 and M1 are listed
+below (``make handoff`` in the working tree of commit 4ea6a5d for G11).
 
-=========================  =====  ================================================
-Models                     Arcs   Result (model check, layout M1)
-=========================  =====  ================================================
-hf and lf, ss_100C_1v60    622    pass, 7 arcs pessimistic by up to 0.015 ns
-hf and lf, tt and ff       622    pass, every arc within 10 ps
-shift, ss_100C_1v60        676    pass, 15 arcs pessimistic by up to 0.022 ns
-shift, tt_025C_1v80        676    pass, 1 arc pessimistic by 0.010 ns
-shift, ff_n40C_1v95        676    pass, every arc within 10 ps
-=========================  =====  ================================================
+=========================  =====  =============================================  ==========================================
+Models                     Arcs   Layout G11                                      Layout M1
+=========================  =====  =============================================  ==========================================
+hf and lf, ss_100C_1v60    622    pass, every arc within 10 ps                    pass, 7 arcs pessimistic by up to 0.015 ns
+hf and lf, tt and ff       622    pass, every arc within 10 ps                    pass, every arc within 10 ps
+shift, ss_100C_1v60        676    pass, 26 arcs pessimistic by up to 0.051 ns     pass, 15 arcs pessimistic by up to 0.022 ns
+shift, tt_025C_1v80        676    pass, 23 arcs pessimistic by up to 0.040 ns     pass, 1 arc pessimistic by 0.010 ns
+shift, ff_n40C_1v95        676    pass, 22 arcs pessimistic by up to 0.013 ns     pass, every arc within 10 ps
+=========================  =====  =============================================  ==========================================
 
 The pessimistic arcs are clock-to-output arcs of ahb_hrdata and
 ahb_hreadyout: the late one of ahb_hrdata in modes hf and lf at ss, and
@@ -272,7 +276,14 @@ is. The switch itself is covered in section 8.
 In test the SoC drives test_mode high. Every clock domain root, including
 the two reference branches inside the clock mux, then runs on scan_clk, and
 every reset synchronizer is bypassed. scan_en shifts the eight chains and
-opens every clock gate. The tester holds rst_n and hresetn high while it
+opens every clock gate, the 581 gates that synthesis infers from the load
+enables (and their copies) as well as the gates of the lanes and SRAM
+banks, so every register shifts on every scan_clk edge. The bypass of each
+reset synchronizer is a mux2 that the scan stage puts in with the scan
+flops, on test_mode, as in release 1.2, where it came from the RTL. In
+capture (test_mode high, scan_en low) a gate passes the clock only where
+its enable is high, as in functional use, so a capture cycle tests the
+enable logic too. The tester holds rst_n and hresetn high while it
 shifts, because with the synchronizers bypassed a reset pulse would clear
 the chains, and holds ref_hf, ref_lf and hclk at a constant. In functional
 use test_mode and scan_en must be held low.
@@ -477,24 +488,84 @@ The static drop may not exceed 3% of the supply on each rail, which is
 the block together. The block's own drop is computed with the activity of
 the sustained HF workload on the final netlist and 3 mW for each SRAM, fed
 at the met5 pins, and the drop of the SoC grid up to those pins adds to
-it. The block's own drop in run S23 is 0.662 mV (0.037%) on each rail,
-so almost all of the 3% is left to the SoC grid.
+it. The block's own drop in run S31 is 0.66 mV (0.037%) on each rail, so almost all
+of the 3% is left to the SoC grid.
 
-The power of layout M1 is listed below. It is an estimate, because the SRAMs
-are counted at an assumed 3 mW each.
+The power of layout G11 is listed below beside that of layout M1. It is an
+estimate, because the SRAMs are counted at an assumed 3 mW each, and the
+activity comes from a simulation without cell delays, so glitch power is
+left out.
 
-==========================  ================  ====================================================
-Figure                      Value (run S23)   Conditions
-==========================  ================  ====================================================
-power                       94.42 mW          typical corner, sustained HF workload (hf_workload,
-                                              seed 1), 3 mW for each SRAM, 34.74 mW for the nine
-                                              macros together
-clock network               19.01 mW          included above
-static drop, each rail      0.66 mV (0.037%)  fed at the met5 pins
-==========================  ================  ====================================================
+==========================  ================  ================  ====================================================
+Figure                      M1 (run S23)      G11 (run S31)     Conditions
+==========================  ================  ================  ====================================================
+power                       94.42 mW          67.57 mW          typical corner, sustained HF workload (hf_workload,
+                                                                seed 1), 3 mW for each SRAM
+SRAM macros                 34.74 mW          34.74 mW          Liberty power and 27 mW for the nine
+clock network               19.01 mW          18.55 mW          tree, clock gates and root muxes
+sequential                  34.43 mW          8.70 mW           registers and latches
+combinational               6.24 mW           5.57 mW           logic cells
+static drop, each rail      0.66 mV (0.037%)  0.66 mV (0.037%)  fed at the met5 pins
+==========================  ================  ================  ====================================================
 
-The activity comes from a simulation without cell delays, so glitch power
-is left out.
+6.3 Where the power goes
+------------------------
+
+The breakdowns below come from the project's own power report (``make
+power``), which runs the locked testbench on the routed netlist without
+cell delays, writes the activity of every pin, clock pins included, and
+takes it with the layout's typical SPEF at tt. On layout M1 it reads
+95.22 mW against sign-off's 94.42 mW (0.8%, all of it from the layout's
+own extraction against sign-off's). The register clock part is the power
+of a second pass with every register pin but the clock held still.
+
+The categories of each workload on both layouts are listed below (mW).
+
+=========================  ========  ========  ========  ========  ========  ========
+Category                   M1 HF     G11 HF    M1 LF     G11 LF    M1 idle   G11 idle
+=========================  ========  ========  ========  ========  ========  ========
+SRAMs, with 3 mW each         34.74     34.74     34.18     34.18     27.14     27.14
+clock network                 19.64     18.80     18.62     17.43     18.49     16.68
+register clock pins           32.97      7.31     31.21      6.16     30.89      3.27
+register data                  1.50      1.43      0.68      0.64      0.00      0.00
+combinational logic            6.36      5.67      4.44      4.06      0.00      0.00
+leakage                        0.00      0.00      0.00      0.00      0.00      0.00
+total                         95.22     67.95     89.13     62.47     76.52     47.09
+=========================  ========  ========  ========  ========  ========  ========
+
+The HF workload by unit is listed below (mW). Clock counts the tree cells
+and gates that serve the unit, and regs the clock pins of its registers. The shared tree is the trunk, its taps and their delay cells.
+
+=====================  ========  ========  ========  ========  ========  ========
+Unit                   M1        M1        M1        G11       G11       G11
+                       total     clock     regs      total     clock     regs
+=====================  ========  ========  ========  ========  ========  ========
+focusing engine           31.51      7.48     19.16     15.76      7.88      3.58
+history                   18.68      0.09      0.33     18.76      0.28      0.22
+lanes and sequencer        8.86      1.26      2.91      8.44      1.42      2.45
+taps                       8.47      0.01      0.29      8.42      0.13      0.21
+delay line                 8.39      0.32      1.56      7.07      0.43      0.12
+beam output                5.59      1.83      3.75      1.05      0.83      0.21
+sample input               5.12      1.24      3.85      3.41      3.22      0.17
+AHB registers, cdc         1.46      0.32      1.07      0.94      0.57      0.32
+clock root                 0.31      0.26      0.04      0.21      0.17      0.04
+shared tree                6.81      6.81      0.00      3.90      3.90      0.00
+=====================  ========  ========  ========  ========  ========  ========
+
+The LF workload is lf_workload with seed 2, and the idle case is the block
+configured and running with its clocks in mode hf and no sample offered
+(tests/power/idle_tb.sv, 100 to 200 us). The idle figure of G11 is mostly
+the SRAMs' assumed 27 mW; M1 spent 49.4 mW of clock power while idle.
+
+Every load enable of eight bits or more drives a sdlclkp_4 clock gate
+(design specification, section 10.5): 581 gates over 8,496 registers,
+copied to 1,447 gates at the layout so that each drives at most 16
+registers within 80 um. With the 976 lane registers behind their gates,
+9,472 of the 10,420 registers are behind a gate. On the HF workload the registers are gated in 78.9% of their cycles on
+average (runs/register_activity_1_3.rst), the recursion ring in 90.7%, the
+beam FIFO in 95.3% and the sample buffers in 95.9%. The
+register activity table, runs/register_activity.rst, lists every group
+with its share of new values, its gated share and its clock power.
 
 7. SRAMs
 ========
@@ -549,12 +620,18 @@ run C19 (release 1.1) the west register is u_cdc.u_bus_reset_sync.second
 g_history[3].u_history.rdata[23] (x = 5,017.45 um, six stages). No high or
 low time may be shorter than half the period of ref_hf, 6.1035 ns (design
 specification, section 7.2). The bench of release 1.2 also expects
-STATUS.SWITCH_DONE after every switch. The results of layouts M1, C19 and
-C15 are listed below.
+STATUS.SWITCH_DONE after every switch. On layout G11 the east register is
+g_history[3].u_history.read_pending. The results of layouts G11, M1, C19
+and C15 are listed below.
 
 ==========================  ===============  ===============  ===============  ========================
 Run (seed 1)                Root (ns)        West reg (ns)    East reg (ns)    Verdict
 ==========================  ===============  ===============  ===============  ========================
+G11, unit delays            6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S31)
+G11, SDF, slow corner       6.1113, 6.0957   6.2057, 6.0013   6.1203, 6.0867   miss, duty-cycle
+                                                                               distortion
+G11, SDF, fast corner       6.1082, 6.0988   6.1289, 6.0781   6.1058, 6.1012   miss, duty-cycle
+                                                                               distortion
 M1, unit delays             6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S23)
 M1, SDF, slow corner        6.1065, 6.1007   6.2189, 5.9883   6.1692, 6.0380   miss, duty-cycle
                                                                                distortion
@@ -582,7 +659,10 @@ write, which was held for one wait state and accepted. With the interlock
 of the mux cut, the unit-delay test of run S3 failed as it must, with a
 runt of 0.1282 ns at the root.
 
-The timed misses are not runts. On C19 a falling edge takes 2.9 to
+The timed misses are not runts. On G11 the root's low time is 7.8 ps
+short of the pin's at the slow corner, and the tree takes up to 0.102 ns
+more at the west register; G11's timed runs were made in the working tree
+of commit 4ea6a5d (``make switch-test-timed``). On C19 a falling edge takes 2.9 to
 4.4 ps longer than a rising edge from the reference pin to the core root
 at the slow corner (0.9 to 2.9 ps at the fast corner), so every low time
 at the root is that much shorter than at the pin. The tree adds more
@@ -628,9 +708,10 @@ registers and the clock gate, clock and reset included, and its HI output
 the scan chains, so a register put to use is not scanned unless the same
 change routes a chain through it, as release 1.2 does.
 
-Release 1.2 uses 66 spares in clusters 3, 5, 6, 7, 9 and 16, and leaves
-937. The map below is generated from layout M1 (``make spare-map``); the
-cells used in each cluster are named, and every other cluster is whole.
+Release 1.2 used 66 spares in clusters 3, 5, 6, 7, 9 and 16 of layout M1.
+Release 1.3 is a new base and uses none: all 1,003 spares and ties of
+layout G11 are whole. The map below is generated from G11 (``make
+spare-map``); a later change names the cells it uses in each cluster.
 The floorplan check accepts a used spare only where the edit list names
 it.
 
@@ -660,9 +741,18 @@ no diode. Before it writes anything, it checks every touched net at the
 slow and fast corners, each in a session of its own, in modes hf, lf and
 shift: slew within 0.75 ns and the Liberty limit, load within the driver's
 maximum capacitance, and no negative setup or hold slack through the net
-(build/ECO_DIR/reports/eco_check_slow.rpt and _fast.rpt). Its extraction
-reads about 11% more wire capacitance than sign-off's, and it leaves out
-sign-off's 5% derates, so its hold figures read high by some tens of ps.
+(build/ECO_DIR/reports/eco_check_slow.rpt and _fast.rpt). Each mode and
+corner is timed in an OpenROAD session of its own (flow/eco_timing.tcl),
+which extracts the edited DEF with the kit's RC rules as sign-off does and
+reads the mode SDC with its derates and uncertainty. Its figures equal
+sign-off's on every touched endpoint of layout M1 (section 9.5) and read
+the hold of draft D2 on HWDATA[3] at sign-off's +0.023 ns. Until release
+1.3 the check timed the nets in the layout tool, whose own extraction and
+slew rule for cells with tied inputs read hold up to 0.09 ns kinder than
+sign-off; the derates were applied all along, and the text of release 1.2
+that blamed a missing derate was wrong (runs/g1-s31-release-1-3.rst,
+section 4). The check stops if a mode lacks the design-wide derates or the
+clock uncertainty.
 
 A change is proven metal-only by ``make base-compare
 BASE_REFERENCE=build/flow/final.gds BASE_CANDIDATE=FOLDER/final.gds``,
@@ -692,7 +782,12 @@ with the cluster's buf_4. LVS and DRC of the trial pass (run S20), and
 runs/t1-trial-metal-change.rst holds the figures. The ECO stage's check,
 added for release 1.2, stops the trial before it writes a layout (run K1:
 1.45 to 1.58 ns of slew at ss), and ``make eco-trial`` requires that
-stop.
+stop. On release 1.3 the trial is retargeted to layout G11
+(eco/trial_t1_1_3.eco, without the revision line, since 1.3 reads 0x02
+already): the check stops it at ss on the two lengthened IRQ_ENABLE nets
+(0.822 and 0.804 ns of slew against 0.75 ns), by a far smaller margin
+than on C19, because cluster 11 lies about 280 um from those registers in
+G11 against 200 um.
 
 9.5 Release 1.2 change
 ----------------------
@@ -731,37 +826,55 @@ spare_9_sdfrtp arrives farthest from the mean of the hclk port registers,
 an earlier netlist, must take release 1.2's netlist and parasitics from
 the hand-off views, which are rebuilt from layout M1.
 
+9.6 Metal changes on release 1.3
+--------------------------------
+
+Release 1.3 is a new base, so a metal change on it starts from layout
+G11, whose spare clusters, revision ties and reach are those of release
+1.1. The spare map above is generated from G11 (none used). An edit list
+with no change, eco/reference_1_3.eco, takes one pin off each of 20 nets
+of the AHB register file and puts it back; ``make eco-reference`` requires
+it to pass the check at both corners (0 of 63 lines failing), give back
+the base netlist and leave every base layer as it was. Its worst figures
+are 0.469 ns of slew at ss and +0.248 ns of hold at ff on IRQ_ENABLE[1].
+A change on G11 must also respect the clock gates: a spare register
+clocked from an hclk leaf that feeds only clock gates, as the nearest
+leaf of cluster 11 does, is clocked a gate delay ahead of the registers
+behind those gates.
+
 10. Open items
 ==============
 
-The items below are open on layout M1 (release 1.2). Each is carried with
+The items below are open on layout G11 (release 1.3). Each is carried with
 its figure until a later run closes it.
 
 ======================================  =============================================  ==============================
 Item                                    Figure                                         Source
 ======================================  =============================================  ==============================
-timed switch test                       root low time 6.1006 ns at ss and ff,          switch test, layout M1
-                                        5.9883 ns at the west register (ss)
-shift models pessimistic                up to 0.022 ns at ss and 0.010 ns at tt        model check, layout M1
-abstract obstructs met1 to met4         whole die                                      hand-off views, layout M1
-surviving control mutants               two mutants, one equivalent to the design,     sign-off, runs S3 and S23
+timed switch test                       root low time 6.0957 ns at ss, 6.0988 ns at    switch test, layout G11
+                                        ff; 6.0013 ns at the west register (ss)
+shift models pessimistic                up to 0.051 ns at ss, 0.040 ns at tt           model check, layout G11
+abstract obstructs met1 to met4         whole die                                      hand-off views, layout G11
+surviving control mutants               two mutants, one equivalent to the design,     sign-off, run S31
                                         one on undefined output data
 focusing engine listed as retimed       141 registers paired wrongly                   sign-off, run S3
-tap word stages longer than 1.5 mm      1.82 mm to lane 0, 1.63 mm to lane 2,          SRAM path report, layout M1
-                                        2.47 mm and 3.53 ns to lane 3, setup met
-trial change T1 over the slew limit     1.419 ns at ss on its lengthened nets          sign-off, run S19
+routed netlist against the RTL          synthesized netlist EQUIVALENT; routed         equivalence, layout G11
+                                        netlist carried by sign-off's equiv
+core skew near its limit                0.593 ns against 0.6 ns                        clock report, run S31
+mutant equivalent under AHB-Lite only   core_rdata_on: ahb_hrdata moves outside a      mutant run of release 1.3
+                                        read's data phase
 spare registers outside the chains      115 registers, untested by scan if used        scan trace, layout M1
 switch end right after a bus reset      not flagged by SWITCH_DONE                     interface specification,
                                                                                        section 4
-weak drivers on release 1.2 nets        four inputs and two scan paths without a       ECO check, run M1
-                                        buffer, 0.626 ns of slew at most (ss)
+data-path power not recovered           operand holds, chip selects and downsizing     runs/g1-s31-release-1-3.rst,
+                                        not done                                       section 6
 ======================================  =============================================  ==============================
 
 The items are explained below.
 
 * The timed switch test misses 6.1035 ns by duty-cycle distortion, not by
-  a runt (section 8). The root misses by 2.9 ps, and the tree adds up to
-  0.117 ns at the west register at ss.
+  a runt (section 8). The root misses by 7.8 ps at ss, and the
+  tree adds up to 0.102 ns at the west register.
 * The shift models are pessimistic on the early and late clock-to-output
   of ahb_hrdata and ahb_hreadyout (section 2.4). The error is on the safe
   side, and costs the top that much margin in mode shift.
@@ -769,34 +882,44 @@ The items are explained below.
   block on met1 to met4 even where the block leaves tracks free.
 * The first surviving mutant sets the state term of last_write in
   mf_sequencer to 1. The write slot wraps to 0 on the last history write,
-  so it reaches its last value only in the writing state. The bench ran
-  unchanged with the mutation applied by hand, and the sign-off proof did
-  not finish within its time. The second, drawn since the RTL of release
-  1.2 shifted the draw, holds 'fill > 1' in beam_out at 1, which changes
-  beam_data only while beam_valid is low, where the interface
-  specification leaves it undefined. The mutant run over the release 1.2
-  logic (``make rtl-mutants``) kills 32 of its 34 mutants and leaves two
-  that are equivalent, each with its reason.
+  so it reaches its last value only in the writing state. The second holds
+  'fill > 1' in beam_out at 1, which changes beam_data only while
+  beam_valid is low, where the interface specification leaves it
+  undefined. The mutant runs of the project (``make rtl-mutants``) kill
+  32 of the 34 mutants of the release 1.2 logic and 42 of the 58 of the
+  enables behind the 1.3 clock gates, and list the others as equivalent
+  with their reasons.
 * The RTL check paired 141 registers of the focusing engine wrongly, so the
   engine is listed as retimed, and the equivalence checker proves the
-  placed netlist equal to the RTL.
-* The tap word registers sit beside the tap banks, so three stages are
-  longer than the 1.5 mm of the plan (section 7). The design
-  specification, section 11.2, restates the budget as a stage of up to
-  2.5 mm and 4.3 ns, which every stage meets, and the worst tap word slack
-  is 6.76 ns in mode hf.
-* The trial change T1 is not released. Its lengthened nets break the slew
-  limit because they are driven by drive-1 registers (section 9.4).
+  netlist equal to the RTL.
+* The equivalence checker proves the synthesized netlist equal to the
+  RTL register by register, with the hints and inner stages of synthesis
+  for the gated registers, and sign-off's equiv check proves the routed
+  netlist equal to the synthesized one. eqcheck did not prove the routed
+  netlist against the RTL directly: with paired registers it had not
+  finished after 13 minutes, and with free ones it found no relation.
+* The skew of the core tree is within 7 ps of its limit. The tree stage
+  pads early leaves to within 0.25 ns of the latest branch; a tighter
+  window would buy margin for more delay cells.
+* The mutant that loads core_rdata in every cycle survives every run.
+  ahb_hrdata then moves in cycles where no read ends (idle, wait states,
+  writes and errors), which AHB-Lite leaves undefined, so it is listed as
+  equivalent, and a bench that checked ahb_hrdata outside the data phase
+  would kill it.
 * A spare register put to use is not scanned unless the change also
-  routes a chain through it (section 9.1). Release 1.2 stitched its three.
-* Four inputs of release 1.2 come from drive-1 cells, because no spare
-  lies within 228 um of the AHB logic, and two scan paths leave spare
-  registers unbuffered (design specification, section 14.6). Each is
-  within the slew limit; a later change could buffer the scan path of
-  cluster 9 with its two free inverters.
+  routes a chain through it (section 9.1).
 * hresetn clears the copy of SWITCHING from the cycle before, so a switch
   that ends in the first hclk cycle after a bus reset sets nothing. A host
   that resets the bus during a switch must read STATUS.SWITCHING after
   the release.
+* The data path was left as it was. The goal was met by clock gating
+  alone, and the logic of the whole block takes 5.6 mW, so holding
+  idle operands still, narrowing the SRAM chip selects and downsizing
+  after routing were not tried.
+
+The weak drivers and unbuffered scan paths of release 1.2, the trial T1
+on release 1.1 and the setup margin of release 1.2 on the read of
+STATUS.SWITCHING belong to layout M1 and are closed with it: the new base
+synthesizes the 1.2 function without spares (setup +0.495 ns, run S31).
 
 The final sign-off verdict and the releases are given in the README.

@@ -305,8 +305,12 @@ glitch-free mux, the hclk root, and the two reference branches that clock
 the synchronizers of the mux. With test_mode at 1 all of these roots
 carry scan_clk, and the synchronizer flops of the mux shift like any other
 register. Every reset synchronizer is bypassed while test_mode is 1, to
-avoid a domain being reset by chain data passing through it. scan_en opens
-each clock gate through its test enable.
+avoid a domain being reset by chain data passing through it. The bypass
+is a mux2 on the synchronizer output, put in by the scan stage of the
+layout together with the scan flops, and the RTL synchronizer has none:
+synthesis gates no clock behind a register whose asynchronous clear an
+input reaches through logic (section 10.5). scan_en opens each clock gate
+through its test enable, the gates that synthesis infers included.
 
 In mode shift every port is timed against scan_clk, and the port
 registers must see it within 1.2 ns of their mean. scan_clk enters at the
@@ -565,7 +569,7 @@ width and spacing.
 The band is cut into eight segments of 690 um. The four inner segments
 hold most of the 10,300 core registers, and take their taps from the
 stage-2 runs through clkbuf_16 buffers, which keep the root's polarity.
-A segment with more than 1,400 sinks gets further tap buffers on its run,
+A segment with more than 400 sinks gets further tap buffers on its run,
 and its sinks are split between them by area. The outer segments are
 reached as in an H-tree, through a stage-3 inverter at each quarter point
 and a pair of stage-4 inverters at each eighth point. Each lane clock gate
@@ -590,10 +594,14 @@ took five buffer levels under a tap of 3,000 registers (run S3). Leaf
 buffers take groups of up to 32 sinks within a span of 150 um, mid
 buffers take groups of leaves, and the tap or gate drives what is left.
 Each branch is built with three sets of limits and keeps the one whose
-latest sink is earliest. Clock gates among the sinks (the SRAM wrappers')
-join one level above the leaves, since a gate delays its registers by
-about a buffer level. The faster branches are then brought to the latest
-by delay cells in front of their tap cell, where each drives one input.
+latest sink is earliest. Clock gates among the sinks (the SRAM wrappers'
+and those that synthesis infers, section 10.5) join one level above the
+leaves, since a gate delays its registers by about a buffer level. The
+faster branches are then brought to the latest by delay cells in front of
+their tap cell, where each drives one input. Inside a branch, a leaf (a
+leaf buffer or a gate) whose registers arrive more than 0.25 ns ahead of
+the latest branch gets delay cells at its input in the same way, since
+a gate and a leaf buffer differ by up to 0.3 ns.
 
 10.2 Insertion budget
 ---------------------
@@ -669,6 +677,32 @@ The static drop must stay within 3% of the supply on each rail, which is
 activity of the sustained HF workload on the final netlist and 3 mW for
 each SRAM (27 mW for the nine), fed at the met5 pins. This share is the
 block alone, and the drop of the SoC grid up to those pins comes on top.
+
+10.5 Clock gating and power
+---------------------------
+
+The power goal is 85 mW on the sustained HF workload at the typical
+corner, with each SRAM counted at 3 mW. Most registers hold in most
+cycles (runs/register_activity.rst), and a register that holds still pays
+for its clock pin, which was 95% of the register power of release 1.2.
+Every load enable of eight bits or more therefore becomes a clock gate in
+synthesis, a sdlclkp_4 whose gate input is the enable and whose test
+enable is scan_en. Smaller groups keep their hold multiplexer. The lanes
+keep their single gate (section 2.2), because a second gate behind it
+made the lane registers the latest sinks of the core by 1 ns.
+
+Synthesis groups the bits of an enable without regard to place. The
+clock tree stage copies each gate until every copy drives at most 16
+registers within 80 um, puts the copy at the centre of its group, and
+splits the group of any gate whose output slew passes 0.25 ns at the slow
+corner, so that the clock pins stay within the sign-off slew of 150 ps at
+the typical corner. A gate holds its registers exactly where their
+multiplexer held them, so no register of the RTL takes another value in
+any cycle than it would without the gates.
+
+Each gate's enable must be set up before the gate's clock, which comes
+one leaf level ahead of the registers. The enable paths are timed in
+modes hf and lf at the slow and fast corners (``make gate-paths``).
 
 11. Timing budget of the strip
 ==============================

@@ -71,6 +71,24 @@ S22   938a95a wt  sign-off, record    +0.139      --         0           +0.120 
 S23   3695fe1     sign-off            +0.139      --         0           +0.120       --        0      47.35       6.2746     m1-release-1-2.rst
 S24   17e7e9e     sign-off            +0.139      --         0           +0.120       --        0      47.35       6.2746     m1-release-1-2.rst
 S25   17e7e9e     sign-off, release   +0.139      --         0           +0.120       --        0      47.35       6.2746     m1-release-1-2.rst
+G1    bc369b3 wt  synthesis           --          --         --          --           --        --     --          --         g1-s31-release-1-3.rst
+G2    1c6bbb0 wt  clock tree          -0.233      -0.233     --          +0.100       --        --     --          6.2746     g1-s31-release-1-3.rst
+G3    1c6bbb0 wt  clock tree          +0.493      +0.493     0           +0.099       --        --     --          6.2746     g1-s31-release-1-3.rst
+G4    1c6bbb0 wt  synthesis           --          --         --          --           --        --     --          --         g1-s31-release-1-3.rst
+G5    1c6bbb0 wt  clock tree          +0.734      +0.734     0           +0.099       --        --     --          6.2746     g1-s31-release-1-3.rst
+G6    1c6bbb0 wt  clock tree          +0.946      +0.946     0           +0.100       --        --     --          6.2746     g1-s31-release-1-3.rst
+G7    1c6bbb0 wt  ECO and fill        +0.724      +0.724     0           +0.123       --        0      --          6.2746     g1-s31-release-1-3.rst
+S26   1c6bbb0 wt  sign-off, some      -0.951      --         -0.951      -0.245       --        --     --          6.2746     g1-s31-release-1-3.rst
+G8    1c6bbb0 wt  ECO and fill        +0.644      +0.644     0           +0.150       --        0      --          6.2746     g1-s31-release-1-3.rst
+S27   1c6bbb0 wt  sign-off, some      +0.673      --         0           +0.120       --        --     --          6.2746     g1-s31-release-1-3.rst
+G9    1c6bbb0 wt  ECO and fill        +0.641      +0.641     0           +0.137       --        0      --          6.2746     g1-s31-release-1-3.rst
+S28   1c6bbb0 wt  sign-off, some      +0.517      --         0           +0.119       --        --     --          6.2746     g1-s31-release-1-3.rst
+G10   1c6bbb0 wt  ECO and fill        +0.605      +0.605     0           +0.134       --        0      --          6.2746     g1-s31-release-1-3.rst
+S29   1c6bbb0 wt  sign-off, some      +0.565      --         0           +0.121       --        --     --          6.2746     g1-s31-release-1-3.rst
+G11   1c6bbb0 wt  ECO and fill        +0.604      +0.604     0           +0.105       --        0      --          6.2746     g1-s31-release-1-3.rst
+S30   1c6bbb0 wt  sign-off, some      +0.495      --         0           +0.122       --        --     --          6.2746     g1-s31-release-1-3.rst
+S31R  1c6bbb0 wt  sign-off, record    +0.495      --         0           +0.122       --        --     46.65       6.2746     none (writes runs/signoff.csv)
+S31   a97d22a     sign-off            +0.495      --         0           +0.122       --        0      46.65       6.2746     g1-s31-release-1-3.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
@@ -96,5 +114,11 @@ check's, the worst of paths through the touched nets in modes hf, lf and
 shift on the stage's own extraction, and hold is at the fast corner. M1
 is the layout of release 1.2; S21 to S25 are sign-off runs on D2 and M1,
 S22 wrote runs/signoff.csv for release 1.2, S24 repeated S23 on
-another machine, and S25 applied the release bars to S24's layout.
+another machine, and S25 applied the release bars to S24's layout. G1 to
+G11 are the runs of release 1.3, a new base layout with clock gates; for
+the clock-tree runs among them the slacks are those of the clock stage
+(both corners, after repair), and for the routed ones the routed repair's
+estimate after it (final.def, both corners). S26 to S30 are sign-off runs of
+power, slack, clocks and electrical on them, S31R the record set on G11,
+which wrote runs/signoff.csv for release 1.3, and S31 the closing run.
 Overflow is that of a global route run on the placed database. DRC is counted after detailed routing only.

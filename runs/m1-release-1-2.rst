@@ -58,9 +58,12 @@ u_ahb_regs.switch_done, u_ahb_regs.irq_enable[3]), and the RTL check
 then passed with the 446 random points of release 1.1. The frozen check
 could not read the start database, which the layout tool writes in a
 newer schema than sign-off reads; it starts from the 1.1 DEF now, and
-passed on D2 in a run of its own. Sign-off also applies a 5% early
-derate, which the stage's check leaves out, so the HWDATA[3] delay line
-met hold by only 0.023 ns there. Three stages of cluster 9 were added to
+passed on D2 in a run of its own. Sign-off read the HWDATA[3] delay
+line's hold as +0.023 ns, where the stage's check read +0.105 ns. (The
+cause given here at release 1.2, an early derate that the check leaves
+out, was wrong: the check applied the derates, and the gap came from the
+layout tool's own extraction and timer; runs/g1-s31-release-1-3.rst,
+section 4.) Three stages of cluster 9 were added to
 it, which moved its check figure from +0.105 to +0.539 ns.
 
 K1. The checked stage stops trial T1 before it writes a layout::
