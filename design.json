@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "ref_hf",
-      "period_ns": 12.207,
-      "target_ns": 12.207
+      "period_ns": 10.172,
+      "target_ns": 10.172
     },
     {
       "port": "ref_lf",

@@ -8,7 +8,7 @@ set constraints_dir [file dirname [info script]]
 # Reference clocks
 # ===========================================================================
 
-create_clock -name ref_hf -period 12.207 [get_ports ref_hf]
+create_clock -name ref_hf -period 10.172 [get_ports ref_hf]
 create_clock -name ref_lf -period 13.020 [get_ports ref_lf]
 
 # ===========================================================================
@@ -77,12 +77,20 @@ source [file join $constraints_dir ahb.sdc]
 # ===========================================================================
 
 # hclk and the core meet only in the cdc handshake, its status and reset
-# synchronizers, and the live select. Each path is bounded below one core
-# period so held data settles before its request is seen.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_hf]
+# synchronizers, and the live select. Held data and requests are bounded
+# below one core period at the fastest grade (10.172 ns, so 10.0 ns), so
+# held data settles before its request is seen.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_hf]
+
+# hresetn reaches the core domain only at the bus reset synchronizer's
+# clears. Its 11.0 ns input budget alone exceeds one core period, and no
+# data is held behind a reset release, which the synchronizer resolves,
+# so it keeps the bound of 12.0 ns. The port is named, so this bound
+# overrides the clock-to-clock one above.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_hf]
 
 # Acknowledge, read data, sticky bits and core reset state into hclk.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks core_hf] -to [get_clocks hclk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_hf] -to [get_clocks hclk]
 
 # Hold is not checked across the hclk and core crossing.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_hf]
@@ -92,10 +100,10 @@ set_false_path -hold -from [get_clocks core_hf] -to [get_clocks hclk]
 
 # The live select and the power-on reset reach the mux synchronizers on
 # both reference branches.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks {ref_hf ref_lf}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks {ref_hf ref_lf}]
 
 # The mux enables return to hclk through sync_2ff for STATUS.SWITCHING.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks {ref_hf ref_lf}] -to [get_clocks hclk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {ref_hf ref_lf}] -to [get_clocks hclk]
 
 # Hold is not checked from hclk into the mux synchronizers.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks {ref_hf ref_lf}]
@@ -104,10 +112,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks {ref_hf ref_lf}]
 set_false_path -hold -from [get_clocks {ref_hf ref_lf}] -to [get_clocks hclk]
 
 # Each mux enable feeds the other source's synchronizer.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ref_hf] -to [get_clocks ref_lf]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ref_hf] -to [get_clocks ref_lf]
 
 # Each mux enable feeds the other source's synchronizer.
-set_max_delay 12.0 -ignore_clock_latency -from [get_clocks ref_lf] -to [get_clocks ref_hf]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ref_lf] -to [get_clocks ref_hf]
 
 # Hold is not checked between the two references.
 set_false_path -hold -from [get_clocks ref_hf] -to [get_clocks ref_lf]
@@ -116,6 +124,8 @@ set_false_path -hold -from [get_clocks ref_hf] -to [get_clocks ref_lf]
 set_false_path -hold -from [get_clocks ref_lf] -to [get_clocks ref_hf]
 
 # rst_n asserts asynchronously and is released through reset synchronizers.
+# Like the hresetn release it holds no data behind it, and the synchronizers
+# resolve its release, so it keeps the bound of 12.0 ns.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
 
 # rst_n has no launch clock, so there is no hold to check.
