@@ -66,6 +66,10 @@ module beam_out (
 
   assign read_next = read_ptr + 5'd1;
 
+  logic [5:0] fill_pushed;
+
+  assign fill_pushed = fill + 6'(push);
+
   always_ff @(posedge clk) begin
     if (push) begin
       entry[write_ptr] <= {word_index, word_data};
@@ -84,7 +88,9 @@ module beam_out (
       if (pop) begin
         read_ptr <= read_next;
       end
-      fill <= fill + 6'(push) - 6'(pop);
+      // beam_ready arrives late from its port, so it selects between
+      // the two counts instead of entering the sum
+      fill <= pop ? fill_pushed - 6'd1 : fill_pushed;
     end
   end
 

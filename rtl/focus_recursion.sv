@@ -227,6 +227,59 @@ module focus_recursion (
 
   assign rotate = step_rotate | sweep_active;
 
+  // The update point's selects are registered a cycle ahead from the next
+  // state of the sweep, the pass code and the code steps, so that no
+  // select reaches the state adders through the sweep logic and its
+  // broadcast. Each field group has its own copy, and each copy drives at
+  // most 32 bits. tail_*_advance is !sweep_active && pass_step ==
+  // STEP_ADVANCE, tail_*_seed is !sweep_active && pass_step == STEP_SEED,
+  // in every cycle (assertions below).
+  localparam int D_GROUP = 0;  // ring_d and ring_d1
+  localparam int P_GROUP = 1;  // ring_p and ring_p1
+  localparam int W_GROUP = 2;  // ring_d2, ring_p2, ring_weight, ring_active
+
+  logic       sweep_active_next;
+  logic       pass_code_next;
+  logic [1:0] code_step_next [2];
+  logic [1:0] pass_step_next;
+  logic       advance_next;
+  logic       seed_next;
+  logic [1:0] tail_advance;  // one copy each for D_GROUP and P_GROUP
+  logic [2:0] tail_seed;     // one copy each for D_GROUP, P_GROUP, W_GROUP
+
+  always_comb begin
+    sweep_active_next = sweep_active;
+    if (sweep_start) begin
+      sweep_active_next = 1'b1;
+    end else if (sweep_active && sweep_count == 5'd31) begin
+      sweep_active_next = 1'b0;
+    end
+
+    pass_code_next = pass_code;
+    if (period_start) begin
+      pass_code_next = 1'b0;
+    end else if (step_rotate && pass_element == 4'd15 && !pass_code) begin
+      pass_code_next = 1'b1;
+    end
+
+    for (int c = 0; c < 2; c++) begin
+      code_step_next[c] = period_start ? next_step[c] : code_step[c];
+    end
+    pass_step_next = code_step_next[pass_code_next];
+    advance_next   = !sweep_active_next && pass_step_next == STEP_ADVANCE;
+    seed_next      = !sweep_active_next && pass_step_next == STEP_SEED;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_advance <= '0;
+      tail_seed    <= '0;
+    end else begin
+      tail_advance <= {2{advance_next}};
+      tail_seed    <= {3{seed_next}};
+    end
+  end
+
   // Update point
   logic [31:0] tail_d;
   logic [23:0] tail_d1;
@@ -247,18 +300,24 @@ module focus_recursion (
     tail_weight = ring_weight[0];
     tail_active = ring_active[0];
 
-    if (!sweep_active && pass_step == STEP_ADVANCE) begin
+    if (tail_advance[D_GROUP]) begin
       tail_d  = ring_d[0] + {{8{ring_d1[0][23]}}, ring_d1[0]};
       tail_d1 = ring_d1[0] + {{8{ring_d2[0][15]}}, ring_d2[0]};
+    end
+    if (tail_advance[P_GROUP]) begin
       tail_p  = ring_p[0] + {{8{ring_p1[0][23]}}, ring_p1[0]};
       tail_p1 = ring_p1[0] + {{8{ring_p2[0][15]}}, ring_p2[0]};
     end
 
-    if (!sweep_active && pass_step == STEP_SEED) begin
-      tail_d      = {seed_word[0][15:0], 16'd0};
-      tail_p      = {seed_word[0][31:16], 16'd0};
-      tail_d1     = {seed_word[1][15:0], 8'd0};
-      tail_p1     = {seed_word[1][31:16], 8'd0};
+    if (tail_seed[D_GROUP]) begin
+      tail_d  = {seed_word[0][15:0], 16'd0};
+      tail_d1 = {seed_word[1][15:0], 8'd0};
+    end
+    if (tail_seed[P_GROUP]) begin
+      tail_p  = {seed_word[0][31:16], 16'd0};
+      tail_p1 = {seed_word[1][31:16], 8'd0};
+    end
+    if (tail_seed[W_GROUP]) begin
       tail_d2     = seed_word[2][15:0];
       tail_p2     = seed_word[2][31:16];
       tail_weight = seeds_rdata[9:0];
@@ -324,5 +383,17 @@ module focus_recursion (
 
   assert property (@(posedge clk) sweep_start |-> !step_active && !sweep_active)
     else $error("sweep_start before the step pass has ended");
+
+  for (genvar g = 0; g < 2; g++) begin : g_advance_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     tail_advance[g] == (!sweep_active && pass_step == STEP_ADVANCE))
+      else $error("registered advance select %0d differs from the sweep and pass state", g);
+  end
+
+  for (genvar g = 0; g < 3; g++) begin : g_seed_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     tail_seed[g] == (!sweep_active && pass_step == STEP_SEED))
+      else $error("registered seed select %0d differs from the sweep and pass state", g);
+  end
 
 endmodule

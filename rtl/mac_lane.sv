@@ -84,18 +84,23 @@ module mac_lane (
   // Complex sum
   // ==========================================================================
 
+  // The clear reaches 30 adder operands on each side: the I and Q
+  // accumulators each have their own copy of it.
   logic               sum_valid;
-  logic               sum_clear;
+  logic               sum_clear_i;
+  logic               sum_clear_q;
   logic signed [22:0] sum_i;
   logic signed [22:0] sum_q;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid <= 1'b0;
-      sum_clear <= 1'b0;
+      sum_valid   <= 1'b0;
+      sum_clear_i <= 1'b0;
+      sum_clear_q <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
-      sum_clear <= product_clear;
+      sum_valid   <= product_valid;
+      sum_clear_i <= product_clear;
+      sum_clear_q <= product_clear;
     end
   end
 
@@ -118,8 +123,8 @@ module mac_lane (
 
   always_ff @(posedge gated_clk) begin
     if (sum_valid) begin
-      acc_i <= sum_clear ? addend_i : acc_i + addend_i;
-      acc_q <= sum_clear ? addend_q : acc_q + addend_q;
+      acc_i <= sum_clear_i ? addend_i : acc_i + addend_i;
+      acc_q <= sum_clear_q ? addend_q : acc_q + addend_q;
     end
   end
 
