@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------------------
-# rtl_mutants.sh  Hand-written RTL mutants against the bench in poppy
+# rtl_mutants.sh  Hand-written RTL mutants against the benches in poppy
 # ---------------------------------------------------------------------------
 set -euo pipefail
 
@@ -31,7 +31,8 @@ fi
 
 # Each mutant gets its own copy of rtl/ with the one edit applied, and a
 # file list that names it. The manifest holds a line a mutant: name, kind,
-# runs and any fault of the entry, tab-separated.
+# file list, bench top, runs and any fault of the entry, tab-separated. The
+# system bench reads files.f, and a unit bench the copy of its own list.
 rm -rf "$work"
 mkdir -p "$work"
 manifest=$work/manifest.tsv
@@ -54,7 +55,7 @@ for plusargs in bench["plusargs"]:
 
 # Entries
 entries = []
-keys = ("mutant", "file", "search", "replace", "runs", "equivalent")
+keys = ("mutant", "file", "search", "replace", "bench", "top", "runs", "equivalent")
 for number, line in enumerate(open(list_file), 1):
     line = line.rstrip("\n")
     if not line.strip() or line.lstrip().startswith("#"):
@@ -77,7 +78,41 @@ for number, line in enumerate(open(list_file), 1):
         entry[key] = value
 
 
-def copy_rtl(folder):
+# Unit benches, by the path of their file list. Comment lines are left
+# out, options pass through, and every other line names a file.
+unit_benches = {}
+
+
+def read_unit_bench(path):
+    if path in unit_benches:
+        return unit_benches[path]
+    unit = {"id": re.sub(r"\.f$", "", os.path.basename(path)), "lines": [], "faults": []}
+    unit_benches[path] = unit
+    if not path.endswith(".f"):
+        unit["faults"].append(f"bench {path} is not a file list (.f)")
+    elif not os.path.isfile(path):
+        unit["faults"].append(f"no bench file list at {path}")
+    else:
+        for line in open(path):
+            line = line.strip()
+            if not line or line.startswith("//") or line.startswith("#"):
+                continue
+            if not line.startswith(("-", "+")) and not os.path.isfile(line):
+                unit["faults"].append(f"{path} names {line}, which is missing")
+            unit["lines"].append(line)
+    for other, known in unit_benches.items():
+        if other != path and known["id"] == unit["id"]:
+            unit["faults"].append(f"bench {path} has the same name as {other}")
+    return unit
+
+
+def write_unit_list(folder, unit):
+    with open(os.path.join(folder, unit["id"] + ".f"), "w") as files:
+        for line in unit["lines"]:
+            files.write((os.path.join(folder, line) if line.startswith("rtl/") else line) + "\n")
+
+
+def copy_rtl(folder, unit=None):
     os.makedirs(folder)
     shutil.copytree("rtl", os.path.join(folder, "rtl"))
     with open(os.path.join(folder, "files.f"), "w") as files:
@@ -86,9 +121,12 @@ def copy_rtl(folder):
             files.write((os.path.join(folder, name) if name.startswith("rtl/") else name) + "\n")
         for name in sorted(glob.glob("tb/models/*.v")) + bench["files"]:
             files.write(name + "\n")
+    if unit:
+        write_unit_list(folder, unit)
 
 
-copy_rtl(os.path.join(work, "original"))
+original = os.path.join(work, "original")
+copy_rtl(original)
 
 names = set()
 for entry in entries:
@@ -109,12 +147,28 @@ for entry in entries:
     tests = entry.get("runs", "").split()
     if "runs" in entry and not tests:
         faults.append("no runs named")
-    for test in tests:
-        if test not in runs:
-            faults.append(f"no bench run {test} in {design_file}")
     target = entry.get("file", "")
     if "file" in entry and target not in design["files"]:
         faults.append(f"{target} is not an RTL file of {design_file}")
+
+    # A unit bench takes its runs as plusargs, the system bench by test name
+    unit = None
+    if "bench" in entry:
+        unit = read_unit_bench(entry["bench"])
+        faults.extend(unit["faults"])
+        if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", entry.get("top", "")):
+            faults.append("a unit bench needs its top module as one word")
+        if "file" in entry and not unit["faults"] and target not in unit["lines"]:
+            faults.append(f"{target} is not a source of {entry['bench']}")
+        for test in tests:
+            if not re.fullmatch(r"\+\S+", test):
+                faults.append(f"run {test} of a unit bench is not a plusarg")
+    elif "top" in entry:
+        faults.append("top without bench")
+    else:
+        for test in tests:
+            if test not in runs:
+                faults.append(f"no bench run {test} in {design_file}")
 
     # The edit must change the file, at exactly one place
     if not faults:
@@ -124,7 +178,7 @@ for entry in entries:
             faults.append("empty search text")
         else:
             folder = os.path.join(work, "mutants", name)
-            copy_rtl(folder)
+            copy_rtl(folder, unit)
             path = os.path.join(folder, target)
             text = open(path).read()
             count = text.count(entry["search"])
@@ -135,38 +189,58 @@ for entry in entries:
                     mutant.write(text.replace(entry["search"], entry["replace"]))
 
     kind = "equivalent" if "equivalent" in entry else "kill"
-    plusargs = ";".join(runs.get(test, test) for test in tests)
-    print("\t".join([name, kind, plusargs, "; ".join(faults)]))
+    if unit is None:
+        files, top = "files.f", bench["top"]
+        plusargs = ";".join(runs.get(test, test) for test in tests)
+    elif unit["faults"] or not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", entry.get("top", "")):
+        files, top, plusargs = "", "", ""
+    else:
+        if not os.path.exists(os.path.join(original, unit["id"] + ".f")):
+            write_unit_list(original, unit)
+        files, top = unit["id"] + ".f", entry.get("top", "")
+        plusargs = ";".join(tests)
+    # read splits at runs of tabs, so an empty field is written as "-"
+    print("\t".join([name, kind, files or "-", top or "-", plusargs or "-", "; ".join(faults)]))
 PY
 
 # ===========================================================================
 # Runs
 # ===========================================================================
 
-top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
 timescale=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["timescale"])' "$design")
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
-# One bench run: pass, killed or error, then a tab and the message
+# One bench run: pass, killed or error, then a tab and the message. A unit
+# bench has a log and cache of its own name, and no clock period.
 run() {
-  local folder=$1 plusargs=$2
-  local name log status last
+  local folder=$1 files=$2 top=$3 plusargs=$4
+  local name log cache status last
+  local extra=(+period_ns="$period")
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log=$folder/$name.log
+  cache=$folder/cache
+  if [ "$files" != files.f ]; then
+    log=$folder/${files%.f},$name.log
+    cache=$folder/cache_${files%.f}
+    extra=()
+  fi
   status=0
   # shellcheck disable=SC2086
-  timeout "$limit_seconds" poppy sim -f "$folder/files.f" --top "$top" --timescale "$timescale" --threads 4 \
-    --cache "$folder/cache" $plusargs +period_ns="$period" < /dev/null > "$log" 2>&1 || status=$?
+  timeout "$limit_seconds" poppy sim -f "$folder/$files" --top "$top" --timescale "$timescale" --threads 4 \
+    --cache "$cache" $plusargs "${extra[@]}" < /dev/null > "$log" 2>&1 || status=$?
   last=$(grep -v '^poppy:' "$log" | tail -n 1 || true)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
     printf 'pass\t\n'
   elif [ "$last" = "BENCH FAIL" ]; then
     printf 'killed\t%s\n' "$(grep -m 1 '^ERROR' "$log" || echo "no ERROR line")"
+  elif [ "$status" -eq 1 ] && [ "$last" = "BENCH PASS" ] && grep -q '^ERROR: .*/rtl/[a-z0-9_]*\.sv:[0-9]*: ' "$log"; then
+    # An assertion of the RTL failed although the bench's own checks passed
+    printf 'killed\t%s\n' "assertion $(grep -m 1 '^ERROR: .*/rtl/' "$log" | sed 's#^ERROR: .*/rtl/#rtl/#')"
   elif [ "$status" -eq 124 ]; then
     printf 'error\tno verdict after %d s, log in %s\n' "$limit_seconds" "$log"
   else
     printf 'error\tpoppy exit %d without a verdict: %s\n' "$status" \
-      "$(grep -m 1 -E 'error|ERROR' "$log" || echo "$last")"
+      "$(grep -m 1 -E '^ERROR|error:' "$log" || echo "$last")"
   fi
 }
 
@@ -177,15 +251,23 @@ fault() {
 }
 
 # The named runs must pass on the RTL as it is, or no kill means anything
-mapfile -t baseline < <(cut -f3 "$manifest" | tr ';' '\n' | grep '^+' | sort -u)
+mapfile -t baseline < <(awk -F'\t' '$3 != "-" {
+                           n = split($5, one, ";")
+                           for (i = 1; i <= n; i++) if (one[i] ~ /^\+/) print $3 "\t" $4 "\t" one[i]
+                         }' "$manifest" | sort -u)
 if [ "${#baseline[@]}" -eq 0 ]; then
   echo "MUTANTS FAIL: no mutant in $list names a bench run"
   exit 1
 fi
-for plusargs in "${baseline[@]}"; do
-  IFS=$'\t' read -r verdict message < <(run "$work/original" "$plusargs")
+for line in "${baseline[@]}"; do
+  IFS=$'\t' read -r files top plusargs <<< "$line"
+  IFS=$'\t' read -r verdict message < <(run "$work/original" "$files" "$top" "$plusargs")
   if [ "$verdict" != pass ]; then
-    fault "the unchanged RTL fails $plusargs: ${message:-$verdict}"
+    if [ "$files" = files.f ]; then
+      fault "the unchanged RTL fails $plusargs: ${message:-$verdict}"
+    else
+      fault "the unchanged RTL fails ${files%.f} $plusargs: ${message:-$verdict}"
+    fi
   fi
 done
 if [ "$faults" -ne 0 ]; then
@@ -196,7 +278,7 @@ killed=0
 equivalent=0
 results=$work/results.txt
 : > "$results"
-while IFS=$'\t' read -r name kind plusargs problem; do
+while IFS=$'\t' read -r name kind files top plusargs problem; do
   if [ -n "$problem" ]; then
     fault "$name: cannot run, $problem"
     continue
@@ -206,9 +288,13 @@ while IFS=$'\t' read -r name kind plusargs problem; do
   tests=
   IFS=';' read -r -a mutant_runs <<< "$plusargs"
   for one in "${mutant_runs[@]}"; do
-    test=$(echo "$one" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+    if [ "$files" = files.f ]; then
+      test=$(echo "$one" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+    else
+      test="${files%.f} $one"
+    fi
     tests="${tests:+$tests, }$test"
-    IFS=$'\t' read -r verdict message < <(run "$work/mutants/$name" "$one")
+    IFS=$'\t' read -r verdict message < <(run "$work/mutants/$name" "$files" "$top" "$one")
     echo "$name $test $verdict $message" >> "$results"
     case "$verdict" in
       killed)

@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 set -euo pipefail
 
-usage="usage: tools/switch_test.sh [NETLIST [SEED [unit|zero|sdf_slow|sdf_fast [LAYOUT.odb|none [SDF]]]]]"
+usage="usage: [SWITCH_GRADE=hf82|hf98] tools/switch_test.sh [NETLIST [SEED [unit|zero|sdf_slow|sdf_fast [LAYOUT.odb|none [SDF]]]]]"
 netlist=${1:-build/flow/synth/umpqua_rlp.v}
 seed=${2:-1}
 delays=${3:-unit}
@@ -20,6 +20,25 @@ if ! [[ "$seed" =~ ^[0-9]+$ ]]; then
   echo "$usage" >&2
   exit 2
 fi
+
+# ref_hf grade
+grade=${SWITCH_GRADE:-hf82}
+case "$grade" in
+  hf82)
+    hf_period=12.207
+    limit_fs=6103500
+    ;;
+  hf98)
+    hf_period=10.172
+    limit_fs=5086000
+    ;;
+  *)
+    echo "$usage" >&2
+    echo "SWITCH FAIL: unknown grade $grade, hf82 or hf98" >&2
+    exit 2
+    ;;
+esac
+limit=$(awk -v fs="$limit_fs" 'BEGIN { printf "%.4f", fs / 1e6 }')
 
 # Cell models
 # The kit puts UNIT_DELAY on its flops and latches only, so gates have no
@@ -71,10 +90,53 @@ done
 # The netlist is copied first, because synthesis or layout may rewrite it
 # during the run.
 name=$(basename "$(dirname "$netlist")")_$(basename "$netlist" .v)
-work=$work_root/${name}_seed${seed}_${delays}
+grade_suffix=
+[ "$grade" = hf82 ] || grade_suffix=_$grade
+work=$work_root/${name}_seed${seed}_${delays}${grade_suffix}
+cache=$work_root/cache${grade_suffix}
 library=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$work"
 cp "$netlist" "$work/netlist.v"
+
+# ===========================================================================
+# Bench of the grade
+# ===========================================================================
+
+# A faster grade runs a copy of the locked bench with its own HF_PERIOD and
+# LIMIT_FS. The copy is made again on every run and must differ from the
+# locked file in those two values only, so that the two grades never drift.
+locked=tb/switch_tb.sv
+bench=$locked
+if [ "$grade" != hf82 ]; then
+  if [ ! -f "$locked" ]; then
+    echo "SWITCH FAIL: no file at $locked" >&2
+    exit 1
+  fi
+  bench=$work/switch_tb.sv
+  period_pattern='^ *localparam real HF_PERIOD *= *12\.207;$'
+  limit_pattern='^ *localparam int LIMIT_FS *= *6103500;$'
+  for pattern in "$period_pattern" "$limit_pattern"; do
+    count=$(grep -cE "$pattern" "$locked" || true)
+    if [ "$count" -ne 1 ]; then
+      echo "SWITCH FAIL: $locked has $count lines like '$pattern', exactly 1 needed" >&2
+      exit 1
+    fi
+  done
+  period_line=$(grep -E "$period_pattern" "$locked")
+  limit_line=$(grep -E "$limit_pattern" "$locked")
+  sed -E -e "/$period_pattern/s/12\.207;\$/$hf_period;/" \
+         -e "/$limit_pattern/s/6103500;\$/$limit_fs;/" "$locked" > "$bench"
+
+  # Exactly the two lines may differ
+  expected=$(printf '%s\n' "< $period_line" "> ${period_line%12.207;}$hf_period;" \
+                            "< $limit_line" "> ${limit_line%6103500;}$limit_fs;" | sort)
+  changes=$(diff "$locked" "$bench" | grep -E '^[<>]' | sort || true)
+  if [ "$changes" != "$expected" ]; then
+    diff "$locked" "$bench" | head -20 >&2 || true
+    echo "SWITCH FAIL: $bench differs from $locked in other ways than HF_PERIOD $hf_period and LIMIT_FS $limit_fs" >&2
+    exit 1
+  fi
+fi
 
 # ===========================================================================
 # Measuring points
@@ -119,7 +181,7 @@ fi
   ls tb/models/*.v
   echo "+incdir+$work"
   echo "$work/netlist.v"
-  echo "tb/switch_tb.sv"
+  echo "$bench"
 } > "$work/files.f"
 
 if [[ "$delays" == sdf_* ]]; then
@@ -134,12 +196,14 @@ log=$work/switch.log
 echo "netlist $netlist"
 echo "sha256  $(sha256sum "$work/netlist.v" | cut -d' ' -f1)"
 echo "layout  $layout"
+echo "grade   $grade, ref_hf $hf_period ns, limit $limit ns"
+echo "bench   $bench"
 [[ "$delays" != sdf_* ]] || echo "sdf     $sdf"
 [ "$layout" = none ] || sed 's/^/sinks   /' "$work/sinks.txt"
 status=0
 start=$(date +%s.%N)
 poppy sim -f "$work/files.f" --top switch_tb --timescale 1ns/1ps "${timing[@]}" \
-  --seed "$seed" --threads 4 --build-threads 4 --cache "$work_root/cache" \
+  --seed "$seed" --threads 4 --build-threads 4 --cache "$cache" \
   "+seed=$seed" "+cells=$cells" > "$log" 2>&1 || status=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
@@ -176,8 +240,6 @@ printf 'run time %.1f s, poppy exit %d, log in %s\n' "$seconds" "$status" "$log"
 
 # The figures are checked again here, so that a run that stopped early or
 # printed nothing cannot pass.
-limit=6.1035
-
 field() {
   awk -v key="$1" 'index($0, "SWITCH " key " ") == 1 { sub("SWITCH " key " *", ""); print $1; found = 1 }
                    END { if (!found) print "none" }' "$log"
@@ -202,6 +264,23 @@ short() {
 reasons=()
 [ "$status" -eq 0 ] || reasons+=("poppy exit $status")
 [ "$(grep -c '^SWITCH PASS$' "$log")" -eq 1 ] || reasons+=("the bench did not pass")
+
+# Grade as run
+bench_limit=$(field limit)
+[ "$bench_limit" = "$limit" ] || reasons+=("the bench ran with a limit of $bench_limit ns, grade $grade needs $limit ns")
+source_times=$(awk 'index($0, "SWITCH source ref_hf ") == 1 {
+                      line = ""
+                      for (i = 4; i <= NF; i++) if ($i ~ /^[0-9]+\.[0-9]+,?$/) line = line " " $i
+                      sub(/^ /, "", line); gsub(/,/, "", line); print line; found = 1
+                    }
+                    END { if (!found) print "none" }' "$log")
+if ! awk -v half="$limit" -v jitter=0.01 -v times="$source_times" 'BEGIN {
+       if (split(times, value, " ") != 4) exit 1
+       for (i = 1; i <= 4; i++)
+         if (value[i] + 0 < half - 0.0001 || value[i] + 0 > half * (1 + jitter) + 0.0001) exit 1
+     }'; then
+  reasons+=("ref_hf high and low times ($source_times) do not fit half of $hf_period ns")
+fi
 to_lf=$(field "switches HF to LF")
 to_hf=$(field "switches LF to HF")
 at_least "$to_lf" 20 && at_least "$to_hf" 20 || reasons+=("$to_lf switches to LF and $to_hf to HF, 20 each way needed")

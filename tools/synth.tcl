@@ -57,6 +57,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # the core by 1 ns.
 set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -except {g_lane*}
 
+# Aim at 90% of the period. At 10.172 ns the estimate met the clock with
+# nothing to spare, and layout leaves some paths worse than it estimates.
+set_layout_estimate -figures {aim 0.9}
+
 # ===========================================================================
 # Build and reports
 # ===========================================================================
