@@ -113,11 +113,12 @@ proc add_clock_cell {master name x y input_net} {
 }
 
 # Stage 1 sits at the root and drives the run south to the band centre.
-# Stage 2 is a pair there, each cell driving the run to a quarter point.
-# The four inner segments, which hold most registers, take their taps
-# from these runs through a buffer, which keeps the root's polarity. The
-# outer segments are reached by a stage-3 inverter at each quarter point
-# and a stage-4 pair at each eighth point, as in an H-tree.
+# Stage 2 is two pairs there. One cell each way drives the run to a
+# quarter point, from which the four inner segments, which hold most
+# registers, take their taps through a buffer that keeps the root's
+# polarity. The other drives the run to a stage-3 inverter at the quarter
+# point, which reaches the outer segments through a stage-4 pair at each
+# eighth point, as in an H-tree.
 set tap_buffer  [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set centre_x    [expr {$core_llx + $core_width / 2.0}]
 set segment     [expr {$core_width / 8.0}]
@@ -140,8 +141,13 @@ foreach side {-1 1} index {0 1} {
     lappend trunk_nets $tap
   }
 
+  # The run to the outer segments has its own stage-2 cell, so that the
+  # inner taps' load does not slow the edge at the quarter point
+  set outer_run [add_clock_cell $trunk_master core_trunk_2_[expr {$index + 2}] \
+                  [expr {$centre_x + $side * 2.0 * $trunk_width}] $band_y $net]
+  lappend trunk_nets $outer_run
   set outer [add_clock_cell $trunk_master core_trunk_3_$index \
-              [expr {$centre_x + $side * 2.0 * $segment}] $band_y $run]
+              [expr {$centre_x + $side * 2.0 * $segment}] $band_y $outer_run]
   lappend trunk_nets $outer
   set eighth [expr {$centre_x + $side * 3.0 * $segment}]
   foreach pair_side {-1 1} {
@@ -184,8 +190,12 @@ proc split_groups {items size span} {
 # Synthesis groups the bits of an enable with no regard to place, so a
 # gate may reach registers across the strip (2.6 ns of slew on one). Each
 # gate is copied until every copy drives one compact group, and stands at
-# its group's centre.
-set gate_group_size 16
+# its group's centre. The lanes' own gates are copied the same way, so
+# that every gate of the core takes the place of a leaf buffer and the
+# gated and free branches balance by construction. A gate of 16 registers
+# took about 0.5 ns at ss, the slowest leaf of the tree (run H6), so a
+# copy drives at most 12.
+set gate_group_size 12
 set gate_group_span 80.0
 set gate_copies 0
 
@@ -235,16 +245,25 @@ proc spread_gate {inst groups} {
   }
 }
 
+# Gates of the core: those of synthesis and the lanes' gates; spares and
+# the gates of single SRAMs are left alone
+proc core_gate {inst} {
+  set name [$inst getName]
+  return [expr {[string match clockgate* $name]
+                || [regexp {^g_lane\\?\[[0-9]+\\?\]\.u_lane\.u_gate\.u_cell$} $name]}]
+}
+
+set lane_gates 0
 foreach inst [$block getInsts] {
-  if {[string match clockgate* [$inst getName]]} {
+  if {[core_gate $inst]} {
+    incr lane_gates [string match g_lane* [$inst getName]]
     spread_gate $inst [split_groups [gate_loads $inst] $gate_group_size $gate_group_span]
   }
 }
+if {$lane_gates == 0} {
+  error "no lane clock gate found to copy"
+}
 
-# A clock gate with a tree of registers behind it (a lane) gets its own
-# copy of the tap cell, on the same input, so that it is the first level
-# under the tap. Under the local tree it would sit two levels down, and
-# every other branch of that tap would be padded to match.
 set segment [expr {$core_width / [llength $tap_nets]}]
 set sinks {}
 foreach iterm [$root_net getITerms] {
@@ -253,44 +272,28 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Gates of whole units (the lanes) get a branch of their own, fed ahead of
-# the tap. The small gates of synthesis sit on the taps' local trees one
-# level above the flops, where the gate stands in for a leaf buffer.
-set gate_branch_loads 64
-set gate_nets    [dict create]
 set branch_sinks [dict create]
 foreach iterm $sinks {
   set inst [$iterm getInst]
   set tap  [expr {int(floor(([um [[$inst getBBox] xCenter]] - $core_llx) / $segment))}]
   set tap  [expr {min(max($tap, 0), [llength $tap_nets] - 1)}]
   set target [lindex $tap_nets $tap]
-
-  set gclk [$inst findITerm GCLK]
-  if {$gclk ne "NULL" && [$gclk getNet] ne "NULL" && [llength [[$gclk getNet] getITerms]] > $gate_branch_loads} {
-    if {![dict exists $gate_nets $tap]} {
-      set tap_cell [[$target getFirstOutput] getInst]
-      set tap_box  [$tap_cell getBBox]
-      dict set gate_nets $tap [add_clock_cell [$tap_cell getMaster] core_gate_$tap \
-        [um [$tap_box xCenter]] $band_y [[$tap_cell findITerm A] getNet]]
-      lappend trunk_nets [dict get $gate_nets $tap]
-    }
-    set target [dict get $gate_nets $tap]
-  }
-
   $iterm disconnect
   $iterm connect $target
   dict incr branch_sinks [$target getName]
 }
 
-# An inner segment with more sinks than two local levels serve well gets
-# further tap buffers on its run, and its sinks are split between them by
-# area. A buffer's input adds little load to the run.
-set tap_sinks_max 400
+# Every local tree is built two levels deep under its tap (a mid buffer,
+# then a leaf buffer or a clock gate), so that branches balance by
+# construction: a segment with more sinks than that serves gets further tap
+# cells on its run, of the tap's own kind, and its sinks are split between
+# them by area. A mid buffer takes up to 16 leaves or gates and a tap up
+# to 12 mid buffers, so 120 sinks a tap keep two levels with room for
+# groups that their span splits. A tap's input adds little load to the
+# run.
+set tap_sinks_max 120
 foreach net $tap_nets {
   set tap_cell [[$net getFirstOutput] getInst]
-  if {[$tap_cell getMaster] ne $tap_buffer} {
-    continue
-  }
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -310,7 +313,7 @@ foreach net $tap_nets {
       set x [expr {$x + [lindex $item 0]}]
     }
     set name [$tap_cell getName]_[llength $trunk_nets]
-    set split_net [add_clock_cell $tap_buffer $name [expr {$x / [llength $group]}] $band_y \
+    set split_net [add_clock_cell [$tap_cell getMaster] $name [expr {$x / [llength $group]}] $band_y \
       [[$tap_cell findITerm A] getNet]]
     foreach item $group {
       set iterm [lindex $item 2]
@@ -323,7 +326,7 @@ foreach net $tap_nets {
     lappend tap_nets   $split_net
   }
 }
-set branch_nets [concat $tap_nets [dict values $gate_nets]]
+set branch_nets $tap_nets
 
 foreach net $trunk_nets {
   lappend trunk_insts [[$net getFirstOutput] getInst]
@@ -360,16 +363,6 @@ foreach name $trunk_names {
 # Local trees
 # ===========================================================================
 
-set gated_nets {}
-foreach net [dict values $gate_nets] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend gated_nets [[[$iterm getInst] findITerm GCLK] getNet]
-    }
-  }
-}
-set gated_nets [lmap net $gated_nets {$net getName}]
-
 # hclk and the two reference branches, which clock only the mux enables
 set other_nets {}
 foreach cell {u_clock_root.u_bus_test_mux.u_nand_out
@@ -390,14 +383,9 @@ set other_nets [lmap net $other_nets {$net getName}]
 # leaves up, the items per buffer and the largest span of a group (um,
 # width plus height), then the most buffers that the tap or gate drives.
 set tap_options {
-  {{32 150.0} {10 300.0} {8 800.0} {8 100000.0}}  6
-  {{32 150.0} {10 300.0} {8 800.0} {8 100000.0}}  12
-  {{40 180.0} {14 500.0} {8 100000.0}}            10
-}
-set gate_options {
-  {{32 150.0} {10 300.0} {8 100000.0}}  4
-  {{32 150.0} {10 300.0} {8 100000.0}}  8
-  {{40 180.0} {14 500.0} {8 100000.0}}  12
+  {{32 150.0} {16 300.0} {8 800.0} {8 100000.0}}  6
+  {{32 150.0} {16 300.0} {8 800.0} {8 100000.0}}  12
+  {{40 180.0} {16 500.0} {8 100000.0}}            12
 }
 set leaf_cells  {16 sky130_fd_sc_hd__clkbuf_8 32 sky130_fd_sc_hd__clkbuf_16}
 set mid_cell    sky130_fd_sc_hd__clkbuf_16
@@ -528,26 +516,12 @@ proc branch_arrival {net} {
   return $latest
 }
 
-# Gated trees first, since their gates' arrival counts in the tap trees
 set local_cells  {}
 set local_levels [dict create]
 set local_choice [dict create]
-set branch_names [dict create]
-foreach net [dict values $gate_nets] {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      dict set branch_names [[[$iterm getInst] findITerm GCLK] getNet] [$net getName]
-    }
-  }
-}
-foreach net [concat [lmap name $gated_nets {$block findNet $name}] $tap_nets [dict values $gate_nets]] {
+foreach net $tap_nets {
   set options $tap_options
   set prefix  [$net getName]
-  set branch  $net
-  if {[dict exists $branch_names $net]} {
-    set options $gate_options
-    set prefix  [string map {. _ [ _ ] _ $ _ \\ _} [$net getName]]
-  }
   set best ""
   set index 0
   foreach {levels limit} $options {
@@ -606,6 +580,7 @@ foreach net $branch_nets {
   dict set before [$net getName] [branch_arrival $net]
 }
 set latency_target [tcl::mathfunc::max {*}[dict values $before]]
+puts "Latency target [format %.3f $latency_target] ns, set by [lindex [lsort -real -stride 2 -index 1 $before] end-1]"
 
 # A tap drives a wide net, so the delay cells go in front of its cell,
 # where they drive one input
@@ -661,7 +636,7 @@ foreach net $branch_nets {
 set gate_slew_limit 0.25
 set heavy_gates 0
 foreach inst [$block getInsts] {
-  if {![string match clockgate* [$inst getName]]} {
+  if {![core_gate $inst]} {
     continue
   }
   set pin  [get_pins [$inst getName]/GCLK]
@@ -849,11 +824,6 @@ foreach net $branch_nets {
   set name [$net getName]
   puts $report [format "%-20s %7d %7d %7d %12.3f %12.3f" $name [expr {[dict exists $branch_sinks $name] ? [dict get $branch_sinks $name] : 0}] \
     [dict get $local_levels $name] [dict get $local_choice $name] [dict get $before $name] [dict get $after $name]]
-}
-puts $report ""
-puts $report [format "%-40s %7s %7s" "gated net" levels option]
-foreach name $gated_nets {
-  puts $report [format "%-40s %7d %7d" $name [dict get $local_levels $name] [dict get $local_choice $name]]
 }
 report_line $report "local tree cells" [llength $local_cells]
 report_line $report "clock gate copies" $gate_copies

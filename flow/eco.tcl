@@ -55,6 +55,11 @@ unset_case_analysis $test_ports
 # 0.79 ns of slew. A further 10% of margin covers such detours.
 repair_design -slew_margin [expr {$eco_slew_margin + 10}] -max_wire_length $max_wire
 set_case_analysis 1 $test_ports
+
+# Setup is sized on the extracted wires before hold, since the hold pads
+# of the strip's inputs leave their setup paths with little to spare at
+# the 98.304 MHz grade
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # The repair leaves clock nets alone, and in shift the scan clock's

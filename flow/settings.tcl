@@ -24,6 +24,7 @@ set shift_hold_margin 0.15
 # roots in shift read 0.24 ns less hold slack at the fast corner once
 # extracted than the placement estimate gave (run C10).
 set eco_hold_margin   0.05
+set eco_setup_margin  0.05
 set eco_slew_margin   20
 
 # Register slew of a clock leaf at the slow corner above which the repair
