@@ -162,7 +162,7 @@ SDF_DIR        ?= $(SDF_LAYOUT)/sdf
 SWITCH_SDF      = $(if $(filter sdf_%,$(SWITCH_DELAYS)),$(SDF_DIR)/$(SWITCH_DELAYS:sdf_%=%).sdf)
 switch_run      = SWITCH_WORK=$(SWITCH_WORK) tools/switch_test.sh $(1) $(SWITCH_SEED) $(2) $(SWITCH_LAYOUT) $(3)
 
-.PHONY: switch-test switch-test-timed switch-mutant sdf
+.PHONY: switch-test switch-test-timed switch-test-timed-98 switch-mutant sdf
 
 $(SDF_DIR)/%.sdf: $(SDF_LAYOUT)/final.odb $(SDF_LAYOUT)/spef/%.spef flow/sdf.tcl flow/settings.tcl
 	mkdir -p $(SDF_DIR)
@@ -179,6 +179,15 @@ switch-test-timed: $(SWITCH_NETLIST) $(filter-out none,$(SWITCH_LAYOUT)) $(SDF_D
 	status=0; \
 	for corner in slow fast; do \
 	  $(call switch_run,$(SWITCH_NETLIST),sdf_$$corner,$(SDF_DIR)/$$corner.sdf) || status=1; \
+	done; \
+	exit $$status
+
+# The same switches with ref_hf at 10.172 ns, against a half period of
+# 5.086 ns, on a copy of the locked bench
+switch-test-timed-98: $(SWITCH_NETLIST) $(filter-out none,$(SWITCH_LAYOUT)) $(SDF_DIR)/slow.sdf $(SDF_DIR)/fast.sdf
+	status=0; \
+	for corner in slow fast; do \
+	  SWITCH_GRADE=hf98 $(call switch_run,$(SWITCH_NETLIST),sdf_$$corner,$(SDF_DIR)/$$corner.sdf) || status=1; \
 	done; \
 	exit $$status
 
@@ -213,7 +222,8 @@ guards: $(REPORT_DIR)/guards.rpt
 # its bench runs, or pass them all where its entry gives the reason. Every
 # entry of the bad list must be caught, and the run must fail.
 MUTANT_DIR      := build/rtl_mutants
-MUTANT_LISTS    := tests/cases/release_1_2_mutants.txt tests/cases/release_1_3_mutants.txt
+MUTANT_LISTS    := tests/cases/release_1_2_mutants.txt tests/cases/release_1_3_mutants.txt \
+                   tests/cases/release_1_4_mutants.txt
 MUTANT_BAD_LIST := tests/cases/rtl_mutants_bad.txt
 
 .PHONY: rtl-mutants rtl-mutants-bad
@@ -358,7 +368,7 @@ SCAN_DB          ?= $(FLOW_DIR)/final.odb
 SCAN_TRACE_DIR   ?= build/scan_trace_$(notdir $(patsubst %/,%,$(dir $(SCAN_DB))))
 SCAN_CHAINS_OUT  ?= $(SCAN_TRACE_DIR)/scan_chains.txt
 SCAN_TRACE_TEST  := build/scan_trace_test
-SCAN_TRACE_TRIAL := build/eco_trial_t1_1_3/check/final.odb
+SCAN_TRACE_TRIAL := build/eco_trials/t1/check/final.odb
 
 .PHONY: scan-trace scan-trace-test
 
@@ -462,6 +472,8 @@ own-checks: release
 	  && $(MAKE) scan-shift SCAN_LAYOUT=$(RELEASE_DIR)/final.odb SCAN_CHAINS=$(RELEASE_CHAINS); } || status=1; \
 	tools/xcheck.sh $(RELEASE_DIR)/final.odb || status=1; \
 	$(MAKE) switch-test SWITCH_NETLIST=$(RELEASE_DIR)/final.v || status=1; \
+	SWITCH_GRADE=hf98 $(MAKE) switch-test SWITCH_NETLIST=$(RELEASE_DIR)/final.v || status=1; \
+	$(MAKE) grade-timing GRADE_LAYOUT=$(RELEASE_DIR) || status=1; \
 	$(call release_stage,scripts/sram_paths.tcl,sram_paths) || status=1; \
 	cat $(RELEASE_DIR)/reports/sram_paths.rpt || status=1; \
 	$(call release_stage,scripts/gate_paths.tcl,gate_paths) || status=1; \
@@ -597,7 +609,7 @@ sram-paths: $(REPORT_DIR)/sram_paths.rpt
 POWER_LAYOUT      ?= $(RELEASE_DIR)
 POWER_TEST        ?= hf_workload
 POWER_SEED        ?= $(if $(filter lf_workload,$(POWER_TEST)),2,1)
-POWER_PERIOD      ?= 12.207
+POWER_PERIOD      ?= $(HF_PERIOD)
 POWER_SDC         ?= constraints/$(if $(filter lf_workload,$(POWER_TEST)),lf,hf).sdc
 POWER_WORK        ?= build/power/$(notdir $(POWER_LAYOUT))_$(POWER_TEST)
 POWER_DB          ?= $(FLOW_DIR)/8_cts.odb
@@ -636,6 +648,87 @@ power-check:
 	test $$status -ne 0 || { echo "power-check: a report under the wrong scope passed"; false; }
 	grep -q '^Error: .*POWER FAIL: the SAIF gives 0 of' $(POWER_WORK)/scope_check.log
 	@echo "power-check: PASS"
+
+# ===========================================================================
+# Speed grades
+# ===========================================================================
+
+# The constraints set the 98.304 MHz grade (ref_hf at 10.172 ns). A part of
+# release 1.4 also runs at 81.92 MHz: make grade-timing copies the
+# constraints with ref_hf at GRADE_PERIOD and times the routed layout with
+# them in modes hf and lf at both corners, one session each. Every figure
+# must be met. The copy may differ from constraints/ in that one line only.
+HF_PERIOD     := 10.172
+GRADE_PERIOD  ?= 12.207
+GRADE_LAYOUT  ?= $(RELEASE_DIR)
+GRADE_DIR     ?= build/grade_$(GRADE_PERIOD)
+GRADE_SDC_DIR := $(GRADE_DIR)/constraints
+
+.PHONY: grade-constraints grade-timing grade-timing-test
+
+grade-constraints:
+	rm -rf $(GRADE_SDC_DIR)
+	mkdir -p $(GRADE_SDC_DIR)
+	cp constraints/*.sdc $(GRADE_SDC_DIR)/
+	for mode in hf lf; do \
+	  sed -i 's/^create_clock -name ref_hf -period $(HF_PERIOD) /create_clock -name ref_hf -period $(GRADE_PERIOD) /' \
+	    $(GRADE_SDC_DIR)/$$mode.sdc; \
+	done
+	for file in constraints/*.sdc; do \
+	  changed=$$(diff $$file $(GRADE_SDC_DIR)/$$(basename $$file) | grep -c '^>' || true); \
+	  case $$(basename $$file) in hf.sdc|lf.sdc) want=$(if $(filter $(HF_PERIOD),$(GRADE_PERIOD)),0,1);; *) want=0;; esac; \
+	  test "$$changed" -eq "$$want" \
+	    || { echo "grade-constraints: $$file changed in $$changed lines, not $$want"; false; }; \
+	done
+
+grade-timing: grade-constraints
+	status=0; \
+	for mode in hf lf; do \
+	  for corner in slow fast; do \
+	    GRADE_DB=$(GRADE_LAYOUT)/final.odb GRADE_SPEF=$(GRADE_LAYOUT)/spef/$$corner.spef \
+	    GRADE_SDC=$(GRADE_SDC_DIR)/$$mode.sdc GRADE_CORNER=$$corner GRADE_OUT=$(GRADE_DIR)/$${mode}_$$corner.tsv \
+	      $(call layout_stage,scripts/grade_timing.tcl,$(GRADE_DIR)/$${mode}_$$corner.log) > /dev/null || status=1; \
+	  done; \
+	done; \
+	test $$status -eq 0 || { echo "grade-timing: a timing session failed"; false; }
+	$(PYTHON_EXE) scripts/grade_table.py --period $(GRADE_PERIOD) $(GRADE_DIR)/{hf,lf}_{slow,fast}.tsv | tee $(GRADE_DIR)/grade.rst
+
+# The table must fail where a figure misses
+grade-timing-test:
+	mkdir -p $(GRADE_DIR)
+	printf 'period_hf\t$(GRADE_PERIOD)\nsetup_all\t-0.0100\n' > $(GRADE_DIR)/bad.tsv
+	for key in setup_registers setup_strip_inputs setup_strip_outputs hold_all hold_strip_inputs hold_strip_outputs; do \
+	  printf '%s\t0.5000\n' $$key >> $(GRADE_DIR)/bad.tsv; \
+	done
+	printf 'setup_misses\t0\nhold_misses\t0\n' >> $(GRADE_DIR)/bad.tsv
+	status=0; $(PYTHON_EXE) scripts/grade_table.py --period $(GRADE_PERIOD) $(GRADE_DIR)/bad.tsv \
+	  > $(GRADE_DIR)/bad.txt || status=$$?; \
+	test $$status -ne 0 || { echo "grade-timing-test: a missed figure passed"; false; }
+	grep -qx 'GRADE FAIL: bad: setup_all -0.0100' $(GRADE_DIR)/bad.txt
+	@echo "grade-timing-test: PASS"
+
+# Setup violators of a routed layout at the slow corner of mode hf, binned
+# by class, with the launch insertion and clock-to-pin time of every strip
+# output. VIOL_SPEF names the parasitics (the layout's own, or sign-off's).
+VIOL_LAYOUT ?= $(RELEASE_DIR)
+VIOL_SPEF   ?= $(VIOL_LAYOUT)/spef/slow.spef
+VIOL_SLACK  ?= 0
+VIOL_DIR    ?= build/violators
+VIOL_TITLE  ?= Setup violators
+
+.PHONY: violators
+
+violators:
+	mkdir -p $(VIOL_DIR)
+	for script in violators port_paths; do \
+	  VIOL_DB=$(VIOL_LAYOUT)/final.odb VIOL_SPEF=$(VIOL_SPEF) VIOL_MODE=hf VIOL_CORNER=slow \
+	  VIOL_SLACK=$(VIOL_SLACK) VIOL_OUT=$(VIOL_DIR) \
+	    $(call layout_stage,scripts/$$script.tcl,$(VIOL_DIR)/$$script.log) > /dev/null \
+	    || { tail -5 $(VIOL_DIR)/$$script.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/violators.py $(VIOL_DIR)/hf_slow.tsv --excerpt 6 --title "$(VIOL_TITLE)" \
+	  --ports $(VIOL_DIR)/hf_slow_ports.tsv > $(VIOL_DIR)/table.rst
+	head -60 $(VIOL_DIR)/table.rst
 
 # ===========================================================================
 # Register activity
@@ -802,24 +895,74 @@ base-compare-test:
 	@echo "base-compare-test: PASS"
 
 # ===========================================================================
-# Trial metal change
+# Trial metal changes
 # ===========================================================================
 
-# Trial T1, retargeted to the 1.3 layout and not released. Its spare
-# register and xor take IRQ_ENABLE[1:0] over long nets from drive-1
-# registers, which broke sign-off's slew limit on the 1.1 layout, so the
-# ECO stage's own check must stop it before the stage writes its layout.
-TRIAL_NAME := trial_t1_1_3
-TRIAL_DIR  := build/eco_$(TRIAL_NAME)
+# Trials T1 and T2 on the layout of the flow, not released. Their edit
+# lists are written from the base by scripts/eco_list.tcl, because the
+# names of clock leaves, reset branches and synthesized cells change from
+# one layout to the next. The base is taken as it is, with no prerequisite
+# that could rebuild a stage of the flow under it.
+TRIAL_BASE    ?= $(FLOW_DIR)
+TRIAL_DIR     := build/eco_trials
+TRIAL_SIGNOFF := $(TRIAL_DIR)/signoff
 
-.PHONY: eco-trial
-eco-trial: $(FINAL_GDS)
+# $(call trial_list,NAME): edit list of eco/NAME.eco on the base, and the
+# names that it took from the base
+trial_list = mkdir -p $(TRIAL_DIR)/lists && \
+  ECO_TEMPLATE=eco/$(1).eco ECO_BASE=$(TRIAL_BASE) ECO_LIST=$(TRIAL_DIR)/lists/$(1).eco \
+  $(call layout_stage,scripts/eco_list.tcl,$(TRIAL_DIR)/lists/$(1).log) > /dev/null \
+  || { grep 'ECO LIST' $(TRIAL_DIR)/lists/$(1).log; false; }; \
+  sed -n '3,/^$$/p' $(TRIAL_DIR)/lists/$(1).eco
+
+# $(call trial_signoff,LAYOUT,OUT): sign-off's electrical and slack checks.
+# A FAIL (exit 1) is for the agreement script to read.
+trial_signoff = signoff run $(SIGNOFF_CONFIG) --only electrical,slack -D layout=$(1) --out $(2) -j 4 \
+  > $(2).log 2>&1 || test $$? -eq 1
+
+.PHONY: eco-trial eco-trial-t2
+
+eco-trial eco-trial-t2: THREADS := 4
+
+# T1 must be judged alike by the ECO check and by sign-off on the edited
+# layout, whether the check stops it or not. Sign-off runs on the base as
+# well, so that what the base fails already is kept apart from the edit.
+eco-trial:
+	@test -f $(TRIAL_BASE)/final.odb || { echo "eco-trial: no layout at $(TRIAL_BASE)"; false; }
+	$(call trial_list,trial_t1_1_4)
 	status=0; \
-	$(MAKE) metal-eco ECO_FILE=eco/$(TRIAL_NAME).eco ECO_BASE=$(FLOW_DIR) ECO_DIR=$(TRIAL_DIR) || status=$$?; \
-	test $$status -ne 0 || { echo "eco-trial: the ECO check passed trial T1"; false; }
-	test ! -e $(TRIAL_DIR)/final.odb
-	grep -E '^FAIL .*slew [0-9.]+ ns' $(TRIAL_DIR)/reports/eco_check_slow.rpt | head -5
-	@echo "eco-trial: the ECO check stopped trial T1"
+	$(MAKE) metal-eco THREADS=$(THREADS) ECO_FILE=$(TRIAL_DIR)/lists/trial_t1_1_4.eco ECO_BASE=$(TRIAL_BASE) \
+	  ECO_DIR=$(TRIAL_DIR)/t1 || status=$$?; \
+	test $$status -eq 0 -o -f $(TRIAL_DIR)/t1/check/final.def \
+	  || { echo "eco-trial: trial T1 stopped before its check"; false; }
+	mkdir -p $(TRIAL_SIGNOFF)
+	$(call trial_signoff,$(TRIAL_BASE),$(TRIAL_SIGNOFF)/base)
+	$(PYTHON_EXE) scripts/eco_agree.py layout --eco $(TRIAL_DIR)/t1 --base $(TRIAL_BASE) --out $(TRIAL_DIR)/t1_layout
+	$(call trial_signoff,$(TRIAL_DIR)/t1_layout,$(TRIAL_SIGNOFF)/t1)
+	$(PYTHON_EXE) scripts/eco_agree.py compare --eco $(TRIAL_DIR)/t1 --signoff $(TRIAL_SIGNOFF)/t1 \
+	  --base-signoff $(TRIAL_SIGNOFF)/base --report $(TRIAL_DIR)/t1_agree.rpt > $(TRIAL_DIR)/t1_agree.log \
+	  || { grep -E '^(!|ECO AGREE)' $(TRIAL_DIR)/t1_agree.log | head -20; tail -1 $(TRIAL_DIR)/t1_agree.log; false; }
+	grep -m1 'ECO check verdict' $(TRIAL_DIR)/t1_agree.rpt
+	@echo "eco-trial: the ECO check and sign-off agree on trial T1"
+
+# T2 loads a spare xor2 past its Liberty max_capacitance with input pins
+# alone, so the check must stop it on load on any layout
+eco-trial-t2:
+	@test -f $(TRIAL_BASE)/final.odb || { echo "eco-trial-t2: no layout at $(TRIAL_BASE)"; false; }
+	$(call trial_list,trial_t2)
+	status=0; \
+	$(MAKE) metal-eco THREADS=$(THREADS) ECO_FILE=$(TRIAL_DIR)/lists/trial_t2.eco ECO_BASE=$(TRIAL_BASE) \
+	  ECO_DIR=$(TRIAL_DIR)/t2 || status=$$?; \
+	test $$status -ne 0 || { echo "eco-trial-t2: the ECO check passed trial T2"; false; }
+	test ! -e $(TRIAL_DIR)/t2/final.odb
+	tail -1 $(TRIAL_DIR)/t2/reports/metal_eco.rpt | grep -qx PASS \
+	  || { echo "eco-trial-t2: trial T2 stopped before its check"; false; }
+	for corner in slow fast; do \
+	  grep -E '^FAIL  trial_load: load [0-9.]+ pF on spare_12_xor2/X, limit' \
+	    $(TRIAL_DIR)/t2/reports/eco_check_$$corner.rpt \
+	    || { echo "eco-trial-t2: no load failure at the $$corner corner"; false; }; \
+	done
+	@echo "eco-trial-t2: the ECO check stopped trial T2 on load"
 
 # The no-change list of the 1.3 layout reroutes the nets of the AHB
 # register file. It must pass the check at both corners, give back the
