@@ -964,21 +964,35 @@ eco-trial-t2:
 	done
 	@echo "eco-trial-t2: the ECO check stopped trial T2 on load"
 
-# The no-change list of the 1.3 layout reroutes the nets of the AHB
-# register file. It must pass the check at both corners, give back the
-# base netlist and leave every base layer of the GDS as it was.
-REFERENCE_FILE := eco/reference_1_3.eco
-REFERENCE_DIR  := build/eco_reference
+# The no-change list of the 1.4 layout reroutes the nets of the AHB
+# register file. Synthesized names change from one layout to the next, so
+# scripts/eco_list.tcl writes the list from the base. It must pass the
+# check at both corners, give back the base netlist and leave every base
+# layer of the GDS as it was. The flow's layout is brought up to date
+# first, and any other base is taken as it is.
+REFERENCE_BASE     ?= $(FLOW_DIR)
+REFERENCE_TEMPLATE := eco/reference_1_4.eco
+REFERENCE_DIR      := build/eco_reference
+REFERENCE_LIST     := $(REFERENCE_DIR)/lists/reference_1_4.eco
 
 .PHONY: eco-reference
-eco-reference: $(FINAL_GDS) $(FLOW_DIR)/final.v
-	$(MAKE) metal-eco ECO_FILE=$(REFERENCE_FILE) ECO_BASE=$(FLOW_DIR) ECO_DIR=$(REFERENCE_DIR)
+
+eco-reference: THREADS := 4
+eco-reference: $(if $(filter $(FLOW_DIR),$(REFERENCE_BASE)),$(FINAL_GDS) $(FLOW_DIR)/final.v)
+	@test -f $(REFERENCE_BASE)/final.odb -a -f $(REFERENCE_BASE)/final.v -a -f $(REFERENCE_BASE)/final.gds \
+	  || { echo "eco-reference: no layout, netlist and GDS at $(REFERENCE_BASE)"; false; }
+	mkdir -p $(dir $(REFERENCE_LIST))
+	ECO_TEMPLATE=$(REFERENCE_TEMPLATE) ECO_BASE=$(REFERENCE_BASE) ECO_LIST=$(REFERENCE_LIST) \
+	  $(call layout_stage,scripts/eco_list.tcl,$(REFERENCE_LIST:.eco=.log)) > /dev/null \
+	  || { grep 'ECO LIST' $(REFERENCE_LIST:.eco=.log); false; }
+	sed -n '3,/^$$/p' $(REFERENCE_LIST)
+	$(MAKE) metal-eco THREADS=$(THREADS) ECO_FILE=$(REFERENCE_LIST) ECO_BASE=$(REFERENCE_BASE) ECO_DIR=$(REFERENCE_DIR)
 	grep -qx PASS $(REFERENCE_DIR)/reports/eco_check_slow.rpt
 	grep -qx PASS $(REFERENCE_DIR)/reports/eco_check_fast.rpt
-	cmp $(FLOW_DIR)/final.v $(REFERENCE_DIR)/final.v \
+	cmp $(REFERENCE_BASE)/final.v $(REFERENCE_DIR)/final.v \
 	  || { echo "eco-reference: the netlist differs from the base"; false; }
 	mkdir -p $(BASECMP_DIR)
-	$(call base_compare,$(FINAL_GDS),$(REFERENCE_DIR)/final.gds,eco_reference)
+	$(call base_compare,$(REFERENCE_BASE)/final.gds,$(REFERENCE_DIR)/final.gds,eco_reference)
 	@echo "eco-reference: the no-change list passed"
 
 # ===========================================================================

@@ -38,17 +38,24 @@ read_sdc $::env(GRADE_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(GRADE_SPEF)
 
-# Worst slack of a group of paths; a group with no path gives "none"
+# Worst slack of a set of paths over every path group; no path gives
+# "none"
 proc worst {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
   if {[llength $ends] == 0} {
     return none
   }
-  set slack [get_property [lindex $ends 0] slack]
-  if {![string is double -strict $slack]} {
-    error "grade_timing: unreadable slack"
+  set least ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      error "grade_timing: unreadable slack"
+    }
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
   }
-  return [format %.4f $slack]
+  return [format %.4f $least]
 }
 
 proc misses {side} {
