@@ -720,12 +720,10 @@ VIOL_TITLE  ?= Setup violators
 
 violators:
 	mkdir -p $(VIOL_DIR)
-	for script in violators port_paths; do \
-	  VIOL_DB=$(VIOL_LAYOUT)/final.odb VIOL_SPEF=$(VIOL_SPEF) VIOL_MODE=hf VIOL_CORNER=slow \
-	  VIOL_SLACK=$(VIOL_SLACK) VIOL_OUT=$(VIOL_DIR) \
-	    $(call layout_stage,scripts/$$script.tcl,$(VIOL_DIR)/$$script.log) > /dev/null \
-	    || { tail -5 $(VIOL_DIR)/$$script.log; exit 1; }; \
-	done
+	VIOL_DB=$(VIOL_LAYOUT)/final.odb VIOL_SPEF=$(VIOL_SPEF) VIOL_MODE=hf VIOL_CORNER=slow \
+	VIOL_SLACK=$(VIOL_SLACK) VIOL_OUT=$(VIOL_DIR) \
+	  $(call layout_stage,scripts/violators.tcl,$(VIOL_DIR)/violators.log) > /dev/null \
+	  || { tail -5 $(VIOL_DIR)/violators.log; false; }
 	$(PYTHON_EXE) scripts/violators.py $(VIOL_DIR)/hf_slow.tsv --excerpt 6 --title "$(VIOL_TITLE)" \
 	  --ports $(VIOL_DIR)/hf_slow_ports.tsv > $(VIOL_DIR)/table.rst
 	head -60 $(VIOL_DIR)/table.rst

@@ -134,12 +134,25 @@ def parse(text):
     return paths
 
 
+def print_table(head, rows):
+    """Prints a simple reStructuredText table."""
+    widths = [max(len(head[i]), *(len(row[i]) for row in rows)) if rows else len(head[i])
+              for i in range(len(head))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(cell.ljust(width) for cell, width in zip(head, widths)).rstrip())
+    print(rule)
+    for row in rows:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(rule)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("figures", help="the figures file of violators.tcl")
     parser.add_argument("--excerpt", type=int, default=0)
     parser.add_argument("--title", default="")
-    parser.add_argument("--ports", help="the strip outputs' file of port_paths.tcl")
+    parser.add_argument("--ports", help="the strip outputs' file of violators.tcl")
     args = parser.parse_args()
 
     figures = dict(line.rstrip("\n").split("\t", 1) for line in open(args.figures) if "\t" in line)
@@ -166,8 +179,6 @@ def main():
         table.append([unit, start, end, kind, str(len(members)), "%.3f" % worst["slack"],
                       "%d-%d" % (min(p["depth"] for p in members), max(p["depth"] for p in members)),
                       "%.0f%%" % (100 * worst["share"]), str(max(p["fanout"] for p in members))])
-    widths = [max(len(h), *(len(r[i]) for r in table)) if table else len(h) for i, h in enumerate(head)]
-    rule = "  ".join("=" * w for w in widths)
     if args.title:
         print(args.title)
         print("-" * len(args.title))
@@ -175,34 +186,20 @@ def main():
     print("%s endpoints under %s ns, mode %s, corner %s." % (figures["endpoints"], figures.get("threshold", "?"),
                                                              figures["mode"], figures["corner"]))
     print()
-    print(rule)
-    print("  ".join(h.ljust(w) for h, w in zip(head, widths)))
-    print(rule)
-    for row in table:
-        print("  ".join(c.ljust(w) for c, w in zip(row, widths)))
-    print(rule)
+    print_table(head, table)
     if args.ports:
         try:
             lines = [line.rstrip("\n").split("\t") for line in open(args.ports) if line.strip()]
         except OSError as error:
             sys.exit("violators: " + str(error))
         if not lines or lines[0] != ["port", "launch", "insertion", "clock_to_pin", "slack"] or len(lines) < 2:
-            sys.exit("violators: %s is not a ports file of port_paths.tcl" % args.ports)
+            sys.exit("violators: %s is not a ports file of violators.tcl" % args.ports)
         ports = sorted(lines[1:], key=lambda row: float(row[4]))
         print()
         print("Strip outputs, worst first: launch insertion and clock-to-pin time (ns), and")
         print("the slack against the output budget.")
         print()
-        head = ["port", "launch register", "insertion", "clock to pin", "slack"]
-        body = [[row[0], row[1], row[2], row[3], row[4]] for row in ports]
-        widths = [max(len(head[i]), *(len(row[i]) for row in body)) for i in range(len(head))]
-        rule = "  ".join("=" * width for width in widths)
-        print(rule)
-        print("  ".join(cell.ljust(width) for cell, width in zip(head, widths)))
-        print(rule)
-        for row in body:
-            print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)))
-        print(rule)
+        print_table(["port", "launch register", "insertion", "clock to pin", "slack"], ports)
     for (unit, start, end, kind), members in rows[:args.excerpt]:
         worst = min(members, key=lambda p: p["slack"])
         print()

@@ -34,7 +34,8 @@ foreach path [list $::env(VIOL_DB) $::env(VIOL_SPEF) constraints/$mode.sdc] {
 }
 file mkdir $out
 set figures_file $out/${mode}_$corner.tsv
-file delete $figures_file
+set ports_file   $out/${mode}_${corner}_ports.tsv
+file delete $figures_file $ports_file
 
 read_liberty [file join [file dirname $slow_lib] [dict get $corner_libraries $corner].lib]
 foreach lib $sram_libs {
@@ -60,3 +61,38 @@ set channel [open $figures_file w]
 puts $channel "mode\t$mode\ncorner\t$corner\nthreshold\t$::env(VIOL_SLACK)\nendpoints\t$count\nreport\t$report_file"
 close $channel
 puts "violators: $count endpoints under $::env(VIOL_SLACK) ns in $mode at $corner"
+
+# ===========================================================================
+# Strip outputs
+# ===========================================================================
+
+# Launch insertion, clock-to-pin and slack of every strip output: the
+# launch register's clock pin carries the insertion, and the port's
+# arrival less that is the clock-to-pin time
+set lines {}
+foreach port [get_ports {beam_data[*] beam_index[*] beam_valid s_axis_tready}] {
+  set ends [find_timing_paths -path_delay max -to $port -group_path_count 1]
+  if {[llength $ends] != 1} {
+    error "violators: no path to [get_full_name $port]"
+  }
+  set end [lindex $ends 0]
+
+  set launch    [get_cells -of_objects [get_property $end startpoint]]
+  set clock_pin [get_pins -of_objects $launch -filter "is_clock"]
+  set insertion [get_property $clock_pin arrival_max_rise]
+  set arrival   [get_property $end arrival]
+  set slack     [get_property $end slack]
+  foreach value [list $insertion $arrival $slack] {
+    if {![string is double -strict $value]} {
+      error "violators: no timing on the path to [get_full_name $port]"
+    }
+  }
+  lappend lines [join [list [get_full_name $port] [get_full_name $launch] \
+    [format %.3f $insertion] [format %.3f [expr {$arrival - $insertion}]] [format %.3f $slack]] \t]
+}
+
+set channel [open $ports_file w]
+puts $channel [join {port launch insertion clock_to_pin slack} \t]
+puts $channel [join $lines \n]
+close $channel
+puts "violators: [llength $lines] strip outputs in $mode at $corner"
