@@ -6,12 +6,18 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
+routed=0
+if [ "${1:-}" = "--routed" ]; then
+  routed=1
+  shift
+fi
 if [ $# -ne 1 ]; then
-  echo "usage: tools/equivalence.sh LAYOUT.odb | NETLIST.v" >&2
+  echo "usage: tools/equivalence.sh [--routed] LAYOUT.odb | NETLIST.v" >&2
   exit 2
 fi
 candidate=$1
 threads=${EQ_THREADS:-8}
+budget=${EQ_BUDGET_S:-1800}
 start=$(date +%s)
 
 # eqcheck refuses paths through a symbolic link (build/ is one) and inputs
@@ -61,6 +67,18 @@ case $candidate in
     exit 2
     ;;
 esac
+
+# The scan stitch puts a lockup latch at each change of clock domain. It
+# feeds scan data pins alone, which scan_en = 0 holds off, but a latch
+# without a partner stops the paired proof, so a routed netlist is read
+# with its lockup latches bypassed. The copies of the clock gates stay.
+if [ $routed -eq 1 ]; then
+  liberty_options=$(for lib in $libraries; do echo "--liberty $lib"; done)
+  scan_options=$(for port in $scan_outputs; do echo "--scan-output $port"; done)
+  python3 scripts/bypass_lockup_latches.py "$netlist" "$work/bypassed.v" $liberty_options \
+    --scan-enable scan_en $scan_options --report "$work/lockup.rpt" || exit 1
+  netlist=$work/bypassed.v
+fi
 
 # The scan outputs come off a copy, because the chains will drive them later
 python3 - "$netlist" "$input/$top.v" $scan_outputs <<'EOF'
@@ -129,7 +147,7 @@ clock_gates: as_enables
 hints: ['input/hints']
 constants: {scan_en: 0, test_mode: 0}
 threads: $threads
-budget_wall_s: 1800
+budget_wall_s: $budget
 report_json: report.json
 EOF
 
