@@ -1010,6 +1010,13 @@ release: $(FINAL_GDS) $(FLOW_DIR)/final.v $(foreach c,$(RC_CORNERS),$(FLOW_DIR)/
 release-equivalence: $(RELEASE_NETLIST)
 	EQ_WORK=$(RELEASE_DIR)/eq tools/equivalence.sh $(RELEASE_NETLIST)
 
+# The routed netlist against the RTL, with the scan lockup latches, which
+# pass only scan data, bypassed on a copy of the netlist
+.PHONY: equivalence-routed
+equivalence-routed: $(RELEASE_DIR)/final.v
+	EQ_WORK=$(RELEASE_DIR)/eq_routed EQ_HINTS=$(RELEASE_DIR)/synth/hints EQ_THREADS=6 EQ_BUDGET_S=1200 \
+	  tools/equivalence.sh --routed $<
+
 # The layout picture of the README, with the spare clusters in a second
 # colour
 release-picture:
