@@ -13,7 +13,8 @@ faults that could be shown with a failing case were kept. Each was fixed in
 the design specification or the interface specification, and no target was
 eased. A second review of the specification found six more cases, which
 were fixed the same way. The cases of the release 1.2 change are listed
-with their outcomes in section 4.
+with their outcomes in section 4, and those of the 98.304 MHz grade of
+release 1.4 in section 5.
 
 A finding is high when it corrupts data or the clock, or misses a limit, in
 a sequence that the host or the SoC may use. It is medium when it needs an
@@ -130,7 +131,36 @@ W6     rst_n alone with SWITCH_DONE set. A core reset   medium    SWITCH_DONE is
        that cleared it would lose the report.
 =====  ===============================================  ========  ====================================================  ===================================
 
-5. Checked and found sound
+5. Cases of release 1.4
+=======================
+
+Release 1.4 takes the block to the 98.304 MHz HF grade as a new base
+layout. The review of its plan found the cases below. Each is answered by
+the run or test named with it.
+
+=====  ===============================================  ========  ====================================================  ===================================
+ID     Failing case                                     Severity  Fix                                                   Test or run
+=====  ===============================================  ========  ====================================================  ===================================
+G1     A bound of 10.0 ns on every hclk-to-core         high      Held data and requests are bounded at 10.0 ns, below  crossings, constrained and slack
+       crossing fails the hresetn release on any                  one core period. The hresetn release into the core's  checks at 10.172 ns (run S32 on
+       layout, since its input budget alone is 11.0               bus reset synchronizer keeps 12.0 ns, as does rst_n,  layout G11, run S34 on release 1.4)
+       ns.                                                        since no data is held behind a reset release
+                                                                  (specification, section 7.6).
+G2     The ID does not change with the grade. A later   medium    The grade is a property of the SoC's clocking and     README, section 3.5, with the ID
+       metal change on either base would take revision            part number, so the ID stays 0x554D_0102. Later       and base of every release
+       0x03, and software could not tell the bases                metal changes take revisions from 0x03 on the 1.3
+       apart.                                                     base and from 0x83 on the 1.4 base (interface
+                                                                  specification, section 3.6).
+G3     The bench, and so the power workload, would      medium    The HF period is set in both mode SDCs, the           sign-off power check at 10.172 ns
+       still run at 12.207 ns, and the power check                implementation SDC and the design description. The    (S34), make power at 12.207 ns (run
+       wants the workload at the SDC's period.                    81.92 MHz runs pass their own period to the bench.    W2)
+G4     Trial T1 must be stopped, but its margin of      medium    T1 is retargeted to 1.4 and the ECO check's verdict   make eco-trial (T1, with the
+       0.05 to 0.07 ns on 1.3 depends on placement.               on it must agree with sign-off's figures for the      agreement check) and make
+                                                                  edited layout. Trial T2 breaks a limit at any         eco-trial-t2 on release 1.4
+                                                                  cluster distance and must be stopped.
+=====  ===============================================  ========  ====================================================  ===================================
+
+6. Checked and found sound
 ==========================
 
 The review also recomputed the following and found them sound: the macro

@@ -10,8 +10,8 @@ between the front end, which delivers decimated complex baseband of 16
 receive elements, and the image line buffer, which takes four beam words
 for every range cell. The host controls it over AHB-Lite on the fabric
 clock. The block is one flat level (umpqua_rlp) in sky130hd with nine SRAM
-macros and 38,348 cells besides taps, fill and decap, 1,003 of them spare
-cells and their ties, none of them in use (run S31). It is a
+macros and 39,844 cells besides taps, fill and decap, 1,003 of them spare
+cells and their ties, none of them in use (run S34). It is a
 strip of 5,545.30 x 1,131.52 um whose north edge faces the front end and
 whose south edge faces the line buffer.
 
@@ -30,21 +30,21 @@ test                  east   scan_clk  interface specification, section 2.6
 The sample input is never back-pressured, and a beat offered while the
 core is in reset is lost. The line buffer receives whole range cells only.
 
-The notes describe release 1.3, whose layout G11 of the run log is a new
-base layout of the release 1.2 function with clock gates inferred from the
-load enables (section 6.3). It is routed, repaired on its extracted
+The notes describe release 1.4, whose layout H7 of the run log is a new
+base layout of the release 1.3 function for the 98.304 MHz HF grade
+(ref_hf at 10.172 ns), which also runs at the 81.92 MHz grade of the
+releases before it (section 3.5). It is routed, repaired on its extracted
 parasitics and filled, and is extracted at the slow, typical and fast
 corners. Each table names the run and the check that gave its figures.
-The sign-off figures of release 1.3 come from run S31, its complete
-sign-off. Tables that name run S23 or layout M1 hold figures of release
-1.2 (layout C19 of release 1.1 with the metal-only change of section 9.5)
-that were not taken again on G11, and are kept where the two releases
-are compared. Figures of releases 1.0 (run C15) and 1.1 (run C19) are
-kept where they are compared. Figures
-that rest on the typical-only SRAM views, on the assumed SRAM power or on
-an abstract are marked as estimates. The items still open are listed in
-section 10. The final sign-off verdict and the release of the block are
-given in the README.
+The sign-off figures of release 1.4 come from run S34, its complete
+sign-off, and the figures at 81.92 MHz from the project's own runs on the
+same layout. Tables that name layout G11 (release 1.3, run S31), M1
+(release 1.2, run S23), C19 (release 1.1) or C15 (release 1.0) hold
+figures that were not taken again on H7, and are kept where the releases
+are compared. Figures that rest on the typical-only SRAM views, on the
+assumed SRAM power or on an abstract are marked as estimates. The items
+still open are listed in section 10. The final sign-off verdict and the
+release of the block are given in the README.
 
 2. Hand-off views
 =================
@@ -127,23 +127,24 @@ hold with derates, early and late clock-to-output, and clock insertion. It
 fails on an optimistic error over 10 ps, a pessimistic error over 0.15 ns,
 an insertion error over 10 ps, an arc without a partner, or a file it can't
 read. ``make model-check`` runs it on any model, such as one written at
-another corner. Its results on the views of layouts G11 and M1 are listed
-below (``make handoff`` in the working tree of commit 4ea6a5d for G11).
+another corner. Its results on the views of layouts H7 and G11 are listed
+below (``make handoff`` on H7, and in the working tree of commit 4ea6a5d
+for G11).
 
-=========================  =====  =============================================  ==========================================
-Models                     Arcs   Layout G11                                      Layout M1
-=========================  =====  =============================================  ==========================================
-hf and lf, ss_100C_1v60    622    pass, every arc within 10 ps                    pass, 7 arcs pessimistic by up to 0.015 ns
-hf and lf, tt and ff       622    pass, every arc within 10 ps                    pass, every arc within 10 ps
-shift, ss_100C_1v60        676    pass, 26 arcs pessimistic by up to 0.051 ns     pass, 15 arcs pessimistic by up to 0.022 ns
-shift, tt_025C_1v80        676    pass, 23 arcs pessimistic by up to 0.040 ns     pass, 1 arc pessimistic by 0.010 ns
-shift, ff_n40C_1v95        676    pass, 22 arcs pessimistic by up to 0.013 ns     pass, every arc within 10 ps
-=========================  =====  =============================================  ==========================================
+=========================  =====  =============================================  =============================================
+Models                     Arcs   Layout H7                                      Layout G11
+=========================  =====  =============================================  =============================================
+hf and lf, ss_100C_1v60    622    pass, 1 arc pessimistic by 0.011 ns            pass, every arc within 10 ps
+hf and lf, tt and ff       622    pass, every arc within 10 ps                   pass, every arc within 10 ps
+shift, ss_100C_1v60        676    pass, 31 arcs pessimistic by up to 0.073 ns    pass, 26 arcs pessimistic by up to 0.051 ns
+shift, tt_025C_1v80        676    pass, 17 arcs pessimistic by up to 0.044 ns    pass, 23 arcs pessimistic by up to 0.040 ns
+shift, ff_n40C_1v95        676    pass, 14 arcs pessimistic by up to 0.012 ns    pass, 22 arcs pessimistic by up to 0.013 ns
+=========================  =====  =============================================  =============================================
 
 The pessimistic arcs are clock-to-output arcs of ahb_hrdata and
 ahb_hreadyout: the late one of ahb_hrdata in modes hf and lf at ss, and
-the early and late ones in mode shift, the largest 0.022 ns at ss. The
-views of release 1.1 (run C19) were pessimistic by up to 0.035 ns in mode
+the early and late ones in mode shift, the largest 0.073 ns at ss on H7
+and 0.022 ns on M1 (release 1.2). The views of release 1.1 (run C19) were pessimistic by up to 0.035 ns in mode
 shift. The views of release 1.0 (run
 C15) were pessimistic by up to 0.123 ns in mode shift, on the AHB control
 inputs and ahb_hreadyout, which run S3 traced to the model writer. On the
@@ -180,7 +181,7 @@ to each other. scan_clk may be held low outside test.
 3.2 Insertion
 -------------
 
-The insertion from each clock pin in the Liberty models of layout M1 is
+The insertion from each clock pin in the Liberty models of layout H7 is
 listed below. The figures are for a rising edge with no slew at the pin
 and carry no derate. A slow edge at the pin adds about 0.3 ns at ss at the
 0.75 ns slew limit, and the models also hold the falling-edge tables. In
@@ -191,44 +192,41 @@ and the reference that is not selected clocks nothing else.
 ========  ======  ======================  ===============  ===============  ===============
 Pin       Mode    Sinks                   ss min, max      tt min, max      ff min, max
 ========  ======  ======================  ===============  ===============  ===============
-ref_hf    hf      core and synchronizers  0.906, 3.298     0.486, 1.877     0.347, 1.321
-ref_lf    lf      core and synchronizers  0.953, 3.416     0.522, 1.885     0.323, 1.322
-ref_hf    lf      synchronizers only      0.906, 0.930     0.486, 0.498     0.330, 0.347
-ref_lf    hf      synchronizers only      0.953, 0.962     0.522, 0.526     0.323, 0.352
-hclk      hf, lf  hclk domain             2.951, 3.113     1.556, 1.723     1.076, 1.098
-scan_clk  shift   every register          10.721, 11.167   5.634, 6.056     3.525, 3.951
+ref_hf    hf      core and synchronizers  0.881, 3.079     0.474, 1.722     0.316, 1.180
+ref_lf    lf      core and synchronizers  0.881, 3.092     0.475, 1.732     0.317, 1.188
+ref_hf    lf      synchronizers only      0.881, 0.900     0.474, 0.483     0.316, 0.322
+ref_lf    hf      synchronizers only      0.881, 0.898     0.475, 0.483     0.317, 0.322
+hclk      hf, lf  hclk domain             1.832, 2.032     1.016, 1.102     0.680, 0.729
+scan_clk  shift   every register          10.181, 10.592   5.462, 5.720     3.434, 3.725
 ========  ======  ======================  ===============  ===============  ===============
 
-The hclk tree of release 1.1 is about 0.5 ns longer than that of release
-1.0 (2.358 to 2.508 ns at ss), and the AHB budgets are met from the pin
-with it. Release 1.2 hangs its three new registers on three hclk leaves
-with longer wires, so the latest hclk sink arrives 0.08 ns later than in
-release 1.1 (3.036 ns at ss, run C19).
+The hclk tree of release 1.4 reaches 2.032 ns at ss, against 3.113 ns in
+the models of release 1.2, and the AHB budgets are met from the pin with
+it.
 
 All figures are in ns. The core tree is checked against its limits
 (design specification, section 10.3) by the clock report, which reads the
-extracted parasitics of layout M1 (release 1.2) and applies the derates and
-the port driver of the constraints. It covers the core registers and
-macros only, at the slow and fast corners, as listed below.
+extracted parasitics of layout H7 and applies the derates and the port
+driver of the constraints. It covers the core registers and macros only,
+at the slow and fast corners, as listed below.
 
 =====  ======  =====  ==============  ==============  =========  ===============  =================
 Mode   Corner  Sinks  Insertion max   Insertion min   Skew       Port regs, mean  Port regs, spread
 =====  ======  =====  ==============  ==============  =========  ===============  =================
-hf     ss      10308  3.520           3.051           0.469      3.365            0.043
-lf     ss      10308  3.536           3.067           0.469      3.381            0.043
-hf     ff      10308  1.366           1.184           0.182      1.259            0.014
-lf     ff      10308  1.373           1.191           0.182      1.266            0.014
+hf     ss      10317  3.299           2.867           0.432      2.997            0.079
+lf     ss      10317  3.323           2.891           0.432      3.021            0.079
+hf     ff      10317  1.261           1.066           0.195      1.121            0.036
+lf     ff      10317  1.273           1.077           0.195      1.132            0.036
 limit  ss      --     3.8             --              0.6        --               0.3
 =====  ======  =====  ==============  ==============  =========  ===============  =================
 
 All figures are in ns. Every figure meets its limit in both modes, and the
-latest insertion leaves 0.26 ns under the limit in mode lf. The latest
-sink at ss is a register of lane 1 (g_lane[1].u_lane.sum_q[11]). The port
+latest insertion leaves 0.48 ns under the limit in mode lf. The port
 registers are the 78 registers of the sample input and beam output ports
-on the two long edges. The metal change of release 1.2 touches no core
-clock net, and the figures are those of release 1.1 (run C19) within
-1 ps. Release 1.0 (run C15) read 3.599 and 3.619 ns, with 0.482 ns of
-skew and 0.111 ns of port spread.
+on the two long edges. Release 1.3 (layout G11) read 3.533 and 3.564 ns,
+with 0.593 ns of skew and 0.112 ns of port spread; release 1.2 (M1) read
+3.520 and 3.536 ns with 0.469 ns of skew. The tree of release 1.4 is
+described in the design specification, section 10.1.
 
 3.3 Port budgets
 ----------------
@@ -266,6 +264,69 @@ release 1.2 for STATUS.SWITCH_DONE or its interrupt (section 9.5). It then
 loads taps for the new mode if they differ, and sets RUN again. A MODE
 write at any other time gets an ERROR response and leaves the clock as it
 is. The switch itself is covered in section 8.
+
+3.5 Speed grades
+----------------
+
+A part of release 1.4 runs in HF mode at either grade below. The
+constraints, the design description and the sign-off runs set the
+98.304 MHz grade; the 81.92 MHz grade is timed on the same layout by
+``make grade-timing``, which copies the constraints with ref_hf and
+core_hf at 12.207 ns (run R1). LF mode, hclk and scan_clk are the same in
+both.
+
+==============  =========  ==========  ===============  ====================================
+Grade           ref_hf     HF sample   Half period      Timed by
+==============  =========  ==========  ===============  ====================================
+98.304 MHz      10.172 ns  192 kS/s    5.086 ns         sign-off (run S34), own timing (R2)
+81.92 MHz       12.207 ns  160 kS/s    6.104 ns         own timing (run R1)
+==============  =========  ==========  ===============  ====================================
+
+The port budgets are the neighbors' own path delays and stay as in
+section 3.3 at both grades. At 10.172 ns they leave the strip the time
+below, counted from the reference pin at the slow corner.
+
+=====================================  ==========================================  ===============
+Path                                   Time left at 10.172 ns                      Layout H7
+=====================================  ==========================================  ===============
+beam output and s_axis_tready          10.172 - 0.35 - 4.9 = 4.92 ns for           +0.678 ns slack,
+                                       insertion and clock-to-pin                  s_axis_tready
+sample input, pin to register          10.172 - 5.5 - 0.35 + early insertion,      +0.169 ns slack,
+                                       less setup, about 7.3 ns                    s_axis_tvalid
+SRAM read, falling edge to capture     5.086 - 0.58 - 0.35 - 0.15, about 4.0 ns    met (slack)
+mux synchronizers, half cycle          5.086 ns                                    met (slack)
+=====================================  ==========================================  ===============
+
+The crossing bounds are the same at both grades. Held data and requests
+between hclk and the core, and between the two references, are bounded at
+10.0 ns, below one core period of the faster grade. The hresetn release
+into the core's bus reset synchronizer and the rst_n release into the
+reset synchronizers keep 12.0 ns, since the 11.0 ns input budget of
+hresetn alone exceeds 10.0 ns and no data is held behind a reset release
+(design specification, section 7.6).
+
+The figures of the two grades on layout H7 are listed below (ns, mW). The
+slacks are the worst over modes hf and lf, at ss for setup and at every
+corner for hold.
+
+==========================================  =================  =================
+Figure                                      98.304 MHz         81.92 MHz
+==========================================  =================  =================
+setup slack, sign-off                       +0.171 (S34)       --
+setup slack, own timing                     +0.176 (R2)        +1.114 (R1)
+worst register-to-register setup            +0.348 (R2)        +2.383 (R1)
+strip outputs, setup                        +0.678 (R2)        +2.713 (R1)
+hold slack, sign-off                        +0.113 (S34)       --
+hold slack, own timing                      +0.128 (R2)        +0.128 (R1)
+core insertion hf / lf, skew                3.299 / 3.323,     the same
+                                            0.432
+power, HF workload, tt                      74.67 (S34),       67.98 own (W2)
+                                            75.20 own (W1)
+==========================================  =================  =================
+
+The power at 81.92 MHz is the project's own report with the locked bench
+run at 12.207 ns (``make power POWER_PERIOD=12.207`` with the constraints
+of the grade). At 98.304 MHz the plan estimated about 75.6 mW.
 
 4. Scan
 =======
@@ -519,6 +580,13 @@ takes it with the layout's typical SPEF at tt. On layout M1 it reads
 own extraction against sign-off's). The register clock part is the power
 of a second pass with every register pin but the clock held still.
 
+Release 1.4 (layout H7) reads 75.20 mW at 10.172 ns (run W1) against
+sign-off's 74.67 mW (run S34), and 67.98 mW at 12.207 ns (run W2), where
+G11 reads 67.95 mW (run W3). Its clock network takes 18.55 mW at
+12.207 ns against 18.80 mW on G11, and 22.09 mW at 10.172 ns. The run
+record of release 1.4, section 5, lists its groups; the tables below are
+those of releases 1.2 and 1.3 at 12.207 ns.
+
 The categories of each workload on both layouts are listed below (mW).
 
 =========================  ========  ========  ========  ========  ========  ========
@@ -620,13 +688,27 @@ run C19 (release 1.1) the west register is u_cdc.u_bus_reset_sync.second
 g_history[3].u_history.rdata[23] (x = 5,017.45 um, six stages). No high or
 low time may be shorter than half the period of ref_hf, 6.1035 ns (design
 specification, section 7.2). The bench of release 1.2 also expects
-STATUS.SWITCH_DONE after every switch. On layout G11 the east register is
-g_history[3].u_history.read_pending. The results of layouts G11, M1, C19
-and C15 are listed below.
+STATUS.SWITCH_DONE after every switch. On layouts G11 and H7 the east
+register is g_history[3].u_history.read_pending (x = 3,995.79 um on H7,
+six stages). Release 1.4 also runs the same switches with ref_hf at
+10.172 ns against its own half period of 5.086 ns, on a copy of the locked
+bench that differs from it in those two values only (``make
+switch-test-timed-98``). The results of layouts H7, G11, M1, C19 and C15
+are listed below.
 
 ==========================  ===============  ===============  ===============  ========================
 Run (seed 1)                Root (ns)        West reg (ns)    East reg (ns)    Verdict
 ==========================  ===============  ===============  ===============  ========================
+H7, unit delays             6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S34)
+H7, SDF, slow corner        6.1093, 6.0977   6.1539, 6.0531   6.0858, 6.1212   miss, duty-cycle
+                                                                               distortion
+H7, SDF, fast corner        6.1071, 6.0999   6.1144, 6.0926   6.0942, 6.1128   miss, duty-cycle
+                                                                               distortion
+H7 at 98.304 MHz, unit      5.0861, 5.0861   5.0861, 5.0861   5.0861, 5.0861   pass (own checks, S34)
+H7 at 98.304 MHz, SDF, ss   5.0919, 5.0803   5.1365, 5.0357   5.0684, 5.1038   miss, duty-cycle
+                                                                               distortion
+H7 at 98.304 MHz, SDF, ff   5.0897, 5.0825   5.0970, 5.0752   5.0768, 5.0954   miss, duty-cycle
+                                                                               distortion
 G11, unit delays            6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S31)
 G11, SDF, slow corner       6.1113, 6.0957   6.2057, 6.0013   6.1203, 6.0867   miss, duty-cycle
                                                                                distortion
@@ -659,7 +741,14 @@ write, which was held for one wait state and accepted. With the interlock
 of the mux cut, the unit-delay test of run S3 failed as it must, with a
 runt of 0.1282 ns at the root.
 
-The timed misses are not runts. On G11 the root's low time is 7.8 ps
+The timed misses are not runts, at either grade. On H7 the distortion
+is the same in absolute terms at both periods: the root's low time is
+5.8 ps short of the pin's at the slow corner and the west register's
+0.050 ns, so each point misses by about as much at 98.304 MHz as at
+81.92 MHz, on a shorter half period. The limit is 5.086 ns at 98.304 MHz.
+The timing-check violations of the H7 runs are all on the first stages
+of synchronizers (nine at the slow corner, two at the fast corner at
+81.92 MHz). On G11 the root's low time is 7.8 ps
 short of the pin's at the slow corner, and the tree takes up to 0.102 ns
 more at the west register; G11's timed runs were made in the working tree
 of commit 4ea6a5d (``make switch-test-timed``). On C19 a falling edge takes 2.9 to
@@ -833,7 +922,8 @@ Release 1.3 is a new base, so a metal change on it starts from layout
 G11, whose spare clusters, revision ties and reach are those of release
 1.1. The spare map above is generated from G11 (none used). An edit list
 with no change, eco/reference_1_3.eco, takes one pin off each of 20 nets
-of the AHB register file and puts it back; ``make eco-reference`` requires
+of the AHB register file and puts it back; ``make eco-reference`` of
+release 1.3 (commit a97d22a) requires
 it to pass the check at both corners (0 of 63 lines failing), give back
 the base netlist and leave every base layer as it was. Its worst figures
 are 0.469 ns of slew at ss and +0.248 ns of hold at ff on IRQ_ENABLE[1].
@@ -842,25 +932,62 @@ clocked from an hclk leaf that feeds only clock gates, as the nearest
 leaf of cluster 11 does, is clocked a gate delay ahead of the registers
 behind those gates.
 
+9.7 Metal changes on release 1.4
+--------------------------------
+
+Release 1.4 is a new base again, so a metal change on it starts from
+layout H7, with the spare clusters, revision ties and reach of release
+1.1; none of its spares is used. The synthesized cell and clock net names
+change with each layout, so the lists of the ECO stage are written from
+the base by scripts/eco_list.tcl, from templates in eco/ whose
+placeholders name registers, clock roots and ports of the RTL. Later
+metal changes on this base take revisions from 0x83 upward (interface
+specification, section 3.6).
+
+The three lists below ran on H7 at 10.172 ns.
+
+=================================  ============================================  ===============================
+List                               Result                                        Rule
+=================================  ============================================  ===============================
+no change (reference_1_4.eco)      38 nets of the AHB register file rerouted;    ``make eco-reference``
+                                   check passes at ss and ff, netlist equal
+                                   to the base, every base layer matches
+trial T1 (trial_t1_1_4.eco)        stopped: 0.9157 and 0.7865 ns of slew on      ``make eco-trial``
+                                   IRQ_ENABLE[0] and [1] at ss (limit 0.75);
+                                   sign-off's electrical check on the edited
+                                   layout fails on the same pins with the
+                                   same figures
+trial T2 (trial_t2.eco)            stopped on load: 0.4671 pF on a spare         ``make eco-trial-t2``
+                                   xor2_1 at ss (limit 0.0458 pF), 0.4261 pF
+                                   at ff (limit 0.1062 pF)
+=================================  ============================================  ===============================
+
+Trial T1's verdict must agree with sign-off's figures for the edited
+layout, whichever way it falls, since its margin depends on the
+placement: on G11 it was stopped by 0.05 to 0.07 ns of slew. Trial T2
+loads the xor2_1 of cluster 12 with 41 spare inputs in six clusters,
+whose pin capacitance alone passes the cell's limit at every corner, so
+it must be stopped on any layout.
+
 10. Open items
 ==============
 
-The items below are open on layout G11 (release 1.3). Each is carried with
+The items below are open on layout H7 (release 1.4). Each is carried with
 its figure until a later run closes it.
 
 ======================================  =============================================  ==============================
 Item                                    Figure                                         Source
 ======================================  =============================================  ==============================
-timed switch test                       root low time 6.0957 ns at ss, 6.0988 ns at    switch test, layout G11
-                                        ff; 6.0013 ns at the west register (ss)
-shift models pessimistic                up to 0.051 ns at ss, 0.040 ns at tt           model check, layout G11
-abstract obstructs met1 to met4         whole die                                      hand-off views, layout G11
-surviving control mutants               two mutants, one equivalent to the design,     sign-off, run S31
+core insertion over the planned 3.3 ns  3.323 ns in mode lf, 3.299 ns in mode hf       clock report, layout H7
+timed switch test, both grades          root low time 6.0977 ns at ss (81.92 MHz),     switch tests, layout H7
+                                        5.0803 ns (98.304 MHz); west register
+                                        6.0531 and 5.0357 ns
+leaf delay cells in the tree            592, against 805 in release 1.3                clock tree stage, layout H7
+shift models pessimistic                up to 0.073 ns at ss, 0.044 ns at tt           model check, layout H7
+abstract obstructs met1 to met4         whole die                                      hand-off views, layout H7
+surviving control mutants               two mutants, one equivalent to the design,     sign-off, run S34
                                         one on undefined output data
 focusing engine listed as retimed       141 registers paired wrongly                   sign-off, run S3
-routed netlist against the RTL          synthesized netlist EQUIVALENT; routed         equivalence, layout G11
-                                        netlist carried by sign-off's equiv
-core skew near its limit                0.593 ns against 0.6 ns                        clock report, run S31
 mutant equivalent under AHB-Lite only   core_rdata_on: ahb_hrdata moves outside a      mutant run of release 1.3
                                         read's data phase
 spare registers outside the chains      115 registers, untested by scan if used        scan trace, layout M1
@@ -872,12 +999,19 @@ data-path power not recovered           operand holds, chip selects and downsizi
 
 The items are explained below.
 
-* The timed switch test misses 6.1035 ns by duty-cycle distortion, not by
-  a runt (section 8). The root misses by 7.8 ps at ss, and the
-  tree adds up to 0.102 ns at the west register.
+* The plan asks for 3.3 ns of insertion at most in both modes, for margin
+  on the strip outputs; the limit is 3.8 ns. Mode lf reads 3.323 ns after
+  three attempts at the tree and one at the root cells
+  (runs/h1-s34-release-1-4.rst, section 3.2). The strip outputs keep
+  0.678 ns of slack at 10.172 ns.
+* The timed switch tests miss by duty-cycle distortion, not by a runt
+  (section 8), by about as much at 98.304 MHz as at 81.92 MHz.
+* Gated and free registers sit at the same depth of the tree, but gates
+  of few registers are faster than the latest branch and are lifted to
+  within 0.25 ns of it by 592 delay cells.
 * The shift models are pessimistic on the early and late clock-to-output
-  of ahb_hrdata and ahb_hreadyout (section 2.4). The error is on the safe
-  side, and costs the top that much margin in mode shift.
+  of the AHB read ports (section 2.4). The error is on the safe side, and
+  costs the top that much margin in mode shift.
 * The abstract gives no detail below met5, so the top can't route over the
   block on met1 to met4 even where the block leaves tracks free.
 * The first surviving mutant sets the state term of last_write in
@@ -886,40 +1020,30 @@ The items are explained below.
   'fill > 1' in beam_out at 1, which changes beam_data only while
   beam_valid is low, where the interface specification leaves it
   undefined. The mutant runs of the project (``make rtl-mutants``) kill
-  32 of the 34 mutants of the release 1.2 logic and 42 of the 58 of the
-  enables behind the 1.3 clock gates, and list the others as equivalent
-  with their reasons.
+  32 of the 34 mutants of the release 1.2 logic, 42 of the 58 of the
+  enables behind the 1.3 clock gates and 43 of the 48 of the 1.4 timing
+  changes, and list the others as equivalent with their reasons.
 * The RTL check paired 141 registers of the focusing engine wrongly, so the
   engine is listed as retimed, and the equivalence checker proves the
   netlist equal to the RTL.
-* The equivalence checker proves the synthesized netlist equal to the
-  RTL register by register, with the hints and inner stages of synthesis
-  for the gated registers, and sign-off's equiv check proves the routed
-  netlist equal to the synthesized one. eqcheck did not prove the routed
-  netlist against the RTL directly: with paired registers it had not
-  finished after 13 minutes, and with free ones it found no relation.
-* The skew of the core tree is within 7 ps of its limit. The tree stage
-  pads early leaves to within 0.25 ns of the latest branch; a tighter
-  window would buy margin for more delay cells.
 * The mutant that loads core_rdata in every cycle survives every run.
   ahb_hrdata then moves in cycles where no read ends (idle, wait states,
   writes and errors), which AHB-Lite leaves undefined, so it is listed as
-  equivalent, and a bench that checked ahb_hrdata outside the data phase
-  would kill it.
+  equivalent.
 * A spare register put to use is not scanned unless the change also
   routes a chain through it (section 9.1).
 * hresetn clears the copy of SWITCHING from the cycle before, so a switch
   that ends in the first hclk cycle after a bus reset sets nothing. A host
   that resets the bus during a switch must read STATUS.SWITCHING after
   the release.
-* The data path was left as it was. The goal was met by clock gating
-  alone, and the logic of the whole block takes 5.6 mW, so holding
-  idle operands still, narrowing the SRAM chip selects and downsizing
-  after routing were not tried.
+* The data path was left as it was in release 1.3.
 
-The weak drivers and unbuffered scan paths of release 1.2, the trial T1
-on release 1.1 and the setup margin of release 1.2 on the read of
-STATUS.SWITCHING belong to layout M1 and are closed with it: the new base
-synthesizes the 1.2 function without spares (setup +0.495 ns, run S31).
+The skew of release 1.3 (0.593 ns, 7 ps from its limit), trial T1's
+margin on the 1.3 layout and the direct proof of the routed netlist are
+closed with release 1.4: the skew is 0.432 ns, T1 is judged on the 1.4
+layout (section 9.7), and the equivalence checker proves the routed
+netlist of H7 equal to the RTL register by register (``make
+equivalence-routed``, 50 s), with the scan lockup latches, which feed
+scan data pins alone, bypassed on a copy of the netlist.
 
 The final sign-off verdict and the releases are given in the README.

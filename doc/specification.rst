@@ -209,6 +209,14 @@ Advancing an element sets D = D + sext32(D1) and D1 = D1 + sext24(D2),
 both modulo their width, and the same for P, P1 and P2. The state used for
 range cell n is the one after the step.
 
+The 32 element states turn past one update point, which adds, seeds or
+passes each state as it goes by. Whether it adds or seeds is registered a
+cycle ahead from the next state of the sweep, the pass and the code
+steps, with one copy of each select for the delay words, one for the
+phase words and one for the remaining fields, so that no select reaches
+the adders through the sweep logic. An assertion in the RTL checks in
+every cycle that each copy equals the select it stands for.
+
 The two pings in the water are at different ranges, so each code keeps its
 own state and its own segment. Since the ping code is carried in the
 sample input, a core reset between pings leaves no doubt about which code a
@@ -234,21 +242,24 @@ are loaded before a survey.
 ----------
 
 The core clock is one of two references, chosen by the survey mode.
-ref_hf is 512 times the HF sample rate of 160 kS/s and ref_lf is 1,024
-times the LF sample rate of 75 kS/s, which gives the 512 and 1,024 cycle
-sample periods. Both references run continuously and are asynchronous to
-each other and to hclk. The block has the clocks below.
+ref_hf is 512 times the HF sample rate and ref_lf is 1,024 times the LF
+sample rate of 75 kS/s, which gives the 512 and 1,024 cycle sample
+periods. Release 1.4 is timed for the 98.304 MHz HF grade (192 kS/s) and
+also runs at the 81.92 MHz grade of earlier releases (160 kS/s), so its
+layout is timed at both HF periods. Both references run continuously and
+are asynchronous to each other and to hclk. The block has the clocks
+below, with the HF periods of the 98.304 MHz grade.
 
-========  ===========  =========  ==============================  ==================================================
-Clock     Period (ns)  Frequency  Source                          Drives
-========  ===========  =========  ==============================  ==================================================
-ref_hf    12.207       81.92 MHz  clock generator, north pin      clock mux input, hf synchronizer of the mux
-ref_lf    13.020       76.8 MHz   clock generator, north pin      clock mux input, lf synchronizer of the mux
-core_hf   12.207       81.92 MHz  clock mux output, from ref_hf   all core registers and macros in mode hf
-core_lf   13.020       76.8 MHz   clock mux output, from ref_lf   all core registers and macros in mode lf
-hclk      20.000       50 MHz     fabric, west pin                AHB slave, live clock select, hclk side of the CDC
-scan_clk  40.000       25 MHz     tester, east pin                all domain roots in mode shift
-========  ===========  =========  ==============================  ==================================================
+========  ===========  ==========  ==============================  ==================================================
+Clock     Period (ns)  Frequency   Source                          Drives
+========  ===========  ==========  ==============================  ==================================================
+ref_hf    10.172       98.304 MHz  clock generator, north pin      clock mux input, hf synchronizer of the mux
+ref_lf    13.020       76.8 MHz    clock generator, north pin      clock mux input, lf synchronizer of the mux
+core_hf   10.172       98.304 MHz  clock mux output, from ref_hf   all core registers and macros in mode hf
+core_lf   13.020       76.8 MHz    clock mux output, from ref_lf   all core registers and macros in mode lf
+hclk      20.000       50 MHz      fabric, west pin                AHB slave, live clock select, hclk side of the CDC
+scan_clk  40.000       25 MHz      tester, east pin                all domain roots in mode shift
+========  ===========  ==========  ==============================  ==================================================
 
 7.2 Glitch-free clock mux
 -------------------------
@@ -380,9 +391,29 @@ and the macros 10% (section 8.3).
 
 Every crossing between asynchronous clocks ends on a synchronizer or on a
 handshake register, and so does rst_n. Each such path gets a maximum delay
-of 12 ns that ignores clock latency, and its hold check is removed. Apart from the
+that ignores clock latency, and its hold check is removed. Apart from the
 exclusive pair behind the mux, no clock group or whole-clock false path is
-used, and each exception carries its reason in the SDC.
+used, and each exception carries its reason in the SDC. The bounds are
+listed below.
+
+==============================================  ========  ==========================================================
+Paths                                           Bound     Reason
+==============================================  ========  ==========================================================
+hclk to the core, data and requests             10.0 ns   held data settles before its request is seen, below one
+                                                          core period of the 98.304 MHz grade (10.172 ns)
+core to hclk, acknowledge, read data, sticky    10.0 ns   the same, in the other direction
+hclk to the mux synchronizers, and back         10.0 ns   live select and power-on reset into the synchronizers,
+                                                          mux enables back for STATUS.SWITCHING, below one period
+ref_hf to ref_lf, each way                      10.0 ns   each mux enable into the other source's synchronizer
+hresetn into the bus reset synchronizer         12.0 ns   its 11.0 ns input budget alone exceeds 10.0 ns, and no
+                                                          data is held behind a reset release
+rst_n into the reset synchronizers              12.0 ns   asynchronous reset, whose release the synchronizers
+                                                          resolve, with no data held behind it
+==============================================  ========  ==========================================================
+
+The hresetn bound names the port, so it takes precedence over the bound
+from hclk to the core. Every bound lies within the 12.0 ns limit of the
+sign-off limits.
 
 7.7 Port budgets
 ----------------
@@ -561,20 +592,21 @@ east   scan_clk, scan_en, test_mode, scan_in, scan_out                 19     al
 
 The core root (glitch-free mux, then test mux) sits in the gap between the
 tap banks, 60 um below the reference pins, so that their buffers drive
-short nets. A designed trunk of clkinv_16 stages runs south from it to the
-center of the band, where a pair of stage-2 inverters drives a run to each
-quarter point along the band. The trunk nets are on met3 and met4 at double
-width and spacing.
+short nets. A designed trunk of clkinv_16 stages runs south
+from the root to the center of the band, where two pairs of stage-2
+inverters drive the runs along the band. The trunk nets are on met3 and
+met4 at double width and spacing.
 
 The band is cut into eight segments of 690 um. The four inner segments
 hold most of the 10,300 core registers, and take their taps from the
-stage-2 runs through clkbuf_16 buffers, which keep the root's polarity.
-A segment with more than 400 sinks gets further tap buffers on its run,
-and its sinks are split between them by area. The outer segments are
-reached as in an H-tree, through a stage-3 inverter at each quarter point
-and a pair of stage-4 inverters at each eighth point. Each lane clock gate
-gets its own copy of its segment's tap cell, on the same input, so that it
-is the first level under the trunk. The hclk tree stays at the west end.
+inner stage-2 runs through clkbuf_16 buffers, which keep the root's
+polarity. The outer stage-2 inverters drive a run of their own to a
+stage-3 inverter at each quarter point, which reaches the outer segments
+through a pair of stage-4 inverters at each eighth point, so that the
+inner taps' load does not slow the outer edge. A segment with more than
+120 sinks gets further tap cells of its own kind on its run, and its sinks
+are split between them by area, so that every local tree is two levels
+deep. The hclk tree stays at the west end.
 
 The trunk stages are listed below.
 
@@ -582,8 +614,8 @@ The trunk stages are listed below.
 Stage  Cell            Placed at                        Drives                      Wire (um)
 =====  ==============  ===============================  ==========================  ===========
 1      clkinv_16       core root                        trunk to the band center    about 500
-2      clkinv_16       band center, one each way        run to the quarter point    1,380
-tap    clkbuf_16       on the run, inner segments       local tree of a segment     --
+2      clkinv_16       band center, two each way        inner run, outer run        1,380 each
+tap    clkbuf_16       on the inner run                 local tree of a segment     --
 3      clkinv_16       quarter points, outward          run to the eighth point     690
 4      clkinv_16       eighth points, one each way      local tree of a segment     --
 =====  ==============  ===============================  ==========================  ===========
@@ -592,22 +624,52 @@ Below each tap the local tree is built by clustering, not by the tree
 builder. The tree builder splits a tap's area in two at every level, and
 took five buffer levels under a tap of 3,000 registers (run S3). Leaf
 buffers take groups of up to 32 sinks within a span of 150 um, mid
-buffers take groups of leaves, and the tap or gate drives what is left.
-Each branch is built with three sets of limits and keeps the one whose
-latest sink is earliest. Clock gates among the sinks (the SRAM wrappers'
-and those that synthesis infers, section 10.5) join one level above the
-leaves, since a gate delays its registers by about a buffer level. The
+buffers take up to 16 leaves or gates, and the tap drives up to 12 mid
+buffers. Each branch is built with three sets of limits and keeps the one
+whose latest sink is earliest. Every clock gate of the core (those that
+synthesis infers, section 10.5, and the lanes' own gates) is copied until
+each copy drives a compact group of at most 12 registers within 80 um,
+and the copies join the tree in place of leaf buffers, so that gated and
+free registers sit at the same depth. A gate of 16 registers took about
+0.5 ns at the slow corner, the slowest leaf of the tree (layout H6), and
+a gate of 12 or fewer takes 0.3 to 0.47 ns, about as long as a leaf
+buffer. The gates of single SRAMs stay in front of their macros. The
 faster branches are then brought to the latest by delay cells in front of
-their tap cell, where each drives one input. Inside a branch, a leaf (a
-leaf buffer or a gate) whose registers arrive more than 0.25 ns ahead of
-the latest branch gets delay cells at its input in the same way, since
-a gate and a leaf buffer differ by up to 0.3 ns.
+their tap cell, and a leaf whose registers arrive more than 0.25 ns ahead
+of the latest branch gets delay cells at its input.
 
 10.2 Insertion budget
 ---------------------
 
-The latest core sink of the closing layout of release 1.0 (run C15 of the
-run log) is a register of lane 0, reached as listed below. The figures are from the
+The latest core sink of release 1.4 (layout H7 of the run log) is a
+register of lane 1, reached as listed below. The figures are from the
+routed layout's extracted parasitics at the slow corner with the late
+derate, in mode hf.
+
+==============================================  ==================  ==========
+Part                                            Cells               Delay (ns)
+==============================================  ==================  ==========
+reference port net and buffer                   clkbuf_8            0.32
+glitch-free mux and core test mux               four nand2_4        0.51
+trunk stages 1 and 2                            two clkinv_16       0.66
+inner tap, with the run's wire                  clkbuf_16           0.73
+mid buffer                                      clkbuf_16           0.43
+leaf delay cell                                 clkbuf_1            0.23
+lane clock gate copy                            sdlclkp_4           0.43
+total                                                               3.30
+==============================================  ==================  ==========
+
+The insertion is 3.299 ns in mode hf and 3.323 ns in mode lf, 0.48 ns
+under the 3.8 ns limit; the plan's 3.3 ns is met in mode hf and missed by
+0.023 ns in mode lf. The skew over all core sinks is 0.432 ns, and the
+port registers lie within 0.079 ns of their mean. At the fast corner the
+insertion is 1.26 to 1.27 ns. The latest sink sits behind a leaf delay
+cell: the tree stage places delay cells on the placement estimate, which
+reads about 0.2 ns less than the extraction, so a padded leaf can end at
+the latest arrival. The figures of the earlier releases follow.
+
+The latest core sink of the closing layout of release 1.0 (run C15) is a
+register of lane 0, reached as listed below. The figures are from the
 routed layout's extracted parasitics at the slow corner with the late
 derate.
 
@@ -709,18 +771,22 @@ modes hf and lf at the slow and fast corners (``make gate-paths``).
 
 The long paths of the strip set the pipeline. Each budget below is at the
 slow corner, from the Liberty tables and the tree budget of section 10.2,
-and is derived again from the first placed timing.
+and is derived again from the first placed timing. The budgets are stated
+for the 98.304 MHz grade (10.172 ns); at 81.92 MHz each HF budget is
+2.035 ns longer, and half that on the half-cycle paths.
 
 11.1 SRAM read
 --------------
 
 Read data leaves the macro after the falling edge and is captured at the
-next rising edge, which leaves half a period: 6.10 ns in HF and 6.51 ns in
-LF. The clock-to-data time of the macro is at most 0.53 ns in the typical view,
+next rising edge, which leaves half a period: 5.086 ns in HF and 6.51 ns
+in LF. The clock-to-data time of the macro is at most 0.53 ns in the typical view,
 0.58 ns with the 10% derate. Less the setup uncertainty of 0.35 ns and
-about 0.15 ns of flop setup, about 5.0 ns remain in HF and 5.4 ns in LF. The macro clock and
-the capture flop may be up to the skew limit apart, which still leaves
-about 4.4 ns for the wire to a capture flop within 150 um.
+about 0.15 ns of flop setup, about 4.0 ns remain in HF and 5.4 ns in LF.
+The macro clock and the capture flop may be up to the skew limit apart,
+which still leaves about 3.4 ns for the wire to a capture flop within
+150 um. Sign-off's slack check passes every read at 10.172 ns on layout
+H7 (run S34).
 
 On the routed layout (run C15, extracted, slow corner) every capture flop
 lies within 24 um of its macro pin. The history reads keep 3.79 to
@@ -750,9 +816,9 @@ side register to lane 3        2,145      3.23        7.30
 
 A repeated hop of 2.2 mm takes 3.2 to 3.8 ns at this corner, where the
 flow puts a repeater at least every 700 um. The restated budget is a hop
-of up to 2.5 mm, at most 4.3 ns, against the 10.3 ns that a cycle of
-12.207 ns leaves after about 0.35 ns uncertainty, 0.8 ns clock-to-output,
-0.15 ns setup and up to 0.6 ns skew, which keeps about 6 ns of margin.
+of up to 2.5 mm, at most 4.3 ns, against the 8.3 ns that a cycle of
+10.172 ns leaves after about 0.35 ns uncertainty, 0.8 ns clock-to-output,
+0.15 ns setup and up to 0.6 ns skew, which keeps about 4 ns of margin.
 The side registers and the lanes are register to register, so these
 figures do not rest on the SRAM view. The bank read that feeds them does,
 and is an estimate (section 11.1).
@@ -765,18 +831,21 @@ the products and the complex sum registered, the cycle holds one 30-bit
 adder and the clear mux. A ripple-carry adder of 30 bits would not fit,
 since a full adder takes about 1.2 ns at this corner. A prefix adder takes
 about 2.5 to 3 ns. With the clear mux the path uses about 3.5 ns of the
-10.9 ns left after clock-to-output (0.8 ns), setup (0.15 ns) and
-uncertainty.
+8.9 ns left at 10.172 ns after clock-to-output (0.8 ns), setup (0.15 ns)
+and uncertainty. Each accumulator has its own copy of the clear register,
+so that the clear reaches 30 operands and not 60.
 
 11.4 Beam output
 ----------------
 
-The beam registers launch at most 3.8 ns after the reference edge at the
-pin. Clock-to-pin time is therefore
-12.207 - 0.35 - 4.9 - 3.8 = 3.16 ns in HF and
-13.020 - 0.35 - 5.2 - 3.8 = 3.67 ns in LF. The output registers sit next
-to their pins and use about 1.2 ns (clock-to-output 0.8 ns and an output
-buffer 0.25 ns, with derate). s_axis_tready has the same budget at the
+The beam outputs keep 10.172 - 0.35 - 4.9 = 4.92 ns for insertion and
+clock-to-pin in HF, and 13.020 - 0.35 - 5.2 = 7.47 ns in LF. At the
+3.8 ns insertion limit that leaves 1.12 ns of clock-to-pin in HF, which
+is why the plan asks for 3.3 ns of insertion at most. The output
+registers sit next to their pins and use about 1.2 ns (clock-to-output
+0.8 ns and an output buffer 0.25 ns, with derate). On layout H7 they
+launch 2.96 to 3.06 ns after the reference edge and keep 0.678 ns of
+slack at least (s_axis_tready). s_axis_tready has the same budget at the
 north edge.
 
 11.5 Sample input
@@ -785,7 +854,7 @@ north edge.
 Input data may arrive 5.5 ns (HF) or 6.8 ns (LF) after the reference edge,
 and is captured one period later, after the early insertion of about
 3.19 ns. Less uncertainty and setup, that leaves
-12.207 - 5.5 - 0.35 + 3.19 - 0.15 = 9.40 ns in HF and
+10.172 - 5.5 - 0.35 + 3.19 - 0.15 = 7.36 ns in HF and
 13.020 - 6.8 - 0.35 + 3.19 - 0.15 = 8.91 ns in LF from pin to register. For
 hold at the fast corner, the data must arrive after the late insertion of
 about 1.47 ns plus 0.05 ns uncertainty, and the input minimum delay is 0.
@@ -802,17 +871,21 @@ The budgets above are summed up below.
 =======================================  ==================  ==============================================
 Path                                     Available (ns)      Planned use
 =======================================  ==================  ==============================================
-SRAM read, falling edge to capture flop  5.0 HF, 5.4 LF      capture flop within 150 um of the macro
-tap word, each hop                       10.3                one register on each side, hops up to 2.5 mm
-30-bit accumulate with clear             10.9                registered products, prefix adder
-beam output, clock to pin                3.16 HF, 3.67 LF    output registers next to their pins
-sample input, pin to register            9.40 HF, 8.91 LF    input registers next to their pins, delay cells
+SRAM read, falling edge to capture flop  4.0 HF, 5.4 LF      capture flop within 150 um of the macro
+tap word, each hop                       8.3                 one register on each side, hops up to 2.5 mm
+30-bit accumulate with clear             8.9                 registered products, prefix adder
+beam output, insertion and clock to pin  4.92 HF, 7.47 LF    output registers next to their pins
+sample input, pin to register            7.36 HF, 8.91 LF    input registers next to their pins, delay cells
 =======================================  ==================  ==============================================
 
 
 After these, the paths to watch are the 32-bit state update of the
 recursion, which is also one cycle, and the half-cycle paths of the
-synchronizers in the clock mux (section 7.2).
+synchronizers in the clock mux (section 7.2). At 10.172 ns the state
+update of release 1.3 missed by 1.54 ns, because its advance and seed
+selects came from the sweep state through a broadcast to every adder
+operand. Release 1.4 registers the selects a cycle ahead, one copy per
+field group (section 5.3).
 
 12. Size and LANES
 ==================

@@ -69,7 +69,7 @@ S31    ``make signoff`` in a fresh clone             see section 5
 3. Causes and fixes
 ===================
 
-G1. gatesyn's clock gating left the recursion ring, the beam FIFO and the
+G1. The clock gating of synthesis left the recursion ring, the beam FIFO and the
 sample buffers ungated, and said nothing of them beyond "no enable can be
 taken" when asked for the ring alone. A build of the beamformer as its own
 top gated 6,738 bits. Trials at the top narrowed it to the core reset:
