@@ -89,6 +89,18 @@ G11   1c6bbb0 wt  ECO and fill        +0.604      +0.604     0           +0.105 
 S30   1c6bbb0 wt  sign-off, some      +0.495      --         0           +0.122       --        --     --          6.2746     g1-s31-release-1-3.rst
 S31R  1c6bbb0 wt  sign-off, record    +0.495      --         0           +0.122       --        --     46.65       6.2746     none (writes runs/signoff.csv)
 S31   a97d22a     sign-off            +0.495      --         0           +0.122       --        0      46.65       6.2746     g1-s31-release-1-3.rst
+S32   da5ca62 wt  sign-off, some      -1.540      +0.886     -216.1      +0.122       --        --     46.65       6.2746     h1-s34-release-1-4.rst
+H1    da5ca62 wt  ECO and fill        -0.339      --         --          +0.100       --        0      --          6.2746     h1-s34-release-1-4.rst
+H2    da5ca62 wt  clock tree          -1.925      -1.925     --          +0.100       --        --     --          6.2746     h1-s34-release-1-4.rst
+H3    da5ca62 wt  ECO and fill        -0.085      --         --          +0.120       --        0      --          6.2746     h1-s34-release-1-4.rst
+H4    da5ca62 wt  ECO and fill        +0.131      +0.131     0           +0.121       --        0      --          6.2746     h1-s34-release-1-4.rst
+H5    da5ca62 wt  clock tree          --          --         --          --           --        --     --          6.2746     h1-s34-release-1-4.rst
+H6    da5ca62 wt  ECO and fill        +0.108      +0.108     0           +0.125       --        0      --          6.2746     h1-s34-release-1-4.rst
+H7    1e13571 wt  ECO and fill        +0.221      +0.221     0           +0.122       --        0      --          6.2746     h1-s34-release-1-4.rst
+H8    1e13571 wt  ECO and fill        +0.158      +0.158     0           +0.123       --        0      --          6.2746     h1-s34-release-1-4.rst
+H9    1e13571 wt  ECO and fill        +0.221      +0.221     0           +0.122       --        0      --          6.2746     none (H7 rebuilt, final.def the same)
+S33   825f45b wt  sign-off, record    +0.171      --         0           +0.113       --        --     46.72       6.2746     none (writes runs/signoff.csv)
+S34   e70e22c     sign-off            +0.171      --         0           +0.113       --        0      46.72       6.2746     h1-s34-release-1-4.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
@@ -121,4 +133,14 @@ the clock-tree runs among them the slacks are those of the clock stage
 estimate after it (final.def, both corners). S26 to S30 are sign-off runs of
 power, slack, clocks and electrical on them, S31R the record set on G11,
 which wrote runs/signoff.csv for release 1.3, and S31 the closing run.
+S32 is sign-off's slack, clocks, crossings, constrained and electrical
+checks on G11 with ref_hf at 10.172 ns. H1 to H9 are the layout runs of
+release 1.4: their slacks are the routed repair's estimate after it
+(both corners), those of H1 and H3 the flow's own extraction of the final
+layout, that of H2 the clock stage's, and H5 stopped at the tree. S33 is
+the record set on H9 (= H7), which wrote runs/signoff.csv for release 1.4,
+and S34 the closing run. R1 and R2 (make grade-timing at 12.207 and
+10.172 ns) and W1 to W3 (make power: H7 at 10.172 and 12.207 ns, G11 at
+12.207 ns) are the project's own runs on the release layout, recorded in
+h1-s34-release-1-4.rst.
 Overflow is that of a global route run on the placed database. DRC is counted after detailed routing only.
