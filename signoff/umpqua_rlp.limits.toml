@@ -156,7 +156,8 @@ max    = 6274700
 # ---------------------------------------------------------------------------
 
 # Power on the sustained HF workload at the typical corner, the SRAMs at
-# 3 mW each: 94.4 mW in release 1.2, and at most 85 mW from release 1.3 on
+# 3 mW each: 94.4 mW in release 1.2, at most 85 mW from release 1.3 on,
+# and at most 67.5 mW at 10.172 ns from release 1.5 on (74.67 mW in 1.4)
 [[goal]]
 figure = "power_mw"
-max    = 85.0
+max    = 67.5
