@@ -1165,3 +1165,52 @@ buf_4 net that carries SWITCHING from cluster 16 to cluster 9, and its
 tightest hold is +0.293 ns at the fast corner, at the end of the
 HWDATA[6] delay line. The spare map after the change is in the
 integration notes, section 9.
+
+15. Targets
+===========
+
+The targets of the block are listed below, each with its limit and the
+section that gives or derives it.
+
+======================================  ========================================  ========================
+Target                                  Limit                                     Given in
+======================================  ========================================  ========================
+power, sustained HF workload, tt        85 mW at most at either grade, 67.5 mW    section 10.5,
+                                        at most at 10.172 ns from release 1.5,    sign-off limits
+                                        with 3 mW for each SRAM
+setup slack, every mode and corner      0 ns or more, with ref_hf at 10.172 ns    sections 7.1, 7.6
+                                        and at 12.207 ns
+hold slack, every mode, ss, tt and ff   0 ns or more                              section 7.6
+slew, capacitance, fanout               0.75 ns slew, capacitance and fanout      sign-off limits
+                                        within the kit's limits
+clock-pin slew at tt                    150 ps at most                            section 10.5
+clock periods                           ref_hf 10.172 ns, ref_lf 13.020 ns,       section 7.1
+                                        hclk 20.0 ns, scan_clk 40.0 ns
+port budgets, s_axis_* and beam_*       5.5 / 6.8 ns for s_axis_* inputs,         section 7.7
+                                        4.9 / 5.2 ns for the rest (hf / lf),
+                                        from the reference pin
+AHB and hresetn budgets                 11.0 ns in, 10.0 ns out, from the hclk    section 7.7
+                                        pin
+crossing bounds                         12.0 ns at most                           section 7.6
+core insertion, hf and lf               3.8 ns at most, 3.3 ns planned            sections 10.3, 11.4
+core skew, hf and lf                    0.6 ns at most                            section 10.3
+port registers from their mean          0.3 ns at most                            section 10.3
+port registers in mode shift            1.2 ns at most from their mean, every     section 7.4
+                                        corner
+outline                                 5:1, long edges north and south           section 9.1
+die area                                6,274,700 um2 at most                     section 13
+starting utilization                    45%                                       section 9.1
+routing layers                          signals on met1 to met4, met5 for the     section 10.4
+                                        grid alone
+static IR drop per rail                 3% at most, 3 mW for each SRAM            section 10.4
+DRC, LVS, antennas                      clean                                     sign-off limits
+MAC cycles per period                   448 at most in HF, 960 at most in LF      section 2.2
+cells                                   80,000 at most, about 40,000 planned      section 12,
+                                                                                  sign-off limits
+spare cells                             every cell within 300 um of a cluster     section 14.2
+ID                                      0x554D_0102                               interface specification,
+                                                                                  section 3.6
+switch test, 20 switches each way       no high or low time under half a          section 7.2
+                                        period of ref_hf, 6.1035 ns at
+                                        81.92 MHz and 5.086 ns at 98.304 MHz
+======================================  ========================================  ========================
