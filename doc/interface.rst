@@ -197,7 +197,7 @@ Register         Bits    Reset   Name            Function
 ===============  ======  ======  ==============  =================================================
 ID               31:16   --      CODE            constant 0x554D
 ID               15:8    --      VERSION         constant 0x01
-ID               7:0     --      REVISION        0x02 in releases 1.2 to 1.4, set by metal (section 3.6)
+ID               7:0     --      REVISION        0x02 in releases 1.2 to 1.5, set by metal (section 3.6)
 STATUS           0       1       CORE_RESET      core domain in reset, seen on hclk
 STATUS           1       0       SWITCHING       a clock switch has not finished
 STATUS           2       0       LIVE_LF         live clock select
@@ -280,7 +280,7 @@ it. A write of 0 to bit 6 leaves it, and a core reset does not touch it.
 3.6 Revision field
 ------------------
 
-ID reads 0x554D_0102 in releases 1.2, 1.3 and 1.4. ID[7:0] is the
+ID reads 0x554D_0102 in releases 1.2 to 1.5. ID[7:0] is the
 revision field, which a metal-only change can set to any value, so that a
 revised block can be told apart by software without a new base layer set.
 Each bit comes from a tie cell of its own whose other output lies one
@@ -290,18 +290,30 @@ is the metal change that adds STATUS.SWITCH_DONE and IRQ_ENABLE[3], and
 reads revision 0x02. Release 1.0 has no revision field and reads
 0x554D_0100.
 
-Releases 1.3 and 1.4 are new base layouts of the release 1.2 function and
-keep its ID. Release 1.3 saves power, and release 1.4 adds the 98.304 MHz
-HF grade. Neither changes the software interface, and the grade is a
-property of the SoC's clocking and part number, which software already
-knows, so the ID does not tell the two bases apart.
+Releases 1.3, 1.4 and 1.5 are new base layouts of the release 1.2
+function and keep its ID. Release 1.3 saves power, release 1.4 adds the
+98.304 MHz HF grade, and release 1.5 brings the power at that grade back
+within the budget of release 1.3. None of them changes the software
+interface, and the grade is a property of the SoC's clocking and part
+number, which software already knows, so the ID does not tell the bases
+apart.
 
-Later metal changes on these two bases are kept apart by bit 7 of the
-revision field. A change on the 1.3 base takes the next free revision from
-0x03 upward with bit 7 clear (0x03 to 0x7F). A change on the 1.4 base
-takes the next free revision from 0x83 upward with bit 7 set (0x83 to
-0xFF). Software that reads a revision of 0x03 or more can therefore tell
-the base from the ID alone.
+Later metal changes on these bases are kept apart by bits 7:6 of the
+revision field. Each change takes the next free revision of its base's
+range, upward from the first value below. No metal change had been issued
+on the 1.4 base when the 1.5 base was laid out, so the 1.4 range was
+narrowed to make room for it.
+
+=========  ===========  ============  ============
+Base       First value  Range         Bits 7:6
+=========  ===========  ============  ============
+1.3        0x03         0x03 to 0x7F  00 or 01
+1.4        0x83         0x83 to 0xBF  10
+1.5        0xC3         0xC3 to 0xFF  11
+=========  ===========  ============  ============
+
+Software that reads a revision of 0x03 or more can therefore tell the base
+from the ID alone. The values 0x80 to 0x82 and 0xC0 to 0xC2 are not used.
 
 4. Ordering and conflicts
 =========================
