@@ -636,6 +636,15 @@ power-placed:
 	$(call power_report,$(POWER_DB),$(dir $(POWER_DB))views,none,$(POWER_PLACED_WORK))
 	cat $(POWER_PLACED_WORK)/report/summary.rpt
 
+# Power by unit and clock-tree level, and by clock gate, from make power
+POWER_TABLE ?= build/power/power_table.rst
+
+.PHONY: power-table
+
+power-table:
+	python3 runs/power_table.py --netlist $(POWER_LAYOUT)/final.v --power $(POWER_WORK)/report/instances.tsv \
+	  --activity $(POWER_WORK)/activity/activity.saif --summary $(POWER_WORK)/report/summary.rpt --out $(POWER_TABLE)
+
 # The report must fail on activity read under the wrong scope
 power-check: THREADS := 4
 power-check:
