@@ -87,10 +87,18 @@ module focus_engine (
     end
   end
 
+  // Every data register below loads only when the element that it takes is
+  // valid, so that its clock gate stays closed in the idle cycles of the
+  // range cell. A stage that holds is never read, because stage_valid
+  // guards every use of its contents.
   always_ff @(posedge clk) begin
-    stage_index[1] <= element_index;
+    if (element_valid) begin
+      stage_index[1] <= element_index;
+    end
     for (int s = 2; s <= STAGES; s++) begin
-      stage_index[s] <= stage_index[s-1];
+      if (stage_valid[s-1]) begin
+        stage_index[s] <= stage_index[s-1];
+      end
     end
   end
 
@@ -101,21 +109,31 @@ module focus_engine (
   logic       x0_odd   [0:3];
 
   always_ff @(posedge clk) begin
-    fraction[1] <= element_delay[7:0];
-    phase[1]    <= element_phase;
-    weight[1]   <= element_weight;
-    x0_odd[1]   <= sample_x0[0];
+    if (element_valid) begin
+      fraction[1] <= element_delay[7:0];
+      phase[1]    <= element_phase;
+      weight[1]   <= element_weight;
+      x0_odd[1]   <= sample_x0[0];
+    end
     for (int s = 2; s <= 4; s++) begin
-      fraction[s] <= fraction[s-1];
+      if (stage_valid[s-1]) begin
+        fraction[s] <= fraction[s-1];
+      end
     end
     for (int s = 2; s <= 5; s++) begin
-      phase[s] <= phase[s-1];
+      if (stage_valid[s-1]) begin
+        phase[s] <= phase[s-1];
+      end
     end
     for (int s = 2; s <= 8; s++) begin
-      weight[s] <= weight[s-1];
+      if (stage_valid[s-1]) begin
+        weight[s] <= weight[s-1];
+      end
     end
     for (int s = 2; s <= 3; s++) begin
-      x0_odd[s] <= x0_odd[s-1];
+      if (stage_valid[s-1]) begin
+        x0_odd[s] <= x0_odd[s-1];
+      end
     end
   end
 
@@ -134,10 +152,12 @@ module focus_engine (
   assign word_x1 = x0_odd[3] ? delay_even_rdata : delay_odd_rdata;
 
   always_ff @(posedge clk) begin
-    x0_i   <= word_x0[15:0];
-    x0_q   <= word_x0[31:16];
-    diff_i <= $signed({word_x1[15], word_x1[15:0]}) - $signed({word_x0[15], word_x0[15:0]});
-    diff_q <= $signed({word_x1[31], word_x1[31:16]}) - $signed({word_x0[31], word_x0[31:16]});
+    if (stage_valid[3]) begin
+      x0_i   <= word_x0[15:0];
+      x0_q   <= word_x0[31:16];
+      diff_i <= $signed({word_x1[15], word_x1[15:0]}) - $signed({word_x0[15], word_x0[15:0]});
+      diff_q <= $signed({word_x1[31], word_x1[31:16]}) - $signed({word_x0[31], word_x0[31:16]});
+    end
   end
 
   logic signed [15:0] base_i;
@@ -146,10 +166,12 @@ module focus_engine (
   logic signed [25:0] slope_q;
 
   always_ff @(posedge clk) begin
-    base_i  <= x0_i;
-    base_q  <= x0_q;
-    slope_i <= diff_i * $signed({1'b0, fraction[4]});
-    slope_q <= diff_q * $signed({1'b0, fraction[4]});
+    if (stage_valid[4]) begin
+      base_i  <= x0_i;
+      base_q  <= x0_q;
+      slope_i <= diff_i * $signed({1'b0, fraction[4]});
+      slope_q <= diff_q * $signed({1'b0, fraction[4]});
+    end
   end
 
   // The sum lies between x0 and x1 and needs no more than 16 bits.
@@ -172,10 +194,12 @@ module focus_engine (
   );
 
   always_ff @(posedge clk) begin
-    value_i <= sum_i;
-    value_q <= sum_q;
-    cosine  <= table_cosine;
-    sine    <= table_sine;
+    if (stage_valid[5]) begin
+      value_i <= sum_i;
+      value_q <= sum_q;
+      cosine  <= table_cosine;
+      sine    <= table_sine;
+    end
   end
 
   // ==========================================================================
@@ -188,10 +212,12 @@ module focus_engine (
   logic signed [25:0] product_qc;
 
   always_ff @(posedge clk) begin
-    product_ic <= value_i * cosine;
-    product_qs <= value_q * sine;
-    product_is <= value_i * sine;
-    product_qc <= value_q * cosine;
+    if (stage_valid[6]) begin
+      product_ic <= value_i * cosine;
+      product_qs <= value_q * sine;
+      product_is <= value_i * sine;
+      product_qc <= value_q * cosine;
+    end
   end
 
   logic signed [26:0] cross_i;
@@ -203,8 +229,10 @@ module focus_engine (
   assign cross_q = 27'(product_is) + 27'(product_qc);
 
   always_ff @(posedge clk) begin
-    rotated_i <= 17'(cross_i >>> 9);
-    rotated_q <= 17'(cross_q >>> 9);
+    if (stage_valid[7]) begin
+      rotated_i <= 17'(cross_i >>> 9);
+      rotated_q <= 17'(cross_q >>> 9);
+    end
   end
 
   // ==========================================================================
@@ -215,8 +243,10 @@ module focus_engine (
   logic signed [27:0] weighted_q;
 
   always_ff @(posedge clk) begin
-    weighted_i <= rotated_i * $signed({1'b0, weight[8]});
-    weighted_q <= rotated_q * $signed({1'b0, weight[8]});
+    if (stage_valid[8]) begin
+      weighted_i <= rotated_i * $signed({1'b0, weight[8]});
+      weighted_q <= rotated_q * $signed({1'b0, weight[8]});
+    end
   end
 
   // The eight elements of a beam come in a row and share one sum.

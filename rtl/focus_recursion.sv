@@ -224,6 +224,7 @@ module focus_recursion (
   logic        sweep_active;
   logic [4:0]  sweep_count;
   logic        rotate;
+  logic        ring_turn;
 
   assign rotate = step_rotate | sweep_active;
 
@@ -244,6 +245,8 @@ module focus_recursion (
   logic [1:0] pass_step_next;
   logic       advance_next;
   logic       seed_next;
+  logic       step_active_next;
+  logic       rotate_next;
   logic [1:0] tail_advance;  // one copy each for D_GROUP and P_GROUP
   logic [2:0] tail_seed;     // one copy each for D_GROUP, P_GROUP, W_GROUP
 
@@ -268,15 +271,29 @@ module focus_recursion (
     pass_step_next = code_step_next[pass_code_next];
     advance_next   = !sweep_active_next && pass_step_next == STEP_ADVANCE;
     seed_next      = !sweep_active_next && pass_step_next == STEP_SEED;
+
+    step_active_next = step_active;
+    if (period_start) begin
+      step_active_next = 1'b1;
+    end else if (step_rotate && pass_element == 4'd15 && pass_code) begin
+      step_active_next = 1'b0;
+    end
+    rotate_next = sweep_active_next
+                | (step_active_next & ((pass_step_next != STEP_SEED) | (fetch_wait & (fetch_wait_word == 2'd3))));
   end
 
+  // The ring's clock gates sit high in the clock tree and see the clock
+  // early, so the turn enable is registered a cycle ahead and equals
+  // rotate in every cycle (assertion below).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_advance <= '0;
       tail_seed    <= '0;
+      ring_turn    <= 1'b0;
     end else begin
       tail_advance <= {2{advance_next}};
       tail_seed    <= {3{seed_next}};
+      ring_turn    <= rotate_next;
     end
   end
 
@@ -326,7 +343,7 @@ module focus_recursion (
   end
 
   always_ff @(posedge clk) begin
-    if (rotate) begin
+    if (ring_turn) begin
       for (int j = 0; j < 31; j++) begin
         ring_d[j]      <= ring_d[j+1];
         ring_d1[j]     <= ring_d1[j+1];
@@ -389,6 +406,9 @@ module focus_recursion (
                      tail_advance[g] == (!sweep_active && pass_step == STEP_ADVANCE))
       else $error("registered advance select %0d differs from the sweep and pass state", g);
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) ring_turn == rotate)
+    else $error("registered ring turn differs from the step and sweep state");
 
   for (genvar g = 0; g < 3; g++) begin : g_seed_check
     assert property (@(posedge clk) disable iff (!rst_n)
