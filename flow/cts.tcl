@@ -253,8 +253,181 @@ proc core_gate {inst} {
                 || [regexp {^g_lane\\?\[[0-9]+\\?\]\.u_lane\.u_gate\.u_cell$} $name]}]
 }
 
+# ===========================================================================
+# Gates moved up the tree
+# ===========================================================================
+
+# The registers below hold in most cycles: the ring turns in about 9% of
+# them and the focusing stages load only on valid elements. Their gates
+# are merged by enable, and each gate drives a compact group through leaf
+# buffers of its own, so that the whole subtree stops while it is closed.
+# A moved gate takes the place of a mid buffer on a tap of its own. It
+# sees the clock a stage earlier than a leaf gate, so only an enable that
+# comes from a register, through its fanout tree at most, is taken.
+set moved_registers {
+  u_beamformer.u_focus_recursion.ring_*
+  u_beamformer.u_focus_engine.*
+}
+set moved_gate_cell  sky130_fd_sc_hd__sdlclkp_4
+set moved_group_size 96
+set moved_group_span 250.0
+set moved_leaf_size  24
+set moved_leaf_span  120.0
+set moved_per_tap    10
+
+proc moved_register {name} {
+  global moved_registers
+  foreach pattern $moved_registers {
+    if {[string match $pattern [string map {\\ {}} $name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cell that drives a net, past the buffers and inverters of its fanout tree
+proc enable_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Buffers and inverters left with no load once their gates are gone
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr ::moved_removed
+    set net $input
+  }
+}
+set moved_removed 0
+
+set moved_sets [dict create]
+set moved_skipped {}
+foreach inst [$block getInsts] {
+  if {![string match clockgate* [$inst getName]]} {
+    continue
+  }
+  set loads [gate_loads $inst]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set all_moved 1
+  foreach item $loads {
+    if {![moved_register [[[lindex $item 2] getInst] getName]]} {
+      set all_moved 0
+      break
+    }
+  }
+  if {!$all_moved} {
+    continue
+  }
+  set enable [[$inst findITerm GATE] getNet]
+  set source [enable_source $enable]
+  if {$source eq "" || ![regexp {__s?df} [[$source getMaster] getName]]} {
+    lappend moved_skipped [$inst getName]
+    continue
+  }
+  dict lappend moved_sets [$source getName] $inst
+}
+
+set moved_gates  [dict create]
+set moved_leaves 0
+set moved_merged 0
+dict for {source gates} $moved_sets {
+  set lead  [lindex $gates 0]
+  set nets  [dict create]
+  foreach pin {CLK GATE SCE} {
+    dict set nets $pin [[$lead findITerm $pin] getNet]
+  }
+  set loads {}
+  foreach gate $gates {
+    lappend loads {*}[gate_loads $gate]
+  }
+  set enables {}
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    foreach item [gate_loads $gate] {
+      [lindex $item 2] disconnect
+    }
+    lappend enables [[[$gate findITerm GATE] getNet] getName]
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $output
+    incr moved_merged
+  }
+
+  set index 0
+  foreach group [split_groups $loads $moved_group_size $moved_group_span] {
+    set name ${source}_gate_[incr index]
+    set name [string map {\\ {} [ _ ] _ . _} $name]
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+    }
+    set gate [odb::dbInst_create $block [$db findMaster $moved_gate_cell] clockgate_$name]
+    foreach pin {CLK GATE SCE} {
+      [$gate findITerm $pin] connect [dict get $nets $pin]
+    }
+    set gclk [odb::dbNet_create $block clockgate_${name}_gclk]
+    $gclk setSigType CLOCK
+    [$gate findITerm GCLK] connect $gclk
+    set width [um [[$gate getMaster] getWidth]]
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $gate setLocation [dbu [expr {$core_llx + round(($x - $width / 2.0 - $core_llx) / $site_width) * $site_width}]] \
+      [dbu [expr {$core_lly + round(($y - $core_lly) / $row_height) * $row_height}]]
+    $gate setPlacementStatus PLACED
+    dict set moved_gates [$gate getName] [llength $group]
+
+    set leaf_index 0
+    foreach leaf [split_groups $group $moved_leaf_size $moved_leaf_span] {
+      set lx 0.0
+      set ly 0.0
+      foreach item $leaf {
+        set lx [expr {$lx + [lindex $item 0]}]
+        set ly [expr {$ly + [lindex $item 1]}]
+      }
+      set master [expr {[llength $leaf] <= 16 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16"}]
+      set out [add_clock_cell [$db findMaster $master] ${name}_leaf_[incr leaf_index] \
+                [expr {$lx / [llength $leaf]}] [expr {$ly / [llength $leaf]}] $gclk]
+      foreach item $leaf {
+        [lindex $item 2] connect $out
+      }
+      incr moved_leaves
+    }
+  }
+
+  foreach name [lsort -unique $enables] {
+    remove_dead_buffers [$block findNet $name]
+  }
+}
+puts "Moved gates: [dict size $moved_gates] in the place of $moved_merged, $moved_leaves leaf buffers, $moved_removed enable buffers removed, [llength $moved_skipped] left at the leaves"
+
+# ===========================================================================
+# Leaf gates
+# ===========================================================================
+
 set lane_gates 0
 foreach inst [$block getInsts] {
+  if {[dict exists $moved_gates [$inst getName]]} {
+    continue
+  }
   if {[core_gate $inst]} {
     incr lane_gates [string match g_lane* [$inst getName]]
     spread_gate $inst [split_groups [gate_loads $inst] $gate_group_size $gate_group_span]
@@ -291,14 +464,44 @@ foreach iterm $sinks {
 # to 12 mid buffers, so 120 sinks a tap keep two levels with room for
 # groups that their span splits. A tap's input adds little load to the
 # run.
+# Moved gates go onto tap cells of their own, at most moved_per_tap each,
+# where they stand level with the mid buffers of the other taps.
 set tap_sinks_max 120
 foreach net $tap_nets {
   set tap_cell [[$net getFirstOutput] getInst]
   set loads {}
+  set moved_loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       set box [$iterm getBBox]
-      lappend loads [list [um [$box xCenter]] [um [$box yCenter]] $iterm]
+      set item [list [um [$box xCenter]] [um [$box yCenter]] $iterm]
+      if {[dict exists $moved_gates [[$iterm getInst] getName]]} {
+        lappend moved_loads $item
+      } else {
+        lappend loads $item
+      }
+    }
+  }
+  set moved_parts [expr {int(ceil([llength $moved_loads] / double($moved_per_tap)))}]
+  if {$moved_parts > 0} {
+    set size [expr {int(ceil([llength $moved_loads] / double($moved_parts)))}]
+    foreach group [split_groups $moved_loads $size 1e9] {
+      set x 0.0
+      foreach item $group {
+        set x [expr {$x + [lindex $item 0]}]
+      }
+      set name [$tap_cell getName]_[llength $trunk_nets]
+      set split_net [add_clock_cell [$tap_cell getMaster] $name [expr {$x / [llength $group]}] $band_y \
+        [[$tap_cell findITerm A] getNet]]
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+      dict set branch_sinks [$split_net getName] [llength $group]
+      dict incr branch_sinks [$net getName] [expr {-[llength $group]}]
+      lappend trunk_nets $split_net
+      lappend tap_nets   $split_net
     }
   }
   set parts [expr {int(ceil([llength $loads] / double($tap_sinks_max)))}]
@@ -827,6 +1030,11 @@ foreach net $branch_nets {
 }
 report_line $report "local tree cells" [llength $local_cells]
 report_line $report "clock gate copies" $gate_copies
+report_line $report "moved gates" [dict size $moved_gates]
+report_line $report "gates merged into them" $moved_merged
+report_line $report "enable buffers left without load" $moved_removed
+report_line $report "leaf buffers of moved gates" $moved_leaves
+report_line $report "gates left at the leaves for their enable" [llength $moved_skipped]
 report_line $report "heavy gates split" $heavy_gates
 report_line $report "leaf cells" [llength $leaf_cells]
 report_line $report "leaf pad cells" $leaf_pad_count
