@@ -258,7 +258,8 @@ proc core_gate {inst} {
 # ===========================================================================
 
 # The registers below hold in most cycles: the ring turns in about 9% of
-# them and the focusing stages load only on valid elements. Their gates
+# them, the focusing stages load only on valid elements and the delay
+# writer's hold registers once in each group of lane results. Their gates
 # are merged by enable, and each gate drives a compact group through leaf
 # buffers of its own, so that the whole subtree stops while it is closed.
 # A moved gate takes the place of a mid buffer on a tap of its own. It
@@ -267,6 +268,7 @@ proc core_gate {inst} {
 set moved_registers {
   u_beamformer.u_focus_recursion.ring_*
   u_beamformer.u_focus_engine.*
+  u_beamformer.u_delay_writer.hold_*
 }
 set moved_gate_cell  sky130_fd_sc_hd__sdlclkp_4
 set moved_group_size 96
@@ -778,6 +780,8 @@ set pad_cells {
   sky130_fd_sc_hd__clkbuf_1
 }
 
+# The local trees were timed before they were legalized
+estimate_parasitics -placement
 set before [dict create]
 foreach net $branch_nets {
   dict set before [$net getName] [branch_arrival $net]
@@ -862,6 +866,11 @@ estimate_parasitics -placement
 # ahead of the target gets delay cells at its input in the same way.
 set leaf_window 0.25
 set leaf_cells {}
+
+# Delay cells are placed on the estimate, which reads padded leaves about
+# 0.2 ns below the extraction, so they stop leaf_margin short of the target.
+set leaf_margin 0.10
+
 set pending [list $root_net]
 while {[llength $pending] > 0} {
   set net [lindex $pending end]
@@ -936,7 +945,7 @@ foreach pad $pad_cells {
     set kept 0
     dict for {name inst} $trials {
       set trial [branch_arrival [[[$block findInst $name] getFirstOutput] getNet]]
-      if {$trial <= $latency_target} {
+      if {$trial <= $latency_target - $leaf_margin} {
         dict set early $name $trial
         if {$trial >= $latency_target - $leaf_window} {
           dict unset early $name

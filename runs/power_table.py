@@ -29,7 +29,9 @@ TAP = re.compile(r"^core_tap_\d+(_\d+)?$")
 TAP_PAD = re.compile(r"^core_tap_\d+(_\d+)?_out_pad_\d+$")
 LOCAL = re.compile(r"^core_tap_\d+(?:_\d+)?_out_(\d+)_\d+(_split)?$")
 LEAF_PAD = re.compile(r"^.+_leaf_pad_\d+$")
+MOVED_LEAF = re.compile(r"^.+_gate_\d+_leaf_\d+$")
 COPY = re.compile(r"^(.+)_copy\d+$")
+MOVED_GATE = re.compile(r"^(clockgate_.+)_gate_\d+$")
 
 COLUMNS = [
     ("trunk", "Trunk"),
@@ -86,6 +88,9 @@ def mw(watts):
 
 def base_gate(name):
     match = COPY.match(name)
+    name = match.group(1) if match else name
+    # The gates moved up the tree are one row for each enable source
+    match = MOVED_GATE.match(name)
     return match.group(1) if match else name
 
 
@@ -449,6 +454,8 @@ class ClockNetwork:
             return "leaf" if match.group(1) == "0" else "mid"
         if LEAF_PAD.match(name):
             return "delay"
+        if MOVED_LEAF.match(name):
+            return "leaf"
         if BUFFER_CELL.search(cell):
             # A buffer that timing repair put on a clock net goes by what it drives
             self.repair.append(name)
