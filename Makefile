@@ -14,8 +14,8 @@ LOG_DIR       := $(FLOW_DIR)/logs
 REPORT_DIR    := $(FLOW_DIR)/reports
 THREADS       := 8
 
-# Release 1.3 is a new base layout of the 1.2 function, built from rtl/
-# as it stands. The flow's own folder is the release.
+# Each release from 1.3 on is a new base layout, built from rtl/ as it
+# stands. The flow's own folder is the release.
 RELEASE_RTL   := $(sort $(wildcard rtl/*.sv))
 RELEASE_DIR   := $(FLOW_DIR)
 RELEASE_NETLIST := $(RELEASE_DIR)/synth/$(DESIGN).v

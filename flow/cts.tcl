@@ -469,6 +469,27 @@ foreach iterm $sinks {
 # Moved gates go onto tap cells of their own, at most moved_per_tap each,
 # where they stand level with the mid buffers of the other taps.
 set tap_sinks_max 120
+
+# A further tap cell of the tap's kind on its run, for a group of its loads
+proc split_tap {tap_cell net group} {
+  global trunk_nets tap_nets branch_sinks band_y
+  set x 0.0
+  foreach item $group {
+    set x [expr {$x + [lindex $item 0]}]
+  }
+  set name [$tap_cell getName]_[llength $trunk_nets]
+  set split_net [add_clock_cell [$tap_cell getMaster] $name [expr {$x / [llength $group]}] $band_y \
+    [[$tap_cell findITerm A] getNet]]
+  foreach item $group {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  dict set branch_sinks [$split_net getName] [llength $group]
+  dict incr branch_sinks [$net getName] [expr {-[llength $group]}]
+  lappend trunk_nets $split_net
+  lappend tap_nets   $split_net
+}
 foreach net $tap_nets {
   set tap_cell [[$net getFirstOutput] getInst]
   set loads {}
@@ -488,22 +509,7 @@ foreach net $tap_nets {
   if {$moved_parts > 0} {
     set size [expr {int(ceil([llength $moved_loads] / double($moved_parts)))}]
     foreach group [split_groups $moved_loads $size 1e9] {
-      set x 0.0
-      foreach item $group {
-        set x [expr {$x + [lindex $item 0]}]
-      }
-      set name [$tap_cell getName]_[llength $trunk_nets]
-      set split_net [add_clock_cell [$tap_cell getMaster] $name [expr {$x / [llength $group]}] $band_y \
-        [[$tap_cell findITerm A] getNet]]
-      foreach item $group {
-        set iterm [lindex $item 2]
-        $iterm disconnect
-        $iterm connect $split_net
-      }
-      dict set branch_sinks [$split_net getName] [llength $group]
-      dict incr branch_sinks [$net getName] [expr {-[llength $group]}]
-      lappend trunk_nets $split_net
-      lappend tap_nets   $split_net
+      split_tap $tap_cell $net $group
     }
   }
   set parts [expr {int(ceil([llength $loads] / double($tap_sinks_max)))}]
@@ -513,22 +519,7 @@ foreach net $tap_nets {
   set size   [expr {int(ceil([llength $loads] / double($parts)))}]
   set groups [split_groups $loads $size 1e9]
   foreach group [lrange $groups 1 end] {
-    set x 0.0
-    foreach item $group {
-      set x [expr {$x + [lindex $item 0]}]
-    }
-    set name [$tap_cell getName]_[llength $trunk_nets]
-    set split_net [add_clock_cell [$tap_cell getMaster] $name [expr {$x / [llength $group]}] $band_y \
-      [[$tap_cell findITerm A] getNet]]
-    foreach item $group {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $split_net
-    }
-    dict set branch_sinks [$split_net getName] [llength $group]
-    dict incr branch_sinks [$net getName] [expr {-[llength $group]}]
-    lappend trunk_nets $split_net
-    lappend tap_nets   $split_net
+    split_tap $tap_cell $net $group
   }
 }
 set branch_nets $tap_nets
