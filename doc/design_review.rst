@@ -13,8 +13,9 @@ faults that could be shown with a failing case were kept. Each was fixed in
 the design specification or the interface specification, and no target was
 eased. A second review of the specification found six more cases, which
 were fixed the same way. The cases of the release 1.2 change are listed
-with their outcomes in section 4, and those of the 98.304 MHz grade of
-release 1.4 in section 5.
+with their outcomes in section 4, those of the 98.304 MHz grade of
+release 1.4 in section 5, and those of the power recovery of release 1.5
+in section 6.
 
 A finding is high when it corrupts data or the clock, or misses a limit, in
 a sequence that the host or the SoC may use. It is medium when it needs an
@@ -146,8 +147,8 @@ G1     A bound of 10.0 ns on every hclk-to-core         high      Held data and 
        layout, since its input budget alone is 11.0               bus reset synchronizer keeps 12.0 ns, as does rst_n,  layout G11, run S34 on release 1.4)
        ns.                                                        since no data is held behind a reset release
                                                                   (specification, section 7.6).
-G2     The ID does not change with the grade. A later   medium    The grade is a property of the SoC's clocking and     README, section 3.5, with the ID
-       metal change on either base would take revision            part number, so the ID stays 0x554D_0102. Later       and base of every release
+G2     The ID does not change with the grade. A later   medium    The grade is a property of the SoC's clocking and     release history, section 1, with the
+       metal change on either base would take revision            part number, so the ID stays 0x554D_0102. Later       ID and base of every release
        0x03, and software could not tell the bases                metal changes take revisions from 0x03 on the 1.3
        apart.                                                     base and from 0x83 on the 1.4 base (interface
                                                                   specification, section 3.6).
@@ -160,7 +161,36 @@ G4     Trial T1 must be stopped, but its margin of      medium    T1 is retarget
                                                                   cluster distance and must be stopped.
 =====  ===============================================  ========  ====================================================  ===================================
 
-6. Checked and found sound
+6. Cases of release 1.5
+=======================
+
+Release 1.5 brings the power at the 98.304 MHz grade back to at most
+67.5 mW as a new base layout. The review of its plan found the cases
+below. Each is answered by the run or test named with it.
+
+=====  ===============================================  ========  ====================================================  ===================================
+ID     Failing case                                     Severity  Fix                                                   Test or run
+=====  ===============================================  ========  ====================================================  ===================================
+P1     A gate cannot take a mid buffer's place          high      A moved gate is a stage of its own and stands on a    clock report on the placed and the
+       without adding a stage: a sdlclkp_4 with 16                tap cell of its own, level with the mid buffers, and  routed layout (runs L1 to L5),
+       register pins took 0.5 ns, so the ring's                   drives its registers through leaf buffers of its own  sign-off's clocks check (S36)
+       sinks would reach 3.38 to 3.77 ns and up to                (design specification, section 10.1). The s_axis
+       0.9 ns from the earliest sink.                             and beam port registers stay on free leaves.
+P2     The ring's update selects, as the branch         high      The moved gates keep the ring's own turn enable,      locked bench on RTL and netlist,
+       enable, stop the 32 pass turns of each range               registered a cycle ahead as ring_turn with an         the 1.5 mutants, the netlist and
+       cell, and the element states fall out of step.             assertion that it equals the turn in every cycle      the routed netlist proven equal to
+                                                                  (design specification, section 5.3).                  the RTL
+P3     No revision values are left for metal changes    high      The 1.4 range is narrowed to 0x83 to 0xBF, and the    release history, section 1, with the
+       on the 1.5 base: 0x80 to 0x82 only, which bit              1.5 base takes 0xC3 to 0xFF, told apart by bits 7:6   ID and base of every release; the
+       7 reads as 1.4.                                            (interface specification, section 3.6).               ECO stage's no-change list on 1.5
+P4     The planned 3.3 ns insertion is already missed   low       The plan stays against the 3.8 ns limit, and the      clock report in both modes (run S36)
+       on the base, and the power levers only add                 figure is listed with its cause where it is missed
+       delay.                                                     (integration notes, section 10).
+P5     The low ends of the lever estimates sum to       low       The first measurement by unit and tree level sets     power table of H7 and of the 1.5
+       6.5 mW against the 7.2 mW needed.                          the order, and a next lever is named.                 layout, sign-off's power check (S36)
+=====  ===============================================  ========  ====================================================  ===================================
+
+7. Checked and found sound
 ==========================
 
 The review also recomputed the following and found them sound: the macro

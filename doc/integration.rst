@@ -127,24 +127,23 @@ hold with derates, early and late clock-to-output, and clock insertion. It
 fails on an optimistic error over 10 ps, a pessimistic error over 0.15 ns,
 an insertion error over 10 ps, an arc without a partner, or a file it can't
 read. ``make model-check`` runs it on any model, such as one written at
-another corner. Its results on the views of layouts H7 and G11 are listed
-below (``make handoff`` on H7, and in the working tree of commit 4ea6a5d
-for G11).
+another corner. Its results on the views of layouts L3 and H7 are listed
+below (``make handoff`` on each).
 
 =========================  =====  =============================================  =============================================
-Models                     Arcs   Layout H7                                      Layout G11
+Models                     Arcs   Layout L3                                      Layout H7
 =========================  =====  =============================================  =============================================
-hf and lf, ss_100C_1v60    622    pass, 1 arc pessimistic by 0.011 ns            pass, every arc within 10 ps
+hf and lf, ss_100C_1v60    622    pass, every arc within 10 ps                   pass, 1 arc pessimistic by 0.011 ns
 hf and lf, tt and ff       622    pass, every arc within 10 ps                   pass, every arc within 10 ps
-shift, ss_100C_1v60        676    pass, 31 arcs pessimistic by up to 0.073 ns    pass, 26 arcs pessimistic by up to 0.051 ns
-shift, tt_025C_1v80        676    pass, 17 arcs pessimistic by up to 0.044 ns    pass, 23 arcs pessimistic by up to 0.040 ns
-shift, ff_n40C_1v95        676    pass, 14 arcs pessimistic by up to 0.012 ns    pass, 22 arcs pessimistic by up to 0.013 ns
+shift, ss_100C_1v60        676    pass, 31 arcs pessimistic by up to 0.083 ns    pass, 31 arcs pessimistic by up to 0.073 ns
+shift, tt_025C_1v80        676    pass, 32 arcs pessimistic by up to 0.041 ns    pass, 17 arcs pessimistic by up to 0.044 ns
+shift, ff_n40C_1v95        676    pass, 33 arcs pessimistic by up to 0.026 ns    pass, 14 arcs pessimistic by up to 0.012 ns
 =========================  =====  =============================================  =============================================
 
 The pessimistic arcs are clock-to-output arcs of ahb_hrdata and
-ahb_hreadyout: the late one of ahb_hrdata in modes hf and lf at ss, and
-the early and late ones in mode shift, the largest 0.073 ns at ss on H7
-and 0.022 ns on M1 (release 1.2). The views of release 1.1 (run C19) were pessimistic by up to 0.035 ns in mode
+ahb_hreadyout: the early and late ones in mode shift, the largest
+0.083 ns at ss on L3, 0.073 ns on H7 and 0.022 ns on M1 (release 1.2).
+Layout G11 (release 1.3) was pessimistic by up to 0.051 ns. The views of release 1.1 (run C19) were pessimistic by up to 0.035 ns in mode
 shift. The views of release 1.0 (run
 C15) were pessimistic by up to 0.123 ns in mode shift, on the AHB control
 inputs and ahb_hreadyout, which run S3 traced to the model writer. On the
@@ -181,7 +180,7 @@ to each other. scan_clk may be held low outside test.
 3.2 Insertion
 -------------
 
-The insertion from each clock pin in the Liberty models of layout H7 is
+The insertion from each clock pin in the Liberty models of layout L3 is
 listed below. The figures are for a rising edge with no slew at the pin
 and carry no derate. A slow edge at the pin adds about 0.3 ns at ss at the
 0.75 ns slew limit, and the models also hold the falling-edge tables. In
@@ -192,40 +191,42 @@ and the reference that is not selected clocks nothing else.
 ========  ======  ======================  ===============  ===============  ===============
 Pin       Mode    Sinks                   ss min, max      tt min, max      ff min, max
 ========  ======  ======================  ===============  ===============  ===============
-ref_hf    hf      core and synchronizers  0.881, 3.079     0.474, 1.722     0.316, 1.180
-ref_lf    lf      core and synchronizers  0.881, 3.092     0.475, 1.732     0.317, 1.188
-ref_hf    lf      synchronizers only      0.881, 0.900     0.474, 0.483     0.316, 0.322
-ref_lf    hf      synchronizers only      0.881, 0.898     0.475, 0.483     0.317, 0.322
-hclk      hf, lf  hclk domain             1.832, 2.032     1.016, 1.102     0.680, 0.729
-scan_clk  shift   every register          10.181, 10.592   5.462, 5.720     3.434, 3.725
+ref_hf    hf      core and synchronizers  0.908, 3.154     0.489, 1.767     0.326, 1.206
+ref_lf    lf      core and synchronizers  0.902, 3.176     0.485, 1.782     0.323, 1.216
+ref_hf    lf      synchronizers only      0.908, 0.926     0.489, 0.498     0.326, 0.331
+ref_lf    hf      synchronizers only      0.902, 0.916     0.485, 0.491     0.323, 0.327
+hclk      hf, lf  hclk domain             1.816, 1.997     0.991, 1.082     0.661, 0.720
+scan_clk  shift   every register          9.957, 10.525    5.358, 5.599     3.399, 3.638
 ========  ======  ======================  ===============  ===============  ===============
 
-The hclk tree of release 1.4 reaches 2.032 ns at ss, against 3.113 ns in
-the models of release 1.2, and the AHB budgets are met from the pin with
-it.
+The hclk tree of release 1.5 reaches 1.997 ns at ss (2.032 ns in release
+1.4, 3.113 ns in the models of release 1.2), and the AHB budgets are met
+from the pin with it.
 
 All figures are in ns. The core tree is checked against its limits
 (design specification, section 10.3) by the clock report, which reads the
-extracted parasitics of layout H7 and applies the derates and the port
+extracted parasitics of layout L3 and applies the derates and the port
 driver of the constraints. It covers the core registers and macros only,
 at the slow and fast corners, as listed below.
 
 =====  ======  =====  ==============  ==============  =========  ===============  =================
 Mode   Corner  Sinks  Insertion max   Insertion min   Skew       Port regs, mean  Port regs, spread
 =====  ======  =====  ==============  ==============  =========  ===============  =================
-hf     ss      10317  3.299           2.867           0.432      2.997            0.079
-lf     ss      10317  3.323           2.891           0.432      3.021            0.079
-hf     ff      10317  1.261           1.066           0.195      1.121            0.036
-lf     ff      10317  1.273           1.077           0.195      1.132            0.036
+hf     ss      10318  3.370           2.969           0.401      3.154            0.111
+lf     ss      10318  3.402           3.001           0.401      3.186            0.111
+hf     ff      10318  1.286           1.075           0.211      1.179            0.043
+lf     ff      10318  1.299           1.088           0.211      1.192            0.043
 limit  ss      --     3.8             --              0.6        --               0.3
 =====  ======  =====  ==============  ==============  =========  ===============  =================
 
 All figures are in ns. Every figure meets its limit in both modes, and the
-latest insertion leaves 0.48 ns under the limit in mode lf. The port
-registers are the 78 registers of the sample input and beam output ports
-on the two long edges. Release 1.3 (layout G11) read 3.533 and 3.564 ns,
+latest insertion leaves 0.40 ns under the limit in mode lf; the plan's
+3.3 ns is missed in both modes (section 10). The port registers are the
+78 registers of the sample input and beam output ports on the two long
+edges. Release 1.4 (layout H7) read 3.299 and 3.323 ns, with 0.432 ns of
+skew and 0.079 ns of port spread. Release 1.3 (layout G11) read 3.533 and 3.564 ns,
 with 0.593 ns of skew and 0.112 ns of port spread; release 1.2 (M1) read
-3.520 and 3.536 ns with 0.469 ns of skew. The tree of release 1.4 is
+3.520 and 3.536 ns with 0.469 ns of skew. The tree of release 1.5 is
 described in the design specification, section 10.1.
 
 3.3 Port budgets
@@ -268,18 +269,19 @@ is. The switch itself is covered in section 8.
 3.5 Speed grades
 ----------------
 
-A part of release 1.4 runs in HF mode at either grade below. The
+A part of release 1.4 or 1.5 runs in HF mode at either grade below. The
 constraints, the design description and the sign-off runs set the
 98.304 MHz grade; the 81.92 MHz grade is timed on the same layout by
 ``make grade-timing``, which copies the constraints with ref_hf and
-core_hf at 12.207 ns (run R1). LF mode, hclk and scan_clk are the same in
-both.
+core_hf at 12.207 ns (run R1 on H7, R3 on L3). LF mode, hclk and
+scan_clk are the same in both.
 
 ==============  =========  ==========  ===============  ====================================
 Grade           ref_hf     HF sample   Half period      Timed by
 ==============  =========  ==========  ===============  ====================================
-98.304 MHz      10.172 ns  192 kS/s    5.086 ns         sign-off (run S34), own timing (R2)
-81.92 MHz       12.207 ns  160 kS/s    6.104 ns         own timing (run R1)
+98.304 MHz      10.172 ns  192 kS/s    5.086 ns         sign-off (runs S34, S36), own timing
+                                                        (R2, R4)
+81.92 MHz       12.207 ns  160 kS/s    6.104 ns         own timing (runs R1, R3)
 ==============  =========  ==========  ===============  ====================================
 
 The port budgets are the neighbors' own path delays and stay as in
@@ -287,12 +289,13 @@ section 3.3 at both grades. At 10.172 ns they leave the strip the time
 below, counted from the reference pin at the slow corner.
 
 =====================================  ==========================================  ===============
-Path                                   Time left at 10.172 ns                      Layout H7
+Path                                   Time left at 10.172 ns                      Layout L3
 =====================================  ==========================================  ===============
-beam output and s_axis_tready          10.172 - 0.35 - 4.9 = 4.92 ns for           +0.678 ns slack,
-                                       insertion and clock-to-pin                  s_axis_tready
-sample input, pin to register          10.172 - 5.5 - 0.35 + early insertion,      +0.169 ns slack,
+beam output and s_axis_tready          10.172 - 0.35 - 4.9 = 4.92 ns for           +0.390 ns slack
+                                       insertion and clock-to-pin                  (H7 +0.678 ns)
+sample input, pin to register          10.172 - 5.5 - 0.35 + early insertion,      +0.133 ns slack,
                                        less setup, about 7.3 ns                    s_axis_tvalid
+                                                                                   (H7 +0.169 ns)
 SRAM read, falling edge to capture     5.086 - 0.58 - 0.35 - 0.15, about 4.0 ns    met (slack)
 mux synchronizers, half cycle          5.086 ns                                    met (slack)
 =====================================  ==========================================  ===============
@@ -549,25 +552,26 @@ The static drop may not exceed 3% of the supply on each rail, which is
 the block together. The block's own drop is computed with the activity of
 the sustained HF workload on the final netlist and 3 mW for each SRAM, fed
 at the met5 pins, and the drop of the SoC grid up to those pins adds to
-it. The block's own drop in run S31 is 0.66 mV (0.037%) on each rail, so almost all
-of the 3% is left to the SoC grid.
+it. The block's own drop in run S36 is 0.77 mV (0.043%) on the worse
+rail, so almost all of the 3% is left to the SoC grid.
 
-The power of layout G11 is listed below beside that of layout M1. It is an
-estimate, because the SRAMs are counted at an assumed 3 mW each, and the
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+The power of layout L3 at 10.172 ns is listed below beside those of
+layouts H7 at 10.172 ns and G11 and M1 at 12.207 ns. It is an estimate,
+because the SRAMs are counted at an assumed 3 mW each, and the activity
+comes from a simulation without cell delays, so glitch power is left out.
 
-==========================  ================  ================  ====================================================
-Figure                      M1 (run S23)      G11 (run S31)     Conditions
-==========================  ================  ================  ====================================================
-power                       94.42 mW          67.57 mW          typical corner, sustained HF workload (hf_workload,
-                                                                seed 1), 3 mW for each SRAM
-SRAM macros                 34.74 mW          34.74 mW          Liberty power and 27 mW for the nine
-clock network               19.01 mW          18.55 mW          tree, clock gates and root muxes
-sequential                  34.43 mW          8.70 mW           registers and latches
-combinational               6.24 mW           5.57 mW           logic cells
-static drop, each rail      0.66 mV (0.037%)  0.66 mV (0.037%)  fed at the met5 pins
-==========================  ================  ================  ====================================================
+==========================  ================  ================  ================  ================  =====================================
+Figure                      M1 (run S23)      G11 (run S31)     H7 (run S34)      L3 (run S36)      Conditions
+==========================  ================  ================  ================  ================  =====================================
+power                       94.42 mW          67.57 mW          74.67 mW          63.76 mW          typical corner, sustained HF workload
+                                                                                                    (hf_workload, seed 1), 3 mW for each
+                                                                                                    SRAM
+SRAM macros                 34.74 mW          34.74 mW          35.96 mW          35.96 mW          Liberty power and 27 mW for the nine
+clock network               19.01 mW          18.55 mW          21.73 mW          13.11 mW          tree, clock gates and root muxes
+sequential                  34.43 mW          8.70 mW           10.24 mW          8.03 mW           registers and latches
+combinational               6.24 mW           5.57 mW           6.74 mW           6.66 mW           logic cells
+static drop, worst rail     0.66 mV (0.037%)  0.66 mV (0.037%)  0.73 mV (0.041%)  0.77 mV (0.043%)  fed at the met5 pins
+==========================  ================  ================  ================  ================  =====================================
 
 6.3 Where the power goes
 ------------------------
@@ -619,6 +623,87 @@ AHB registers, cdc         1.46      0.32      1.07      0.94      0.57      0.3
 clock root                 0.31      0.26      0.04      0.21      0.17      0.04
 shared tree                6.81      6.81      0.00      3.90      3.90      0.00
 =====================  ========  ========  ========  ========  ========  ========
+
+Release 1.5 (layout L3) reads 63.76 mW at 10.172 ns in sign-off (run
+S35) against 74.67 mW for release 1.4, and 64.15 mW in the project's own
+report (run W4) against 75.20 mW (run W1). The table by unit and
+clock-tree level, runs/power_table_l3.rst, is written by ``make
+power-table`` from the own report, and runs/power_table_h7.rst is that of
+release 1.4. Its levels are listed below (mW at 10.172 ns).
+
+=====================  ======  ======  =========================================
+Level                  H7      L3      Cells
+=====================  ======  ======  =========================================
+trunk and root           0.68    0.71  root muxes and trunk inverters
+taps                     1.91    2.07  taps, their splits and delay cells
+mid buffers              6.79    3.41  local tree buffers above the leaves
+leaf buffers             2.09    1.98  buffers that drive registers
+leaf delay cells         2.98    0.68  592 on H7, 310 on L3
+gates                    7.18    4.13  gates and copies, 1,774 cells on H7
+register clock pins      8.66    6.51  internal power of the clock pins
+register data            1.62    1.57
+combinational            6.87    6.79
+SRAMs                   35.96   35.96  Liberty power and 3 mW for each macro
+other clocks             0.46    0.36  hclk and reference trees
+total                   75.20   64.15
+=====================  ======  ======  =========================================
+
+The units of both releases are listed below (mW at 10.172 ns). Clock
+counts the tree cells and gates that serve the unit, and regs the clock
+pins of its registers. The shared tree is the trunk, its taps and the
+buffers that serve several units.
+
+=====================  ========  ========  ========  ========  ========  ========
+Unit                   H7        H7        H7        L3        L3        L3
+                       total     clock     regs      total     clock     regs
+=====================  ========  ========  ========  ========  ========  ========
+focusing engine           17.56      8.74      4.30      8.71      2.25      2.22
+history                   19.81      0.31      0.25     19.74      0.24      0.25
+lanes and sequencer       10.96      2.54      2.86     10.88      2.32      2.86
+taps                       8.73      0.08      0.25      8.75      0.10      0.25
+delay line                 7.58      0.85      0.15      7.23      0.49      0.15
+beam output                1.54      1.27      0.25      1.14      0.88      0.25
+sample input               2.15      1.92      0.20      2.15      1.93      0.20
+AHB registers, cdc         0.96      0.53      0.37      0.82      0.48      0.29
+clock root                 0.22      0.18      0.04      0.21      0.17      0.04
+shared tree                5.69      5.67      0.00      4.50      4.48      0.00
+=====================  ========  ========  ========  ========  ========  ========
+
+Each lever of release 1.5 is listed below with its gain on the own report
+at 10.172 ns (run record of release 1.5, section 3).
+
+==========================================  ===========================  ========
+Lever                                       Layout                       Gain (mW)
+==========================================  ===========================  ========
+focusing stages loaded on their valid bits  L1, with the moved gates     10.15
+and the ring's and focusing stages' gates
+moved up the tree (99 in the place of 352)
+delay writer's hold gates moved up, leaf    L2                           0.89
+delay cells 0.1 ns short of the target
+==========================================  ===========================  ========
+
+The first lever cannot be split between its parts on one layout, but
+the table shows where it acted: the register clock pins of the focusing
+engine fell from 4.30 to 2.22 mW with the valid-bit loads, and its gates,
+mid buffers and delay cells from 8.74 to 2.25 mW with the moved gates.
+The moved gates are those of the ring (4,960 registers), the ten
+focusing stages and the delay writer's hold registers, 121 gates in the
+place of 368, with 380 leaf buffers of their own. The sample input's
+gates stay at the leaves, since their enables come from the staging
+logic and not from a register (2.47 mW could stop there), and the trunk,
+taps and mid buffers keep their sizes.
+
+The workloads of both releases are listed below (mW, own report). The
+81.92 MHz figures run the bench with ``+period_ns=12.207``.
+
+=========================  ========  ========
+Workload                   H7        L3
+=========================  ========  ========
+HF at 10.172 ns               75.20     64.15
+HF at 12.207 ns               67.98     58.76
+LF at 13.020 ns               62.98     54.00
+idle, mode hf                 50.74     39.50
+=========================  ========  ========
 
 The LF workload is lf_workload with seed 2, and the idle case is the block
 configured and running with its clocks in mode hf and no sample offered
@@ -693,12 +778,22 @@ register is g_history[3].u_history.read_pending (x = 3,995.79 um on H7,
 six stages). Release 1.4 also runs the same switches with ref_hf at
 10.172 ns against its own half period of 5.086 ns, on a copy of the locked
 bench that differs from it in those two values only (``make
-switch-test-timed-98``). The results of layouts H7, G11, M1, C19 and C15
-are listed below.
+switch-test-timed-98``). The results of layouts L3, H7, G11, M1, C19 and
+C15 are listed below.
 
 ==========================  ===============  ===============  ===============  ========================
 Run (seed 1)                Root (ns)        West reg (ns)    East reg (ns)    Verdict
 ==========================  ===============  ===============  ===============  ========================
+L3, unit delays             6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S36)
+L3, SDF, slow corner        6.1084, 6.0986   6.2017, 6.0053   6.0803, 6.1267   miss, duty-cycle
+                                                                               distortion
+L3, SDF, fast corner        6.1064, 6.1006   6.1341, 6.0729   6.0941, 6.1129   miss, duty-cycle
+                                                                               distortion
+L3 at 98.304 MHz, unit      5.0861, 5.0861   5.0861, 5.0861   5.0861, 5.0861   pass (own checks, S36)
+L3 at 98.304 MHz, SDF, ss   5.0910, 5.0812   5.1843, 4.9879   5.0629, 5.1093   miss, duty-cycle
+                                                                               distortion
+L3 at 98.304 MHz, SDF, ff   5.0890, 5.0832   5.1167, 5.0555   5.0767, 5.0955   miss, duty-cycle
+                                                                               distortion
 H7, unit delays             6.1035, 6.1035   6.1035, 6.1035   6.1035, 6.1035   pass (own checks, S34)
 H7, SDF, slow corner        6.1093, 6.0977   6.1539, 6.0531   6.0858, 6.1212   miss, duty-cycle
                                                                                distortion
@@ -741,7 +836,20 @@ write, which was held for one wait state and accepted. With the interlock
 of the mux cut, the unit-delay test of run S3 failed as it must, with a
 runt of 0.1282 ns at the root.
 
-The timed misses are not runts, at either grade. On H7 the distortion
+The timed misses are not runts, at either grade. On L3 the root's low
+time is 4.9 ps short of the pin's at the slow corner, and the tree takes
+up to 0.098 ns from the west register's low time, 0.048 ns more than on
+H7. The SDF runs of L3 also report timing-check violations in the first
+9.2 ns of the slow-corner runs (20 at 81.92 MHz, 4 at 98.304 MHz), at
+the first clock edges after time zero, while the netlist is still
+settling from its initial values (gate copies, the seed write register
+and history write data). One more, at the fast corner at 98.304 MHz
+(23,205.9 ns), is a setup miss of 60 ps at a gate copy of the sequencer's
+history write data, whose enable is the sequencer state; that state is
+changed out of step with the clock only by the core reset, which the
+bench asserts at a random point, but that this violation falls on such
+an assertion was not checked. Every other violation is on the first
+stage of a synchronizer. On H7 the distortion
 is the same in absolute terms at both periods: the root's low time is
 5.8 ps short of the pin's at the slow corner and the west register's
 0.050 ns, so each point misses by about as much at 98.304 MHz as at
@@ -969,46 +1077,90 @@ loads the xor2_1 of cluster 12 with 41 spare inputs in six clusters,
 whose pin capacitance alone passes the cell's limit at every corner, so
 it must be stopped on any layout.
 
+9.8 Metal changes on release 1.5
+--------------------------------
+
+Release 1.5 is a new base once more, so a metal change on it starts from
+layout L3, with the spare clusters, revision ties and reach of release
+1.1; none of its spares is used. The lists are written from the base by
+scripts/eco_list.tcl from the same templates as on release 1.4. Later
+metal changes on this base take revisions from 0xC3 upward (interface
+specification, section 3.6).
+
+The three lists below ran on L3 at 10.172 ns.
+
+=================================  ============================================  ===============================
+List                               Result                                        Rule
+=================================  ============================================  ===============================
+no change (reference_1_4.eco)      36 nets of the AHB register file checked,     ``make eco-reference``
+                                   34 of them routed again; check passes at
+                                   ss and ff, netlist equal to the base, every
+                                   base layer matches
+trial T1 (trial_t1_1_4.eco)        passes: 0.714 and 0.691 ns of slew on         ``make eco-trial``
+                                   IRQ_ENABLE[0] and [1] at ss (limit 0.75);
+                                   sign-off's electrical and slack checks on
+                                   the edited layout pass as well, and the
+                                   56 slacks compared agree
+trial T2 (trial_t2.eco)            stopped on load: 0.4544 pF on a spare         ``make eco-trial-t2``
+                                   xor2_1 at ss (limit 0.0458 pF), 0.4146 pF
+                                   at ff (limit 0.1062 pF)
+=================================  ============================================  ===============================
+
+Trial T1 passes on L3 with 0.036 ns of slew in hand, where it was
+stopped on H7, since its margin depends on the placement of each base
+(design review, G4). Its verdict agrees with sign-off's on the edited
+layout, which is what the rule asks whichever way it falls.
+
 10. Open items
 ==============
 
-The items below are open on layout H7 (release 1.4). Each is carried with
+The items below are open on layout L3 (release 1.5). Each is carried with
 its figure until a later run closes it.
 
 ======================================  =============================================  ==============================
 Item                                    Figure                                         Source
 ======================================  =============================================  ==============================
-core insertion over the planned 3.3 ns  3.323 ns in mode lf, 3.299 ns in mode hf       clock report, layout H7
-timed switch test, both grades          root low time 6.0977 ns at ss (81.92 MHz),     switch tests, layout H7
-                                        5.0803 ns (98.304 MHz); west register
-                                        6.0531 and 5.0357 ns
-leaf delay cells in the tree            592, against 805 in release 1.3                clock tree stage, layout H7
-shift models pessimistic                up to 0.073 ns at ss, 0.044 ns at tt           model check, layout H7
-abstract obstructs met1 to met4         whole die                                      hand-off views, layout H7
-surviving control mutants               two mutants, one equivalent to the design,     sign-off, run S34
+core insertion over the planned 3.3 ns  3.402 ns in mode lf, 3.370 ns in mode hf       clock report, layout L3
+timed switch test, both grades          root low time 6.0986 ns at ss (81.92 MHz),     switch tests, layout L3
+                                        5.0812 ns (98.304 MHz); west register
+                                        6.0053 and 4.9879 ns
+gate setup miss in a timed switch run   60 ps at a sequencer gate copy, fast corner,   switch test at 98.304 MHz,
+                                        98.304 MHz, cause not traced                   layout L3
+leaf delay cells in the tree            310, against 592 in release 1.4                clock tree stage, layout L3
+shift models pessimistic                up to 0.083 ns at ss, 0.041 ns at tt           model check, layout L3
+abstract obstructs met1 to met4         whole die                                      hand-off views, layout L3
+surviving control mutants               two mutants, one equivalent to the design,     sign-off, run S36
                                         one on undefined output data
+mutants killed through unknown values   three focusing-stage index mutants fail only   mutant run of release 1.5
+                                        through the unknown power-on index
 focusing engine listed as retimed       141 registers paired wrongly                   sign-off, run S3
 mutant equivalent under AHB-Lite only   core_rdata_on: ahb_hrdata moves outside a      mutant run of release 1.3
                                         read's data phase
 spare registers outside the chains      115 registers, untested by scan if used        scan trace, layout M1
 switch end right after a bus reset      not flagged by SWITCH_DONE                     interface specification,
                                                                                        section 4
-data-path power not recovered           operand holds, chip selects and downsizing     runs/g1-s31-release-1-3.rst,
-                                        not done                                       section 6
+power left in the clock tree            sample input gates at the leaves (2.47 mW      runs/power_table_l3.rst
+                                        could stop), trunk and taps not resized
 ======================================  =============================================  ==============================
 
 The items are explained below.
 
 * The plan asks for 3.3 ns of insertion at most in both modes, for margin
-  on the strip outputs; the limit is 3.8 ns. Mode lf reads 3.323 ns after
-  three attempts at the tree and one at the root cells
-  (runs/h1-s34-release-1-4.rst, section 3.2). The strip outputs keep
-  0.678 ns of slack at 10.172 ns.
+  on the strip outputs; the limit is 3.8 ns. Layout L3 reads 3.402 ns in
+  mode lf after three attempts at the cause on layouts L3 to L5 (run
+  record of release 1.5, section 3.2): the tap of the latest sink drives
+  0.31 pF, and its estimate fell by 0.1 ns once the other taps of its run
+  were padded. The strip outputs keep 0.390 ns of slack at 10.172 ns.
 * The timed switch tests miss by duty-cycle distortion, not by a runt
-  (section 8), by about as much at 98.304 MHz as at 81.92 MHz.
-* Gated and free registers sit at the same depth of the tree, but gates
-  of few registers are faster than the latest branch and are lifted to
-  within 0.25 ns of it by 592 delay cells.
+  (section 8), by about as much at 98.304 MHz as at 81.92 MHz. The tree
+  of L3 distorts the west register's low time by 0.048 ns more than H7's.
+* The gate copy's setup miss in the fast-corner switch run at 98.304 MHz
+  is on an enable that only the core reset moves out of step with the
+  clock (section 8). Static timing of every gate enable passes with
+  +0.633 ns at ss and +0.311 ns of hold at ff (``make gate-paths``).
+* Gates of few registers are faster than the latest branch and are lifted
+  to within 0.25 ns of it by 310 delay cells; behind a moved gate they stop
+  with its subtree.
 * The shift models are pessimistic on the early and late clock-to-output
   of the AHB read ports (section 2.4). The error is on the safe side, and
   costs the top that much margin in mode shift.
@@ -1021,8 +1173,14 @@ The items are explained below.
   beam_valid is low, where the interface specification leaves it
   undefined. The mutant runs of the project (``make rtl-mutants``) kill
   32 of the 34 mutants of the release 1.2 logic, 42 of the 58 of the
-  enables behind the 1.3 clock gates and 43 of the 48 of the 1.4 timing
-  changes, and list the others as equivalent with their reasons.
+  enables behind the 1.3 clock gates, 43 of the 48 of the 1.4 timing
+  changes and 39 of the 50 of the 1.5 changes, and list the others as
+  equivalent with their reasons.
+* Three mutants of the focusing stages' index registers fail only through
+  the unknown value of the index after power-on, which the four-state
+  simulator carries; a two-state simulator that starts at zero would not
+  kill them. The locked bench has no directed check of the first and last
+  element of each code.
 * The RTL check paired 141 registers of the focusing engine wrongly, so the
   engine is listed as retimed, and the equivalence checker proves the
   netlist equal to the RTL.
@@ -1036,14 +1194,13 @@ The items are explained below.
   that ends in the first hclk cycle after a bus reset sets nothing. A host
   that resets the bus during a switch must read STATUS.SWITCHING after
   the release.
-* The data path was left as it was in release 1.3.
+* The sample input's gates stay at the leaves, since their enables come
+  from the staging logic rather than from a register, and the trunk, taps
+  and mid buffers keep their sizes. Neither was needed for the goal.
 
-The skew of release 1.3 (0.593 ns, 7 ps from its limit), trial T1's
-margin on the 1.3 layout and the direct proof of the routed netlist are
-closed with release 1.4: the skew is 0.432 ns, T1 is judged on the 1.4
-layout (section 9.7), and the equivalence checker proves the routed
-netlist of H7 equal to the RTL register by register (``make
-equivalence-routed``, 50 s), with the scan lockup latches, which feed
-scan data pins alone, bypassed on a copy of the netlist.
+The power goal of release 1.5 is met with 3.74 mW in hand (63.76 mW in
+run S36), and the skew of release 1.5 is 0.401 ns against 0.432 ns on H7.
+The equivalence checker proves the routed netlist of L3 equal to the RTL
+register by register (``make equivalence-routed``, 29 s).
 
 The final sign-off verdict and the releases are given in the README.

@@ -20,15 +20,17 @@ Release  Commit    Sign-off run  Layout  Base  ID           HF grade
 1.2      3695fe1   S23           M1      C19   0x554D_0102  81.92 MHz
 1.3      a97d22a   S31           G11     G11   0x554D_0102  81.92 MHz
 1.4      e70e22c   S34           H7      H7    0x554D_0102  98.304 and 81.92 MHz
+1.5      1ad2298   S36           L3      L3    0x554D_0102  98.304 and 81.92 MHz
 =======  ========  ============  ======  ====  ===========  ====================
 
 Release 1.0 has no revision field. ID[7:0] reads 0x01 in release 1.1 as
-built and 0x02 after the metal change of release 1.2. Releases 1.3 and 1.4
-change no register, port or function of release 1.2 and keep its ID. The
-grade of release 1.4 is a property of the SoC's clocking and part number,
-which software already knows. Later metal changes take revisions from 0x03
-upward on the 1.3 base and from 0x83 upward on the 1.4 base, so that the
-revision tells the two bases apart (interface specification, section 3.6).
+built and 0x02 after the metal change of release 1.2. Releases 1.3, 1.4
+and 1.5 change no register, port or function of release 1.2 and keep its
+ID. The grade of release 1.4 is a property of the SoC's clocking and part
+number, which software already knows. Later metal changes take revisions
+from 0x03 to 0x7F on the 1.3 base, from 0x83 to 0xBF on the 1.4 base and
+from 0xC3 to 0xFF on the 1.5 base, so that bits 7:6 of the revision tell
+the bases apart (interface specification, section 3.6).
 
 Power is taken on the sustained HF workload at the typical corner with
 3 mW for each SRAM, so it is an estimate. Slacks are the worst over every
@@ -261,5 +263,53 @@ the domain-root procedure of the scan stitch.
 7. Release 1.5
 ==============
 
-Release 1.5 is a new base layout of the release 1.4 function for power at
-the 98.304 MHz grade.
+Release 1.5 is commit 1ad2298, signed off by run S36 on layout L3
+(final.def b1a7f2b6). It is a new base layout of the release 1.4 function
+that brings the power on the sustained HF workload at 10.172 ns from
+74.67 mW to 63.76 mW, within the 67.5 mW budget of the release 1.3 part.
+The function, register map, ID, grades, outline, die area, pins, macro
+rows, spare clusters and revision ties are those of release 1.4.
+
+The power table of release 1.4 by unit and clock-tree level set the
+order of the levers. The focusing engine's stage registers load only on
+their valid bits, and the ring's turn enable is registered a cycle ahead,
+with an assertion that it equals the turn. The tree stage merges the
+gates of the ring, the focusing stages and the delay writer's hold
+registers by enable and moves them up the tree, where each drives leaf
+buffers of its own: 121 gates stand in the place of 368, and the leaf
+delay cells fell from 592 to 310. The locked bench passes unchanged, the
+mutant list of the changes kills 39 of 50 and lists 11 as equivalent, and
+the routed netlist is proven equal to the RTL. S36 ended SIGNOFF PASS with 29 checks passed and every own check
+passed, after 73 minutes.
+
+The main figures of run S36 are listed below, with the project's own
+runs on L3 named where they are used.
+
+======================================  ==========================================
+Figure                                  Value
+======================================  ==========================================
+power at 10.172 ns                      63.76 mW (own report 64.15 mW, run W4)
+power at 12.207 ns                      58.76 mW (own report, run W7)
+power LF and idle                       54.00 and 39.50 mW (own, runs W5, W6),
+                                        against 62.98 and 50.74 mW on H7
+setup and hold slack at 10.172 ns       +0.133 ns and +0.104 ns
+setup and hold slack at 12.207 ns       +0.939 ns and +0.130 ns (own timing,
+                                        run R3)
+core insertion hf / lf                  3.370 / 3.402 ns
+core skew, port registers from mean     0.401 ns, 0.111 ns
+static IR drop per rail                 0.043% (0.77 mV)
+cells, synthesized and placed           27,966 and 38,572
+utilization, routed, with taps          46.48%
+clock gates                             121 moved and 533 leaf copies
+clock gate enables, setup and hold      +0.633 ns and +0.311 ns (918 gates)
+======================================  ==========================================
+
+Release 1.5 is rebuilt by ``git checkout 1ad2298`` in a fresh clone and
+``make signoff``, which builds the release layout in build/flow.
+``make own-checks`` and ``make handoff`` work on that layout. The commits
+that followed 1ad2298 add documents and run records and change no input
+of the layout.
+
+The repeated code of release 1.4 stays as it was. The generator of the
+power table repeats the error and file-reading functions of the register
+activity generator, so that each generator stands alone in runs/.

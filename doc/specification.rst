@@ -215,7 +215,12 @@ cycle ahead from the next state of the sweep, the pass and the code
 steps, with one copy of each select for the delay words, one for the
 phase words and one for the remaining fields, so that no select reaches
 the adders through the sweep logic. An assertion in the RTL checks in
-every cycle that each copy equals the select it stands for.
+every cycle that each copy equals the select it stands for. The ring's
+turn enable is registered a cycle ahead in the same way (ring_turn),
+because the ring's clock gates sit high in the clock tree and see the
+clock early (section 10.1). It must equal the turn in every cycle, and an
+assertion checks it. The update selects are high in only 32 of the 64
+turns of a range cell, so they cannot stand in for it.
 
 The two pings in the water are at different ranges, so each code keeps its
 own state and its own segment. Since the ping code is carried in the
@@ -638,8 +643,57 @@ faster branches are then brought to the latest by delay cells in front of
 their tap cell, and a leaf whose registers arrive more than 0.25 ns ahead
 of the latest branch gets delay cells at its input.
 
+From release 1.5 the gates of registers that hold in most cycles are moved
+up the tree: those of the recursion ring, of the focusing engine's stages
+and of the delay writer's hold registers. Their gates are merged by
+enable, and each moved gate (sdlclkp_4) drives a compact group of up to
+96 registers within 250 um through leaf buffers of its own (up to 24
+registers within 120 um each), so that its whole subtree stops while it
+is closed. A moved gate is a stage of its own, so it takes the place of a
+mid buffer, on a tap cell of its own with at most ten moved gates, and
+its branch sheds the leaf gate stage that it had. The port registers of
+s_axis and beam stay on free leaves, since they set the spread of the
+port registers. A moved gate sees the clock one stage earlier than a leaf
+gate, so only a gate whose enable comes from a register through its
+fanout tree alone is moved. Delay cells at a leaf stop 0.1 ns short of
+the target, because the estimate that places them reads padded leaves
+about 0.2 ns below the extraction. A delay cell loads the trunk run less
+than the tap that it stands in front of, so the branches are padded a
+second time, to the latest of those left without delay cells.
+
 10.2 Insertion budget
 ---------------------
+
+The latest core sink of release 1.5 (layout L3 of the run log) is a seed
+word register of the recursion behind a leaf gate, and a ring register
+behind a moved gate is listed beside it. The figures are from the routed
+layout's extracted parasitics at the slow corner with the late derate, in
+mode hf.
+
+==============================================  ==================  ==========  ==========
+Part                                            Cells               Seed word   Ring
+==============================================  ==================  ==========  ==========
+reference port net and buffer                   clkbuf_8            0.31        0.31
+glitch-free mux and core test mux               four nand2_4        0.51        0.51
+trunk stages 1 and 2                            two clkinv_16       0.68        0.68
+tap delay cell                                  clkbuf_2            --          0.47
+inner tap, with the run's wire                  clkbuf_16           0.80        0.33
+mid buffer                                      clkbuf_16           0.58        --
+leaf gate copy                                  sdlclkp_4           0.49        --
+moved gate, then its leaf buffer                sdlclkp_4, clkbuf   --          0.52, 0.37
+total                                                               3.37        3.18
+==============================================  ==================  ==========  ==========
+
+The moved gate and its leaf buffer take 0.89 ns where a mid buffer and a
+leaf gate take 1.07 ns, so the moved branches stand 0.19 ns ahead of the
+latest and their taps carry delay cells. The insertion is 3.370 ns in
+mode hf and 3.402 ns in mode lf, 0.40 ns under the 3.8 ns limit and over
+the plan's 3.3 ns. The tap of the latest sink drives 0.31 pF with 0.48 ns
+of slew, and the estimate that set the target fell by 0.1 ns once the
+other taps of its run were padded, since a delay cell loads the run less
+than a tap. The skew over all core sinks is 0.401 ns, and the port
+registers lie within 0.111 ns of their mean. The figures of the earlier
+releases follow.
 
 The latest core sink of release 1.4 (layout H7 of the run log) is a
 register of lane 1, reached as listed below. The figures are from the
@@ -744,7 +798,8 @@ block alone, and the drop of the SoC grid up to those pins comes on top.
 ---------------------------
 
 The power goal is 85 mW on the sustained HF workload at the typical
-corner, with each SRAM counted at 3 mW. Most registers hold in most
+corner, with each SRAM counted at 3 mW, and from release 1.5 at most
+67.5 mW at 10.172 ns. Most registers hold in most
 cycles (runs/register_activity.rst), and a register that holds still pays
 for its clock pin, which was 95% of the register power of release 1.2.
 Every load enable of eight bits or more therefore becomes a clock gate in
@@ -763,8 +818,36 @@ multiplexer held them, so no register of the RTL takes another value in
 any cycle than it would without the gates.
 
 Each gate's enable must be set up before the gate's clock, which comes
-one leaf level ahead of the registers. The enable paths are timed in
-modes hf and lf at the slow and fast corners (``make gate-paths``).
+one leaf level ahead of the registers, and two levels ahead for a gate
+moved up the tree (section 10.1). The enable paths are timed in modes hf
+and lf at the slow and fast corners (``make gate-paths``). In mode shift
+scan_en opens every gate, at whatever level it stands.
+
+Release 1.5 takes the power at 10.172 ns from 74.67 mW to the 67.5 mW
+goal by the levers below, in the order of the gain that the power table
+of release 1.4 (runs/power_table_h7.rst) measured. The table is written
+by ``make power-table`` from the project's own power report, by unit and
+clock-tree level and for every gate with its share of closed cycles.
+
+===============================  =====================================================  =========================
+Lever                            Change                                                 Measured on layout H7
+===============================  =====================================================  =========================
+gates moved up the tree          the ring's 310 gates and their copies, the focusing    ring gates closed 91%,
+                                 stages' and the delay writer's hold gates merged by    7.09 mW of gate and front
+                                 enable, each moved gate driving leaf buffers of its    power that could stop
+                                 own (section 10.1)
+focusing stages on valid bits    the stage registers load only on the valid bit of      583 registers behind no
+                                 the element that they take, so that their gates close  gate, 3.51 mW of clock
+                                 in the idle cycles of each range cell
+fewer delay cells                leaf delay cells stop 0.1 ns short of the target, and  2.98 mW in 592 leaf delay
+                                 behind a moved gate they stop with its subtree         cells
+===============================  =====================================================  =========================
+
+The multiplier operands of the focusing engine hold in idle cycles with
+their stages, and no gate goes on a multiplier input. The tree's trunk,
+taps and mid buffers keep their sizes, and the sample input's gates stay
+at the leaves, because their enables come from the staging logic rather
+than from a register.
 
 11. Timing budget of the strip
 ==============================

@@ -101,6 +101,13 @@ H8    1e13571 wt  ECO and fill        +0.158      +0.158     0           +0.123 
 H9    1e13571 wt  ECO and fill        +0.221      +0.221     0           +0.122       --        0      --          6.2746     none (H7 rebuilt, final.def the same)
 S33   825f45b wt  sign-off, record    +0.171      --         0           +0.113       --        --     46.72       6.2746     none (writes runs/signoff.csv)
 S34   e70e22c     sign-off            +0.171      --         0           +0.113       --        0      46.72       6.2746     h1-s34-release-1-4.rst
+L1    df79b75 wt  ECO and fill        +0.029      +0.029     0           +0.107       --        0      --          6.2746     l1-s36-release-1-5.rst
+L2    e1136f0 wt  ECO and fill        +0.087      +0.087     0           +0.118       --        0      --          6.2746     l1-s36-release-1-5.rst
+L3    e1136f0 wt  ECO and fill        +0.075      +0.075     0           +0.118       --        0      --          6.2746     l1-s36-release-1-5.rst
+L4    e1136f0 wt  ECO and fill        +0.029      +0.029     0           +0.117       --        0      --          6.2746     l1-s36-release-1-5.rst
+L5    e1136f0 wt  ECO and fill        +0.282      +0.282     0           +0.117       --        0      --          6.2746     l1-s36-release-1-5.rst
+S35   4dc8fbe wt  sign-off, record    +0.133      --         0           +0.104       --        --     46.48       6.2746     none (writes runs/signoff.csv)
+S36   1ad2298     sign-off            +0.133      --         0           +0.104       --        0      46.48       6.2746     l1-s36-release-1-5.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
@@ -142,5 +149,12 @@ the record set on H9 (= H7), which wrote runs/signoff.csv for release 1.4,
 and S34 the closing run. R1 and R2 (make grade-timing at 12.207 and
 10.172 ns) and W1 to W3 (make power: H7 at 10.172 and 12.207 ns, G11 at
 12.207 ns) are the project's own runs on the release layout, recorded in
-h1-s34-release-1-4.rst.
+h1-s34-release-1-4.rst. L1 to L5 are the layout runs of release 1.5,
+with the routed repair's estimate after it (both corners); L3 was rebuilt
+from commit 4dc8fbe with the same netlist and is the release layout. S35
+is the record set on L3, which wrote runs/signoff.csv for release 1.5,
+and S36 the closing run. R3 and R4 (make grade-timing at 12.207 and
+10.172 ns) and W4 to W9 (make power: L3 at 10.172 ns, LF, idle and
+12.207 ns, H7 LF and idle) are the project's own runs, recorded in
+l1-s36-release-1-5.rst.
 Overflow is that of a global route run on the placed database. DRC is counted after detailed routing only.
