@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 set -euo pipefail
 
-usage="usage: [SWITCH_GRADE=hf82|hf98] tools/switch_test.sh [NETLIST [SEED [unit|zero|sdf_slow|sdf_fast [LAYOUT.odb|none [SDF]]]]]"
+usage="usage: [SWITCH_GRADE=hf82|hf98] [SWITCH_TRACE=MODULE.sv] tools/switch_test.sh [NETLIST [SEED [unit|zero|sdf_slow|sdf_fast [LAYOUT.odb|none [SDF]]]]]"
 netlist=${1:-build/flow/synth/umpqua_rlp.v}
 seed=${2:-1}
 delays=${3:-unit}
@@ -66,6 +66,7 @@ case "$delays" in
 esac
 
 inputs=("$netlist")
+[ -z "${SWITCH_TRACE:-}" ] || inputs+=("$SWITCH_TRACE")
 [ "$layout" = none ] || inputs+=("$layout")
 [[ "$delays" != sdf_* ]] || inputs+=("$sdf")
 for input in "${inputs[@]}"; do
@@ -92,7 +93,10 @@ done
 name=$(basename "$(dirname "$netlist")")_$(basename "$netlist" .v)
 grade_suffix=
 [ "$grade" = hf82 ] || grade_suffix=_$grade
-work=$work_root/${name}_seed${seed}_${delays}${grade_suffix}
+trace=${SWITCH_TRACE:-}
+trace_suffix=
+[ -z "$trace" ] || trace_suffix=_trace
+work=$work_root/${name}_seed${seed}_${delays}${grade_suffix}${trace_suffix}
 cache=$work_root/cache${grade_suffix}
 library=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$work"
@@ -182,7 +186,13 @@ fi
   echo "+incdir+$work"
   echo "$work/netlist.v"
   echo "$bench"
+  [ -z "$trace" ] || echo "$trace"
 } > "$work/files.f"
+
+# A trace file holds module switch_trace, a second top that only watches
+# the bench
+tops=(--top switch_tb)
+[ -z "$trace" ] || tops+=(--top switch_trace "+trace_vcd=$work/trace.vcd")
 
 if [[ "$delays" == sdf_* ]]; then
   timing=(-sdf "typ:switch_tb.dut=$sdf" -sdf_mtm typ -tchk_report "$work/timing_checks.txt")
@@ -202,7 +212,7 @@ echo "bench   $bench"
 [ "$layout" = none ] || sed 's/^/sinks   /' "$work/sinks.txt"
 status=0
 start=$(date +%s.%N)
-poppy sim -f "$work/files.f" --top switch_tb --timescale 1ns/1ps "${timing[@]}" \
+poppy sim -f "$work/files.f" "${tops[@]}" --timescale 1ns/1ps "${timing[@]}" \
   --seed "$seed" --threads 4 --build-threads 4 --cache "$cache" \
   "+seed=$seed" "+cells=$cells" > "$log" 2>&1 || status=$?
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
