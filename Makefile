@@ -191,6 +191,13 @@ switch-test-timed-98: $(SWITCH_NETLIST) $(filter-out none,$(SWITCH_LAYOUT)) $(SD
 	done; \
 	exit $$status
 
+# The fast-corner run at 98.304 MHz again, with the core reset, the
+# sequencer's history gate and the registers behind it traced on layout L3
+SWITCH_TRACE_FILE ?= tests/switch/switch_trace_l3.sv
+.PHONY: switch-trace-98
+switch-trace-98: $(SWITCH_NETLIST) $(filter-out none,$(SWITCH_LAYOUT)) $(SDF_DIR)/fast.sdf $(SWITCH_TRACE_FILE)
+	SWITCH_GRADE=hf98 SWITCH_TRACE=$(SWITCH_TRACE_FILE) $(call switch_run,$(SWITCH_NETLIST),sdf_fast,$(SDF_DIR)/fast.sdf)
+
 # The test must fail on a netlist whose mux enables no longer wait for
 # each other, with a runt pulse at the core root
 switch-mutant: $(SWITCH_NETLIST) $(filter-out none,$(SWITCH_LAYOUT))

@@ -156,5 +156,7 @@ is the record set on L3, which wrote runs/signoff.csv for release 1.5,
 and S36 the closing run. R3 and R4 (make grade-timing at 12.207 and
 10.172 ns) and W4 to W9 (make power: L3 at 10.172 ns, LF, idle and
 12.207 ns, H7 LF and idle) are the project's own runs, recorded in
-l1-s36-release-1-5.rst.
+l1-s36-release-1-5.rst. V1 is the timed switch test at 98.304 MHz on L3
+at the fast corner again, with the core reset and a sequencer gate
+traced (make switch-trace-98, v1-switch-trace-l3.rst).
 Overflow is that of a global route run on the placed database. DRC is counted after detailed routing only.
