@@ -1035,10 +1035,13 @@ equivalence-routed: $(RELEASE_DIR)/final.v
 	  tools/equivalence.sh --routed $<
 
 # The layout picture of the README, with the spare clusters in a second
-# colour
+# colour, 1,600 px wide and reduced to a palette of at most 216 colours
+PICTURE_WIDTH  ?= 1600
+PICTURE_LEVELS ?= 6
 release-picture:
-	FLOW_DIR=$(RELEASE_DIR) PICTURE_STAGE=final PICTURE_MARK="spare_*" \
+	FLOW_DIR=$(RELEASE_DIR) PICTURE_STAGE=final PICTURE_MARK="spare_*" PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(RELEASE_DIR)/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/png_palette.py $(RELEASE_DIR)/final.png doc/layout.png $(PICTURE_LEVELS)
 
 # The spare map of the integration notes, from the released layout
 spare-map:

@@ -10,6 +10,11 @@ if {[info exists ::env(PICTURE_STAGE)]} {
 }
 set image $build_dir/$stage.png
 
+set width 2400
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+
 # Instances to mark in a second colour, such as the clusters a metal
 # change uses
 set marked {}
@@ -34,7 +39,7 @@ gui::show "
   foreach pattern {$marked} {
     select -type Inst -name \$pattern -highlight 4
   }
-  save_image -width 2400 $image
+  save_image -width $width $image
 " false
 
 if {![file exists $image]} {
