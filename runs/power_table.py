@@ -48,18 +48,6 @@ COLUMNS = [
 ]
 CLOCK_COLUMNS = ("trunk", "taps", "mid", "leaf", "delay", "gates", "other_clocks")
 
-# readings of the release 1.5 plan, from the 1.3 figures
-PLAN_RING_REGISTERS = 4960
-PLAN_RING_CLOSED = 0.907
-PLAN_RING_COPIES = 400
-PLAN_ENGINE_REGISTERS = 700
-PLAN_SAMPLE_MW = 3.2
-PLAN_SAMPLE_HOLDS = 0.959
-
-RING = "u_beamformer.u_focus_recursion.ring"
-ENGINE = "u_beamformer.u_focus_engine."
-SAMPLE_UNIT = "sample input"
-
 TOLERANCE_MW = 0.01
 TOP_GATES = 15
 TOP_ENABLES = 20
@@ -868,7 +856,7 @@ def build(args):
 
 
 # ===========================================================================
-# Findings
+# Totals
 # ===========================================================================
 
 def select(gates, test):
@@ -885,126 +873,11 @@ def select(gates, test):
     }
 
 
-def percent(value):
-    text = f"{value:.1%}"
-    return f"{value:.2%}" if text in ("100.0%", "0.0%") and value not in (0.0, 1.0) else text
-
-
-def agrees(value, reading, margin):
-    return abs(value - reading) <= margin * abs(reading)
-
-
-def count_of(number, word):
-    names = {1: "one", 2: "two", 3: "three", 4: "four"}
-    return f"{names.get(number, f'{number:,}')} {word}{'' if number == 1 else 's'}"
-
-
-def findings(result):
+def limits(result):
     gates = result["gates"]
-    power = result["power"]
-    table = result["units"]["table"]
-    empty = dict.fromkeys([key for key, _ in COLUMNS], 0.0)
-    text = []
-
-    ring = select(gates, lambda item: item["group"].startswith(RING))
-    if ring["gates"]:
-        owned = [item for item in result["enables"] if item["enable"] in ring["enables"]]
-        own = sum(item["own"] for item in owned)
-        own_mw = sum(item["own_mw"] for item in owned)
-        copies = ring["cells"] - ring["gates"]
-        same = abs(ring["closed"] - PLAN_RING_CLOSED) <= 0.01
-        text.append((
-            "Recursion ring",
-            f"The {ring['registers']:,} ring registers (plan: about {PLAN_RING_REGISTERS:,}) sit "
-            f"behind {ring['gates']} gates, closed in {percent(ring['closed'])} of cycles, "
-            f"{'which confirms' if same else 'against'} the plan's {percent(PLAN_RING_CLOSED)}. "
-            f"The gate cells number {ring['cells']:,} (the {ring['gates']} gates and "
-            f"{copies:,} copies), {'as the plan reads' if agrees(copies, PLAN_RING_COPIES, 0.25) else 'which corrects'}"
-            f" the plan's about {PLAN_RING_COPIES} copies, and "
-            f"{ring['pads']} leaf delay cells stand in front of them. The gate cells take "
-            f"{ring['copies_mw']:.2f} mW and their share of the cells in front "
-            f"{ring['front_mw']:.2f} mW, so {ring['stoppable']:.2f} mW can stop while the gates "
-            f"are closed. The enables of the {ring['gates']} gates trace back to "
-            f"{count_of(len(ring['enables']), 'source')} through buffers and inverters, so the "
-            f"gates open in the same cycles. Of the tree cells, {own} ({own_mw:.2f} mW) drive "
-            "ring gates alone and would stop behind one gate placed above them."))
-
-    engine = [name for name, row in power.items() if row["class"] == "register" and name.startswith(ENGINE)]
-    free_engine = [item for item in result["free"] if item["group"].startswith(ENGINE)]
-    free_count = sum(item["registers"] for item in free_engine)
-    if free_count:
-        clock_mw = sum(item["clock_mw"] for item in free_engine)
-        front_mw = sum(item["front_mw"] for item in free_engine)
-        mean = sum(item["mean"] * item["registers"] for item in free_engine) / free_count
-        valid = [item for item in free_engine if item["group"].endswith("stage_valid")]
-        duration = result["summary"]["duration"]
-        valid_text = ""
-        if valid:
-            valid_text = (f" The stage valid bits ({valid[0]['group']}) are high in "
-                          f"{percent(valid[0]['high'] / duration)} of the run (T1 of the SAIF).")
-        most = free_count > len(engine) / 2
-        text.append((
-            "Focusing engine stages",
-            f"The table {'confirms' if most else 'does not confirm'} that the stages are "
-            f"clocked in every cycle. Of the "
-            f"{len(engine):,} registers of the focusing engine, {free_count:,} are behind no "
-            f"gate (plan: about {PLAN_ENGINE_REGISTERS}) in {len(free_engine)} groups, and the "
-            f"other {len(engine) - free_count} are gated already. The clock pins of the "
-            f"ungated ones take {clock_mw:.2f} mW and their share of the leaf cells in front "
-            f"{front_mw:.2f} mW, {clock_mw + front_mw:.2f} mW in all, while a bit changes in "
-            f"{percent(mean)} of cycles on average.{valid_text}"))
-
-    sample = table.get(SAMPLE_UNIT, empty)
-    sample_gates = select(gates, lambda item: item["unit"] == SAMPLE_UNIT)
-    clock_cells = sum(sample[key] for key in CLOCK_COLUMNS)
-    period = result["summary"]["edges"]["ref_hf"][1]
-    free_sample = sum(item["registers"] for item in result["free"] if item["unit"] == SAMPLE_UNIT)
-    verdict = "confirms" if agrees(clock_cells, PLAN_SAMPLE_MW, 0.1) else "corrects"
-    text.append((
-        "Sample input",
-        f"The table {verdict} the plan's figure for the sample input. At {period:.3f} ns its "
-        f"clock cells take {clock_cells:.2f} mW, against about {PLAN_SAMPLE_MW} mW at 12.207 ns "
-        f"on layout G11: {sample['gates']:.2f} mW in {sample_gates['cells']} gate cells, "
-        f"{sample['mid']:.2f} mW in the mid buffers that serve them alone and "
-        f"{sample['leaf'] + sample['delay']:.2f} mW in leaf and delay cells. Its registers' "
-        f"clock pins add {sample['register_clock']:.2f} mW. The "
-        f"{sample_gates['registers']:,} gated registers are closed in "
-        f"{percent(sample_gates['closed'])} of cycles (plan: held in "
-        f"{percent(PLAN_SAMPLE_HOLDS)}), and {free_sample} more are behind no gate. The "
-        f"stoppable power of its {sample_gates['gates']} gates is "
-        f"{sample_gates['stoppable']:.2f} mW. It counts shares of buffers and taps that also "
-        "serve other units, which the unit's row leaves out."))
-
-    shared = table.get("shared", empty)
-    lanes = select(gates, lambda item: item["kind"] == "lane")
-    beam = select(gates, lambda item: item["unit"] == "beam output")
-    delay = select(gates, lambda item: item["unit"] == "delay line")
-    lines = [
-        f"The shared tree takes {shared['trunk']:.2f} mW in the trunk and root, "
-        f"{shared['taps']:.2f} mW in the taps and their delay cells, and "
-        f"{shared['mid'] + shared['leaf'] + shared['delay']:.2f} mW in buffers that serve more "
-        "than one unit, and none of it stops while gates are closed."]
-    if lanes["gates"]:
-        lines.append(
-            f"The {count_of(lanes['gates'], 'lane gate')} drive {lanes['registers'] // lanes['gates']:,} "
-            f"registers each through {lanes['cells']} cells in all, so they lead Table 2 with "
-            f"{lanes['stoppable']:.2f} mW stoppable although they are closed in only "
-            f"{percent(lanes['closed'])} of cycles.")
-    if beam["gates"]:
-        lines.append(
-            f"The beam output has {beam['gates']} gates in {beam['cells']} cells, closed in "
-            f"{percent(beam['closed'])} of cycles, with {beam['stoppable']:.2f} mW stoppable "
-            f"over {count_of(len(beam['enables']), 'enable')}.")
-    if delay["gates"]:
-        lines.append(
-            f"The delay line's {delay['gates']} gates ({delay['cells']} cells) are closed in "
-            f"{percent(delay['closed'])} of cycles, with {delay['stoppable']:.2f} mW stoppable.")
-    text.append(("Other large items", " ".join(lines)))
-
     everything = select(gates, lambda item: True)
     count, watts = result["mixed"]
-    text.append((
-        "What the tables cannot tell",
+    return (
         "A SAIF holds toggle counts over the run, not cycles, so the tables cannot tell in "
         "which cycles gates of different enables are closed together. That decides whether "
         "a buffer over several enables can stop, and "
@@ -1017,8 +890,7 @@ def findings(result):
         "the gate cells also holds the switching of their output nets, which already stops "
         f"while they are closed, so Stoppable counts {everything['recounted_mw']:.2f} mW "
         "twice over all gates. All figures are at the typical corner and from one seed of "
-        "the HF workload."))
-    return text
+        "the HF workload.")
 
 
 # ===========================================================================
@@ -1218,10 +1090,9 @@ def write_rst(args, result, command):
     out += rst_table(["Unit", "Group", "Clock", "Regs", "Clock pins", "Front", "Mean", "Max"], rows,
                      {3, 4, 5, 6, 7})
 
-    # findings
-    out += title("5. Findings against the release 1.5 plan")
-    for label, text in findings(result):
-        out += [f"**{label}.**", ""] + paragraph(text)
+    # limits
+    out += title("5. Limits of the tables")
+    out += paragraph(limits(result))
 
     # checks
     out += title("6. Checks")
