@@ -20,8 +20,11 @@ in section 6.
 A finding is high when it corrupts data or the clock, or misses a limit, in
 a sequence that the host or the SoC may use. It is medium when it needs an
 unusual sequence, or blocks a later step such as test or layout without
-corrupting data. Tests are named by their testbench run. Layout checks
-that are planned but not yet run are marked as planned.
+corrupting data. It is low when it misses a planned figure or an estimate
+but no limit. Tests are named by their testbench run. The last column of
+each table names the test or run that answers the finding in release 1.5.
+Where a finding stayed open after its fix, it also names the release and
+run that closed it.
 
 2. Findings of the plan review
 ==============================
@@ -49,24 +52,29 @@ R4     Chirp ping k in the water when CW ping k + 1     high      A swap names a
        once and filtered the rest of ping k with the              code's taps unchanged. Tap writes while a swap is
        new taps.                                                  pending get ERROR.
 R5     The throughput figure counted cycles with a      high      The figure counts from the first tap issue of a       hf_workload (448), lf_workload
-       lane clock gate open: 451 for 448 issues (963              period to the last (MAC_CYCLES). An assertion in the  (960)
+       lane clock gate open: 451 for 448 issues (963              period to the last (MAC_CYCLES). An assertion in the  (960), run S36
        for 960), so a correct design failed the                   sequencer checks that the last accumulate ends
        limit.                                                     before the next period's first issue.
-R6     First trunk with buffers every 600 um, an        high      NAND-pair mux and test mux, trunk buffers driving     clock report: 3.941/3.965 ns on
-       AND-OR mux and a mux2 test mux: 4.20 ns to                 about 1,000 um each, clock gates as the first level   run S3's layout, still open
-       lane 0 at the slow corner, 4.41 ns with                    under each tap, and a stage-by-stage budget
-       derate, against 3.8 ns.                                    (design specification, section 10.2).
-R7     Taps hung off the trunk at different depths.     high      A balanced binary H-tree with equal stages and wire   clock report: skew 0.222 ns;
-       The center tap led the end taps by about                   length to eight tap points, and one latency target    sign-off hold at every corner
-       1.3 ns, against a skew limit of 0.6 ns.                    for every local tree.                                 (run S3)
-R8     Only the core path had a test mux. The mux's     medium    Test muxes on both reference branches, and test_mode  scan shift simulation (passed),
-       synchronizers shifted on the running                       bypasses every reset synchronizer.                    sign-off timing in mode shift
-       references, and a 0 through a reset                                                                              with no unclocked register
-       synchronizer cleared its domain and all chains.
-R9     Port 1 pins on the macros' outer edges (clk1     medium    The die extends at least 12 um beyond the core, and   floorplan check (12.88 um),
-       and the low addr1 bits, 24 pins) faced a core              those pins are tied through that margin.              routing with 81 of 81 port 1
-       edge flush with the macros and could not be                                                                      nets closed
-       tied.
+R6     First trunk with buffers every 600 um, an        high      NAND-pair mux and test mux, trunk buffers driving     clock report: 3.941/3.965 ns on run
+       AND-OR mux and a mux2 test mux: 4.20 ns to                 about 1,000 um each, clock gates as the first level   S3's layout, closed in release 1.0
+       lane 0 at the slow corner, 4.41 ns with                    under each tap, and a stage-by-stage budget           at 3.599/3.619 ns (run S11),
+       derate, against 3.8 ns.                                    (design specification, section 10.2).                 3.370/3.402 ns in release 1.5 (run
+                                                                                                                        S36)
+R7     Taps hung off the trunk at different depths.     high      A balanced binary H-tree with equal stages and wire   clock report: skew 0.222 ns and
+       The center tap led the end taps by about                   length to eight tap points, and one latency target    sign-off hold at every corner (run
+       1.3 ns, against a skew limit of 0.6 ns.                    for every local tree.                                 S3), skew 0.401 ns and hold +0.104
+                                                                                                                        ns in release 1.5 (run S36)
+R8     Only the core path had a test mux. The mux's     medium    Test muxes on both reference branches, and test_mode  scan trace and shift simulation of
+       synchronizers shifted on the running                       bypasses every reset synchronizer. From release 1.3   every chain (own checks of S36), no
+       references, and a 0 through a reset                        the scan stage puts the bypass in, and the RTL has    unclocked register in mode shift
+       synchronizer cleared its domain and all chains.            none.                                                 (constrained check, runs S35 and
+                                                                                                                        S36)
+R9     Port 1 pins on the macros' outer edges (clk1     medium    The die extends at least 12 um beyond the core, and   floorplan check (12.88 um), routing
+       and the low addr1 bits, 24 pins) faced a core              those pins are tied through that margin.              with 81 of 81 port 1 nets closed on
+       edge flush with the macros and could not be                                                                      run S3's layout. On layout L3 every
+       tied.                                                                                                            port 1 pin lies within 160 um of a
+                                                                                                                        tie (96 of 96) and no port 1 net is
+                                                                                                                        open (0 of 96)
 R10    The plan also built LANES = 2, against the       medium    One design at LANES = 4. The RTL accepts 2 and        the build, one configuration
        rule of one design at full size.                           rejects 3 at elaboration.
 =====  ===============================================  ========  ====================================================  ===================================
@@ -83,13 +91,15 @@ ID     Failing case                                     Severity  Outcome       
 S1     Nothing told the block which code a ping start   high      Fixed. The ping code is carried in s_axis_tuser[5]    core_reset, a core reset before
        belongs to. A core reset between pings swapped             with the ping start (interface specification,         each kind of ping
        the two codes' recursions.                                 section 2.1).
-S2     A second MODE write during a clock switch put    high      Fixed. A MODE write gets ERROR while                  mode_switch (writes back to
-       a runt pulse with a 1.0 ns low time on the                 STATUS.SWITCHING is 1.                                back), switch test (6.104 ns)
-       core clock.
-S3     AHB budgets counted from the mean arrival left   high      Fixed in the SDC, where the AHB and hresetn budgets   sign-off timing in hf and lf
-       out the hclk insertion that the fabric sees.               count from the hclk pin. Open in the sign-off         (slack passes, sdc item open)
-       Hold was missed at integration and outputs                 limits, which still name the mean arrival.
-       were late.
+S2     A second MODE write during a clock switch put    high      Fixed. A MODE write gets ERROR while                  mode_switch (writes back to back),
+       a runt pulse with a 1.0 ns low time on the                 STATUS.SWITCHING is 1.                                switch test at unit delays (6.104
+       core clock.                                                                                                      ns on run S3's layout, 6.1035 and
+                                                                                                                        5.0861 ns at the two grades on L3,
+                                                                                                                        own checks of S36)
+S3     AHB budgets counted from the mean arrival left   high      Fixed in the SDC, where the AHB and hresetn budgets   sign-off timing in hf and lf, sdc
+       out the hclk insertion that the fabric sees.               count from the hclk pin, and in the sign-off limits   check closed in release 1.0 (run
+       Hold was missed at integration and outputs                 at the RTL freeze.                                    S11, 35 of 35 items) and passing in
+       were late.                                                                                                       run S36
 S4     Seed writes during a survey mixed old and new    medium    Fixed. SEEDS writes get ERROR unless the pipeline is  seed_guard
        seeds of one element.                                      idle.
 S5     A MODE write straight after power-on reset was   medium    Fixed. MODE writes wait until the live select's       mode_switch, MODE as the first
@@ -144,21 +154,24 @@ ID     Failing case                                     Severity  Fix           
 =====  ===============================================  ========  ====================================================  ===================================
 G1     A bound of 10.0 ns on every hclk-to-core         high      Held data and requests are bounded at 10.0 ns, below  crossings, constrained and slack
        crossing fails the hresetn release on any                  one core period. The hresetn release into the core's  checks at 10.172 ns (run S32 on
-       layout, since its input budget alone is 11.0               bus reset synchronizer keeps 12.0 ns, as does rst_n,  layout G11, run S34 on release 1.4)
-       ns.                                                        since no data is held behind a reset release
-                                                                  (specification, section 7.6).
+       layout, since its input budget alone is 11.0               bus reset synchronizer keeps 12.0 ns, as does rst_n,  layout G11, run S34 on release 1.4,
+       ns.                                                        since no data is held behind a reset release (design  run S36 on release 1.5)
+                                                                  specification, section 7.6).
 G2     The ID does not change with the grade. A later   medium    The grade is a property of the SoC's clocking and     release history, section 1, with the
        metal change on either base would take revision            part number, so the ID stays 0x554D_0102. Later       ID and base of every release
        0x03, and software could not tell the bases                metal changes take revisions from 0x03 on the 1.3
-       apart.                                                     base and from 0x83 on the 1.4 base (interface
-                                                                  specification, section 3.6).
+       apart.                                                     base and from 0x83 on the 1.4 base, where P3 ends
+                                                                  the range at 0xBF (interface specification, section
+                                                                  3.6).
 G3     The bench, and so the power workload, would      medium    The HF period is set in both mode SDCs, the           sign-off power check at 10.172 ns
-       still run at 12.207 ns, and the power check                implementation SDC and the design description. The    (S34), make power at 12.207 ns (run
-       wants the workload at the SDC's period.                    81.92 MHz runs pass their own period to the bench.    W2)
+       still run at 12.207 ns, and the power check                implementation SDC and the design description. The    (S34, S36), make power at 12.207 ns
+       wants the workload at the SDC's period.                    81.92 MHz runs pass their own period to the bench.    (runs W2, W7)
 G4     Trial T1 must be stopped, but its margin of      medium    T1 is retargeted to 1.4 and the ECO check's verdict   make eco-trial (T1, with the
        0.05 to 0.07 ns on 1.3 depends on placement.               on it must agree with sign-off's figures for the      agreement check) and make
-                                                                  edited layout. Trial T2 breaks a limit at any         eco-trial-t2 on release 1.4
-                                                                  cluster distance and must be stopped.
+                                                                  edited layout. Trial T2 breaks a limit at any         eco-trial-t2 on releases 1.4 and
+                                                                  cluster distance and must be stopped.                 1.5. On L3 T1 passes, as do
+                                                                                                                        sign-off's checks on the edited
+                                                                                                                        layout, and T2 is stopped on load
 =====  ===============================================  ========  ====================================================  ===================================
 
 6. Cases of release 1.5
@@ -183,11 +196,12 @@ P2     The ring's update selects, as the branch         high      The moved gate
 P3     No revision values are left for metal changes    high      The 1.4 range is narrowed to 0x83 to 0xBF, and the    release history, section 1, with the
        on the 1.5 base: 0x80 to 0x82 only, which bit              1.5 base takes 0xC3 to 0xFF, told apart by bits 7:6   ID and base of every release; the
        7 reads as 1.4.                                            (interface specification, section 3.6).               ECO stage's no-change list on 1.5
-P4     The planned 3.3 ns insertion is already missed   low       The plan stays against the 3.8 ns limit, and the      clock report in both modes (run S36)
-       on the base, and the power levers only add                 figure is listed with its cause where it is missed
-       delay.                                                     (integration notes, section 10).
-P5     The low ends of the lever estimates sum to       low       The first measurement by unit and tree level sets     power table of H7 and of the 1.5
-       6.5 mW against the 7.2 mW needed.                          the order, and a next lever is named.                 layout, sign-off's power check (S36)
+P4     The planned 3.3 ns insertion is already missed   low       The plan stays against the 3.8 ns limit, and the      clock report in both modes (run
+       on the base, and the power levers only add                 figure is listed with its cause where it is missed    S36), open in release 1.5 at 3.370
+       delay.                                                     (integration notes, section 10).                      / 3.402 ns
+P5     The low ends of the lever estimates sum to       low       The first measurement by unit and tree level sets     power tables of H7 (run W1) and L3
+       6.5 mW against the 7.2 mW needed.                          the order, and a next lever is named.                 (run W4), closed by sign-off's
+                                                                                                                        power check at 63.76 mW (run S36)
 =====  ===============================================  ========  ====================================================  ===================================
 
 7. Checked and found sound

@@ -23,7 +23,7 @@ The block has the following ports. Widths are in bits.
 ================  ===  =====  ======  ==========================================
 Port              Dir  Width  Clock   Function
 ================  ===  =====  ======  ==========================================
-ref_hf            in   1      --      81.92 MHz reference (HF mode)
+ref_hf            in   1      --      98.304 or 81.92 MHz reference (HF mode)
 ref_lf            in   1      --      76.8 MHz reference (LF mode)
 rst_n             in   1      --      core reset, active low, asynchronous assert
 s_axis_tdata      in   32     core    sample: I in [11:0], Q in [27:16]
@@ -54,8 +54,10 @@ scan_in           in   8      scan    chain inputs
 scan_out          out  8      scan    chain outputs
 ================  ===  =====  ======  ==========================================
 
-The core clock is ref_hf or ref_lf, as the MODE register selects. Bits of
-s_axis_tdata outside the two sample fields are ignored.
+The core clock is ref_hf or ref_lf, as the MODE register selects. ref_hf
+runs at the 98.304 MHz or the 81.92 MHz grade of the part, and the ID is
+the same at both (section 3.6). Bits of s_axis_tdata outside the two
+sample fields are ignored.
 
 2.2 Sample input
 ----------------
@@ -154,7 +156,9 @@ With test_mode at 1 every clock root (core, hclk and the two reference
 branches that clock the clock mux's synchronizers) is driven from scan_clk,
 and every reset synchronizer is bypassed so that chain data never resets a
 domain. scan_en shifts the eight chains from scan_in to scan_out and opens
-every clock gate. Before the chains are stitched, scan_out is tied low.
+every clock gate. The chains and the bypass of the reset synchronizers
+are put in by the scan stage of the layout, so the RTL ties scan_out low
+and has no bypass.
 
 3. Registers
 ============
@@ -219,7 +223,7 @@ SCALE            3:0     10      SHIFT           right shift of the filter outpu
 SEGMENT_CELLS    15:0    64      CELLS           range cells per segment
 BEAT_COUNT       31:0    0       COUNT           wraps at 2^32
 CELL_COUNT       31:0    0       COUNT           wraps at 2^32
-MAC_CYCLES       10:0    0       CYCLES          any write clears it
+MAC_CYCLES       10:0    0       CYCLES          cleared by a write, see below
 ===============  ======  ======  ==============  =================================================
 
 STATUS[6] is the only bit of STATUS that a write changes. STATUS[5:3]
@@ -231,7 +235,9 @@ being filtered or focused. Words waiting in the output FIFO do not count.
 MAC_CYCLES holds the largest number of core cycles, over every period since
 it was last cleared, from the first tap issued to the lanes in a period to
 the last, inclusive. It reads 448 in HF and 960 in LF when the schedule
-runs without a gap.
+runs without a gap. Any write clears it, except that a span reported in
+the core cycle of the write is kept, as a sticky event is kept over its
+clear.
 
 3.3 Tap window
 --------------
