@@ -6,7 +6,8 @@ Release 1.3: power recovery by clock gating (runs G1 to S31)
 =========
 
 Release 1.3 is a new base layout of the release 1.2 function, with the
-same ports, outline, pins, macro places, spare clusters and revision ties.
+same ports, outline, pin edges and macro places (its pins, one spare
+cluster and the revision ties are placed anew, release history, section 5).
 It reads 94.4 mW on the sustained HF workload in release 1.2 (run S23),
 and the goal is 85 mW. The register activity table (runs/register_activity.rst,
 generated from layout M1) shows where the power went: 10,420 registers
@@ -198,8 +199,8 @@ combinational logic                 6.24        5.57        6.36        5.67
 The registers carry 25.7 mW less. The clock network carries about as
 much as before: the tree reaches fewer registers, but its 1,447 gates and
 805 leaf delay cells take that back. The focusing engine drops from 31.5 to
-15.8 mW and the beam output from 5.6 to 1.0 mW (integration notes, section
-6.3). The register activity table of G11 (runs/register_activity_1_3.rst,
+15.8 mW and the beam output from 5.6 to 1.0 mW (release history, section
+5.1). The register activity table of G11 (runs/register_activity_1_3.rst,
 generated from the own report's activity) shows the registers gated in
 78.9% of their cycles on average, the recursion ring in 90.7%, the beam
 FIFO in 95.3% and the sample buffers in 95.9%.

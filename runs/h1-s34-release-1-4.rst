@@ -7,9 +7,11 @@ Release 1.4: the 98.304 MHz HF grade (runs S32 to S34)
 
 Release 1.4 is a new base layout of the release 1.3 function, timed with
 ref_hf and core_hf at 10.172 ns (98.304 MHz) and also at 12.207 ns
-(81.92 MHz). It keeps the outline, die area, pins, macro rows, the 59
-spare clusters and the revision ties of release 1.3; no macro or pin group
-moved, since no violator class was set by a wire (section 2). The HF
+(81.92 MHz). It keeps the outline, die area, pin edges, macro rows and
+the 59 spare clusters of release 1.3; no macro or pin group moved to
+another place, since no violator class was set by a wire (section 2). The
+pins stand elsewhere along their edges and the revision ties are placed
+anew (release history, section 6). The HF
 period is set in both mode SDCs, the implementation SDC and design.json,
 so that sign-off's bench, gate-level and power runs use it. The crossing
 bounds were derived again (specification, section 7.6): held data and

@@ -9,8 +9,9 @@ Release 1.5 is a new base layout of the release 1.4 function that brings
 the power on the sustained HF workload at 10.172 ns from 74.67 mW
 (release 1.4, run S34) to at most 67.5 mW, the power budget of the
 release 1.3 part. It keeps the function, register map, ID (0x554D_0102),
-grades, outline, die area, pins, macro rows, the 59 spare clusters and
-the revision ties of release 1.4, and every other target: ref_hf and
+grades, outline, die area, pin edges, macro rows and the 59 spare
+clusters of release 1.4 (one stands elsewhere, and the pins and revision
+ties are placed anew, release history, section 7), and every other target: ref_hf and
 core_hf at 10.172 ns, the crossing bounds, the port budgets and the clock
 limits. The sign-off limits set power_mw at 67.5 mW, and the row stood in
 signoff/pending at 74.67 mW until run S35. The interface specification,
@@ -250,7 +251,7 @@ it.
 7. Metal changes on the new base
 ================================
 
-The ECO stage ran its three lists on L3 (integration notes, section 9.8).
+The ECO stage ran its three lists on L3 (integration notes, section 9.4).
 The no-change list passes (36 nets checked, netlist equal to the base,
 every base layer matching). Trial T1 passes, with 0.714 and 0.691 ns of
 slew on IRQ_ENABLE[0] and [1] at ss, and sign-off's electrical and slack
@@ -324,7 +325,8 @@ sha256 a9ceed7d), and CI passed at that commit (8 passed, 0 failed).
 
 * The plan's 3.3 ns insertion is missed in both modes (section 3.2).
 * The gate copy's setup miss in the fast timed switch run at 98.304 MHz
-  was not traced to a reset assertion (section 6).
+  was not traced to a reset assertion (section 6). Run V1 traced it later
+  to the core reset assertion and found it harmless (run record of V1).
 * Three focusing-stage index mutants are killed only through the unknown
   power-on index, which a two-state simulator would not carry.
 * The sample input's gates, the lanes' gates and the tree's sizes were

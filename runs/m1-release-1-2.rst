@@ -7,7 +7,7 @@ Release 1.2: switch-done interrupt in metal (runs M0 to S25)
 
 Release 1.2 adds STATUS[6] SWITCH_DONE and IRQ_ENABLE[3] and sets the
 revision to 0x02, in metal alone on layout C19 of release 1.1
-(specification, section 14.6). The base is rebuilt from the 1.1 RTL
+(release history, section 4.1). The base is rebuilt from the 1.1 RTL
 (final.def sha256 9c8bdf09) and eco/release_1_2.eco is applied to it. The
 runs below tried the edit lists through the ECO stage, whose own check
 times every touched net at the slow and fast corners, and then through
