@@ -670,8 +670,8 @@ power-check:
 # Speed grades
 # ===========================================================================
 
-# The constraints set the 98.304 MHz grade (ref_hf at 10.172 ns). A part of
-# release 1.4 also runs at 81.92 MHz: make grade-timing copies the
+# The constraints set the 98.304 MHz grade (ref_hf at 10.172 ns). A part
+# also runs at 81.92 MHz: make grade-timing copies the
 # constraints with ref_hf at GRADE_PERIOD and times the routed layout with
 # them in modes hf and lf at both corners, one session each. Every figure
 # must be met. The copy may differ from constraints/ in that one line only.

@@ -5,7 +5,7 @@
 include = "signoff/umpqua_rlp.limits.toml"
 design  = "design.json"
 
-# Layout folder: build/flow, the flow's routed layout (release 1.4), or
+# Layout folder: build/flow, the flow's routed layout (the release), or
 # another with -D layout=FOLDER
 [vars]
 layout = "build/flow"
