@@ -103,7 +103,7 @@ most cycles by enable and moves them up the tree: the ring, the focusing
 stages and the delay writer's hold registers. A gate is moved only where
 its enable comes from a register through its fanout tree. Each moved gate
 is a sdlclkp_4 that drives up to 96 registers within 250 um through leaf
-buffers of its own, and stands with at most ten others on a tap cell of
+buffers of its own, and stands with at most nine others on a tap cell of
 its own, level with the mid buffers of the other taps, so that its branch
 sheds the leaf gate stage (design review, P1). The s_axis and beam port
 registers stay on free leaves. Leaf delay cells stop 0.1 ns short of the
