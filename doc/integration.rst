@@ -557,19 +557,14 @@ activity from 100 to 200 us), and is mostly the assumed 27 mW of the SRAMs.
 7. SRAMs
 ========
 
-The nine SRAM macros are listed in the design specification, section 8.1.
-Their Liberty views are typical only, so every macro timing arc is derated
-by 10% at every corner, and each figure that rests on them is an estimate.
-The power and IR figures count an assumed 3 mW for each macro. The views
-put a 0.04 ns slew limit on the address and mask pins that no kit cell
-meets, and those pins are held to 0.75 ns instead.
-
-Only port 0 of each macro is used. Port 1 is tied inactive, and each of
-its 96 pins has a tie cell of its own, which the floorplan check holds
-within 160 um (own checks, S36). The 24 pins that face the die edge are
-reached along the die margin from the channel at the macro's corner, and
-the abstract covers those wires. The tie nets meet the slew limit at every
-corner (electrical check, S36).
+The nine SRAM macros, their views and their port 1 ties are described in
+the design specification, sections 8 and 9.3. Their Liberty views are
+typical only, so each figure that rests on them is an estimate, and the
+power and IR figures count an assumed 3 mW for each macro. On L3 every
+port 1 pin lies within 160 um of its tie cell (floorplan check, own checks
+of S36), and the tie nets meet the slew limit at every corner (electrical
+check, S36). The wires to the 24 pins that face the die edge run along the
+die margin, under the abstract's obstruction.
 
 The SRAM reads and the tap-word stages pass sign-off's slack check in S36
 (worst setup over every path +0.133 ns), against the budgets of the design
@@ -671,11 +666,9 @@ be made in the metal layers alone. Every standard cell lies within 300 um
 (Manhattan) of a cluster, as the floorplan check holds (S36). Each cluster
 holds the 16 kinds of the map below, named spare_K_KIND for cluster K, with
 the tie spare_K_tie. The grid stage writes every spare with its master,
-place and orientation to build/flow/reports/spares.txt. The tie's LO output
-(net spare_K_low) holds every input of the two registers and the clock
-gate, clock and reset included, and its HI output every gate input.
-Outputs are open. A spare register put to use is not scanned unless the
-same change routes a chain through it.
+place and orientation to build/flow/reports/spares.txt. The tie's LO net
+is spare_K_low and its HI net spare_K_high, and the ties, test and scan of
+the spares are given in the design specification, section 14.3.
 
 None of the 1,003 spares and ties of L3 is in use, and the floorplan check
 accepts a used spare only where the edit list names it. The map below is
@@ -699,17 +692,10 @@ A change is written as an edit list (connect, disconnect, create_net and
 revision lines) and applied by ``make metal-eco ECO_FILE=LIST
 ECO_BASE=build/flow ECO_DIR=FOLDER``. The stage reroutes only the edited
 nets, extracts SPEF at three corners and writes the database, netlist and
-GDS. It stops on any added, removed, moved, resized or turned cell, fill,
-taps, decap and diodes included, and on any router, DRC or antenna
-violation, since a metal change can place no diode.
-
-Before it writes anything, the stage checks every touched net at the slow
-and fast corners in modes hf, lf and shift: slew within 0.75 ns and the
-Liberty limit, load within the driver's limit, and setup and hold slack
-through the net (FOLDER/reports/eco_check_slow.rpt and _fast.rpt). Each
-mode and corner is timed in a session of its own (flow/eco_timing.tcl),
-which extracts the edited DEF as sign-off does and reads the mode SDC with
-its derates and uncertainty.
+GDS. What stops it, and the check of every touched net before it writes
+anything, are given in the design specification, section 14.5. The check
+writes FOLDER/reports/eco_check_slow.rpt and _fast.rpt, and times each
+mode and corner in a session of its own (flow/eco_timing.tcl).
 
 The synthesized names change with each layout, so the lists are written
 from the base by scripts/eco_list.tcl, from templates in eco/ that name
