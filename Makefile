@@ -587,8 +587,15 @@ spef:    $(foreach c,$(RC_CORNERS),$(FLOW_DIR)/spef/$(c).spef)
 handoff: release
 	$(MAKE) $(HANDOFF_DIR)/SHA256SUMS
 
-model-check: | $(HANDOFF_DIR)/reports
-	$(call compare_model,$(CHECK_MODEL),$(CHECK_MODE),$(CHECK_CORNER),$(HANDOFF_DIR)/reports/model_check.rpt,$(HANDOFF_LAYOUT))
+# Its report and log go to a folder of their own, so that build/handoff
+# stays as make handoff wrote it
+MODEL_CHECK_DIR ?= build/model_check
+
+$(MODEL_CHECK_DIR):
+	mkdir -p $@
+
+model-check: | $(MODEL_CHECK_DIR)
+	$(call compare_model,$(CHECK_MODEL),$(CHECK_MODE),$(CHECK_CORNER),$(MODEL_CHECK_DIR)/model_check.rpt,$(HANDOFF_LAYOUT))
 
 # ===========================================================================
 # SRAM read paths
@@ -644,14 +651,24 @@ power-placed:
 	$(call power_report,$(POWER_DB),$(dir $(POWER_DB))views,none,$(POWER_PLACED_WORK))
 	cat $(POWER_PLACED_WORK)/report/summary.rpt
 
-# Power by unit and clock-tree level, and by clock gate, from make power
-POWER_TABLE ?= build/power/power_table.rst
+# Power by unit and clock-tree level, and by clock gate, from make power.
+# With no variables it writes the committed table of layout L3 again,
+# from the report of make power POWER_WORK=build/power/l3_hf.
+POWER_TABLE      ?= runs/power_table_l3.rst
+POWER_TABLE_WORK ?= build/power/l3_hf
+power_table_inputs = $(POWER_TABLE_WORK)/report/instances.tsv $(POWER_TABLE_WORK)/activity/activity.saif \
+                     $(POWER_TABLE_WORK)/report/summary.rpt
 
 .PHONY: power-table
 
 power-table:
-	python3 runs/power_table.py --netlist $(POWER_LAYOUT)/final.v --power $(POWER_WORK)/report/instances.tsv \
-	  --activity $(POWER_WORK)/activity/activity.saif --summary $(POWER_WORK)/report/summary.rpt --out $(POWER_TABLE)
+	@for input in $(power_table_inputs); do \
+	  test -f $$input || { echo "power-table: no $$input; run make power POWER_WORK=$(POWER_TABLE_WORK) first," \
+	    "or give POWER_TABLE_WORK (a make power folder) and POWER_TABLE (the output)"; exit 1; }; \
+	done
+	python3 runs/power_table.py --netlist $(POWER_LAYOUT)/final.v --power $(POWER_TABLE_WORK)/report/instances.tsv \
+	  --activity $(POWER_TABLE_WORK)/activity/activity.saif --summary $(POWER_TABLE_WORK)/report/summary.rpt \
+	  --out $(POWER_TABLE)
 
 # The report must fail on activity read under the wrong scope
 power-check: THREADS := 4

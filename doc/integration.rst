@@ -135,8 +135,8 @@ clock-to-output, and insertion. It fails on an optimistic error over 10 ps,
 a pessimistic error over 0.15 ns, an insertion error over 10 ps, an arc
 without a partner, or a file it can't read. ``make model-check
 CHECK_MODEL=FILE CHECK_MODE=hf CHECK_CORNER=slow`` checks any other model
-into build/handoff/reports/model_check.rpt. The results on L3 are listed
-below.
+into build/model_check/model_check.rpt and leaves build/handoff as ``make
+handoff`` wrote it. The results on L3 are listed below.
 
 =========================  =====  =============================================
 Models                     Arcs   Result
@@ -491,7 +491,10 @@ on the routed netlist without cell delays and takes the activity of every
 pin with the typical SPEF at tt. The register clock part comes from a
 second pass with every other register pin held still. It reads 64.15 mW on
 L3 (W4), 0.6% above sign-off. ``make power-table`` breaks it down by unit
-and clock-tree level (runs/power_table_l3.rst). The table of release 1.4
+and clock-tree level (runs/power_table_l3.rst). With no variables it writes
+that table again from the report of ``make power
+POWER_WORK=build/power/l3_hf``, and it stops with the command to run first
+when that report is missing. The table of release 1.4
 (runs/power_table_h7.rst, run W1) stands beside it to show what release
 1.5 changed. The levels are listed below (mW at 10.172 ns, estimate).
 

@@ -14,6 +14,8 @@ import sys
 import textwrap
 from collections import Counter, defaultdict
 
+from register_activity import fail, plain, read_text, rst_table, title
+
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM", "dout0", "dout1"}
 REGISTER_CLOCK_PINS = ("CLK", "CLK_N", "GATE", "GATE_N")
 SRAM_CLOCK_PINS = ("clk0", "clk1")
@@ -51,23 +53,6 @@ CLOCK_COLUMNS = ("trunk", "taps", "mid", "leaf", "delay", "gates", "other_clocks
 TOLERANCE_MW = 0.01
 TOP_GATES = 15
 TOP_ENABLES = 20
-
-
-def fail(message):
-    sys.exit(f"power_table: {message}")
-
-
-def read_text(path, what):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        fail(f"cannot read the {what} {path}: {error.strerror}")
-
-
-def plain(name):
-    name = name.strip()
-    return name[1:] if name.startswith("\\") else name
 
 
 def mw(watts):
@@ -897,26 +882,13 @@ def limits(result):
 # Output
 # ===========================================================================
 
-def rst_table(header, rows, right):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
 
-    def line(cells):
-        text = []
-        for index, cell in enumerate(cells):
-            cell = str(cell)
-            text.append(cell.rjust(widths[index]) if index in right else cell.ljust(widths[index]))
-        return "  ".join(text).rstrip()
-
-    return [rule, line(header), rule] + [line(row) for row in rows] + [rule, ""]
+def table_block(header, rows, right):
+    return rst_table(header, rows, right) + [""]
 
 
 def paragraph(text):
     return textwrap.wrap(text, 76, break_on_hyphens=False) + [""]
-
-
-def title(text):
-    return [text, "=" * len(text), ""]
 
 
 def figure(value):
@@ -941,7 +913,7 @@ def write_rst(args, result, command):
     out += ["=" * len(heading), heading, "=" * len(heading), ""]
 
     # inputs and attribution
-    out += title("1. Inputs and attribution")
+    out += title("1. Inputs and attribution", "=")
     out += paragraph(
         f"The figures are those of the project's power report on layout {summary['layout']} "
         f"at the typical corner, with parasitics {summary['parasitics']}. The activity is the "
@@ -975,7 +947,7 @@ def write_rst(args, result, command):
         "logic that the report leaves without a unit.")
 
     # Table 1
-    out += title("2. Power by unit and tree level")
+    out += title("2. Power by unit and tree level", "=")
     out += paragraph(
         f"Table 1 lists the power of each unit by tree level, in mW at {period:.3f} ns and the "
         "typical corner. Each figure is total power, leakage included.")
@@ -993,7 +965,7 @@ def write_rst(args, result, command):
         ["Other clk", "the trees and gates of hclk and of the reference clocks"],
     ]
     out += paragraph("The columns hold the following cells.")
-    out += rst_table(["Column", "Cells"], legend, set())
+    out += table_block(["Column", "Cells"], legend, set())
     if network.repair:
         examples = ", ".join(sorted(network.repair)[:5])
         out += paragraph(f"{len(network.repair)} buffers on core clock nets follow none of the "
@@ -1008,7 +980,7 @@ def write_rst(args, result, command):
         rows.append([unit] + [figure(values[key]) for key, _ in COLUMNS] + [figure(sum(values.values()))])
     sums = units["sums"]
     rows.append(["total"] + [figure(sums[key]) for key, _ in COLUMNS] + [figure(sum(sums.values()))])
-    out += rst_table(header, rows, set(range(1, len(header))))
+    out += table_block(header, rows, set(range(1, len(header))))
 
     moves = [f"{count} ({watts:.3f} mW) from {source} to {target}"
              for (source, target), (count, watts) in sorted(units["moved"].items())]
@@ -1018,10 +990,10 @@ def write_rst(args, result, command):
         "The row totals are compared below with the report's units. The report's rows clock "
         f"tree and shared are compared with the row shared.{moved}")
     rows = [[unit, figure(report), figure(shift), figure(ours)] for unit, report, shift, ours in units["reconciled"]]
-    out += rst_table(["Unit", "Report", "Moved", "Table 1"], rows, {1, 2, 3})
+    out += table_block(["Unit", "Report", "Moved", "Table 1"], rows, {1, 2, 3})
 
     # Table 2
-    out += title("3. Clock gates")
+    out += title("3. Clock gates", "=")
     out += paragraph(
         "Table 2 lists every clock gate with its copies as one row. Cells counts the gate and "
         "its copies. Regs counts the registers whose nearest gate up the tree is one of them, "
@@ -1041,7 +1013,7 @@ def write_rst(args, result, command):
     rows = [[item["gate"], item["kind"], item["domain"], item["unit"], item["group"],
              f"{item['registers']:,}", item["cells"], f"{item['closed']:.4f}", figure(item["copies_mw"]),
              figure(item["front_mw"]), figure(item["stoppable"])] for item in gates]
-    out += rst_table(header, rows, {5, 6, 7, 8, 9, 10})
+    out += table_block(header, rows, {5, 6, 7, 8, 9, 10})
 
     out += paragraph("Table 2 is summed by unit below. Closed is weighted by the toggles of the "
                      "clock inputs.")
@@ -1052,8 +1024,8 @@ def write_rst(args, result, command):
     rows.append(["total", total["gates"], f"{total['cells']:,}", f"{total['registers']:,}",
                  f"{total['closed']:.4f}", figure(total["copies_mw"]), figure(total["front_mw"]),
                  figure(total["stoppable"])])
-    out += rst_table(["Unit", "Gates", "Cells", "Regs", "Closed", "Copies", "Front", "Stoppable"],
-                     rows, set(range(1, 8)))
+    out += table_block(["Unit", "Gates", "Cells", "Regs", "Closed", "Copies", "Front", "Stoppable"],
+                       rows, set(range(1, 8)))
 
     enables = result["enables"]
     out += paragraph(
@@ -1064,12 +1036,12 @@ def write_rst(args, result, command):
     rows = [[item["enable"], ", ".join(item["units"]), item["gates"], f"{item['cells']:,}",
              f"{item['registers']:,}", f"{item['closed']:.4f}", figure(item["stoppable"]), item["own"],
              figure(item["own_mw"])] for item in enables[:TOP_ENABLES]]
-    out += rst_table(["Enable source", "Unit", "Gates", "Cells", "Regs", "Closed", "Stoppable", "Own",
-                      "Own mW"], rows, set(range(2, 9)))
+    out += table_block(["Enable source", "Unit", "Gates", "Cells", "Regs", "Closed", "Stoppable", "Own",
+                        "Own mW"], rows, set(range(2, 9)))
 
     # Table 3
     free = result["free"]
-    out += title("4. Registers behind no gate")
+    out += title("4. Registers behind no gate", "=")
     out += paragraph(
         "Table 3 lists the registers behind no clock gate, by unit and group. Clock pins is "
         "the internal power of their clock pins. Front is their share of the cell that drives "
@@ -1087,22 +1059,22 @@ def write_rst(args, result, command):
     count = sum(item["registers"] for item in free)
     rows.append(["total", "", "", f"{count:,}", figure(sum(item["clock_mw"] for item in free)),
                  figure(sum(item["front_mw"] for item in free)), "", ""])
-    out += rst_table(["Unit", "Group", "Clock", "Regs", "Clock pins", "Front", "Mean", "Max"], rows,
-                     {3, 4, 5, 6, 7})
+    out += table_block(["Unit", "Group", "Clock", "Regs", "Clock pins", "Front", "Mean", "Max"], rows,
+                       {3, 4, 5, 6, 7})
 
     # limits
-    out += title("5. Limits of the tables")
+    out += title("5. Limits of the tables", "=")
     out += paragraph(limits(result))
 
     # checks
-    out += title("6. Checks")
+    out += title("6. Checks", "=")
     out += paragraph(
         "The generator stops on a missing input, a netlist line it cannot parse, an instance "
         "in only one of netlist and power file (fill and tap cells apart, which the netlist "
         "lacks), a clock cell of the core tree it cannot classify, and any sum below that "
         f"misses its reference by more than {TOLERANCE_MW} mW.")
     rows = [[label, against, figure(ours), figure(theirs)] for label, against, ours, theirs in units["checks"]]
-    out += rst_table(["Figure", "Against", "Table", "Reference"], rows, {2, 3})
+    out += table_block(["Figure", "Against", "Table", "Reference"], rows, {2, 3})
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(out).rstrip() + "\n")

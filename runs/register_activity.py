@@ -10,6 +10,7 @@
 """
 
 import argparse
+import os
 import re
 import shlex
 import sys
@@ -63,7 +64,8 @@ HOLD_LIMIT = 0.9
 
 
 def fail(message):
-    sys.exit(f"register_activity: {message}")
+    program = os.path.splitext(os.path.basename(sys.argv[0]))[0] or "register_activity"
+    sys.exit(f"{program}: {message}")
 
 
 def read_text(path, what):
@@ -873,11 +875,12 @@ table.add_argument("--eco", action="append")
 table.add_argument("--activity")
 table.add_argument("--out", required=True)
 
-args = parser.parse_args()
-if args.command == "monitor":
-    write_monitor(args)
-else:
-    result = make_table(args)
-    command = "runs/register_activity.py " + " ".join(shlex.quote(word) for word in sys.argv[1:])
-    write_rst(args, result, command)
-    print_summary(result)
+if __name__ == "__main__":
+    args = parser.parse_args()
+    if args.command == "monitor":
+        write_monitor(args)
+    else:
+        result = make_table(args)
+        command = "runs/register_activity.py " + " ".join(shlex.quote(word) for word in sys.argv[1:])
+        write_rst(args, result, command)
+        print_summary(result)
