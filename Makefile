@@ -247,13 +247,63 @@ rtl-mutants-bad:
 	test "$$(grep -c '^MUTANTS FAIL: [a-z0-9_]*: ' $(MUTANT_DIR)/bad.txt)" -eq "$$(grep -c '^mutant ' $(MUTANT_BAD_LIST))"
 
 # ===========================================================================
+# Reset assertion
+# ===========================================================================
+
+# Crossings from the registers that each reset clears into the state that
+# it keeps, by kind, each matched against its class. The release netlist
+# is the default; CI checks the placed netlist, which gives the same rows.
+RESET_CROSSING_DIR     ?= build/reset_crossings
+RESET_CROSSING_NETLIST ?= $(RELEASE_DIR)/final.v
+RESET_CROSSING_CLASSES := tests/cases/reset_crossings_classes.txt
+RESET_CROSSING_CASE    := tests/cases/reset_crossings_bad.v
+RESET_CROSSING_TEST    := $(RESET_CROSSING_DIR)/test
+reset_crossings         = python3 scripts/reset_crossings.py --netlist $(1) --classes $(2) --report $(3)
+
+.PHONY: reset-crossings reset-crossings-test reset-test
+
+reset-crossings: $(RESET_CROSSING_NETLIST)
+	$(call reset_crossings,$<,$(RESET_CROSSING_CLASSES),$(RESET_CROSSING_DIR)/$(basename $(notdir $<)).rpt)
+
+$(RESET_CROSSING_DIR)/placed.v: $(FLOW_DIR)/7_detail.odb flow/netlist.tcl
+	mkdir -p $(RESET_CROSSING_DIR)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(call layout_stage,flow/netlist.tcl,$(RESET_CROSSING_DIR)/placed_netlist.log) > /dev/null
+
+# The small case must pass with its classes, fail with one crossing left
+# out, and fail on a line that cannot be parsed
+reset-crossings-test:
+	mkdir -p $(RESET_CROSSING_TEST)
+	$(call reset_crossings,$(RESET_CROSSING_CASE),tests/cases/reset_crossings_good_classes.txt,$(RESET_CROSSING_TEST)/good.rpt)
+	status=0; \
+	$(call reset_crossings,$(RESET_CROSSING_CASE),tests/cases/reset_crossings_bad_classes.txt,$(RESET_CROSSING_TEST)/bad.rpt) \
+	  > $(RESET_CROSSING_TEST)/bad.txt || status=$$?; \
+	cat $(RESET_CROSSING_TEST)/bad.txt; \
+	test $$status -ne 0 || { echo "reset-crossings-test: the bad classes passed"; false; }
+	grep -qx 'RESET CROSSINGS FAIL: unclassified crossing rst_n u_taps0.u_macro chip_select u_tap_store.taps0_cs' \
+	  $(RESET_CROSSING_TEST)/bad.txt
+	sed 's/^endmodule$$/ assign = ;\nendmodule/' $(RESET_CROSSING_CASE) > $(RESET_CROSSING_TEST)/unparseable.v
+	status=0; \
+	$(call reset_crossings,$(RESET_CROSSING_TEST)/unparseable.v,tests/cases/reset_crossings_good_classes.txt,$(RESET_CROSSING_TEST)/unparseable.rpt) \
+	  > $(RESET_CROSSING_TEST)/unparseable.txt || status=$$?; \
+	cat $(RESET_CROSSING_TEST)/unparseable.txt; \
+	test $$status -ne 0 || { echo "reset-crossings-test: the unparseable netlist passed"; false; }
+	grep -q '^RESET CROSSINGS FAIL: $(RESET_CROSSING_TEST)/unparseable.v:[0-9]*: ' $(RESET_CROSSING_TEST)/unparseable.txt
+	@echo "reset-crossings-test: PASS"
+
+# Resets asserted at random times during tap and seed loads and reads, on
+# the RTL
+reset-test:
+	tools/reset_test.sh
+
+# ===========================================================================
 # Continuous integration
 # ===========================================================================
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_DIR         := build/ci
 
-.PHONY: ci ci-function ci-reset-check ci-flow ci-equivalence ci-early ci-floorplan ci-scan-shift
+.PHONY: ci ci-function ci-reset-check ci-flow ci-equivalence ci-early ci-floorplan ci-scan-shift \
+        ci-reset-crossings
 
 ci:
 	scripts/ci.sh
@@ -290,6 +340,10 @@ floorplan-check-drop: $(FLOW_DIR)/7_detail.def
 
 ci-scan-shift: ci-flow
 	$(MAKE) scan-shift
+
+ci-reset-crossings: ci-flow
+	$(MAKE) reset-crossings RESET_CROSSING_NETLIST=$(RESET_CROSSING_DIR)/placed.v
+	$(MAKE) reset-crossings-test
 
 # ===========================================================================
 # Routing and GDS

@@ -42,12 +42,14 @@ rm -f build/ci/function.rc
 function_pid=$!
 
 step reset_check make ci-reset-check
+step reset_test make reset-test
 step rtl_mutants make rtl-mutants
 step flow make ci-flow THREADS=6
 step equivalence make ci-equivalence THREADS=6
 step early make ci-early
 step floorplan make ci-floorplan THREADS=4
 step scan_shift make ci-scan-shift THREADS=4
+step reset_crossings make ci-reset-crossings THREADS=4
 
 wait $function_pid
 if [ "$(cat build/ci/function.rc 2>/dev/null)" = "0" ]; then
