@@ -53,15 +53,24 @@ for plusargs in bench["plusargs"]:
     test = re.search(r"\+test=(\S+)", plusargs)
     runs[test.group(1)] = plusargs
 
-# Entries
+# Entries. A start line before the first mutant sets the start state of
+# the design's registers for the whole list.
 entries = []
 keys = ("mutant", "file", "search", "replace", "bench", "top", "runs", "equivalent")
+start = None
 for number, line in enumerate(open(list_file), 1):
     line = line.rstrip("\n")
     if not line.strip() or line.lstrip().startswith("#"):
         continue
     match = re.match(r"(\S+)(?:\s+(.*?))?\s*$", line)
     key, value = match.group(1), match.group(2) or ""
+    if key == "start" and not entries:
+        if start is not None:
+            sys.exit(f"{list_file}:{number}: second start line")
+        if value != "zero":
+            sys.exit(f"{list_file}:{number}: start '{value}' is not known, only zero is")
+        start = value
+        continue
     if key == "mutant":
         entries.append({"mutant": value, "faults": [], "line": number})
         continue
@@ -125,8 +134,16 @@ def copy_rtl(folder, unit=None):
         write_unit_list(folder, unit)
 
 
+def defines_top(path):
+    if not os.path.isfile(path):
+        return False
+    return re.search(r"^\s*module\s+" + re.escape(design["top"]) + r"\b", open(path).read(), re.M) is not None
+
+
 original = os.path.join(work, "original")
 copy_rtl(original)
+with open(os.path.join(work, "start.txt"), "w") as state:
+    state.write((start or "unknown") + "\n")
 
 names = set()
 for entry in entries:
@@ -170,6 +187,13 @@ for entry in entries:
             if test not in runs:
                 faults.append(f"no bench run {test} in {design_file}")
 
+    # poppy ignores a two-state module that no source defines, and the run
+    # would then start from X without a word
+    if start == "zero":
+        sources = unit["lines"] if unit else design["files"]
+        if not any(defines_top(line) for line in sources if not line.startswith(("-", "+"))):
+            faults.append(f"start zero, but no source of the bench defines module {design['top']}")
+
     # The edit must change the file, at exactly one place
     if not faults:
         if entry["search"] == entry["replace"]:
@@ -210,6 +234,16 @@ PY
 timescale=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["timescale"])' "$design")
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
+# Start zero runs every instance of the design's top module in two states
+# from 0, so that registers and memories without a reset start at 0 and not
+# at X. The fast form is used because the plain one took six times as long
+# on the first and last element bench (12.2 s against 2.0 s).
+start_options=()
+if [ "$(cat "$work/start.txt")" = zero ]; then
+  design_top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+  start_options=(--two-state=0 --two-state-module "$design_top" --two-state-fast)
+fi
+
 # One bench run: pass, killed or error, then a tab and the message. A unit
 # bench has a log and cache of its own name, and no clock period.
 run() {
@@ -227,7 +261,7 @@ run() {
   status=0
   # shellcheck disable=SC2086
   timeout "$limit_seconds" poppy sim -f "$folder/$files" --top "$top" --timescale "$timescale" --threads 4 \
-    --cache "$cache" $plusargs "${extra[@]}" < /dev/null > "$log" 2>&1 || status=$?
+    --cache "$cache" $plusargs "${extra[@]}" "${start_options[@]}" < /dev/null > "$log" 2>&1 || status=$?
   last=$(grep -v '^poppy:' "$log" | tail -n 1 || true)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
     printf 'pass\t\n'
