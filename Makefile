@@ -231,7 +231,8 @@ guards: $(REPORT_DIR)/guards.rpt
 # Every entry of the bad list must be caught, and the run must fail.
 MUTANT_DIR      := build/rtl_mutants
 MUTANT_LISTS    := tests/cases/release_1_2_mutants.txt tests/cases/release_1_3_mutants.txt \
-                   tests/cases/release_1_4_mutants.txt tests/cases/release_1_5_mutants.txt
+                   tests/cases/release_1_4_mutants.txt tests/cases/release_1_5_mutants.txt \
+                   tests/cases/release_1_5_first_last_mutants.txt
 MUTANT_BAD_LIST := tests/cases/rtl_mutants_bad.txt
 
 .PHONY: rtl-mutants rtl-mutants-bad
@@ -245,6 +246,21 @@ rtl-mutants-bad:
 	cat $(MUTANT_DIR)/bad.txt; \
 	test $$status -ne 0 || { echo "rtl-mutants-bad: the bad list passed"; false; }
 	test "$$(grep -c '^MUTANTS FAIL: [a-z0-9_]*: ' $(MUTANT_DIR)/bad.txt)" -eq "$$(grep -c '^mutant ' $(MUTANT_BAD_LIST))"
+
+# One active element a case, the first and the last of each side and code,
+# every beam word against the model
+FIRST_LAST_DIR   := build/first_last
+FIRST_LAST_CASES := c0_e0 c0_e7 c0_e8 c0_e15 c1_e0 c1_e7 c1_e8 c1_e15
+
+.PHONY: first-last
+
+first-last:
+	mkdir -p $(FIRST_LAST_DIR)
+	status=0; for run in $(FIRST_LAST_CASES); do \
+	  $(call first_last_sim,$(FIRST_LAST_DIR)/cache,$$run) > $(FIRST_LAST_DIR)/$$run.log 2>&1 || status=1; \
+	  last=$$(grep -v '^poppy:' $(FIRST_LAST_DIR)/$$run.log | tail -n 1); echo "$$run $$last"; \
+	  test "$$last" = "BENCH PASS" || status=1; \
+	done; exit $$status
 
 # ===========================================================================
 # Reset assertion

@@ -43,6 +43,7 @@ function_pid=$!
 
 step reset_check make ci-reset-check
 step reset_test make reset-test
+step first_last make first-last
 step rtl_mutants make rtl-mutants
 step flow make ci-flow THREADS=6
 step equivalence make ci-equivalence THREADS=6
