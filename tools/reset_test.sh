@@ -32,7 +32,7 @@ while read -r file; do
     echo "missing source $file" >&2
     missing=1
   fi
-done < <(grep -v -e '^//' -e '^[[:space:]]*$' "$list")
+done < <(grep -v -e '^//' -e '^[[:space:]]*$' -e '^[+-]' "$list")
 [ "$missing" -eq 0 ] || give_up "sources missing from $list"
 
 listed=$(grep '^rtl/' "$list")
