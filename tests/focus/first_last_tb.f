@@ -9,6 +9,7 @@
 
 // The model and the bench come first, so the timescale carries over to the RTL
 tb/rlp_model.sv
++incdir+tests/common
 tests/focus/first_last_tb.sv
 rtl/clock_gate.sv
 rtl/sync_2ff.sv

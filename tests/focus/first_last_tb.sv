@@ -51,69 +51,7 @@ module first_last_tb;
   // Design under test
   // ==========================================================================
 
-  logic        ref_hf        = 0;
-  logic        ref_lf        = 0;
-  logic        hclk          = 0;
-  logic        rst_n         = 0;
-  logic        hresetn       = 0;
-  logic [31:0] s_axis_tdata  = '0;
-  logic [5:0]  s_axis_tuser  = '0;
-  logic        s_axis_tvalid = 0;
-  logic        s_axis_tready;
-  logic [31:0] beam_data;
-  logic [1:0]  beam_index;
-  logic        beam_valid;
-  logic        beam_ready    = 1;
-  logic        ahb_hsel      = 0;
-  logic [11:0] ahb_haddr     = '0;
-  logic [1:0]  ahb_htrans    = 2'b00;
-  logic        ahb_hwrite    = 0;
-  logic [2:0]  ahb_hsize     = 3'd2;
-  logic [31:0] ahb_hwdata    = '0;
-  logic        ahb_hready;
-  logic [31:0] ahb_hrdata;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic        ahb_irq;
-  logic        scan_clk      = 0;
-  logic        scan_en       = 0;
-  logic        test_mode     = 0;
-  logic [7:0]  scan_in       = '0;
-  logic [7:0]  scan_out;
-
-  umpqua_rlp dut (
-    .ref_hf        (ref_hf),
-    .ref_lf        (ref_lf),
-    .rst_n         (rst_n),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tuser  (s_axis_tuser),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .beam_data     (beam_data),
-    .beam_index    (beam_index),
-    .beam_valid    (beam_valid),
-    .beam_ready    (beam_ready),
-    .hclk          (hclk),
-    .hresetn       (hresetn),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hrdata    (ahb_hrdata),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_irq       (ahb_irq),
-    .scan_clk      (scan_clk),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out)
-  );
-
-  assign ahb_hready = ahb_hreadyout;
+  `include "rlp_dut.svh"
 
   // ==========================================================================
   // Clocks

@@ -5,6 +5,7 @@
 // The model package comes first, since the bench imports it. The bench
 // comes next, so its timescale carries over to the RTL.
 tb/rlp_model.sv
++incdir+tests/common
 tests/reset/reset_rtl_tb.sv
 
 // RTL, as design.json lists it
