@@ -249,18 +249,10 @@ rtl-mutants-bad:
 
 # One active element a case, the first and the last of each side and code,
 # every beam word against the model
-FIRST_LAST_DIR   := build/first_last
-FIRST_LAST_CASES := c0_e0 c0_e7 c0_e8 c0_e15 c1_e0 c1_e7 c1_e8 c1_e15
-
 .PHONY: first-last
 
 first-last:
-	mkdir -p $(FIRST_LAST_DIR)
-	status=0; for run in $(FIRST_LAST_CASES); do \
-	  $(call first_last_sim,$(FIRST_LAST_DIR)/cache,$$run) > $(FIRST_LAST_DIR)/$$run.log 2>&1 || status=1; \
-	  last=$$(grep -v '^poppy:' $(FIRST_LAST_DIR)/$$run.log | tail -n 1); echo "$$run $$last"; \
-	  test "$$last" = "BENCH PASS" || status=1; \
-	done; exit $$status
+	tools/first_last.sh
 
 # ===========================================================================
 # Reset assertion
@@ -310,6 +302,31 @@ reset-crossings-test:
 # the RTL
 reset-test:
 	tools/reset_test.sh
+
+# Resets stepped across the setup and hold windows of the gates and macro
+# pins on the crossings, on the routed netlist with the SDF of each corner,
+# four runs of two threads at a time. Both corners run even when the first
+# reports a finding.
+RESET_TIMED_NETLIST   ?= $(RELEASE_DIR)/final.v
+RESET_TIMED_WORK      ?= build/reset_timed
+RESET_TIMED_SCENARIOS := $(foreach reset,rst_n hresetn,$(reset):lanes_read:0 $(reset):lanes_read:1 \
+                           $(reset):taps_write:1 $(reset):taps_write:0 $(reset):seeds_read $(reset):seeds_write \
+                           $(reset):scale_write $(reset):reg_read $(reset):mode_write $(reset):switch) \
+                         both:taps_write:1 both:seeds_write both:mode_write both:lanes_read:0
+reset_timed = RESET_WORK=$(RESET_TIMED_WORK) RESET_JOBS=4 RESET_THREADS=2 RESET_PLUSARGS='+spread=12' \
+                tools/reset_timed.sh $(RESET_TIMED_NETLIST) $(1) $(SDF_DIR)/$(1).sdf $(RESET_TIMED_SCENARIOS)
+
+.PHONY: reset-timed reset-timed-slow reset-timed-fast
+
+reset-timed-slow reset-timed-fast: reset-timed-%: $(RESET_TIMED_NETLIST) $(SDF_DIR)/%.sdf
+	$(call reset_timed,$*)
+
+reset-timed: $(RESET_TIMED_NETLIST) $(SDF_DIR)/slow.sdf $(SDF_DIR)/fast.sdf
+	status=0; \
+	for corner in slow fast; do \
+	  $(call reset_timed,$$corner) || status=1; \
+	done; \
+	exit $$status
 
 # ===========================================================================
 # Continuous integration
