@@ -138,8 +138,8 @@ ahb_hreadyout low until the core answers, typically for six to eight hclk
 cycles. An ERROR response takes two cycles, as AHB-Lite requires.
 
 hresetn is used without a synchronizer, since the fabric releases it in
-step with hclk. The first transfer after hresetn is released is accepted
-normally.
+step with hclk. Its assertion may come at any time. The first transfer
+after hresetn is released is accepted normally.
 
 2.5 Interrupt
 -------------
@@ -341,10 +341,10 @@ MODE write while SWITCHING is 1              ERROR, the live select is unchanged
 MODE write before the select's power-on      held in wait states until the select's reset synchronizer releases, then decided as
 reset synchronizer releases                  above
 core register access during a core reset     ERROR, nothing written; STATUS.CORE_RESET reads 1
-core register access when rst_n asserts      the access ends with ERROR unless the core had completed it; the core side of the
-during the handshake                         handshake is cleared
-hresetn during a core access                 both halves of the handshake are cleared; a write that the core had taken takes
-                                             effect once, one that it had not taken has none, and none is repeated
+core register access when rst_n asserts      the core side of the handshake is cleared, and the access ends with OKAY or ERROR
+during the handshake                         whether or not its write took effect; read data are undefined (section 5.4)
+hresetn during a core access                 both halves of the handshake are cleared and the access is abandoned; its write
+                                             takes effect once or not at all, and is never repeated (section 5.4)
 AHB access during hresetn                    none is possible: the slave is in reset and hreadyout is high
 FIFO full against a new range cell           the whole cell is discarded when fewer than four places are free; FIFO_OVERFLOW set
 beat during a core reset                     s_axis_tready is low, the beat is not accepted or counted
@@ -378,10 +378,11 @@ low and core register accesses get ERROR. STATUS.CORE_RESET rises when the
 hclk side sees the reset and falls only after the core has left reset and
 the hclk side has acknowledged it, a few hclk cycles after release; the
 core takes no register access before then. A core reset alone clears every
-core register to its reset value (RUN to 0), the counters, the sticky bits,
+core register to its reset value (RUN and ACTIVE_BANK to 0), the counters, the sticky bits,
 the staging buffers, the pipeline, the recursion state of both codes, the
 output FIFO, and the core half of every handshake. It does not touch the
-live clock select, the hclk registers, or the tap and seed banks. After
+live clock select, the hclk registers, or the tap and seed banks, except as
+section 5.4 states for a transfer in wait states. After
 release the core writes zero into every word of the history and delay-line
 banks, which takes 512 core cycles; sets that complete meanwhile wait. The
 first beat after release is accepted, and counted, in the first core cycle
@@ -392,7 +393,8 @@ in which s_axis_tready is high.
 
 hresetn resets the AHB slave, IRQ_ENABLE, STATUS.SWITCH_DONE and the hclk
 half of every handshake. The core keeps running, its registers keep their
-values, and the core clock source does not change. MODE reads the live
+values, and the core clock source does not change, except as section 5.4
+states for a transfer in wait states. MODE reads the live
 select in the first cycle after release.
 
 5.3 Power-on reset
@@ -404,3 +406,63 @@ synchronizer, and MODE writes are held in wait states until it releases.
 After power-on the select is 0 (HF), and the HF source is enabled in the
 mux already during the power-on reset, so the core clock runs while the
 core is held in reset.
+
+Both resets asserted together while the core runs on ref_lf clear the mux
+enables at once, not through the mux handshake, so the core clock and the
+gated clocks can carry pulses shorter than the cells' minimum width while
+the core enters reset. The tap and seed banks are then kept as section 5.4
+states. Where it can, the host writes MODE = 0 and waits for
+STATUS.SWITCHING to read 0 before it asserts both resets.
+
+5.4 Reset assertion during a transfer
+-------------------------------------
+
+Both resets assert asynchronously, at any point of a clock cycle. A reset
+asserted while no transfer to the block is in wait states keeps every tap
+and seed word and the live select, and rst_n keeps the hclk registers. A
+transfer is in wait states from its address phase until ahb_hreadyout ends
+its data phase. A write that the core has taken reaches its bank within
+3.5 core cycles (45.6 ns at 76.8 MHz), while its transfer ends at least one
+core cycle and three hclk cycles (73 ns at 76.8 MHz and 50 MHz) after the
+core takes it, so nothing is left in flight once the transfer has ended.
+
+A reset that meets a transfer in wait states can leave the state listed
+below. Where a register or word is called undefined, it may hold its old
+value, its new value, or some bits of each.
+
+===================  ================================================  ================================================
+State                rst_n during a transfer                           hresetn during a transfer
+===================  ================================================  ================================================
+tap banks            a TAPS write may land in the loading bank, in     a TAPS write may leave one word of the loading
+                     bank 1 at its address (which may be the bank the  bank undefined, at its address or another
+                     lanes read), in neither, or leave those words
+                     undefined; one more word of bank 1, at another
+                     address, may be undefined
+seed table           a SEEDS write may leave its word undefined        a SEEDS write may leave one word undefined, at
+                                                                       its address or another
+live select          a MODE write may load the new value or not        a MODE write may leave the old value, the new
+                                                                       value or 0 (HF)
+core registers       cleared, ACTIVE_BANK and SWAP_PENDING to 0        kept, but the register written by the transfer
+                                                                       is undefined; a SWAP may take effect or not
+hclk registers       kept                                              cleared
+the transfer         OKAY or ERROR, whether or not its write took      abandoned
+                     effect; read data undefined
+===================  ================================================  ================================================
+
+The host must therefore assert either reset only between transfers to the
+block. For hresetn this is the usual case, because the masters share it.
+A core reset that the host requests through an SoC register meets no
+transfer, because that register write completes after the host's last
+transfer to the block. Where another agent can assert a reset at any time,
+the host must load both tap banks after a reset that can have met a TAPS
+write, and the seed table after one that can have met a SEEDS write.
+
+After a core reset ACTIVE_BANK is 0, so the lanes read bank 0 whatever
+bank was active before, and the taps of bank 1 stay where they were. A host
+that had swapped to bank 1 swaps again while the pipeline is idle.
+
+The listing of ``make reset-crossings``, the RTL test of ``make
+reset-test`` and the timed runs of ``make reset-timed`` on the release
+layout show these outcomes and no others (run record of runs Q1 to Z2).
+The words at another address follow from the listing alone, because the
+simulations model no metastable register.

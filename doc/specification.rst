@@ -95,7 +95,9 @@ statement below about sample n - t refers to the set processed t periods
 earlier. After a core reset the history and delay banks are written with
 zeros, so a sample older than the first set after the reset reads as 0 in
 both the filter and the interpolation. The tap and seed banks are not
-cleared. The recursion state of both codes is cleared and marked invalid.
+cleared, and a reset that meets no transfer changes none of their words
+(interface specification, section 5.4). The recursion state of both codes
+is cleared and marked invalid.
 
 4. Arithmetic
 =============
@@ -337,7 +339,7 @@ in the interface specification, section 5.
 Reset                       Domain             Assertion          Release
 ==========================  =================  =================  ========================================
 rst_n                       core               asynchronous       two-stage synchronizer on the core clock
-hresetn                     hclk               in step with hclk  direct, timed like the AHB inputs
+hresetn                     hclk               asynchronous       direct, timed like the AHB inputs
 rst_n and hresetn together  live clock select  asynchronous       own synchronizer on hclk
 ==========================  =================  =================  ========================================
 
