@@ -14,8 +14,9 @@ the design specification or the interface specification, and no target was
 eased. A second review of the specification found six more cases, which
 were fixed the same way. The cases of the release 1.2 change are listed
 with their outcomes in section 4, those of the 98.304 MHz grade of
-release 1.4 in section 5, and those of the power recovery of release 1.5
-in section 6.
+release 1.4 in section 5, those of the power recovery of release 1.5
+in section 6, and those of the reset assertion analysis of release 1.5 in
+section 7.
 
 A finding is high when it corrupts data or the clock, or misses a limit, in
 a sequence that the host or the SoC may use. It is medium when it needs an
@@ -204,7 +205,59 @@ P5     The low ends of the lever estimates sum to       low       The first meas
                                                                                                                         power check at 63.76 mW (run S36)
 =====  ===============================================  ========  ====================================================  ===================================
 
-7. Checked and found sound
+7. Cases of the reset assertion analysis
+========================================
+
+Both resets assert asynchronously. The state that each reset keeps was
+checked on release 1.5 by a listing of every path from a register that the
+reset clears into that state (run Q1), by an RTL testbench that asserts
+the resets at random times (run X1), and by timed runs of layout L3 that
+assert them across the setup and hold windows of the gates and macro pins
+on those paths (runs Z1 and Z2). Cases A1 to A4 need a transfer in wait
+states at the assertion, so the rule of interface specification, section
+5.4, to reset only between transfers, avoids them. None is a miss of a
+limit. The fixes named for a later release would remove the rule.
+
+=====  ===============================================  ========  ====================================================  ===================================
+ID     Failing case                                     Severity  Fix                                                   Test or run
+=====  ===============================================  ========  ====================================================  ===================================
+A1     A core reset asserted while a TAPS write is in   medium    Interface specification 5.4 states what a reset       reset crossings, class c (Q1);
+       wait states, with ACTIVE_BANK at 1. The bank               during a transfer can leave and asks the host to      make reset-test (X1); make
+       select clears before the write reaches its                 reset only between transfers, or else to load both    reset-timed (Z1, Z2)
+       macro, so the word replaces bank 1's word at               tap banks again. A later release can register the
+       its address while bank 0 keeps the old one,                bank with the write strobe, so that the write goes
+       and the bus may still answer OKAY.                         to the bank for which it was accepted.
+A2     A core reset asserted within two core cycles     medium    As A1, with the seed table. A later release can       Q1, X1, Z1, Z2
+       after a SEEDS write was taken clears seeds_cs              take seeds_we, like the seed_wr strobe, out of the
+       and seeds_we before the macro edge. The word is            core reset.
+       not written, and the bus may answer OKAY.
+A3     Either reset asserted at the core edge that      medium    As A1. A later release can clear reg_req and the      Q1 (rows of u_core_regs.tap_wr,
+       ends a register write's cycle can load some                acknowledge only at a core clock edge, so that a      window_addr and window_data);
+       bits of the written register, and of the window            write cycle is never cut.                             Z1 and Z2, where a bus reset left
+       address and data while the TAPS or SEEDS strobe                                                                  SCALE at 0x6 after a write of 0x4
+       issues, so that a word at another address is                                                                     over 0x7 (8 phases at ss, 5 at ff)
+       written.
+A4     A bus reset asserted in the load cycle of a      medium    As A1, with the live select at its old value, its     Q1, X1, Z1, Z2
+       MODE write clears mode_write and mode_lf_wdata             new value or HF. A later release can take
+       together. The live select can load 0 (HF)                  mode_lf_wdata out of the bus reset.
+       where the write named LF, so a bus reset alone
+       can switch the core clock.
+A5     Both resets asserted together while the core     medium    Interface specification 5.3 states it. The host       Z1 and Z2 (scenarios with both
+       runs on ref_lf clear the mux enables at once,              switches to HF before a reset of both domains where   resets)
+       and the gated clocks carry pulses shorter than             it can. A later release can reset only the live
+       their sinks' minimum width, down to 0.394 ns at            select and let the mux change source through its
+       ss against 1.486 ns, and 0.477 ns at u_taps1               handshake.
+       clk0 while a TAPS write was in flight. No other
+       word changed in the runs.
+A6     Three focusing-stage index mutants failed only   low       The first and last element testbench places core      make first-last and the 1.5
+       through the unknown power-on index. From a                 resets across the focusing of a cell and kills it     mutants from a zero start (E1)
+       zero start the locked bench still kills two,               from a zero start, with every other 1.5 mutant.
+       but not first_index_on_own_valid, which gives
+       element 0 the index of the last load, wrong
+       only after a core reset inside a sweep.
+=====  ===============================================  ========  ====================================================  ===================================
+
+8. Checked and found sound
 ==========================
 
 The review also recomputed the following and found them sound: the macro

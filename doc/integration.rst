@@ -390,8 +390,17 @@ is given in the interface specification, section 5.
 
 hresetn must be released in step with hclk, as AMBA requires, because the
 block uses it without a synchronizer, and it is timed like the AHB inputs.
-rst_n may be asserted and released at any time. A reset of either domain
-alone leaves the other domain and the core clock source as they are.
+rst_n may be released at any time. Either reset may be asserted at any
+time, and a reset of either domain alone leaves the other domain and the
+core clock source as they are, provided that no transfer to the block is
+in wait states when it asserts. A reset that meets a transfer can leave the
+word of a TAPS or SEEDS write, or a word at another address, undefined, and
+a bus reset can then move the live select (interface specification, section
+5.4). The host must therefore reset only between transfers, or load the
+tap banks and seed table again after the release.
+
+After a core reset ACTIVE_BANK is 0. A host that loads the same taps into
+both banks, as section 5.3 describes, finds them in place.
 
 5.2 Power-on order
 ------------------
@@ -421,8 +430,10 @@ Step  Action
 ---------------------------
 
 After power-on the pipeline is idle with RUN at 0. Before a survey the host
-waits until CORE_STATUS.BUSY reads 0, which follows the bank clear, and
-for an LF survey writes MODE = 1 and waits for STATUS.SWITCHING to read 0.
+waits until STATUS.CORE_RESET reads 0 and, for an LF survey, writes MODE = 1
+and waits for STATUS.SWITCHING to read 0. CORE_STATUS.BUSY does not show
+the bank clear that follows a core reset, but sets that complete during it
+wait, so the host need not wait for the clear.
 It writes the taps of both codes into the loading bank through TAPS,
 writes SWAP while the pipeline is idle, which changes the banks at once,
 and writes the same taps into the other bank. Both banks then hold the
@@ -756,14 +767,17 @@ ns
 timed switch tests, both grades        root low time 6.0986 ns (81.92 MHz) and     timed switch tests,
                                        5.0812 ns (98.304 MHz) at ss, west          L3
                                        register 6.0053 and 4.9879 ns
-gates on enables from core reset       one traced and harmless (section 8), the    run V1
-registers                              others not checked at a reset assertion
+reset during a transfer                a TAPS, SEEDS or MODE write or the written  interface
+                                       register left undefined; avoided by         specification, 5.4;
+                                       resetting between transfers                 runs Q1, X1, Z1, Z2
+both resets together on ref_lf         gated clock pulses down to 0.394 ns at ss   runs Z1 and Z2
+                                       (limit 1.486 ns)
+timed reset runs                       core on ref_lf only                         runs Z1 and Z2
 shift models pessimistic               up to 0.083 ns at ss                        model check, L3
 abstract obstructs met1 to met4        whole die                                   abstract, L3
 SRAM views typical only                figures through a macro are estimates       sign-off, S36
 SRAM path figures                      not kept for L3                             own checks, S36
 surviving control mutants              one equivalent, one on undefined data       sign-off, S36
-mutants killed through unknown values  three focusing-stage index mutants          mutant list of 1.5
 focusing engine listed as retimed      141 registers paired wrongly                rtl check, since S3
 mutant equivalent under AHB-Lite       core_rdata_on                               mutant list of 1.3
 spare registers outside the chains     118, untested by scan if used               netlist of L3
@@ -783,10 +797,19 @@ The items that the sections above do not explain are explained below.
   last value only in the writing state. The second holds 'fill > 1' in
   beam_out at 1, which changes beam_data only while beam_valid is low,
   where the interface specification leaves it undefined.
-* Three mutants of the focusing stages' index registers fail only through
-  the unknown index after power-on, which a two-state simulator starting at
-  zero would not carry. The locked bench has no directed check of the first
-  and last element of each code.
+* A reset asserted while a transfer to the block is in wait states can
+  leave the transfer's word or register undefined, and a core reset can
+  move a TAPS write to bank 1 (design review, section 7, cases A1 to A4).
+  Every path from a cleared register into kept state is listed and classed
+  (``make reset-crossings``), and each needs such a transfer. A later
+  release can remove the rule with the fixes named in the design review.
+* Both resets asserted together while the core runs on ref_lf clear the
+  clock mux's enables at once. The gated clocks then carry short pulses
+  while the core enters reset (case A5). The banks were kept in the runs,
+  apart from a TAPS write in flight.
+* The timed reset runs keep the core on ref_lf, because the longest path
+  from rst_n to a target pin (8.66 ns at ss) does not fit in 0.7 of an HF
+  period, which the bench needs to place its assertions.
 * The focusing engine is listed as retimed in sign-off, and ``make
   equivalence-routed`` proves the routed netlist equal to the RTL.
 * The mutant that loads core_rdata in every cycle moves ahb_hrdata in

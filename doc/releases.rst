@@ -810,6 +810,14 @@ from L3. The power table generator lost its readings of the 1.5 plan,
 which the run record of 1.5 gives, and the tables of H7 and L3 were
 written again from the same inputs, different only in that section.
 
+Later commits add the reset assertion checks of release 1.5: the listing
+of every path from a cleared register into kept state, the RTL reset
+test, the timed reset runs on L3 and the first and last element testbench
+with the 1.5 mutants from a zero start (runs Q1 to Z2, design review,
+section 7). The interface specification, section 5.4, gives the rule that
+follows from them. They change no input of the layout.
+
 The repeated code of release 1.4 stays as it was. The generator of the
-power table repeats the error and file-reading functions of the register
-activity generator, so that each generator stands alone in runs/.
+power table takes its error, file-reading and table functions from the
+register activity generator, and both committed tables are written again
+from it byte for byte.

@@ -158,5 +158,9 @@ and S36 the closing run. R3 and R4 (make grade-timing at 12.207 and
 12.207 ns, H7 LF and idle) are the project's own runs, recorded in
 l1-s36-release-1-5.rst. V1 is the timed switch test at 98.304 MHz on L3
 at the fast corner again, with the core reset and a sequencer gate
-traced (make switch-trace-98, v1-switch-trace-l3.rst).
+traced (make switch-trace-98, v1-switch-trace-l3.rst). Q1 (make
+reset-crossings), Q2 (the same on the placed netlist in CI), X1 (make
+reset-test), E1 (make first-last and the 1.5 mutants from a zero start),
+and Z1 and Z2 (make reset-timed at the slow and fast corner) check the
+reset assertion on L3 and are recorded in q1-z2-reset-assertion.rst.
 Overflow is that of a global route run on the placed database. DRC is counted after detailed routing only.
