@@ -328,7 +328,10 @@ sha256 a9ceed7d), and CI passed at that commit (8 passed, 0 failed).
   was not traced to a reset assertion (section 6). Run V1 traced it later
   to the core reset assertion and found it harmless (run record of V1).
 * Three focusing-stage index mutants are killed only through the unknown
-  power-on index, which a two-state simulator would not carry.
+  power-on index, which a two-state simulator would not carry. Runs Q1 to
+  Z2 found later that from a zero start the locked bench still kills two
+  of them, and the first and last element testbench kills the third,
+  first_index_on_own_valid (run record of Q1 to Z2, section 5).
 * The sample input's gates, the lanes' gates and the tree's sizes were
   left as they were, since the goal was met without them.
 * The power figures rest on the assumed 3 mW for each SRAM and on
