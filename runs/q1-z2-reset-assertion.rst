@@ -10,7 +10,9 @@ the tap and seed banks, the live clock select and the hclk registers,
 hresetn every core register and bank (interface specification, section
 5). The runs below check what an assertion at any point of a clock cycle
 leaves in that state, on release 1.5 (layout L3, routed netlist sha256
-a9ceed7d). None changes an input of the layout.
+a9ceed7d). None changes an input of the layout: ``make flow release`` in a
+fresh clone at f9cd442 rebuilt L3 with final.def b1a7f2b6 and netlist
+a9ceed7d.
 
 =====  =======  ===========================================  ======================================
 Run    Commit   Command                                      Checks
