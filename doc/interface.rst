@@ -417,9 +417,10 @@ STATUS.SWITCHING to read 0 before it asserts both resets.
 5.4 Reset assertion during a transfer
 -------------------------------------
 
-Both resets assert asynchronously, at any point of a clock cycle. A reset
-asserted while no transfer to the block is in wait states keeps every tap
-and seed word and the live select, and rst_n keeps the hclk registers. A
+Both resets assert asynchronously, at any point of a clock cycle. Either
+reset alone, asserted while no transfer to the block is in wait states,
+keeps every tap and seed word and the live select, and rst_n keeps the
+hclk registers. A
 transfer is in wait states from its address phase until ahb_hreadyout ends
 its data phase. A write that the core has taken reaches its bank within
 3.5 core cycles (45.6 ns at 76.8 MHz), while its transfer ends at least one
