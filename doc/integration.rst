@@ -443,8 +443,9 @@ and SCALE, and writes CONTROL.RUN = 1.
 
 During a survey the taps of one code are changed by writing them into the
 loading bank and writing SWAP with that code. The swap takes effect at the
-next ping start of that code, and CORE_STATUS.SWAP_PENDING must read 0
-before the next TAPS write. Seeds can only be written while the pipeline
+next ping start of that code, or when the pipeline becomes idle if the leg
+ends first, and CORE_STATUS.SWAP_PENDING must read 0 before the next TAPS
+write. Seeds can only be written while the pipeline
 is idle.
 
 6. Supply and power

@@ -335,6 +335,8 @@ tap load against swap                        TAPS write while SWAP_PENDING is 1 
 SWAP while SWAP_PENDING is 1                 ERROR, the pending request is kept
 SWAP while the pipeline is idle              the banks change at once; SWAP_PENDING stays 0
 SWAP while running                           SWAP_PENDING is set; the banks change before the filtering of the first set whose channel-0 beat carries a ping start of the named code
+swap still pending when the pipeline         the banks change then and SWAP_PENDING falls
+becomes idle
 seed write against recursion read            SEEDS write while the pipeline is not idle gets ERROR and writes nothing
 MODE write against a running pipeline        ERROR, the live select is unchanged
 MODE write while SWITCHING is 1              ERROR, the live select is unchanged

@@ -245,7 +245,9 @@ carries a ping start of that code, so the ping still in the water keeps
 its taps until its own next ping start. The loading bank must carry the
 other code's taps unchanged, so changing both codes takes two swaps. While
 the pipeline is idle a swap takes effect at once, which is how both banks
-are loaded before a survey.
+are loaded before a survey. A request that still waits when the pipeline
+becomes idle takes effect then, so that the end of a survey leg never
+leaves a swap pending.
 
 7. Clocks, modes and resets
 ===========================

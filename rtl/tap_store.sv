@@ -53,7 +53,9 @@ module tap_store (
   assign ping_pending = period_start & period_ping[pending_code];
 
   // A request that meets the start of a period carrying its ping takes
-  // effect at once, because no tap of that period has been read yet.
+  // effect at once, because no tap of that period has been read yet. One
+  // that still waits when the pipeline becomes idle takes effect then, as
+  // a request made while idle does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active_bank  <= 1'b0;
@@ -66,7 +68,7 @@ module tap_store (
         swap_pending <= 1'b1;
         pending_code <= swap_code;
       end
-    end else if (swap_pending && ping_pending) begin
+    end else if (swap_pending && (ping_pending || idle)) begin
       active_bank  <= ~active_bank;
       swap_pending <= 1'b0;
     end

@@ -334,6 +334,16 @@ package rlp_model;
       end
     endfunction
 
+    // A request still waiting when the pipeline goes idle takes effect then,
+    // as one made while idle does.
+    function void pipeline_idle();
+      if (swap_pending) begin
+        active_bank  = !active_bank;
+        swap_pending = 0;
+        swaps_done++;
+      end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Matched filter
     // ------------------------------------------------------------------------

@@ -853,6 +853,7 @@ module umpqua_rlp_tb;
   task automatic stop_survey();
     set_run(0);
     wait_idle();
+    model.pipeline_idle();
     drain_beams();
   endtask
 
@@ -1699,10 +1700,24 @@ module umpqua_rlp_tb;
           fail("CW swap took effect before the CW ping start");
       end
     join
+
+    // CW taps change, and the leg ends before the next CW ping start
+    load_code_taps(3, 1, TAPS_HF);
+    reg_write(REG_SWAP, 32'h1);
+    model.swap_request(1, 1);
+    reg_expect(REG_CORE_STATUS, {29'h0, model.active_bank, 2'b11}, 32'h0000_0007, "CORE_STATUS with a swap pending at the end of a leg");
     idle_cycles(1);
     stop_survey();
-    if (model.swaps_done != 3)
-      fail($sformatf("model made %0d swaps, expected 3", model.swaps_done));
+    check_core_status({3'b000, model.active_bank, 2'b00}, "CORE_STATUS once idle after a pending swap");
+
+    // next leg on the swapped bank, after a tap load while idle
+    load_code_taps(3, 1, TAPS_HF);
+    set_run(1);
+    send_sets(4);
+    idle_cycles(1);
+    stop_survey();
+    if (model.swaps_done != 4)
+      fail($sformatf("model made %0d swaps, expected 4", model.swaps_done));
     check_quiet_end(0);
   endtask
 
