@@ -27,7 +27,9 @@ test                  east   scan_clk  interface specification, section 2.6
 
 The sample input is never back-pressured while the core is out of reset.
 During a core reset s_axis_tready is low and a beat offered is not
-accepted. The line buffer receives whole range cells only.
+accepted. The line buffer receives whole range cells only, except that a
+core reset can end the cell being transferred; the first word after it
+has beam_index 0.
 
 These notes describe release 1.5, layout L3 of the run log (final.def
 sha256 b1a7f2b6), signed off by run S36. L3 holds 27,966 synthesized cells
@@ -817,7 +819,8 @@ The items that the sections above do not explain are explained below.
   cycles where no read ends (idle, wait states, writes and errors), which
   AHB-Lite leaves undefined, so it is listed as equivalent.
 * hresetn clears the copy of SWITCHING from the cycle before, so a switch
-  that ends in the first hclk cycle after a bus reset sets nothing. A host
+  is not seen when STATUS.SWITCHING is already 0 at the first rising edge
+  of hclk at which hresetn is high. A host
   that resets the bus during a switch must read STATUS.SWITCHING after the
   release.
 * The sample input's gates stay at the leaves, because their enables come

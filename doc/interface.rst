@@ -83,10 +83,13 @@ Case                                           Outcome
 RUN is 0                                       beat counted in BEAT_COUNT and discarded
 channel 0                                      starts a new set; a partial set is discarded, with SEQUENCE_ERROR set if it held any beat
 channel k > 0, equal to the expected channel   staged; channel 15 completes the set
-channel k > 0, not the expected channel        partial set discarded, beat discarded, SEQUENCE_ERROR set
+channel k > 0, not the expected channel        partial set discarded, beat discarded, SEQUENCE_ERROR set; the expected channel is 0 while no set is begun
 set completes while two sets wait              new set discarded, INPUT_OVERRUN set
 beat offered during a core reset               not accepted (s_axis_tready is low), not counted
 =============================================  =====================================================
+
+The beats that follow a RUN write landing inside a set of the front end
+therefore set SEQUENCE_ERROR.
 
 The block holds at most two complete sets that wait for their period. A
 set stops being held within eight cycles of the start of its own period,
@@ -119,11 +122,13 @@ word is transferred on a rising edge where both beam_valid and beam_ready
 are high, and the outputs hold while beam_valid is high and beam_ready is
 low. The outputs are driven from registers.
 
-The output FIFO holds 32 words. When the first word of a cell is formed and
-fewer than four places are free, the whole cell is discarded and
-FIFO_OVERFLOW is set. The line buffer therefore only ever receives whole
-cells, in order, and a gap in the cell sequence is marked by the sticky
-bit. CELL_COUNT counts every cell formed, kept or discarded.
+The output FIFO holds 32 words, the word on the port included. When the
+first word of a cell is formed and fewer than four places are free, the
+whole cell is discarded and FIFO_OVERFLOW is set. The line buffer
+therefore only ever receives whole cells, in order, and a gap in the cell
+sequence is marked by the sticky bit. The exception is a core reset, which
+can end the cell being transferred; the first word after it has
+beam_index 0. CELL_COUNT counts every cell formed, kept or discarded.
 
 2.4 Control port
 ----------------
@@ -188,7 +193,8 @@ Offset         Name            Domain  Access         Function
 0x800 - 0xBFC  SEEDS           core    WO             seeds table window
 =============  ==============  ======  =============  ===========================================
 
-Reads of write-only locations return zero with an OKAY response. Bits not
+Reads of write-only locations return zero with an OKAY response. Writes to
+read-only registers and bits are ignored with an OKAY response. Bits not
 listed read as zero and are ignored on write.
 
 3.2 Register fields
@@ -213,7 +219,7 @@ IRQ_ENABLE       3:0     0       ENABLE          enables for STATUS[3], [4], [5]
 MODE             0       0       LF              live clock select (power-on reset only)
 CONTROL          0       0       RUN             stage incoming sample sets
 CORE_STATUS      0       0       BUSY            pipeline not idle
-CORE_STATUS      1       0       SWAP_PENDING    a swap request waits for its ping start
+CORE_STATUS      1       0       SWAP_PENDING    a swap request waits; falls in the cycle in which the banks change
 CORE_STATUS      2       0       ACTIVE_BANK     tap bank read by the lanes
 CORE_STATUS      3       0       FIFO_OVERFLOW   sticky, write 1 to clear
 CORE_STATUS      4       0       INPUT_OVERRUN   sticky, write 1 to clear
@@ -334,7 +340,7 @@ history write against lane read              never meet: the sequencer writes a 
 tap load against swap                        TAPS write while SWAP_PENDING is 1 gets ERROR and writes nothing
 SWAP while SWAP_PENDING is 1                 ERROR, the pending request is kept
 SWAP while the pipeline is idle              the banks change at once; SWAP_PENDING stays 0
-SWAP while running                           SWAP_PENDING is set; the banks change before the filtering of the first set whose channel-0 beat carries a ping start of the named code
+SWAP while running                           SWAP_PENDING is set; the banks change before the filtering of the first set whose period starts after the request and whose channel-0 beat carries a ping start of the named code, a set already waiting included
 swap still pending when the pipeline         the banks change then and SWAP_PENDING falls
 becomes idle
 seed write against recursion read            SEEDS write while the pipeline is not idle gets ERROR and writes nothing
@@ -363,9 +369,10 @@ MODE write of the live select                accepted, but SWITCHING stays 0 and
                                              so the host must not wait for it
 hresetn during a clock switch                SWITCH_DONE and IRQ_ENABLE are cleared, the switch goes on,
                                              and SWITCH_DONE is set when it ends after the release. A
-                                             switch that ends in the first hclk cycle after the release
-                                             is not seen, because hresetn also clears the copy of
-                                             SWITCHING from the cycle before
+                                             switch is not seen when STATUS.SWITCHING is already 0 at the
+                                             first rising edge of hclk at which hresetn is high, because
+                                             hresetn also clears the copy of SWITCHING from the cycle
+                                             before
 ===========================================  =============================================================
 
 5. Resets

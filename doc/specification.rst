@@ -127,6 +127,8 @@ as::
     d = sat16(floor((y + 2^(s-1)) / 2^s))  when s > 0
 
 for I and Q separately. This is a right shift with rounding half up.
+SCALE is read as each filter output is written, so a write while running
+can change the shift within a range cell.
 
 4.3 Interpolation
 -----------------
@@ -200,6 +202,8 @@ with the weight and the active flag copied.
 
 For sample n, each code c takes one of the steps below before its beams
 are formed, with the ping start flags read from the set's channel-0 beat.
+SEGMENT_CELLS is read at the start of each set's period, for the steps of
+both codes.
 
 =======================================================  ============================================
 Condition                                                Step
@@ -211,7 +215,8 @@ not valid                                                no step, and the code's
 =======================================================  ============================================
 
 Advancing an element sets D = D + sext32(D1) and D1 = D1 + sext24(D2),
-both modulo their width, and the same for P, P1 and P2. The state used for
+both from the values before the step and both modulo their width, and the
+same for P, P1 and P2. The state used for
 range cell n is the one after the step.
 
 The 32 element states turn past one update point, which adds, seeds or
@@ -240,8 +245,9 @@ later ping start.
 The lanes read the active bank (CORE_STATUS.ACTIVE_BANK) and the host
 writes the other one. A bank holds both codes, at word {code, tap[6:0]}.
 A swap request names a code. While the pipeline runs it waits, and the
-banks change before the filtering of the first set whose channel-0 beat
-carries a ping start of that code, so the ping still in the water keeps
+banks change before the filtering of the first set whose period starts
+after the request and whose channel-0 beat carries a ping start of that
+code, a set already waiting included, so the ping still in the water keeps
 its taps until its own next ping start. The loading bank must carry the
 other code's taps unchanged, so changing both codes takes two swaps. While
 the pipeline is idle a swap takes effect at once, which is how both banks
