@@ -225,14 +225,15 @@ guards: $(REPORT_DIR)/guards.rpt
 # ===========================================================================
 
 # Hand-written mutants of the release 1.2 register logic, the load
-# enables behind the clock gates of release 1.3, the timing changes of 1.4
-# and the valid-bit loads and ring turn enable of 1.5. Each must fail one
-# of its bench runs, or pass them all where its entry gives the reason.
+# enables behind the clock gates of release 1.3, the timing changes of 1.4,
+# the valid-bit loads and ring turn enable of 1.5 and the swap rule of 1.6.
+# Each must fail one of its bench runs, or pass them all where its entry
+# gives the reason.
 # Every entry of the bad list must be caught, and the run must fail.
 MUTANT_DIR      := build/rtl_mutants
 MUTANT_LISTS    := tests/cases/release_1_2_mutants.txt tests/cases/release_1_3_mutants.txt \
                    tests/cases/release_1_4_mutants.txt tests/cases/release_1_5_mutants.txt \
-                   tests/cases/release_1_5_first_last_mutants.txt
+                   tests/cases/release_1_5_first_last_mutants.txt tests/cases/release_1_6_mutants.txt
 MUTANT_BAD_LIST := tests/cases/rtl_mutants_bad.txt
 
 .PHONY: rtl-mutants rtl-mutants-bad
