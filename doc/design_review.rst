@@ -15,15 +15,17 @@ eased. A second review of the specification found six more cases, which
 were fixed the same way. The cases of the release 1.2 change are listed
 with their outcomes in section 4, those of the 98.304 MHz grade of
 release 1.4 in section 5, those of the power recovery of release 1.5
-in section 6, and those of the reset assertion analysis of release 1.5 in
-section 7.
+in section 6, those of the reset assertion analysis of release 1.5 in
+section 7, and the swap fault repaired in release 1.6 in section 8.
 
 A finding is high when it corrupts data or the clock, or misses a limit, in
 a sequence that the host or the SoC may use. It is medium when it needs an
 unusual sequence, or blocks a later step such as test or layout without
 corrupting data. It is low when it misses a planned figure or an estimate
 but no limit. Tests are named by their testbench run. The last column of
-each table names the test or run that answers the finding in release 1.5.
+each table names the test or run that answers the finding in release 1.5,
+and release 1.6 runs the same tests and checks on its layout N1 (release
+history, section 8).
 Where a finding stayed open after its fix, it also names the release and
 run that closed it.
 
@@ -51,7 +53,8 @@ R3     hresetn alone after an odd number of toggles     high      A reset of eit
 R4     Chirp ping k in the water when CW ping k + 1     high      A swap names a code and takes effect at that code's   tap_swap
        starts. A swap for a new chirp took effect at              next ping start. The loading bank carries the other
        once and filtered the rest of ping k with the              code's taps unchanged. Tap writes while a swap is
-       new taps.                                                  pending get ERROR.
+       new taps.                                                  pending get ERROR. Section 8 gives the case that
+                                                                  this fix left open until release 1.6.
 R5     The throughput figure counted cycles with a      high      The figure counts from the first tap issue of a       hf_workload (448), lf_workload
        lane clock gate open: 451 for 448 issues (963              period to the last (MAC_CYCLES). An assertion in the  (960), run S36
        for 960), so a correct design failed the                   sequencer checks that the last accumulate ends
@@ -196,7 +199,8 @@ P2     The ring's update selects, as the branch         high      The moved gate
                                                                   (design specification, section 5.3).                  the RTL
 P3     No revision values are left for metal changes    high      The 1.4 range is narrowed to 0x83 to 0xBF, and the    release history, section 1, with the
        on the 1.5 base: 0x80 to 0x82 only, which bit              1.5 base takes 0xC3 to 0xFF, told apart by bits 7:6   ID and base of every release; the
-       7 reads as 1.4.                                            (interface specification, section 3.6).               ECO stage's no-change list on 1.5
+       7 reads as 1.4.                                            (interface specification, section 3.6). Release 1.6   ECO stage's no-change list on 1.5
+                                                                  narrows the 1.5 range to 0xC3 to 0xDF.
 P4     The planned 3.3 ns insertion is already missed   low       The plan stays against the 3.8 ns limit, and the      clock report in both modes (run
        on the base, and the power levers only add                 figure is listed with its cause where it is missed    S36), open in release 1.5 at 3.370
        delay.                                                     (integration notes, section 10).                      / 3.402 ns
@@ -257,7 +261,25 @@ A6     Three focusing-stage index mutants failed only   low       The first and 
        only after a core reset inside a sweep.
 =====  ===============================================  ========  ====================================================  ===================================
 
-8. Checked and found sound
+8. Case of release 1.6
+======================
+
+The case below was found on release 1.5 by a host sequence that the
+integration notes describe, a tap swap at the end of a survey leg. It is
+repaired in the RTL of release 1.6, on a new base layout.
+
+=====  ===============================================  ========  ====================================================  ===================================
+ID     Failing case                                     Severity  Fix                                                   Test or run
+=====  ===============================================  ========  ====================================================  ===================================
+B1     A swap requested while running, whose code sees  high      A request that still waits when the pipeline          tap_swap of the locked bench, the
+       no ping start before the leg ends, stays                   becomes idle takes effect then, and SWAP_PENDING      1.6 mutants (3 killed), sign-off
+       pending through the idle pipeline and the mode             falls (interface specification, section 4).           S39 on N1
+       switch. Every later TAPS and SWAP write gets
+       ERROR, and a later ping start of that code
+       swaps in the taps loaded for the old leg.
+=====  ===============================================  ========  ====================================================  ===================================
+
+9. Checked and found sound
 ==========================
 
 The review also recomputed the following and found them sound: the macro

@@ -31,16 +31,21 @@ accepted. The line buffer receives whole range cells only, except that a
 core reset can end the cell being transferred; the first word after it
 has beam_index 0.
 
-These notes describe release 1.5, layout L3 of the run log (final.def
-sha256 b1a7f2b6), signed off by run S36. L3 holds 27,966 synthesized cells
-and 38,572 placed cells besides the macros, taps, fill and decap (S36).
-Of these, 1,003 are spare cells and their ties, and none is in use. The
-sign-off figures of S36 are those of the record run S35. The project's own
-runs on L3 are R3 and R4 (timing at 12.207 and 10.172 ns) and W4 to W7
-(power), recorded in the run record of release 1.5. Figures that rest on
-the typical-only SRAM views or on the assumed SRAM power are marked as
-estimates. The README gives the final verdict, and the release history,
-sections 2 to 6, the figures of earlier releases.
+These notes describe release 1.6, layout N1 of the run log (final.def
+sha256 669db2bc, netlist 793f38a2), signed off by run S39. N1 holds 27,864
+synthesized cells and 38,309 placed cells besides the macros, taps, fill
+and decap (S39). Of these, 1,003 are spare cells and their ties, and none
+is in use. The sign-off figures of S39 are those of the record run S38.
+The project's own runs on N1 are R5 and R6 (timing at 12.207 and
+10.172 ns), W10 to W13 (power), Y1 and Y2 (timed switch tests), Q3 (reset
+crossings), F1 (hand-off views) and K2 (metal changes), recorded in the
+run record of release 1.6. Runs V1, Q1, Z1 and Z2 were made on L3, the
+layout of release 1.5, and were not repeated for release 1.6, so their
+findings are marked as those of L3. The RTL reset test of run X1 runs in
+CI. Figures that
+rest on the typical-only SRAM views or on the assumed SRAM power are marked
+as estimates. The README gives the final verdict, and the release history
+the figures of earlier releases.
 
 2. Hand-off views
 =================
@@ -50,8 +55,9 @@ sections 2 to 6, the figures of earlier releases.
 
 ``make handoff`` first brings the release layout in build/flow up to date
 (``make release``), then writes every view into build/handoff (make
-variable HANDOFF_DIR) with a checksum list and the reports of the abstract
-and the model check. The views are never committed.
+variable HANDOFF_DIR) with the reports of the abstract and the model
+check. The checksum list SHA256SUMS is written last, and only when every
+model check passes. The views are never committed.
 
 Each timing view is written in a session of its own with one mode and one
 corner loaded. A model written with several corners loaded can take the
@@ -61,25 +67,28 @@ at the top.
 2.2 Views
 ---------
 
-The views of L3 are listed below. In SHA256SUMS the DEF reads b1a7f2b6 and
-the netlist a9ceed7d, the digests of L3 in the run record of release 1.5,
-section 8.
+The views of N1 (run F1) are listed below. The DEF copy has sha256
+669db2bc and the netlist 793f38a2, the digests of N1 in the run record of
+release 1.6, section 3. F1 wrote every view and report, but stopped at the
+model check of mode shift at ss (section 2.5), so SHA256SUMS was not
+written for N1.
 
 ==================================  ====================================================
 File                                Content
 ==================================  ====================================================
 umpqua_rlp.odb, .def, .gds          copies of the routed database, DEF and merged GDS
 umpqua_rlp.lef                      abstract with pins, antenna data and met5 straps
-umpqua_rlp.v                        final netlist, 38,581 instances, the nine macros
+umpqua_rlp.v                        final netlist, 38,318 instances, the nine macros
                                     included, taps, fill and decap left out
-umpqua_rlp_pg.v                     netlist with supply pins, all 370,345 instances,
+umpqua_rlp_pg.v                     netlist with supply pins, all 370,093 instances,
                                     for LVS at the top
 spef/umpqua_rlp_<corner>.spef       parasitics at ss, tt and ff, extracted with the
                                     rules and cut resistances of sign-off
 lib/umpqua_rlp_<mode>_<corner>.lib  nine timing models (hf, lf and shift at each
                                     corner), propagated clocks, no input driving cell
 sdc/umpqua_rlp_<mode>_<corner>.sdc  nine flat constraint sets, buf_4 input drivers
-SHA256SUMS                          checksum of every view above
+SHA256SUMS                          checksum of every view above, once every model
+                                    check passes (not written for N1)
 reports/abstract.rpt                obstruction, straps, antenna data, unused pins
 reports/model_<mode>_<corner>.rpt   each model against the block (section 2.5)
 ==================================  ====================================================
@@ -92,7 +101,7 @@ arrival of scan_clk, and that register depends on the corner.
 2.3 Abstract and pins
 ---------------------
 
-The abstract of L3 obstructs the whole die on nwell, pwell, li1 and met1 to
+The abstract of N1 obstructs the whole die on nwell, pwell, li1 and met1 to
 met4. The top can therefore route over the block on met5 alone, which holds
 nothing but the supply straps (section 6), and reaches the block only at
 its pins. The 187 signal pins are listed below by edge.
@@ -101,8 +110,8 @@ its pins. The 187 signal pins are listed below by edge.
 Edge   Layer  Pins  Ports                                     Span (um)
 =====  =====  ====  ========================================  ======================
 north  met2   43    ref_hf, ref_lf, rst_n, s_axis_*           x = 2,662.7 to 2,860.5
-south  met2   36    beam_*                                    x = 2,662.7 to 2,694.9
-west   met3   89    hclk, hresetn, ahb_*                      y = 20.7 to 1,110.1
+south  met2   36    beam_*                                    x = 2,721.6 to 2,809.0
+west   met3   89    hclk, hresetn, ahb_*                      y = 20.7 to 621.9
 east   met3   19    scan_clk, scan_en, scan_in, scan_out,     y = 20.7 to 1,107.4
                     test_mode
 =====  =====  ====  ========================================  ======================
@@ -112,10 +121,12 @@ outputs. Eleven inputs carry no antenna data because nothing inside
 connects to them: ahb_haddr[1:0], ahb_htrans[0], s_axis_tdata[15:12] and
 s_axis_tdata[31:28].
 
-Every pin lies on the same edge as in release 1.4, but 159 of the 187
-stand elsewhere along their edge, by up to 189.5 um (release history,
-section 7). A top built on the abstract of an earlier release must take
-that of L3.
+Every pin lies on the same edge and layer as on L3, but 159 of the 187
+stand elsewhere along their edge (final.def of L3 and N1 compared). The
+west pins moved by up to 489.6 um (hclk, now at y = 620.5 um), the east
+pins by up to 447.4 um (test_mode), the south pins by up to 133.4 um and
+the north pins by up to 23.0 um. A top built on the abstract of an
+earlier release must take that of N1.
 
 2.4 Limits of the timing views
 ------------------------------
@@ -138,21 +149,29 @@ a pessimistic error over 0.15 ns, an insertion error over 10 ps, an arc
 without a partner, or a file it can't read. ``make model-check
 CHECK_MODEL=FILE CHECK_MODE=hf CHECK_CORNER=slow`` checks any other model
 into build/model_check/model_check.rpt and leaves build/handoff as ``make
-handoff`` wrote it. The results on L3 are listed below.
+handoff`` wrote it. The results on N1 (F1) are listed below.
 
-=========================  =====  =============================================
+=========================  =====  ===================================================
 Models                     Arcs   Result
-=========================  =====  =============================================
+=========================  =====  ===================================================
 hf and lf, every corner    622    pass, every arc within 10 ps
-shift, ss_100C_1v60        676    pass, 31 arcs pessimistic by up to 0.083 ns
-shift, tt_025C_1v80        676    pass, 32 arcs pessimistic by up to 0.041 ns
-shift, ff_n40C_1v95        676    pass, 33 arcs pessimistic by up to 0.026 ns
-=========================  =====  =============================================
+shift, ss_100C_1v60        676    fail, three hold arcs of ahb_hsize pessimistic
+                                  by 0.1502 ns, over the bound of 0.150 ns
+shift, tt_025C_1v80        676    pass, 20 arcs pessimistic by up to 0.076 ns
+shift, ff_n40C_1v95        676    pass, 18 arcs pessimistic by up to 0.047 ns
+=========================  =====  ===================================================
 
 The pessimistic arcs are the setup and hold checks of the AHB control
 inputs in mode shift (ahb_haddr, ahb_hready, ahb_hsel, ahb_hsize,
-ahb_htrans and ahb_hwrite). At ss the models ask up to 0.083 ns more hold
-and 0.042 ns more setup than the block needs.
+ahb_htrans and ahb_hwrite), and at ss also the early clock-to-output of
+ahb_hrdata and ahb_irq, by up to 0.012 ns. At ss the model asks up to
+0.1502 ns more hold on ahb_hsize[2:0], 0.095 ns more on ahb_haddr and
+0.048 ns more setup than the block needs. The three failing arcs are
+pessimistic, so a top timed with this model is asked for more hold on
+ahb_hsize than the block needs, not less. The bound of the check is not
+changed, so the shift model at ss has no passing report (its report stays
+as reports/model_shift_ss_100C_1v60.rpt.new) and ``make handoff`` ends
+with an error before SHA256SUMS (section 10).
 
 3. Clocks
 =========
@@ -184,7 +203,7 @@ low outside test.
 3.2 Insertion
 -------------
 
-The insertion from each clock pin in the models of L3 is listed below
+The insertion from each clock pin in the models of N1 is listed below
 (ns), for a rising edge with no slew at the pin and no derate. A slow edge
 at the 0.75 ns slew limit adds about 0.3 ns at ss. The earliest sinks
 behind a reference pin are the synchronizers of the clock mux, and the
@@ -193,32 +212,35 @@ reference that is not selected clocks nothing else.
 ========  ======  ======================  ==============  ============  ============
 Pin       Mode    Sinks                   ss min, max     tt min, max   ff min, max
 ========  ======  ======================  ==============  ============  ============
-ref_hf    hf      core and synchronizers  0.908, 3.154    0.489, 1.767  0.326, 1.206
-ref_lf    lf      core and synchronizers  0.902, 3.176    0.485, 1.782  0.323, 1.216
-ref_hf    lf      synchronizers only      0.908, 0.926    0.489, 0.498  0.326, 0.331
-ref_lf    hf      synchronizers only      0.902, 0.916    0.485, 0.491  0.323, 0.327
-hclk      hf, lf  hclk domain             1.816, 1.997    0.991, 1.082  0.661, 0.720
-scan_clk  shift   every register          9.957, 10.525   5.358, 5.599  3.399, 3.638
+ref_hf    hf      core and synchronizers  0.876, 3.094    0.472, 1.721  0.315, 1.180
+ref_lf    lf      core and synchronizers  0.896, 3.112    0.480, 1.735  0.320, 1.191
+ref_hf    lf      synchronizers only      0.876, 0.905    0.472, 0.486  0.315, 0.323
+ref_lf    hf      synchronizers only      0.896, 0.910    0.480, 0.487  0.320, 0.324
+hclk      hf, lf  hclk domain             2.099, 2.311    1.158, 1.277  0.770, 0.846
+scan_clk  shift   every register          9.002, 9.567    4.842, 5.131  3.102, 3.353
 ========  ======  ======================  ==============  ============  ============
 
 The clock report of the own checks holds the core tree to its limits
 (design specification, section 10.3) on the extracted layout, with the
-derates of the constraints. Its figures on L3 (S36) are listed below (ns).
+derates of the constraints. Its figures on N1 (own checks of S39) are
+listed below (ns).
 
 =====  ======  =====  =========  =========  =====  =========  ==========
 Mode   Corner  Sinks  Insertion  Insertion  Skew   Port regs  Port regs
                       max        min               mean       spread
 =====  ======  =====  =========  =========  =====  =========  ==========
-hf     ss      10318  3.370      2.969      0.401  3.154      0.111
-lf     ss      10318  3.402      3.001      0.401  3.186      0.111
-hf     ff      10318  1.286      1.075      0.211  1.179      0.043
-lf     ff      10318  1.299      1.088      0.211  1.192      0.043
+hf     ss      10318  3.309      2.814      0.495  2.997      0.107
+lf     ss      10318  3.332      2.837      0.495  3.019      0.107
+hf     ff      10318  1.260      1.038      0.221  1.120      0.056
+lf     ff      10318  1.272      1.050      0.221  1.132      0.056
 limit  ss      --     3.8        --         0.6    --         0.3
 =====  ======  =====  =========  =========  =====  =========  ==========
 
-Every figure meets its limit, with 0.40 ns of insertion left in mode lf,
-and the planned 3.3 ns is missed (section 10). The port registers are the
-78 registers of the sample input and beam output on the two long edges.
+Every figure meets its limit, with 0.47 ns of insertion and 0.105 ns of
+skew left, and the planned 3.3 ns is missed by 9 ps in mode hf and 32 ps
+in mode lf (section 10). The latest sink at ss is lane 1's multiplier
+register g_lane[1].u_lane.product_iq[21]. The port registers are the 78
+registers of the sample input and beam output on the two long edges.
 
 3.3 Port budgets
 ----------------
@@ -241,7 +263,7 @@ The budgets of the front end and the line buffer already assume the core
 insertion limit, and must be closed against the reference edge at the
 block's pins. The fabric launches and captures at hclk pin time, so the
 block's hclk insertion adds to its AHB output paths and input hold checks.
-Sign-off (S36) passes every budget in every mode and corner.
+Sign-off (S39) passes every budget in every mode and corner.
 
 3.4 Changing the survey mode
 ----------------------------
@@ -257,13 +279,13 @@ it is. The switch itself is covered in section 8.
 3.5 Speed grades
 ----------------
 
-A part of release 1.5 runs in HF mode at either grade below. The
+A part of release 1.6 runs in HF mode at either grade below. The
 constraints, the design description and sign-off set the 98.304 MHz grade.
 ``make grade-timing`` times the same layout with the constraints copied and
 ref_hf set to GRADE_PERIOD (12.207 ns unless given), which core_hf follows.
 LF mode, hclk and scan_clk are the same at both grades. The port budgets
 are the neighbors' own path delays and stay as in section 3.3. The figures
-of L3 at both grades are listed below. Setup is the worst over modes hf and
+of N1 at both grades are listed below. Setup is the worst over modes hf and
 lf at ss, and hold the worst at every corner, mode shift included for
 sign-off.
 
@@ -273,27 +295,32 @@ Figure                              98.304 MHz              81.92 MHz
 ref_hf period, HF sample rate       10.172 ns, 192 kS/s     12.207 ns,
                                                             160 kS/s
 half period of ref_hf               5.086 ns                6.104 ns
-setup slack, sign-off               +0.133 ns (S36)         --
-setup slack, own timing             +0.097 ns (R4)          +0.939 ns (R3)
-register-to-register setup          +0.097 ns (R4)          +2.132 ns (R3)
-strip inputs, setup                 +0.137 ns (R4)          +1.713 ns (R3)
-strip outputs, setup                +0.390 ns (R4)          +2.425 ns (R3)
-hold slack, sign-off                +0.104 ns (S36)         --
-hold slack, own timing              +0.130 ns (R4)          +0.130 ns (R3)
-power, HF workload (estimate)       63.76 mW (S36),         58.76 mW own
-                                    64.15 mW own (W4)       (W7)
+setup slack, sign-off               +0.355 ns (S39)         --
+setup slack, own timing             +0.027 ns (R6)          +0.791 ns (R5)
+register-to-register setup          +0.027 ns (R6)          +2.062 ns (R5)
+strip inputs, setup                 +0.292 ns (R6)          +1.857 ns (R5)
+strip outputs, setup                +0.520 ns (R6)          +2.555 ns (R5)
+hold slack, sign-off                +0.121 ns (S39)         --
+hold slack, own timing              +0.132 ns (R6)          +0.132 ns (R5)
+power, HF workload (estimate)       63.95 mW (S39),         58.92 mW own
+                                    64.32 mW own (W10)      (W11)
 ==================================  ======================  ==============
 
 At 10.172 ns the budgets leave the beam outputs 10.172 - 0.35 - 4.9 =
 4.92 ns for insertion and clock-to-pin, and the SRAM reads about 4.0 ns of
 their half period (design specification, sections 11.1 and 11.4).
-Sign-off's worst setup path runs from s_axis_tvalid to beat_channel[0] in
+Sign-off's worst setup path runs from s_axis_tvalid to beat_sample[10] in
 mode hf, and the SRAM reads (estimates) and the half-cycle paths of the mux
-synchronizers pass. The crossing bounds are the same at both grades. Held
-data and requests between hclk and the core, and between the references,
-are bounded at 10.0 ns, below one core period of the faster grade. The
-hresetn and rst_n releases into their synchronizers keep 12.0 ns (design
-specification, section 7.6).
+synchronizers pass. The worst path of the own timing at 10.172 ns is the
+release of the core reset into lane 3 (u_clock_root.u_core_reset.second
+to the recovery check of g_lane[3].u_lane.sum_clear_q) through the
+repeaters of the reset net. R6 reads it at +0.027 ns, where sign-off's
+recovery check reads the same path at +0.465 ns (S39). The difference
+between the two was not traced. The crossing bounds are the same at both
+grades. Held data and requests between hclk and the core, and between the
+references, are bounded at 10.0 ns, below one core period of the faster
+grade. The hresetn and rst_n releases into their synchronizers keep
+12.0 ns (design specification, section 7.6).
 
 4. Scan
 =======
@@ -316,29 +343,31 @@ not signed off.
 4.2 Chains
 ----------
 
-Chain k runs from scan_in[k] to scan_out[k]. The chains of L3, as the scan
+Chain k runs from scan_in[k] to scan_out[k]. The chains of N1, as the scan
 stage stitched them (build/flow/reports/stitch.rpt), are listed below. The
 scan trace of the routed layout (``make scan-trace``) and the shift
-simulation of every chain passed in the own checks of S36.
+simulation of every chain passed in the own checks of S39.
 
 =====  =====  ============  ==================
 Chain  Flops  Lockup latch  Domains
 =====  =====  ============  ==================
-0      1306   1             hf, lf, hclk, core
-1      1304   0             core
+0      1304   1             hclk, core
+1      1304   1             hclk, core
 2      1304   0             core
 3      1303   0             core
-4      1304   0             core
+4      1306   1             hf, lf, hclk, core
 5      1300   0             core
 6      1304   0             core
 7      1303   0             core
 =====  =====  ============  ==================
 
-Chain 0 starts with the synchronizers of the glitch-free mux, whose last
+Chain 4 starts with the synchronizers of the glitch-free mux, whose last
 stages capture on the falling edge and so need no latch, then passes
-through the hclk registers and enters the core through the lockup latch
-scan_lockup_0_0. A full load takes 1,306 shift cycles, 52.2 us at 25 MHz.
-The 118 spare registers are in no chain.
+through the hclk registers of the live select and enters the core through
+the lockup latch scan_lockup_4_0. Chains 0 and 1 start in the hclk domain
+and enter the core through scan_lockup_0_0 and scan_lockup_1_0. A full
+load takes 1,306 shift cycles, 52.2 us at 25 MHz. The 118 spare registers
+are in no chain.
 
 scan_en drives 11,063 loads at the scan stage (10,430 scan flops and 632
 clock gates) through a buffer tree built by the layout repair. Mode shift
@@ -359,24 +388,25 @@ test muxes: the core root and the two reference branches in the middle of
 the north row, and the hclk root at the west end. The flow puts delay cells
 on the scan leg alone of each earlier root, until the mean arrival of its
 port registers meets that of the latest root, so the functional trees keep
-their insertion. The balance of L3, as the shift stage measured it at ss
+their insertion. The balance of N1, as the shift stage measured it at ss
 with estimated wires (build/flow/reports/shift_hold.rpt), is listed below.
 
 =============  ===========  ==========  ===========
 Root           Before (ns)  After (ns)  Delay cells
 =============  ===========  ==========  ===========
-core           7.394        10.402      4
-hclk           10.407       10.407      0
-ref_hf branch  5.538        10.366      6
-ref_lf branch  5.507        10.372      6
+core           6.737        9.646       4
+hclk           9.584        9.584       0
+ref_hf branch  4.990        9.522       5
+ref_lf branch  4.977        9.675       6
 =============  ===========  ==========  ===========
 
-The means end within 0.041 ns of each other. The stage then added 701
-cells for shift hold and 31 on the test nets. In the shift models scan_clk
-reaches every register between 9.957 and 10.525 ns at ss, well within the
+The means end within 0.153 ns of each other. The stage then added 655
+cells for shift hold and 36 on the test nets. In the shift models scan_clk
+reaches every register between 9.002 and 9.567 ns at ss, well within the
 1.2 ns that the design specification, section 7.4, allows the port
-registers. Sign-off's worst hold slack in S36, +0.104 ns, is in mode shift
-at ff.
+registers. Sign-off's worst hold slack in S39, +0.121 ns at ff, is on a
+shift path between two ring registers of the recursion (ring_d1[22][4] to
+the scan input of ring_d1[23][5]), which modes hf and lf time as well.
 
 5. Resets and start-up
 ======================
@@ -458,7 +488,7 @@ is idle.
 
 Signals are routed on met1 to met4, and met5 carries the power grid alone
 (design specification, section 10.4). The supply pins are the met5 straps,
-whose place in the abstract of L3 is listed below.
+whose place in the abstract of N1 is listed below.
 
 =====  ======  ==========  ================  ==========  =====================
 Net    Straps  Width (um)  First strap (um)  Pitch (um)  Extent in x (um)
@@ -477,22 +507,22 @@ The static drop may not exceed 3% of the supply on each rail, 54 mV of
 1.80 V at the typical corner, for the SoC grid and the block together. The
 block's own drop is computed with the sustained HF workload on the final
 netlist, fed at the met5 pins, and the drop of the SoC grid up to those
-pins adds to it. The power and drop of L3 at 10.172 ns are listed below
-from sign-off's power check (S35, the same in S36) and IR check (S36).
+pins adds to it. The power and drop of N1 at 10.172 ns are listed below
+from sign-off's power check (S38, the same in S39) and IR check (S39).
 Both are estimates, because the SRAMs are counted at an assumed 3 mW each,
 and the activity comes from a simulation without cell delays, which leaves
 glitch power out.
 
 ==========================  ==================  ==========================================
-Figure                      L3                  Conditions
+Figure                      N1                  Conditions
 ==========================  ==================  ==========================================
-power                       63.76 mW            typical corner, hf_workload with seed 1
+power                       63.95 mW            typical corner, hf_workload with seed 1
 SRAM macros                 35.96 mW            Liberty power and 27 mW for the nine
-clock network               13.11 mW            tree, clock gates and root muxes
+clock network               13.45 mW            tree, clock gates and root muxes
 sequential                  8.03 mW             registers and latches
-combinational               6.66 mW             logic cells
-static drop, VSS            0.77 mV (0.043%)    the worse rail
-static drop, VDD            0.64 mV
+combinational               6.52 mW             logic cells
+static drop, VSS            0.84 mV (0.0465%)   the worse rail
+static drop, VDD            0.69 mV
 ==========================  ==================  ==========================================
 
 Almost all of the 3% is therefore left to the SoC grid.
@@ -503,30 +533,30 @@ Almost all of the 3% is therefore left to the SoC grid.
 The project's own power report (``make power``) runs the locked testbench
 on the routed netlist without cell delays and takes the activity of every
 pin with the typical SPEF at tt. The register clock part comes from a
-second pass with every other register pin held still. It reads 64.15 mW on
-L3 (W4), 0.6% above sign-off. ``make power-table`` breaks it down by unit
-and clock-tree level (runs/power_table_l3.rst). With no variables it writes
+second pass with every other register pin held still. It reads 64.32 mW on
+N1 (W10), 0.6% above sign-off. ``make power-table`` breaks it down by unit
+and clock-tree level (runs/power_table_n1.rst). With no variables it writes
 that table again from the report of ``make power
-POWER_WORK=build/power/l3_hf``, and it stops with the command to run first
-when that report is missing. The table of release 1.4
-(runs/power_table_h7.rst, run W1) stands beside it to show what release
-1.5 changed. The levels are listed below (mW at 10.172 ns, estimate).
+POWER_WORK=build/power/n1_hf`` (W10), and it stops with the command to run
+first when that report is missing. The table of L3
+(runs/power_table_l3.rst, run W4) stands beside it. The levels are listed
+below (mW at 10.172 ns, estimate).
 
 =====================  ======  ======  ===============================================
-Level                  H7      L3      Cells
+Level                  L3      N1      Cells
 =====================  ======  ======  ===============================================
-trunk and root           0.68    0.71  root muxes and trunk inverters
-taps                     1.91    2.07  taps, their splits and delay cells
-mid buffers              6.79    3.41  local tree buffers above the leaves
-leaf buffers             2.09    1.98  buffers that drive registers
-leaf delay cells         2.98    0.68  592 on H7, 310 on L3
-gates                    7.18    4.13  gates and copies, 1,774 cells on H7, 918 on L3
-register clock pins      8.66    6.51  internal power of the clock pins
-register data            1.62    1.57
-combinational            6.87    6.79
+trunk and root           0.71    0.70  root muxes and trunk inverters
+taps                     2.07    1.95  taps, their splits and delay cells
+mid buffers              3.41    3.51  local tree buffers above the leaves
+leaf buffers             1.98    2.04  buffers that drive registers
+leaf delay cells         0.68    0.77  310 on L3, 289 on N1
+gates                    4.13    4.16  gates and copies, 918 cells on L3, 956 on N1
+register clock pins      6.51    6.51  internal power of the clock pins
+register data            1.57    1.56
+combinational            6.79    6.62
 SRAMs                   35.96   35.96  Liberty power and 3 mW for each macro
-other clocks             0.46    0.36  hclk and reference trees
-total                   75.20   64.15
+other clocks             0.36    0.53  hclk and reference trees
+total                   64.15   64.32
 =====================  ======  ======  ===============================================
 
 The units are listed below (mW at 10.172 ns, estimate). Clock counts the
@@ -534,37 +564,38 @@ tree cells and gates of the unit, and regs its register clock pins. The
 shared tree is the trunk, its taps and the buffers of several units.
 
 =================  =====  =====  =====  =====  =====  =====
-Unit               H7     H7     H7     L3     L3     L3
+Unit               L3     L3     L3     N1     N1     N1
                    total  clock  regs   total  clock  regs
 =================  =====  =====  =====  =====  =====  =====
-focusing engine    17.56   8.74   4.30   8.71   2.25   2.22
-history            19.81   0.31   0.25  19.74   0.24   0.25
-MAC lanes          10.96   2.54   2.86  10.88   2.32   2.86
-taps                8.73   0.08   0.25   8.75   0.10   0.25
-delay line          7.58   0.85   0.15   7.23   0.49   0.15
-beam output         1.54   1.27   0.25   1.14   0.88   0.25
-sample input        2.15   1.92   0.20   2.15   1.93   0.20
-bus registers       0.96   0.53   0.37   0.82   0.48   0.29
-clock root          0.22   0.18   0.04   0.21   0.17   0.04
-shared tree         5.69   5.67   0.00   4.50   4.48   0.00
+focusing engine     8.71   2.25   2.22   8.53   2.08   2.22
+history            19.74   0.24   0.25  19.72   0.22   0.25
+MAC lanes          10.88   2.32   2.86  10.62   2.19   2.86
+taps                8.75   0.10   0.25   8.74   0.11   0.25
+delay line          7.23   0.49   0.15   7.16   0.42   0.15
+beam output         1.14   0.88   0.25   1.79   1.53   0.25
+sample input        2.15   1.93   0.20   2.05   1.82   0.20
+bus registers       0.82   0.48   0.29   0.92   0.57   0.29
+clock root          0.21   0.17   0.04   0.29   0.25   0.05
+shared tree         4.50   4.48   0.00   4.49   4.47   0.00
 =================  =====  =====  =====  =====  =====  =====
 
 The gates of the recursion ring, the focusing stages and the delay
-writer's hold registers stand higher in the tree, as 121 moved gates in the
-place of 368, beside 533 leaf gate copies and 310 leaf delay cells
+writer's hold registers stand higher in the tree, as 119 moved gates in the
+place of 368, beside 573 leaf gate copies and 289 leaf delay cells
 (build/flow/reports/cts.rpt, design specification, sections 10.1 and
-10.5). The enables of all 918 gates meet setup by +0.633 ns at ss and hold
-by +0.311 ns at ff in modes hf and lf (``make gate-paths``).
+10.5). The enables of all 956 gates meet setup by +1.378 ns at ss and hold
+by +0.319 ns at ff in modes hf and lf (``make gate-paths``, own checks of
+S39).
 
-The workloads of L3 are listed below (mW, own report, estimate).
+The workloads of N1 are listed below (mW, own report, estimate).
 
 ===============  =====  ====  ====================================
-Workload         L3     Run   Command
+Workload         N1     Run   Command
 ===============  =====  ====  ====================================
-HF at 10.172 ns  64.15  W4    ``make power``
-HF at 12.207 ns  58.76  W7    ``make power POWER_PERIOD=12.207``
-LF at 13.020 ns  54.00  W5    ``make power POWER_TEST=lf_workload``
-idle, mode hf    39.50  W6    ``make power POWER_TEST=idle``
+HF at 10.172 ns  64.32  W10   ``make power``
+HF at 12.207 ns  58.92  W11   ``make power POWER_PERIOD=12.207``
+LF at 13.020 ns  54.23  W12   ``make power POWER_TEST=lf_workload``
+idle, mode hf    39.97  W13   ``make power POWER_TEST=idle``
 ===============  =====  ====  ====================================
 
 The LF workload is lf_workload with seed 2. The idle case runs the block
@@ -577,17 +608,26 @@ activity from 100 to 200 us), and is mostly the assumed 27 mW of the SRAMs.
 The nine SRAM macros, their views and their port 1 ties are described in
 the design specification, sections 8 and 9.3. Their Liberty views are
 typical only, so each figure that rests on them is an estimate, and the
-power and IR figures count an assumed 3 mW for each macro. On L3 every
+power and IR figures count an assumed 3 mW for each macro. On N1 every
 port 1 pin lies within 160 um of its tie cell (floorplan check, own checks
-of S36), and the tie nets meet the slew limit at every corner (electrical
-check, S36). The wires to the 24 pins that face the die edge run along the
+of S39), and the tie nets meet the slew limit at every corner (electrical
+check, S39). The wires to the 24 pins that face the die edge run along the
 die margin, under the abstract's obstruction.
 
-The SRAM reads and the tap-word stages pass sign-off's slack check in S36
-(worst setup over every path +0.133 ns), against the budgets of the design
+The SRAM reads and the tap-word stages pass sign-off's slack check in S39
+(worst setup over every path +0.355 ns), against the budgets of the design
 specification, sections 11.1 and 11.2. The SRAM path report (``make
-sram-paths``) ran in the own checks of S36, but its figures for L3 were not
-kept (section 10).
+sram-paths``, own checks of S39) times each of them at ss in modes hf and
+lf, and none of its 20 paths misses. The worst of each kind is listed
+below (ns, mode hf, estimates where a path runs through a macro).
+
+=================  =====================================  ======  =========
+Path               Worst                                  Slack   Span (um)
+=================  =====================================  ======  =========
+history read       bank 3, dout0 to rdata                 +3.549  16.3
+tap bank read      u_taps1, dout0 to rdata                +4.076  18.5
+tap word stage     tap_word_west to lane 0's tap_q        +4.791  2,124.9
+=================  =====================================  ======  =========
 
 8. Clock switch test
 ====================
@@ -595,9 +635,9 @@ kept (section 10).
 The switch test runs the routed netlist through clock switches at random
 phase between running references. It measures the shortest high and low
 times at the core root (u_clock_root.u_core_mux.u_nand_out/Y) and at the
-clock pins of two registers at the ends of the strip. On L3 these are
-u_cdc.u_bus_reset_sync.first in the west (x = 37.03 um, seven tree stages)
-and g_history[2].u_history.read_pending in the east (x = 3,871.36 um, six
+clock pins of two registers at the ends of the strip. On N1 these are
+u_cdc.u_bus_reset_sync.second in the west (x = 30.59 um, six tree stages)
+and g_history[3].u_history.read_pending in the east (x = 3,993.49 um, seven
 stages). No high or low time may be shorter than half the period of
 ref_hf, 6.1035 ns at 81.92 MHz and 5.086 ns at 98.304 MHz (design
 specification, section 7.2).
@@ -631,46 +671,49 @@ Target                         Run
 =============================  ====================================================
 
 The unit-delay runs at both grades are part of ``make own-checks``. The
-results on L3 are listed below. Each pair is the shortest high time, then
-the shortest low time.
+results on N1 are listed below, with the timed runs Y1 (81.92 MHz) and Y2
+(98.304 MHz). Each pair is the shortest high time, then the shortest low
+time.
 
 ===========================  ==============  ==============  ==============  =========
 Run (seed 1)                 Root (ns)       West reg (ns)   East reg (ns)   Verdict
 ===========================  ==============  ==============  ==============  =========
-81.92 MHz, unit delays       6.1035, 6.1035  6.1035, 6.1035  6.1035, 6.1035  pass, S36
-81.92 MHz, SDF, slow corner  6.1084, 6.0986  6.2017, 6.0053  6.0803, 6.1267  miss
-81.92 MHz, SDF, fast corner  6.1064, 6.1006  6.1341, 6.0729  6.0941, 6.1129  miss
-98.304 MHz, unit delays      5.0861, 5.0861  5.0861, 5.0861  5.0861, 5.0861  pass, S36
-98.304 MHz, SDF, slow        5.0910, 5.0812  5.1843, 4.9879  5.0629, 5.1093  miss
-98.304 MHz, SDF, fast        5.0890, 5.0832  5.1167, 5.0555  5.0767, 5.0955  miss
+81.92 MHz, unit delays       6.1035, 6.1035  6.1035, 6.1035  6.1035, 6.1035  pass, S39
+81.92 MHz, SDF, slow corner  6.1106, 6.0964  6.1407, 6.0663  6.0769, 6.1301  miss, Y1
+81.92 MHz, SDF, fast corner  6.1077, 6.0993  6.1102, 6.0968  6.0910, 6.1160  miss, Y1
+98.304 MHz, unit delays      5.0861, 5.0861  5.0861, 5.0861  5.0861, 5.0861  pass, S39
+98.304 MHz, SDF, slow        5.0932, 5.0790  5.1233, 5.0489  5.0595, 5.1127  miss, Y2
+98.304 MHz, SDF, fast        5.0903, 5.0819  5.0928, 5.0794  5.0736, 5.0986  miss, Y2
 ===========================  ==============  ==============  ==============  =========
 
 The timed misses are duty-cycle distortion, not runts. At the slow corner
-a falling edge takes 2.2 to 4.9 ps longer than a rising edge from the
-reference pin to the core root, and the tree takes 0.096 to 0.098 ns more
-from the west register's low time (0.027 to 0.031 ns at the fast corner).
-The distortion is the same in absolute terms at both grades, so each point
+a falling edge takes 3.4 to 7.1 ps longer than a rising edge from the
+reference pin to the core root. The tree then takes a further 0.030 ns
+from the west register's low time and 0.030 to 0.037 ns from the east
+register's high time (0.003 and 0.017 ns at the fast corner). The
+distortion is the same in absolute terms at both grades, so each point
 misses by about as much at 98.304 MHz as at 81.92 MHz. The shortest pulse
-in a switch is within 0.1 ps of the shortest steady pulse, so the switch
+in a switch is within 0.3 ps of the shortest steady pulse, so the switch
 itself adds nothing. A reference whose duty cycle is below 50% shortens
 these pulses further.
 
-The timed runs also report the timing checks of the cell models. At
-98.304 MHz the fast-corner run reports one setup violation, at the gate
-copy clockgate$_567_copy271 of the sequencer's history write data, 60 ps
-short at 23,205.935 ns. Run V1 (``make switch-trace-98``, run log) traced
-it. The bench asserts rst_n at 23,203.865 ns, and the asynchronous clear
-reaches the sequencer's state register and through it the gate's enable
-2.07 ns later, 42 ps before a core clock edge. The registers behind the
-gate may take any value at that edge, but they load zero at the next one,
-13.02 ns later, and nothing reads them during the reset, since the
-history banks are not selected until the zero fill after the release.
-The slow-corner runs report 20 violations at 81.92 MHz and 4 at
-98.304 MHz in the first 9.2 ns after time 0, on clock gates, data
-registers without reset and one history bank. They fall while both
-resets are held from power-on, before any of these cells holds a defined
-value, and each is written again before it is read. The run record of V1
-names every cell and gives the reason for each.
+The timed runs also report the timing checks of the cell models. After
+power-on they report setup violations only at the first stages of
+two-stage synchronizers, whose data comes from another clock
+(u_cdc.u_request_sync, u_acknowledge_sync and u_down_ack_sync, and
+u_clock_root.u_hf_sync, u_lf_sync and u_enable_sync). Y1 reports 4 of
+them at the slow corner and 2 at the fast corner, and Y2 reports 6 and 3,
+between 3.8 and 33.0 us and short by 0.2 to 262 ps. A setup miss at such
+a stage is the case that the second stage is there for, and these
+violations were not traced further. The slow-corner runs also report 74
+violations at 81.92 MHz and 8 at 98.304 MHz between 7.1 and 8.8 ns after
+time 0, on clock gates, data registers without reset and, at 98.304 MHz,
+three SRAM macros. They fall while both resets are held from power-on, as
+those of the same kind on L3 did (run record of V1), but the cells of N1
+were not classed one by one. The setup violation that run V1 traced on L3
+to a core reset assertion, at a gate copy of the sequencer at the fast
+corner and 98.304 MHz, does not occur on N1, and that trace stands as a
+record of L3 only.
 
 9. Spare cells and metal-only changes
 =====================================
@@ -678,18 +721,22 @@ names every cell and gives the reason for each.
 9.1 Spare map and mix
 ---------------------
 
-Layout L3 carries 59 fixed clusters of spare cells, so that a late fix can
+Layout N1 carries 59 fixed clusters of spare cells, so that a late fix can
 be made in the metal layers alone. Every standard cell lies within 300 um
-(Manhattan) of a cluster, as the floorplan check holds (S36). Each cluster
-holds the 16 kinds of the map below, named spare_K_KIND for cluster K, with
-the tie spare_K_tie. The grid stage writes every spare with its master,
-place and orientation to build/flow/reports/spares.txt. The tie's LO net
-is spare_K_low and its HI net spare_K_high, and the ties, test and scan of
-the spares are given in the design specification, section 14.3.
+(Manhattan) of a cluster, as the floorplan check holds (own checks of
+S39). Each cluster holds the 16 kinds of the map below, named
+spare_K_KIND for cluster K, with the tie spare_K_tie. The grid stage
+writes every spare with its master, place and orientation to
+build/flow/reports/spares.txt. The tie's LO net is spare_K_low and its HI
+net spare_K_high, and the ties, test and scan of the spares are given in
+the design specification, section 14.3.
 
-None of the 1,003 spares and ties of L3 is in use, and the floorplan check
+None of the 1,003 spares and ties of N1 is in use, and the floorplan check
 accepts a used spare only where the edit list names it. The map below is
-written from L3 by ``make spare-map``.
+written from N1 by ``make spare-map``. Clusters 1 to 26 and 30 to 59 stand
+where they stood on L3. One cluster moved to x = 2,646.38 um,
+y = 68.00 um, which renumbers clusters 27 to 29, so an edit list written
+for L3 must be written again for N1 (section 9.3).
 
 .. include:: spare_map.rst
 
@@ -700,7 +747,7 @@ ID reads 0x554D_0102, and ID[7:0] is the revision field (interface
 specification, section 3.6). Bit N comes from the tie
 u_ahb_regs.u_revision.g_bit[N].u_tie. The read logic is wired to its HI
 output for a 1 and to LO for a 0, and the other output is free. A metal
-change on the 1.5 base takes the next free revision from 0xC3 to 0xFF.
+change on the 1.6 base takes the next free revision from 0xE3 to 0xFF.
 
 9.3 ECO stage
 -------------
@@ -723,98 +770,116 @@ which compares every layer below mcon, shape by shape, and fails on any
 difference. The changed netlist is then proven equal to the RTL changed
 the same way (tools/equivalence.sh, with DESIGN_JSON naming the changed
 RTL), and the sign-off command runs on the changed layout with ``-D
-layout=FOLDER``. The sign-off configuration of release 1.5 freezes nothing
-(frozen check not applicable in S36), so the base-layer compare is the
+layout=FOLDER``. The sign-off configuration of release 1.6 freezes nothing
+(frozen check not applicable in S39), so the base-layer compare is the
 proof that the base is kept.
 
-9.4 Metal changes on release 1.5
+9.4 Metal changes on release 1.6
 --------------------------------
 
-The three lists below ran on L3 at 10.172 ns (run record of release 1.5,
-section 7).
+The three lists below ran on N1 at 10.172 ns (run K2).
 
 =============================  ==========================================  ==================
 List                           Result                                      make target
 =============================  ==========================================  ==================
-no change, reference_1_4.eco   36 nets of the AHB register file checked    ``eco-reference``
-                               and 34 routed again, check passed at ss
+no change, reference_1_4.eco   38 nets of the AHB register file routed     ``eco-reference``
+                               again and 44 nets checked, 6 of them
+                               moved by the router, check passed at ss
                                and ff, netlist equal to the base, every
                                base layer matching
-trial T1, trial_t1_1_4.eco     passed with 0.714 and 0.691 ns of slew on   ``eco-trial``
+trial T1, trial_t1_1_4.eco     passed with 0.649 and 0.711 ns of slew on   ``eco-trial``
                                IRQ_ENABLE[0] and [1] at ss (limit 0.75),
                                and sign-off's electrical and slack checks
-                               on the edited layout agree on 56 slacks
-trial T2, trial_t2.eco         stopped on load, 0.4544 pF on a spare       ``eco-trial-t2``
-                               xor2_1 at ss (limit 0.0458 pF), 0.4146 pF
-                               at ff (limit 0.1062 pF)
+                               on the edited layout pass and agree on 56
+                               slacks
+trial T2, trial_t2.eco         stopped on load, 0.4454 pF on the spare     ``eco-trial-t2``
+                               xor2_1 of cluster 12 at ss (limit
+                               0.0458 pF), 0.4054 pF at ff (limit
+                               0.1062 pF)
 =============================  ==========================================  ==================
 
 Trial T1 samples IRQ_ENABLE[0] xor IRQ_ENABLE[1] in the spare register of
-cluster 11 and reads it as ID[5]. It passes on L3 with 0.036 ns of slew in
-hand, and since its margin depends on the placement of each base, the rule
-asks only that the ECO check agree with sign-off (design review, section 5,
-case G4). Trial T2 loads a spare xor2_1 with 41 spare inputs, past its
-limit at every corner, so it must be stopped on any layout.
+cluster 11 and reads it as ID[5]. It passes on N1 with 0.039 ns of slew in
+hand (0.036 ns on L3). Its margin depends on the placement of each base,
+so the rule asks only that the ECO check agree with sign-off (design
+review, section 5, case G4). Trial
+T2 loads a spare xor2_1 with 41 spare inputs, past its limit at every
+corner, so it must be stopped on any layout.
 
 10. Open items
 ==============
 
-The items below are open on layout L3 (release 1.5). Each is carried with
-its figure until a later run closes it.
+The items below are open on layout N1 (release 1.6). Each is carried with
+its figure until a later run closes it. Items whose source is a run on L3
+were not measured again on N1.
 
 =====================================  ==========================================  ======================
 Item                                   Figure                                      Source
 =====================================  ==========================================  ======================
-core insertion over the planned 3.3    3.402 ns in mode lf, 3.370 ns in mode hf    clock report, S36
-ns
-timed switch tests, both grades        root low time 6.0986 ns (81.92 MHz) and     timed switch tests,
-                                       5.0812 ns (98.304 MHz) at ss, west          L3
-                                       register 6.0053 and 4.9879 ns
+core insertion over the planned 3.3    3.332 ns in mode lf, 3.309 ns in mode hf    clock report, own
+ns                                                                                 checks of S39
+timed switch tests, both grades        root low time 6.0964 ns (81.92 MHz) and     runs Y1 and Y2
+                                       5.0790 ns (98.304 MHz) at ss, west
+                                       register 6.0663 and 5.0489 ns
+synchronizer first stages in the       15 setup violations after power-on, up to   runs Y1 and Y2
+timed switch tests                     262 ps short, not traced
+shift model at ss fails its check      three ahb_hsize hold arcs pessimistic by    make handoff, F1
+                                       0.1502 ns (bound 0.150 ns), SHA256SUMS
+                                       not written
 reset during a transfer                a TAPS, SEEDS or MODE write or the written  interface
-                                       register left undefined; avoided by         specification, 5.4;
+                                       register left undefined, avoided by         specification, 5.4;
                                        resetting between transfers                 runs Q1, X1, Z1, Z2
-both resets together on ref_lf         gated clock pulses down to 0.394 ns at ss   runs Z1 and Z2
+                                                                                   of 1.5, Q3 on N1
+both resets together on ref_lf         gated clock pulses down to 0.394 ns at ss   runs Z1 and Z2 on L3
                                        (limit 1.486 ns)
-timed reset runs                       core on ref_lf only                         runs Z1 and Z2
-shift models pessimistic               up to 0.083 ns at ss                        model check, L3
-abstract obstructs met1 to met4        whole die                                   abstract, L3
-SRAM views typical only                figures through a macro are estimates       sign-off, S36
-SRAM path figures                      not kept for L3                             own checks, S36
-surviving control mutants              one equivalent, one on undefined data       sign-off, S36
+timed reset runs                       core on ref_lf only, not run on N1          runs Z1 and Z2 on L3
+own timing against sign-off            core reset into lane 3, +0.027 ns (R6)      runs R6 and S39
+                                       against +0.465 ns, not traced
+abstract obstructs met1 to met4        whole die                                   abstract, N1
+SRAM views typical only                figures through a macro are estimates       sign-off, S39
+surviving control mutants              one equivalent in S39, one on undefined     sign-off, S39 and S36
+                                       data in the draw of S36
 focusing engine listed as retimed      141 registers paired wrongly                rtl check, since S3
 mutant equivalent under AHB-Lite       core_rdata_on                               mutant list of 1.3
-spare registers outside the chains     118, untested by scan if used               netlist of L3
+spare registers outside the chains     118, untested by scan if used               scan trace, own checks
+                                                                                   of S39
 switch end right after a bus reset     not flagged by SWITCH_DONE                  interface
                                                                                    specification, 4
-power left in the clock tree           sample input gates at the leaves (2.47 mW   power table of L3
-                                       could stop), trunk and taps not resized     (W4)
+power left in the clock tree           sample input gates at the leaves (up to     power table of N1
+                                       1.92 mW could stop), trunk and taps not     (W10)
+                                       resized
 =====================================  ==========================================  ======================
 
 The items that the sections above do not explain are explained below.
 
 * The plan asks for 3.3 ns of insertion at most, for margin on the strip
   outputs. Three attempts on layouts L3 to L5 did not reach it (run record
-  of release 1.5, section 3.2), and the strip outputs keep 0.390 ns (R4).
-* The first surviving mutant sets the state term of last_write in
+  of release 1.5, section 3.2). N1, built by the same flow, misses it by
+  32 ps, and the strip outputs keep +0.520 ns at 10.172 ns (R6).
+* The mutant that survived S39 sets the state term of last_write in
   mf_sequencer to 1, which is equivalent, since the write slot reaches its
-  last value only in the writing state. The second holds 'fill > 1' in
-  beam_out at 1, which changes beam_data only while beam_valid is low,
-  where the interface specification leaves it undefined.
+  last value only in the writing state. The draw of S36 on release 1.5
+  also left 'fill > 1' in beam_out held at 1, which changes beam_data only
+  while beam_valid is low, where the interface specification leaves it
+  undefined. The draw of S39 did not take it.
 * A reset asserted while a transfer to the block is in wait states can
   leave the transfer's word or register undefined, and a core reset can
   move a TAPS write to bank 1 (design review, section 7, cases A1 to A4).
   Every path from a cleared register into kept state is listed and classed
-  (``make reset-crossings``), and each needs such a transfer. A later
-  release can remove the rule with the fixes named in the design review.
+  (``make reset-crossings``), and each needs such a transfer. Q3 lists
+  them on N1 (74 groups under rst_n, 40 under hresetn), in the classes
+  that Q1 found on L3. The RTL reset test of run X1 runs in CI on the RTL
+  of release 1.6, and the timed reset runs were made on L3. A later release can remove
+  the rule with the fixes named in the design review.
 * Both resets asserted together while the core runs on ref_lf clear the
   clock mux's enables at once. The gated clocks then carry short pulses
-  while the core enters reset (case A5). The banks were kept in the runs,
-  apart from a TAPS write in flight.
-* The timed reset runs keep the core on ref_lf, because the longest path
-  from rst_n to a target pin (8.66 ns at ss) does not fit in 0.7 of an HF
-  period, which the bench needs to place its assertions.
+  while the core enters reset (case A5). The banks were kept in the runs on
+  L3, apart from a TAPS write in flight.
+* The timed reset runs keep the core on ref_lf, because on L3 the longest
+  path from rst_n to a target pin (8.66 ns at ss) does not fit in 0.7 of
+  an HF period, which the bench needs to place its assertions.
 * The focusing engine is listed as retimed in sign-off, and ``make
-  equivalence-routed`` proves the routed netlist equal to the RTL.
+  equivalence-routed`` proves the routed netlist of N1 equal to the RTL.
 * The mutant that loads core_rdata in every cycle moves ahb_hrdata in
   cycles where no read ends (idle, wait states, writes and errors), which
   AHB-Lite leaves undefined, so it is listed as equivalent.

@@ -207,7 +207,7 @@ Register         Bits    Reset   Name            Function
 ===============  ======  ======  ==============  =================================================
 ID               31:16   --      CODE            constant 0x554D
 ID               15:8    --      VERSION         constant 0x01
-ID               7:0     --      REVISION        0x02 in releases 1.2 to 1.5, set by metal (section 3.6)
+ID               7:0     --      REVISION        0x02 in releases 1.2 to 1.6, set by metal (section 3.6)
 STATUS           0       1       CORE_RESET      core domain in reset, seen on hclk
 STATUS           1       0       SWITCHING       a clock switch has not finished
 STATUS           2       0       LIVE_LF         live clock select
@@ -292,7 +292,7 @@ it. A write of 0 to bit 6 leaves it, and a core reset does not touch it.
 3.6 Revision field
 ------------------
 
-ID reads 0x554D_0102 in releases 1.2 to 1.5. ID[7:0] is the
+ID reads 0x554D_0102 in releases 1.2 to 1.6. ID[7:0] is the
 revision field, which a metal-only change can set to any value, so that a
 revised block can be told apart by software without a new base layer set.
 Each bit comes from a tie cell of its own whose other output lies one
@@ -308,24 +308,30 @@ function and keep its ID. Release 1.3 saves power, release 1.4 adds the
 within the budget of release 1.3. None of them changes the software
 interface, and the grade is a property of the SoC's clocking and part
 number, which software already knows, so the ID does not tell the bases
-apart.
+apart. Release 1.6 is a new base layout that repairs the swap rule of
+release 1.5 (section 4, a swap still pending when the pipeline becomes
+idle) and keeps the ID as well, so software cannot tell 1.6 from 1.5 by
+the ID.
 
-Later metal changes on these bases are kept apart by bits 7:6 of the
-revision field. Each change takes the next free revision of its base's
+Later metal changes on these bases are kept apart by the high bits of
+the revision field. Each change takes the next free revision of its base's
 range, upward from the first value below. No metal change had been issued
-on the 1.4 base when the 1.5 base was laid out, so the 1.4 range was
-narrowed to make room for it.
+on the 1.4 base when the 1.5 base was laid out, nor on the 1.5 base when
+the 1.6 base was laid out, so each of those ranges was narrowed to make
+room for the next base.
 
 =========  ===========  ============  ============
-Base       First value  Range         Bits 7:6
+Base       First value  Range         Bits 7:5
 =========  ===========  ============  ============
-1.3        0x03         0x03 to 0x7F  00 or 01
-1.4        0x83         0x83 to 0xBF  10
-1.5        0xC3         0xC3 to 0xFF  11
+1.3        0x03         0x03 to 0x7F  000 to 011
+1.4        0x83         0x83 to 0xBF  100 or 101
+1.5        0xC3         0xC3 to 0xDF  110
+1.6        0xE3         0xE3 to 0xFF  111
 =========  ===========  ============  ============
 
 Software that reads a revision of 0x03 or more can therefore tell the base
-from the ID alone. The values 0x80 to 0x82 and 0xC0 to 0xC2 are not used.
+from the ID alone. The values 0x80 to 0x82, 0xC0 to 0xC2 and 0xE0 to 0xE2
+are not used.
 
 4. Ordering and conflicts
 =========================

@@ -21,16 +21,20 @@ Release  Commit    Sign-off run  Layout  Base  ID           HF grade
 1.3      a97d22a   S31           G11     G11   0x554D_0102  81.92 MHz
 1.4      e70e22c   S34           H7      H7    0x554D_0102  98.304 and 81.92 MHz
 1.5      1ad2298   S36           L3      L3    0x554D_0102  98.304 and 81.92 MHz
+1.6      7dd651e   S39           N1      N1    0x554D_0102  98.304 and 81.92 MHz
 =======  ========  ============  ======  ====  ===========  ====================
 
 Release 1.0 has no revision field. ID[7:0] reads 0x01 in release 1.1 as
 built and 0x02 after the metal change of release 1.2. Releases 1.3, 1.4
 and 1.5 change no register, port or function of release 1.2 and keep its
 ID. The grade of release 1.4 is a property of the SoC's clocking and part
-number, which software already knows. Later metal changes take revisions
-from 0x03 to 0x7F on the 1.3 base, from 0x83 to 0xBF on the 1.4 base and
-from 0xC3 to 0xFF on the 1.5 base, so that bits 7:6 of the revision tell
-the bases apart (interface specification, section 3.6).
+number, which software already knows. Release 1.6 repairs the swap rule
+of release 1.5 on a new base and keeps the ID too, since the locked
+testbench reads it, so the ID does not tell 1.6 from 1.5. Later metal
+changes take revisions from 0x03 to 0x7F on the 1.3 base, from 0x83 to
+0xBF on the 1.4 base, from 0xC3 to 0xDF on the 1.5 base and from 0xE3 to
+0xFF on the 1.6 base, so that bits 7:5 of the revision tell the bases
+apart (interface specification, section 3.6).
 
 Power is taken on the sustained HF workload at the typical corner with
 3 mW for each SRAM, so it is an estimate. Slacks are the worst over every
@@ -821,3 +825,56 @@ The repeated code of release 1.4 stays as it was. The generator of the
 power table takes its error, file-reading and table functions from the
 register activity generator, and both committed tables are written again
 from it byte for byte.
+
+8. Release 1.6
+==============
+
+Release 1.6 is commit 7dd651e, signed off by run S39 on layout N1
+(final.def 669db2bc). It repairs one fault of release 1.5. A tap swap
+requested while the pipeline ran, whose code saw no ping start before the
+survey leg ended, stayed pending through the idle pipeline, and every
+later TAPS and SWAP write then got ERROR, so the next leg could not load
+its taps. A swap still pending when the pipeline becomes idle now takes
+effect then (interface specification, section 4). On release 1.5 only a
+core reset ends such a request, after which ACTIVE_BANK is 0.
+
+The repair changes one term of the swap rule. A metal change on L3 would
+have taken revision 0xC3, and the locked testbench reads 0x02, so release
+1.6 is a new base layout, built by the flow of release 1.5 unchanged from
+the repaired RTL. The function apart from the repair, the register map,
+ID, grades, outline, die area, pin edges, macro rows and spare clusters
+are those of release 1.5. The placement is new, so the pins stand
+elsewhere along their edges and a top built on the abstract of L3 must
+take that of N1 (integration notes, section 2.3). One spare cluster
+stands elsewhere (at x = 2,646.38 um, y = 68.00 um), which renumbers
+clusters 27 to 29, and the revision ties are placed anew. The revision range of
+the 1.5 base is narrowed to 0xC3 to 0xDF to make room for the 1.6 base.
+
+The main figures of run S39 are listed below beside those of release 1.5,
+with the project's own runs on N1 named where they are used.
+
+======================================  ====================  ======================================
+Figure                                  Release 1.5 (L3)      Release 1.6 (N1)
+======================================  ====================  ======================================
+power at 10.172 ns                      63.76 mW              63.95 mW (own report 64.32 mW, W10)
+power at 12.207 ns, own                 58.76 mW (W7)         58.92 mW (W11)
+power LF and idle, own                  54.00 and 39.50 mW    54.23 and 39.97 mW (W12, W13)
+setup and hold slack at 10.172 ns       +0.133 and +0.104 ns  +0.355 and +0.121 ns
+setup and hold slack at 12.207 ns, own  +0.939 and +0.130 ns  +0.791 and +0.132 ns (R5)
+core insertion hf / lf                  3.370 / 3.402 ns      3.309 / 3.332 ns
+core skew, port registers from mean     0.401 and 0.111 ns    0.495 and 0.107 ns
+static IR drop per rail                 0.043% (0.77 mV)      0.047% (0.84 mV)
+cells, synthesized and placed           27,966 and 38,572     27,864 and 38,309
+utilization, routed, with taps          46.48%                46.46%
+clock gates, moved and leaf copies      121 and 533           119 and 573
+clock gate enables, setup and hold      +0.633 and +0.311 ns  +1.378 and +0.319 ns (956 gates)
+======================================  ====================  ======================================
+
+The hand-off model of mode shift at the slow corner is pessimistic by
+0.1502 ns on three hold arcs of ahb_hsize, over the model check's bound
+of 0.150 ns, so ``make handoff`` stops before it writes SHA256SUMS (run
+record of release 1.6, section 5). The timed switch tests miss by
+duty-cycle distortion as on L3, and no timing check fails after
+power-on in them. Release 1.6 is rebuilt by ``git checkout 7dd651e`` in a
+fresh clone and ``make signoff``. The run record of release 1.6 gives the
+runs N1 to S39.

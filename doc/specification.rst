@@ -13,9 +13,9 @@ delay line, and forms one focused beam per side and code for every range
 cell. It is one flat level in sky130hd with nine SRAM macros, built with
 LANES = 4 multiply-accumulate lanes.
 
-This document describes release 1.5, whose layout is L3. The ports and
+This document describes release 1.6, whose layout is N1. The ports and
 registers are given in the interface specification, the measured figures
-of L3 in the integration notes, and earlier releases in the release
+of N1 in the integration notes, and earlier releases in the release
 history. Each figure of the layout names its run, as listed in the run
 log. Power and every path through an SRAM rest on the assumed SRAM power
 or the typical-only SRAM views, and are estimates.
@@ -488,13 +488,13 @@ core needs (2.28 + 0.49) / 0.45 = 6.15 mm2, about 5,540 x 1,110 um at 5:1,
 which holds two macro rows of 416.54 um and a logic band of about 270 um.
 The frozen core (section 13) leaves a band of 271.24 um. The floorplan
 check holds its utilization with taps within two points of 45%, and the
-netlist of L3 fills it to 44.05% (floorplan report of L3).
+netlist of N1 fills it to 44.05% (floorplan report of N1).
 
 9.2 Macro rows
 --------------
 
 The macros sit in two rows that face the central band. They are listed
-below from west to east with their lower-left x on L3 (macro report).
+below from west to east with their lower-left x on N1 (macro report).
 
 =====  ===========================================================  ======  ============
 Row    Macros, west to east, x (um)                                 Orient  Port 0 faces
@@ -566,7 +566,7 @@ designed trunk of clkinv_16 stages on met3 and met4, at double width and
 spacing, runs to the band, which is cut into eight segments of 690 um. The
 outer segments have a run of their own, so that the inner taps' load does
 not slow them. The stages are listed below, with the reach of each run on
-L3 (tree stage report).
+N1 (tree stage report).
 
 =====  =========  ===========================  ==========================  ============
 Stage  Cell       Placed at                    Drives                      Reach (um)
@@ -629,32 +629,31 @@ tree stays at the west end.
 10.2 Insertion budget
 ---------------------
 
-The latest core sink of L3 in modes hf and lf is a seed word register of
-the recursion (u_beamformer.u_focus_recursion.seed_word[2][8]) behind a
-leaf gate copy (clock report, run S36). Its path is listed below stage by
-stage, beside that of a ring register behind a moved gate.
+The latest core sink of N1 in modes hf and lf is a multiplier register of
+lane 1 (g_lane[1].u_lane.product_iq[21]) behind a leaf gate copy (clock
+report, run S37). Its path is listed below stage by stage, beside that of
+a ring register behind a moved gate (u_beamformer.u_focus_recursion
+.ring_d[0][0]), as the timer of the slow corner reports them.
 
 =================================  =============  =================
-Part                               Seed word      Ring register
+Part                               Lane register  Ring register
 =================================  =============  =================
 reference port net and buffer      clkbuf_8       clkbuf_8
 glitch-free mux and core test mux  four nand2_4   four nand2_4
 trunk stages 1 and 2               two clkinv_16  two clkinv_16
-tap delay cell                     --             clkbuf_2
-inner tap, with the run's wire     clkbuf_16      clkbuf_16
+inner tap, with the run's wire     clkbuf_16      clkbuf_16 (split)
 mid buffer                         clkbuf_16      --
 leaf gate copy                     sdlclkp_4      --
-moved gate, then its leaf buffer   --             sdlclkp_4, clkbuf
+moved gate, then its leaf buffer   --             sdlclkp_4, clkbuf_16
 =================================  =============  =================
 
-The clock report of L3 reads 3.370 ns in mode hf and 3.402 ns in mode lf
-at the slow corner (run S36), within the 3.8 ns limit and over the 3.3 ns
-planned (section 11.4). The tap of the latest sink (segment 2, 98 sinks)
-drives 0.31 pF with 0.48 ns of slew, and the estimate that set the target
-read 3.219 ns and fell to 3.122 ns once the other taps of its run were
-padded, since a delay cell loads the run less than a tap (run record of
-release 1.5, section 3.2). The clock report and the tree of L3 are given
-in the integration notes, sections 3.2 and 6.3.
+The clock report of N1 reads 3.309 ns in mode hf and 3.332 ns in mode lf
+at the slow corner (run S37), within the 3.8 ns limit and over the 3.3 ns
+planned (section 11.4). The tap of the latest sink (segment 2, 75 sinks)
+drives 0.23 pF with 0.36 ns of slew, and the tree stage set its latency
+target from the estimate at 3.151 ns (tree stage report of N1). The clock
+report and the tree of N1 are given in the integration notes, sections
+3.2 and 6.3.
 
 10.3 Tree limits
 ----------------
@@ -712,7 +711,7 @@ goes on a multiplier input.
 Each enable must be set up before its gate's clock, which comes one leaf
 level ahead of the registers, and two levels ahead for a moved gate. The
 enable paths are timed in modes hf and lf at the slow and fast corners
-(``make gate-paths``). The gates, power and IR drop of L3 are given in the
+(``make gate-paths``). The gates, power and IR drop of N1 are given in the
 integration notes, section 6.
 
 11. Timing budget of the strip
@@ -721,7 +720,7 @@ integration notes, section 6.
 Each budget below is at the slow corner for the 98.304 MHz grade, from the
 Liberty tables and the tree limits of section 10.3. At 81.92 MHz each HF
 budget is 2.035 ns longer, and half that on half-cycle paths. The slacks
-of L3 are given in the integration notes, section 3.5.
+of N1 are given in the integration notes, section 3.5.
 
 11.1 SRAM read
 --------------
@@ -771,14 +770,14 @@ the north edge.
 
 Input data may arrive 5.5 ns (HF) or 6.8 ns (LF) after the reference edge,
 and is captured one period later, after the early insertion of the port
-registers, about 3.1 ns on L3 (clock report, run S36). Less uncertainty
-and setup, that leaves 10.172 - 5.5 - 0.35 + 3.1 - 0.15 = 7.27 ns in HF
-and 13.020 - 6.8 - 0.35 + 3.1 - 0.15 = 8.82 ns in LF from pin to register.
+registers, about 3.0 ns on N1 (clock report, run S37). Less uncertainty
+and setup, that leaves 10.172 - 5.5 - 0.35 + 3.0 - 0.15 = 7.17 ns in HF
+and 13.020 - 6.8 - 0.35 + 3.0 - 0.15 = 8.72 ns in LF from pin to register.
 
 For hold at the fast corner the data must arrive after the late insertion
-of the port registers, about 1.2 ns on L3 (clock report, run S36), plus
+of the port registers, about 1.1 ns on N1 (clock report, run S37), plus
 0.05 ns of uncertainty, with an input minimum delay of 0. Each input
-therefore needs about 1.25 ns of delay cells at the fast corner, which
+therefore needs about 1.15 ns of delay cells at the fast corner, which
 take several times as long at the slow corner and must fit inside the
 setup window. The input registers sit next to their pins, and beam_ready
 has the same need at the south edge.
@@ -813,7 +812,7 @@ total                          33,100
 =============================  ======
 
 Repair buffers, the clock tree and scan bring this to about 38,000, near
-the planned 40,000 (integration notes, section 1, for L3). The RTL accepts
+the planned 40,000 (integration notes, section 1, for N1). The RTL accepts
 LANES = 2, with 28 taps per code in HF and 60 in LF, two history banks and
 the same 448 and 960 cycle schedules, but only LANES = 4 is built. Any
 other value is rejected at elaboration, since only two and four lanes
@@ -870,7 +869,7 @@ conb_1            1      3.75        tie of the cluster
 
 A cluster is 16 spare cells and its tie, 156.4 um2 in two rows. The 59
 clusters hold 944 spare cells and 59 ties, 9,228 um2 in all, which is 1.9%
-of the 490,948 um2 of cell area of L3 (run S36). The count follows from
+of the 489,718 um2 of cell area of N1 (run S37). The count follows from
 the reach of section 14.2, not from the logic area.
 
 14.2 Placement
@@ -907,8 +906,8 @@ value is a named constant of module id_revision, whose eight bits each
 come from a conb_1 of their own, kept by synthesis and left where
 placement put them. A bit is 1 when the read logic is wired to the cell's
 HI output and 0 when wired to LO, and one metal connection flips it.
-Release 1.5 reads revision 0x02, and a metal change on its base takes the
-next free revision from 0xC3 to 0xFF.
+Release 1.6 reads revision 0x02, and a metal change on its base takes the
+next free revision from 0xE3 to 0xFF.
 
 14.5 Metal-only changes
 -----------------------
@@ -971,7 +970,7 @@ each way                            ref_hf, 5.086 ns at 98.304 MHz and 6.1035 ns
 Note that the sign-off limits still list the HF clocks at 12.207 ns, the
 period of the 81.92 MHz grade. The design description and the constraints
 set ref_hf at 10.172 ns, and sign-off times the block at that period (runs
-S35 and S36).
+S37 and S39).
 
 
 

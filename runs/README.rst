@@ -108,6 +108,10 @@ L4    e1136f0 wt  ECO and fill        +0.029      +0.029     0           +0.117 
 L5    e1136f0 wt  ECO and fill        +0.282      +0.282     0           +0.117       --        0      --          6.2746     l1-s36-release-1-5.rst
 S35   4dc8fbe wt  sign-off, record    +0.133      --         0           +0.104       --        --     46.48       6.2746     none (writes runs/signoff.csv)
 S36   1ad2298     sign-off            +0.133      --         0           +0.104       --        0      46.48       6.2746     l1-s36-release-1-5.rst
+N1    0ada162     ECO and fill        +0.282      +0.282     0           +0.124       --        0      --          6.2746     n1-s39-release-1-6.rst
+S37   a04a1df wt  sign-off            +0.355      --         0           +0.121       --        0      46.46       6.2746     n1-s39-release-1-6.rst
+S38   a04a1df wt  sign-off, record    +0.355      --         0           +0.121       --        --     46.46       6.2746     none (writes runs/signoff.csv)
+S39   7dd651e     sign-off            +0.355      --         0           +0.121       --        0      46.46       6.2746     n1-s39-release-1-6.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
@@ -163,4 +167,15 @@ reset-crossings), Q2 (the same on the placed netlist in CI), X1 (make
 reset-test), E1 (make first-last and the 1.5 mutants from a zero start),
 and Z1 and Z2 (make reset-timed at the slow and fast corner) check the
 reset assertion on L3 and are recorded in q1-z2-reset-assertion.rst.
+N1 is the layout of release 1.6, a new base built by the flow of L3 from
+the RTL with the swap rule repaired, with the routed repair's estimate
+after it (both corners). S37 is ``make signoff`` on N1 in the working
+tree, which failed only the record check against the figures of L3, S38
+the record set on N1, which wrote runs/signoff.csv for release 1.6, and
+S39 the closing run. W10 to W13 (make power: N1 at 10.172 and 12.207 ns,
+LF and idle), R5 and R6 (make grade-timing at 12.207 and 10.172 ns), Y1
+and Y2 (the timed switch tests at 81.92 and 98.304 MHz), Q3 (make
+reset-crossings on N1), F1 (make handoff on N1) and K2 (the ECO stage's
+three lists on N1) are the project's own runs, recorded in
+n1-s39-release-1-6.rst.
 Overflow is that of a global route run on the placed database. DRC is counted after detailed routing only.
