@@ -231,7 +231,9 @@ Its figures are those of S38: power 63.953 mW, setup +0.35507 ns, hold
 exceptions on 452 endpoints. The static drop is 0.84 mV (0.0465%) on VSS
 and 0.69 mV on VDD. Sign-off's mutant draw left one control mutant, the
 state term of last_write in mf_sequencer held at 1, which is equivalent.
-``signoff lock`` passed in the working tree at 7dd651e.
+``signoff lock`` passed in the working tree at 7dd651e. CI (.ci/run in a
+fresh clone with an empty HOME) passed at commit 0e0ad9c, after the
+documents of the release, with 11 steps passed and none failed.
 
 8. Not done or not checked
 ==========================
