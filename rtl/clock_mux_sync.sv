@@ -4,29 +4,29 @@
 
 module clock_mux_sync (
   input  logic clk,
-  input  logic rst_n,
   input  logic d,
   output logic q
 );
 
   logic first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first <= 1'b0;
-    end else begin
-      first <= d;
-    end
+  // Neither stage has a reset. An asynchronous clear would change the
+  // enable while the clock is high and cut a pulse at the core root, so a
+  // power-on reset reaches the enables through the live select and the
+  // handshake instead.
+  always_ff @(posedge clk) begin
+    first <= d;
   end
 
-  // The second stage runs on the falling edge, so the enable only changes
-  // while this source's clock is low.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      q <= 1'b0;
-    end else begin
-      q <= first;
-    end
-  end
+  // The second stage takes the falling edge, so the enable only changes
+  // while this source's clock is low. The kit has no falling-edge flop
+  // without a reset, and synthesis would build one from an inverter on the
+  // clock, so the cell is named here with its reset tied off.
+  sky130_fd_sc_hd__dfrtn_1 u_second (
+    .CLK_N   (clk),
+    .D       (first),
+    .RESET_B (1'b1),
+    .Q       (q)
+  );
 
 endmodule

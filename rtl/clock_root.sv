@@ -87,25 +87,25 @@ module clock_root (
   // Glitch-free mux
   // ==========================================================================
 
-  // The HF chain holds the inverse of its enable. Both chains then reset to
-  // zero with HF already selected, so the core clock runs from power-on and
-  // no switch follows the release.
+  // The HF chain holds the inverse of its enable, so HF is selected with
+  // both chains at zero. Both resets together clear only the live select,
+  // and the chains then switch to HF through the handshake, like a MODE
+  // write. Their power-on state resolves in the same way within two cycles
+  // of each reference while the resets are held.
   logic hf_off;
   logic hf_enable;
   logic lf_enable;
 
   clock_mux_sync u_hf_sync (
-    .clk   (hf_branch),
-    .rst_n (select_rst_n),
-    .d     (live_lf | lf_enable),
-    .q     (hf_off)
+    .clk (hf_branch),
+    .d   (live_lf | lf_enable),
+    .q   (hf_off)
   );
 
   clock_mux_sync u_lf_sync (
-    .clk   (lf_branch),
-    .rst_n (select_rst_n),
-    .d     (live_lf & hf_off),
-    .q     (lf_enable)
+    .clk (lf_branch),
+    .d   (live_lf & hf_off),
+    .q   (lf_enable)
   );
 
   assign hf_enable = !hf_off;

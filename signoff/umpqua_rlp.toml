@@ -86,20 +86,14 @@ modes  = ["hf", "lf"]
 reason = "the fabric releases hresetn in step with hclk, so the bus side uses it directly and its recovery and removal are timed against hclk like the bus (interface specification, section 2.4)"
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_clock_root.u_select_reset.second"]
-modes  = ["hf", "lf"]
-reason = "power-on reset of the two mux enable chains, released on hclk. The same reset holds the live select at 0, so each chain's input equals its reset value at the release"
-
-[[crossing]]
 scheme   = "synchroniser"
 from     = ["u_clock_root.live_lf"]
-gated_by = ["u_clock_root.u_hf_sync.q", "u_clock_root.u_lf_sync.q"]
+gated_by = ["u_clock_root.u_hf_sync.u_second", "u_clock_root.u_lf_sync.u_second"]
 reason   = "live clock select, changed only while the pipeline is idle, into both mux enable chains and the core mode synchronizer"
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clock_root.u_hf_sync.q", "u_clock_root.u_lf_sync.q"]
+from     = ["u_clock_root.u_hf_sync.u_second", "u_clock_root.u_lf_sync.u_second"]
 gated_by = ["u_clock_root.live_lf"]
 reason   = "glitch-free mux enables, cross-coupled into the other source's chain and into hclk for STATUS.SWITCHING"
 
