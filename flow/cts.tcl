@@ -67,12 +67,59 @@ set trunk_master   [$db findMaster $trunk_cell]
 set trunk_width    [um [$trunk_master getWidth]]
 set core_root_cell u_clock_root.u_core_test_mux.u_nand_out
 
-# The mux and the test mux take the clock in through nand2_2 cells.
-# nand2_4 keeps the function and cuts about 0.06 ns from the insertion.
-foreach name {u_clock_root.u_core_mux.u_nand_a
-              u_clock_root.u_core_mux.u_nand_b
-              u_clock_root.u_core_test_mux.u_nand_func} {
-  [$block findInst $name] swapMaster [$db findMaster sky130_fd_sc_hd__nand2_4]
+# ===========================================================================
+# Reference path
+# ===========================================================================
+
+# The root's high and low times differ from half a period by the
+# difference of the rise and fall delays from each reference pin to the
+# mux output. The reference buffer passes a falling edge about 7 ps later
+# than a rising one at ss, and the mux NANDs at nand2_8 take that back.
+# Each stage's share depends on its load, so the buffers and the NANDs are
+# set at fixed places and held FIRM, and every layout gets the same wires.
+# The test mux input stays at nand2_4 and its output is nand2_8, which
+# keeps the insertion as it was.
+set reference_places {
+  u_clock_root.u_core_mux.u_nand_a          sky130_fd_sc_hd__nand2_8  -11.0  12.0
+  u_clock_root.u_core_mux.u_nand_b          sky130_fd_sc_hd__nand2_8   -3.0  12.0
+  u_clock_root.u_core_mux.u_nand_out        sky130_fd_sc_hd__nand2_8    5.0  12.0
+  u_clock_root.u_hf_test_mux.u_nand_func    sky130_fd_sc_hd__nand2_2  -12.0   9.3
+  u_clock_root.u_lf_test_mux.u_nand_func    sky130_fd_sc_hd__nand2_2   -8.0   9.3
+  u_clock_root.u_core_test_mux.u_nand_func  sky130_fd_sc_hd__nand2_4    4.0   9.3
+  u_clock_root.u_core_test_mux.u_nand_out   sky130_fd_sc_hd__nand2_8   10.0   9.3
+}
+set root_x [expr {$core_llx + $core_width / 2.0}]
+set root_y [expr {[um [$core yMax]] - $clock_root_depth}]
+
+# A cell moved so that its centre lies near (x, y), on the row grid
+proc place_near {inst x y} {
+  global core_llx core_lly row_height site_width
+  set width [um [[$inst getMaster] getWidth]]
+  set llx [expr {$core_llx + round(($x - $width / 2.0 - $core_llx) / $site_width) * $site_width}]
+  set lly [expr {$core_lly + round(($y - $core_lly) / $row_height) * $row_height}]
+  $inst setLocation [dbu $llx] [dbu $lly]
+  $inst setPlacementStatus PLACED
+}
+
+set reference_insts {}
+foreach {name master dx dy} $reference_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no reference path cell $name"
+  }
+  $inst swapMaster [$db findMaster $master]
+  place_near $inst [expr {$root_x + $dx}] [expr {$root_y + $dy}]
+  lappend reference_insts $inst
+}
+foreach {port nand} {ref_hf u_clock_root.u_core_mux.u_nand_a ref_lf u_clock_root.u_core_mux.u_nand_b} {
+  set inst [[[[$block findInst $nand] findITerm A] getNet] getFirstOutput]
+  if {$inst eq "NULL" || ![string match ${port}_buffer* [[$inst getInst] getName]]} {
+    error "no reference buffer drives $nand"
+  }
+  set inst [$inst getInst]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  place_near $inst [um [$pin_box xCenter]] [expr {[um [$pin_box yCenter]] - $reference_buffer_inset}]
+  lappend reference_insts $inst
 }
 
 set root_inst [$block findInst $core_root_cell]
@@ -541,7 +588,7 @@ foreach inst $trunk_insts {
 }
 
 detailed_placement
-foreach inst $trunk_insts {
+foreach inst [concat $trunk_insts $reference_insts] {
   $inst setPlacementStatus FIRM
 }
 

@@ -52,10 +52,15 @@ foreach master $sram_masters {
 }
 set sram_pin_antenna_area 0.06
 
+# The timing-model writer of the layout tool times o21ai cells too fast
+# while scan_en is held at 1, so the shift models asked up to 0.15 ns more
+# hold than the block needs on the AHB inputs. Without o21ai the shift
+# models match the block as those of the other modes do.
 set layout_dont_use {
   sky130_fd_sc_hd__probe_p_8
   sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__o21ai_*
 }
 
 # ===========================================================================
@@ -271,9 +276,13 @@ set clock_root_size   30.0
 set bus_root_cells    {u_clock_root.u_bus_test_mux.* u_clock_root.live_lf*}
 set bus_root_port     hclk
 
-# Clock buffers of the reference inputs, placed just inside their pins
+# Clock buffers of the reference inputs, placed below their pins. The
+# wire from the pin sets the slew at the buffer and with it how much later
+# the buffer passes a falling edge than a rising one, which the mux NANDs
+# take back (cts.tcl). At 30 um the rise and fall delays from the pin to
+# the root differ by 1 to 2 ps at ss and ff.
 set reference_buffer       sky130_fd_sc_hd__clkbuf_8
-set reference_buffer_inset 20.0
+set reference_buffer_inset 30.0
 
 # Core-side reset synchronizer of hresetn, held beside its pin
 set bus_reset_cells   {u_cdc.u_bus_reset_sync.*}
