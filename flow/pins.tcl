@@ -56,6 +56,31 @@ set regions [dict create \
   left   [format "left:%.2f-%.2f"   $core_lly $core_ury] \
   right  [format "right:%.2f-%.2f"  $core_lly $core_ury]]
 
+# The clock and bus reset pins on the side edges face the band between the
+# macro rows, where their logic sits. Left to the placer, hclk once landed
+# in the north-west corner, the hclk root followed it, and the scan clock
+# reached the port registers 1.22 ns apart in mode shift.
+set band_low  $core_lly
+set band_high $core_ury
+set middle    [expr {($core_lly + $core_ury) / 2.0}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[um [$box yMin]] < $middle} {
+    set band_low [expr {max($band_low, [um [$box yMax]])}]
+  } else {
+    set band_high [expr {min($band_high, [um [$box yMin]])}]
+  }
+}
+set band_centre [expr {($band_low + $band_high) / 2.0}]
+foreach {edge names} $band_pins {
+  set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge \
+    [expr {$band_centre - $band_pin_reach}] [expr {$band_centre + $band_pin_reach}]]
+}
+set band_names [concat {*}[dict values $band_pins]]
+
 # ===========================================================================
 # Ports by edge
 # ===========================================================================
@@ -66,6 +91,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
+  if {$name in $band_names} {
+    continue
+  }
   set edges {}
   foreach {edge patterns} $pin_groups {
     foreach pattern $patterns {
@@ -116,6 +144,20 @@ foreach {edge names} $edge_ports {
     }
   }
   puts $report [format "%-7s %4d ports  %s" $edge [llength $names] [dict get $regions $edge]]
+}
+foreach {edge names} $band_pins {
+  foreach name $names {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    set on_edge [expr {$edge eq "left" ? $x < 2.0 : abs($x - $die_urx) < 2.0}]
+    if {!$on_edge || abs($y - $band_centre) > $band_pin_reach} {
+      puts [format "ERROR: port %s at (%.2f, %.2f) is not within %.1f um of the band centre %.2f" \
+              $name $x $y $band_pin_reach $band_centre]
+      incr failures
+    }
+    puts $report [format "%-7s %-8s y = %.2f, band centre %.2f" $edge $name $y $band_centre]
+  }
 }
 close $report
 

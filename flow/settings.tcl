@@ -202,6 +202,12 @@ set pin_groups {
   left   {hclk hresetn ahb_*}
   right  {scan_clk scan_en test_mode scan_in* scan_out*}
 }
+# Pins held within reach of the band centre on their edge
+set band_pins {
+  left  {hclk hresetn}
+  right {scan_clk}
+}
+set band_pin_reach    20.0
 set pin_hor_layer     met3
 set pin_ver_layer     met2
 set pin_edge_clear    20.0
