@@ -52,15 +52,15 @@ foreach master $sram_masters {
 }
 set sram_pin_antenna_area 0.06
 
-# The timing-model writer of the layout tool times o21ai cells too fast
-# while scan_en is held at 1, so the shift models asked up to 0.15 ns more
-# hold than the block needs on the AHB inputs. Without o21ai the shift
-# models match the block as those of the other modes do.
+# The timing-model writer of the layout tool times OR-AND-invert cells too
+# fast while scan_en is held at 1 (o21ai and o21bai seen), so the shift
+# models asked up to 0.15 ns more hold than the block needs on the AHB
+# inputs. The whole family is left out.
 set layout_dont_use {
   sky130_fd_sc_hd__probe_p_8
   sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
-  sky130_fd_sc_hd__o21ai_*
+  sky130_fd_sc_hd__o*ai_*
 }
 
 # ===========================================================================
