@@ -740,10 +740,10 @@ power-placed:
 	cat $(POWER_PLACED_WORK)/report/summary.rpt
 
 # Power by unit and clock-tree level, and by clock gate, from make power.
-# With no variables it writes the committed table of layout N1 again,
-# from the report of make power POWER_WORK=build/power/n1_hf.
-POWER_TABLE      ?= runs/power_table_n1.rst
-POWER_TABLE_WORK ?= build/power/n1_hf
+# With no variables it writes the committed table of layout N4 again,
+# from the report of a plain make power.
+POWER_TABLE      ?= runs/power_table_n4.rst
+POWER_TABLE_WORK ?= build/power/$(notdir $(POWER_LAYOUT))_hf_workload
 power_table_inputs = $(POWER_TABLE_WORK)/report/instances.tsv $(POWER_TABLE_WORK)/activity/activity.saif \
                      $(POWER_TABLE_WORK)/report/summary.rpt
 

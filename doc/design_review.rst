@@ -246,11 +246,11 @@ A4     A bus reset asserted in the load cycle of a      medium    As A1, with th
        together. The live select can load 0 (HF)                  mode_lf_wdata out of the bus reset.
        where the write named LF, so a bus reset alone
        can switch the core clock.
-A5     Both resets asserted together while the core     medium    Interface specification 5.3 states it. The host       Z1 and Z2 (scenarios with both
-       runs on ref_lf clear the mux enables at once,              switches to HF before a reset of both domains where   resets)
-       and the gated clocks carry pulses shorter than             it can. A later release can reset only the live
-       their sinks' minimum width, down to 0.394 ns at            select and let the mux change source through its
-       ss against 1.486 ns, and 0.477 ns at u_taps1               handshake.
+A5     Both resets asserted together while the core     medium    Repaired in release 1.7 (case C1).                    Z1 and Z2 (scenarios with both
+       runs on ref_lf clear the mux enables at once,                                                                    resets)
+       and the gated clocks carry pulses shorter than
+       their sinks' minimum width, down to 0.394 ns at
+       ss against 1.486 ns, and 0.477 ns at u_taps1
        clk0 while a TAPS write was in flight. No other
        word changed in the runs.
 A6     Three focusing-stage index mutants failed only   low       The first and last element testbench places core      make first-last and the 1.5
@@ -279,8 +279,34 @@ B1     A swap requested while running, whose code sees  high      A request that
        swaps in the taps loaded for the old leg.
 =====  ===============================================  ========  ====================================================  ===================================
 
-9. Checked and found sound
-==========================
+9. Cases of release 1.7
+=======================
+
+The cases below are results of layout N1 that were worse than on L3. Each
+is traced to its cause and repaired in release 1.7, on a new base layout
+N4 (run record of release 1.7).
+
+=====  ===============================================  ========  ====================================================  ===================================
+ID     Failing case                                     Severity  Fix                                                   Test or run
+=====  ===============================================  ========  ====================================================  ===================================
+C1     Both resets asserted together while the core     medium    The enable synchronizers have no reset. Both resets   make reset-timed (Z3, Z4)
+       runs on ref_lf clear the mux enables at once               clear the live select alone, and the mux returns to
+       and cut a pulse at the core root (case A5). On             HF through its handshake (interface specification,
+       N1 the gated clocks carried pulses down to                 section 5.3).
+       0.347 ns at ss.
+C2     The shift model at ss asks 0.1502 ns more hold   medium    The model writer times o21ai, o21bai and a21o cells   make handoff (F2)
+       than the block needs on ahb_hsize, over the                too fast while scan_en is held at 1. Synthesis and
+       model check's bound of 0.150 ns, so make                   repair leave out the OR-AND-invert family, and the
+       handoff fails.                                             error left on N4 is 0.081 ns, through an a21o_1.
+C3     The root's low time at ss is 6.0964 ns at        medium    The mux NANDs are nand2_8 and the reference path's    make switch-test-timed and
+       81.92 MHz, shorter than on L3 (6.0986 ns),                 cells stand at fixed places, so that the rise and     switch-test-timed-98 (Y3, Y4)
+       because the rise and fall delays from the                  fall delays to the root match within 1.5 ps.
+       reference pin to the root differ by 7.1 ps,
+       an amount that the placement sets.
+=====  ===============================================  ========  ====================================================  ===================================
+
+10. Checked and found sound
+===========================
 
 The review also recomputed the following and found them sound: the macro
 area of 2.28 mm2 and the first core of 5540 x 1110 um, the band of about

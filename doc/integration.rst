@@ -31,21 +31,20 @@ accepted. The line buffer receives whole range cells only, except that a
 core reset can end the cell being transferred; the first word after it
 has beam_index 0.
 
-These notes describe release 1.6, layout N1 of the run log (final.def
-sha256 669db2bc, netlist 793f38a2), signed off by run S39. N1 holds 27,864
-synthesized cells and 38,309 placed cells besides the macros, taps, fill
-and decap (S39). Of these, 1,003 are spare cells and their ties, and none
-is in use. The sign-off figures of S39 are those of the record run S38.
-The project's own runs on N1 are R5 and R6 (timing at 12.207 and
-10.172 ns), W10 to W13 (power), Y1 and Y2 (timed switch tests), Q3 (reset
-crossings), F1 (hand-off views) and K2 (metal changes), recorded in the
-run record of release 1.6. Runs V1, Q1, Z1 and Z2 were made on L3, the
-layout of release 1.5, and were not repeated for release 1.6, so their
-findings are marked as those of L3. The RTL reset test of run X1 runs in
-CI. Figures that
-rest on the typical-only SRAM views or on the assumed SRAM power are marked
-as estimates. The README gives the final verdict, and the release history
-the figures of earlier releases.
+These notes describe release 1.7, layout N4 of the run log (final.def
+sha256 bd377b71, netlist 70ec49a7), signed off by run S45. N4 holds
+28,656 synthesized cells and 38,185 placed cells besides the macros, taps,
+fill and decap (S45). Of these, 1,003 are spare cells and their ties, and
+none is in use. The sign-off figures of S45 are those of the record run
+S44. The project's own runs on N4 are R7 and R8 (timing at 12.207 and
+10.172 ns), W14 to W17 (power), Y3 and Y4 (timed switch tests), Z3 and Z4
+(timed reset runs), Q4 (reset crossings), F2 (hand-off views) and K3
+(metal changes), recorded in the run record of release 1.7. Runs V1, Q1,
+Z1 and Z2 were made on L3, the layout of release 1.5, so their findings
+are marked as those of L3. The RTL reset test of run X1 runs in CI.
+Figures that rest on the typical-only SRAM views or on the assumed SRAM
+power are marked as estimates. The README gives the final verdict, and the
+release history the figures of earlier releases.
 
 2. Hand-off views
 =================
@@ -67,20 +66,19 @@ at the top.
 2.2 Views
 ---------
 
-The views of N1 (run F1) are listed below. The DEF copy has sha256
-669db2bc and the netlist 793f38a2, the digests of N1 in the run record of
-release 1.6, section 3. F1 wrote every view and report, but stopped at the
-model check of mode shift at ss (section 2.5), so SHA256SUMS was not
-written for N1.
+The views of N4 (run F2) are listed below. The DEF copy has sha256
+bd377b71 and the netlist 70ec49a7, the digests of N4 in the run record of
+release 1.7, section 5. F2 wrote every view and report, and SHA256SUMS
+after every model check had passed.
 
 ==================================  ====================================================
 File                                Content
 ==================================  ====================================================
 umpqua_rlp.odb, .def, .gds          copies of the routed database, DEF and merged GDS
 umpqua_rlp.lef                      abstract with pins, antenna data and met5 straps
-umpqua_rlp.v                        final netlist, 38,318 instances, the nine macros
+umpqua_rlp.v                        final netlist, 38,194 instances, the nine macros
                                     included, taps, fill and decap left out
-umpqua_rlp_pg.v                     netlist with supply pins, all 370,093 instances,
+umpqua_rlp_pg.v                     netlist with supply pins, all 369,713 instances,
                                     for LVS at the top
 spef/umpqua_rlp_<corner>.spef       parasitics at ss, tt and ff, extracted with the
                                     rules and cut resistances of sign-off
@@ -88,7 +86,7 @@ lib/umpqua_rlp_<mode>_<corner>.lib  nine timing models (hf, lf and shift at each
                                     corner), propagated clocks, no input driving cell
 sdc/umpqua_rlp_<mode>_<corner>.sdc  nine flat constraint sets, buf_4 input drivers
 SHA256SUMS                          checksum of every view above, once every model
-                                    check passes (not written for N1)
+                                    check passes
 reports/abstract.rpt                obstruction, straps, antenna data, unused pins
 reports/model_<mode>_<corner>.rpt   each model against the block (section 2.5)
 ==================================  ====================================================
@@ -101,7 +99,7 @@ arrival of scan_clk, and that register depends on the corner.
 2.3 Abstract and pins
 ---------------------
 
-The abstract of N1 obstructs the whole die on nwell, pwell, li1 and met1 to
+The abstract of N4 obstructs the whole die on nwell, pwell, li1 and met1 to
 met4. The top can therefore route over the block on met5 alone, which holds
 nothing but the supply straps (section 6), and reaches the block only at
 its pins. The 187 signal pins are listed below by edge.
@@ -110,8 +108,8 @@ its pins. The 187 signal pins are listed below by edge.
 Edge   Layer  Pins  Ports                                     Span (um)
 =====  =====  ====  ========================================  ======================
 north  met2   43    ref_hf, ref_lf, rst_n, s_axis_*           x = 2,662.7 to 2,860.5
-south  met2   36    beam_*                                    x = 2,721.6 to 2,809.0
-west   met3   89    hclk, hresetn, ahb_*                      y = 20.7 to 621.9
+south  met2   36    beam_*                                    x = 2,662.7 to 2,839.4
+west   met3   89    hclk, hresetn, ahb_*                      y = 20.7 to 620.5
 east   met3   19    scan_clk, scan_en, scan_in, scan_out,     y = 20.7 to 1,107.4
                     test_mode
 =====  =====  ====  ========================================  ======================
@@ -121,12 +119,15 @@ outputs. Eleven inputs carry no antenna data because nothing inside
 connects to them: ahb_haddr[1:0], ahb_htrans[0], s_axis_tdata[15:12] and
 s_axis_tdata[31:28].
 
-Every pin lies on the same edge and layer as on L3, but 159 of the 187
-stand elsewhere along their edge (final.def of L3 and N1 compared). The
-west pins moved by up to 489.6 um (hclk, now at y = 620.5 um), the east
-pins by up to 447.4 um (test_mode), the south pins by up to 133.4 um and
-the north pins by up to 23.0 um. A top built on the abstract of an
-earlier release must take that of N1.
+Every pin lies on the same edge and layer as on N1, but 136 of the 187
+stand elsewhere along their edge (final.def of N1 and N4 compared). The
+pins hclk, hresetn and scan_clk are held within 20 um of the centre of the
+band between the macro rows (y = 565.76 um). hclk and scan_clk stand at
+y = 585.14 um and hresetn at y = 547.06 um (pin report of N4). The west
+pins moved by up to 74.8 um (hresetn), the east pins by up to 197.2 um
+(scan_en), the south pins by up to 113.2 um and the north pins by up to
+19.3 um. A top built on the abstract of an earlier release must take that
+of N4.
 
 2.4 Limits of the timing views
 ------------------------------
@@ -149,29 +150,27 @@ a pessimistic error over 0.15 ns, an insertion error over 10 ps, an arc
 without a partner, or a file it can't read. ``make model-check
 CHECK_MODEL=FILE CHECK_MODE=hf CHECK_CORNER=slow`` checks any other model
 into build/model_check/model_check.rpt and leaves build/handoff as ``make
-handoff`` wrote it. The results on N1 (F1) are listed below.
+handoff`` wrote it. The results on N4 (F2) are listed below.
 
 =========================  =====  ===================================================
 Models                     Arcs   Result
 =========================  =====  ===================================================
 hf and lf, every corner    622    pass, every arc within 10 ps
-shift, ss_100C_1v60        676    fail, three hold arcs of ahb_hsize pessimistic
-                                  by 0.1502 ns, over the bound of 0.150 ns
-shift, tt_025C_1v80        676    pass, 20 arcs pessimistic by up to 0.076 ns
-shift, ff_n40C_1v95        676    pass, 18 arcs pessimistic by up to 0.047 ns
+shift, ss_100C_1v60        676    pass, 22 arcs pessimistic by up to 0.081 ns
+shift, tt_025C_1v80        676    pass, 21 arcs pessimistic by up to 0.040 ns
+shift, ff_n40C_1v95        676    pass, 19 arcs pessimistic by up to 0.026 ns
 =========================  =====  ===================================================
 
 The pessimistic arcs are the setup and hold checks of the AHB control
 inputs in mode shift (ahb_haddr, ahb_hready, ahb_hsel, ahb_hsize,
-ahb_htrans and ahb_hwrite), and at ss also the early clock-to-output of
-ahb_hrdata and ahb_irq, by up to 0.012 ns. At ss the model asks up to
-0.1502 ns more hold on ahb_hsize[2:0], 0.095 ns more on ahb_haddr and
-0.048 ns more setup than the block needs. The three failing arcs are
-pessimistic, so a top timed with this model is asked for more hold on
-ahb_hsize than the block needs, not less. The bound of the check is not
-changed, so the shift model at ss has no passing report (its report stays
-as reports/model_shift_ss_100C_1v60.rpt.new) and ``make handoff`` ends
-with an error before SHA256SUMS (section 10).
+ahb_htrans and ahb_hwrite), and the early clock-to-output of ahb_hresp.
+At ss the model asks up to 0.081 ns more hold and 0.029 ns more setup
+than the block needs. The model writer times some cells too fast while
+scan_en is held at 1 (o21ai, o21bai and a21o seen), and synthesis and
+repair leave out the OR-AND-invert family, which gave the largest errors.
+The model asks the top for more hold than the block needs, never less.
+``make handoff`` writes SHA256SUMS over the views once every check has
+passed.
 
 3. Clocks
 =========
@@ -192,8 +191,8 @@ hclk      20.0         west   fabric           AHB slave, live clock select, hcl
 scan_clk  40.0         east   tester           every domain root, in test mode only
 ========  ===========  =====  ===============  ==============================================
 
-Each reference passes a clock buffer beside its pin, the glitch-free mux
-and the core test mux in the gap between the tap banks, from where the
+Each reference passes a clock buffer 30 um below its pin, the glitch-free
+mux and the core test mux in the gap between the tap banks, from where the
 core tree runs. Both references must run whenever the block is powered,
 because each clocks its own side of the mux, and a switch to or from a
 stopped reference never completes (STATUS.SWITCHING stays at 1). The
@@ -203,7 +202,7 @@ low outside test.
 3.2 Insertion
 -------------
 
-The insertion from each clock pin in the models of N1 is listed below
+The insertion from each clock pin in the models of N4 is listed below
 (ns), for a rising edge with no slew at the pin and no derate. A slow edge
 at the 0.75 ns slew limit adds about 0.3 ns at ss. The earliest sinks
 behind a reference pin are the synchronizers of the clock mux, and the
@@ -212,34 +211,34 @@ reference that is not selected clocks nothing else.
 ========  ======  ======================  ==============  ============  ============
 Pin       Mode    Sinks                   ss min, max     tt min, max   ff min, max
 ========  ======  ======================  ==============  ============  ============
-ref_hf    hf      core and synchronizers  0.876, 3.094    0.472, 1.721  0.315, 1.180
-ref_lf    lf      core and synchronizers  0.896, 3.112    0.480, 1.735  0.320, 1.191
-ref_hf    lf      synchronizers only      0.876, 0.905    0.472, 0.486  0.315, 0.323
-ref_lf    hf      synchronizers only      0.896, 0.910    0.480, 0.487  0.320, 0.324
-hclk      hf, lf  hclk domain             2.099, 2.311    1.158, 1.277  0.770, 0.846
-scan_clk  shift   every register          9.002, 9.567    4.842, 5.131  3.102, 3.353
+ref_hf    hf      core and synchronizers  0.918, 3.139    0.494, 1.761  0.329, 1.201
+ref_lf    lf      core and synchronizers  0.961, 3.165    0.514, 1.779  0.341, 1.215
+ref_hf    lf      synchronizers only      0.918, 0.945    0.494, 0.507  0.329, 0.336
+ref_lf    hf      synchronizers only      0.961, 0.974    0.514, 0.520  0.341, 0.344
+hclk      hf, lf  hclk domain             1.568, 1.761    0.872, 0.951  0.576, 0.632
+scan_clk  shift   every register          8.371, 9.071    4.519, 4.801  2.905, 3.109
 ========  ======  ======================  ==============  ============  ============
 
 The clock report of the own checks holds the core tree to its limits
 (design specification, section 10.3) on the extracted layout, with the
-derates of the constraints. Its figures on N1 (own checks of S39) are
+derates of the constraints. Its figures on N4 (own checks of S45) are
 listed below (ns).
 
 =====  ======  =====  =========  =========  =====  =========  ==========
 Mode   Corner  Sinks  Insertion  Insertion  Skew   Port regs  Port regs
                       max        min               mean       spread
 =====  ======  =====  =========  =========  =====  =========  ==========
-hf     ss      10318  3.309      2.814      0.495  2.997      0.107
-lf     ss      10318  3.332      2.837      0.495  3.019      0.107
-hf     ff      10318  1.260      1.038      0.221  1.120      0.056
-lf     ff      10318  1.272      1.050      0.221  1.132      0.056
+hf     ss      10318  3.363      2.936      0.427  3.052      0.044
+lf     ss      10318  3.391      2.963      0.427  3.080      0.044
+hf     ff      10318  1.284      1.080      0.204  1.141      0.021
+lf     ff      10318  1.298      1.094      0.204  1.155      0.021
 limit  ss      --     3.8        --         0.6    --         0.3
 =====  ======  =====  =========  =========  =====  =========  ==========
 
-Every figure meets its limit, with 0.47 ns of insertion and 0.105 ns of
-skew left, and the planned 3.3 ns is missed by 9 ps in mode hf and 32 ps
+Every figure meets its limit, with 0.41 ns of insertion and 0.173 ns of
+skew left, and the planned 3.3 ns is missed by 63 ps in mode hf and 91 ps
 in mode lf (section 10). The latest sink at ss is lane 1's multiplier
-register g_lane[1].u_lane.product_iq[21]. The port registers are the 78
+register g_lane[1].u_lane.product_ii[0]. The port registers are the 78
 registers of the sample input and beam output on the two long edges.
 
 3.3 Port budgets
@@ -263,7 +262,7 @@ The budgets of the front end and the line buffer already assume the core
 insertion limit, and must be closed against the reference edge at the
 block's pins. The fabric launches and captures at hclk pin time, so the
 block's hclk insertion adds to its AHB output paths and input hold checks.
-Sign-off (S39) passes every budget in every mode and corner.
+Sign-off (S45) passes every budget in every mode and corner.
 
 3.4 Changing the survey mode
 ----------------------------
@@ -279,13 +278,13 @@ it is. The switch itself is covered in section 8.
 3.5 Speed grades
 ----------------
 
-A part of release 1.6 runs in HF mode at either grade below. The
+A part of release 1.7 runs in HF mode at either grade below. The
 constraints, the design description and sign-off set the 98.304 MHz grade.
 ``make grade-timing`` times the same layout with the constraints copied and
 ref_hf set to GRADE_PERIOD (12.207 ns unless given), which core_hf follows.
 LF mode, hclk and scan_clk are the same at both grades. The port budgets
 are the neighbors' own path delays and stay as in section 3.3. The figures
-of N1 at both grades are listed below. Setup is the worst over modes hf and
+of N4 at both grades are listed below. Setup is the worst over modes hf and
 lf at ss, and hold the worst at every corner, mode shift included for
 sign-off.
 
@@ -295,32 +294,30 @@ Figure                              98.304 MHz              81.92 MHz
 ref_hf period, HF sample rate       10.172 ns, 192 kS/s     12.207 ns,
                                                             160 kS/s
 half period of ref_hf               5.086 ns                6.104 ns
-setup slack, sign-off               +0.355 ns (S39)         --
-setup slack, own timing             +0.027 ns (R6)          +0.791 ns (R5)
-register-to-register setup          +0.027 ns (R6)          +2.062 ns (R5)
-strip inputs, setup                 +0.292 ns (R6)          +1.857 ns (R5)
-strip outputs, setup                +0.520 ns (R6)          +2.555 ns (R5)
-hold slack, sign-off                +0.121 ns (S39)         --
-hold slack, own timing              +0.132 ns (R6)          +0.132 ns (R5)
-power, HF workload (estimate)       63.95 mW (S39),         58.92 mW own
-                                    64.32 mW own (W10)      (W11)
+setup slack, sign-off               +0.165 ns (S45)         --
+setup slack, own timing             +0.174 ns (R8)          +0.180 ns (R7)
+register-to-register setup          +0.269 ns (R8)          +2.304 ns (R7)
+strip inputs, setup                 +0.174 ns (R8)          +1.746 ns (R7)
+strip outputs, setup                +0.584 ns (R8)          +2.619 ns (R7)
+hold slack, sign-off                +0.128 ns (S45)         --
+hold slack, own timing              +0.135 ns (R8)          +0.135 ns (R7)
+power, HF workload (estimate)       63.52 mW (S45),         58.62 mW own
+                                    63.98 mW own (W14)      (W15)
 ==================================  ======================  ==============
 
 At 10.172 ns the budgets leave the beam outputs 10.172 - 0.35 - 4.9 =
 4.92 ns for insertion and clock-to-pin, and the SRAM reads about 4.0 ns of
 their half period (design specification, sections 11.1 and 11.4).
-Sign-off's worst setup path runs from s_axis_tvalid to beat_sample[10] in
+Sign-off's worst setup path runs from s_axis_tvalid to beat_sample[13] in
 mode hf, and the SRAM reads (estimates) and the half-cycle paths of the mux
-synchronizers pass. The worst path of the own timing at 10.172 ns is the
-release of the core reset into lane 3 (u_clock_root.u_core_reset.second
-to the recovery check of g_lane[3].u_lane.sum_clear_q) through the
-repeaters of the reset net. R6 reads it at +0.027 ns, where sign-off's
-recovery check reads the same path at +0.465 ns (S39). The difference
-between the two was not traced. The crossing bounds are the same at both
-grades. Held data and requests between hclk and the core, and between the
-references, are bounded at 10.0 ns, below one core period of the faster
-grade. The hresetn and rst_n releases into their synchronizers keep
-12.0 ns (design specification, section 7.6).
+synchronizers pass. At 10.172 ns the own timing finds its worst setup
+slack, +0.174 ns, on the same path. At 12.207 ns its worst, +0.180 ns in
+modes hf and lf alike, is the recovery of u_cdc.u_sticky_sync.first[2]
+from hresetn, which the period of ref_hf does not set. The crossing
+bounds are the same at both grades. Held data and requests between hclk
+and the core, and between the references, are bounded at 10.0 ns, below
+one core period of the faster grade. The hresetn and rst_n releases into
+their synchronizers keep 12.0 ns (design specification, section 7.6).
 
 4. Scan
 =======
@@ -343,36 +340,35 @@ not signed off.
 4.2 Chains
 ----------
 
-Chain k runs from scan_in[k] to scan_out[k]. The chains of N1, as the scan
+Chain k runs from scan_in[k] to scan_out[k]. The chains of N4, as the scan
 stage stitched them (build/flow/reports/stitch.rpt), are listed below. The
 scan trace of the routed layout (``make scan-trace``) and the shift
-simulation of every chain passed in the own checks of S39.
+simulation of every chain passed in the own checks of S45.
 
 =====  =====  ============  ==================
 Chain  Flops  Lockup latch  Domains
 =====  =====  ============  ==================
-0      1304   1             hclk, core
-1      1304   1             hclk, core
+0      1306   1             hf, lf, hclk, core
+1      1304   0             core
 2      1304   0             core
 3      1303   0             core
-4      1306   1             hf, lf, hclk, core
+4      1304   0             core
 5      1300   0             core
 6      1304   0             core
 7      1303   0             core
 =====  =====  ============  ==================
 
-Chain 4 starts with the synchronizers of the glitch-free mux, whose last
+Chain 0 starts with the synchronizers of the glitch-free mux, whose last
 stages capture on the falling edge and so need no latch, then passes
-through the hclk registers of the live select and enters the core through
-the lockup latch scan_lockup_4_0. Chains 0 and 1 start in the hclk domain
-and enter the core through scan_lockup_0_0 and scan_lockup_1_0. A full
-load takes 1,306 shift cycles, 52.2 us at 25 MHz. The 118 spare registers
-are in no chain.
+through the hclk registers and enters the core through the lockup latch
+scan_lockup_0_0, the only one. A full load takes 1,306 shift cycles,
+52.2 us at 25 MHz. The 118 spare registers are in no chain.
 
-scan_en drives 11,063 loads at the scan stage (10,430 scan flops and 632
-clock gates) through a buffer tree built by the layout repair. Mode shift
-holds scan_en at 1 by case analysis, so the delay of the tree is not
-timed, and the tester must let scan_en settle before the first shift edge.
+scan_en drives 11,061 loads at the scan stage, the 10,430 scan flops and
+630 clock gates among them, through a buffer tree built by the layout
+repair. Mode shift holds scan_en at 1 by case analysis, so the delay of
+the tree is not timed, and the tester must let scan_en settle before the
+first shift edge.
 
 4.3 Shift timing
 ----------------
@@ -388,25 +384,28 @@ test muxes: the core root and the two reference branches in the middle of
 the north row, and the hclk root at the west end. The flow puts delay cells
 on the scan leg alone of each earlier root, until the mean arrival of its
 port registers meets that of the latest root, so the functional trees keep
-their insertion. The balance of N1, as the shift stage measured it at ss
+their insertion. The balance of N4, as the shift stage measured it at ss
 with estimated wires (build/flow/reports/shift_hold.rpt), is listed below.
 
 =============  ===========  ==========  ===========
 Root           Before (ns)  After (ns)  Delay cells
 =============  ===========  ==========  ===========
-core           6.737        9.646       4
-hclk           9.584        9.584       0
-ref_hf branch  4.990        9.522       5
-ref_lf branch  4.977        9.675       6
+core           6.885        9.025       3
+hclk           8.983        8.983       0
+ref_hf branch  5.037        8.974       5
+ref_lf branch  5.049        8.981       5
 =============  ===========  ==========  ===========
 
-The means end within 0.153 ns of each other. The stage then added 655
-cells for shift hold and 36 on the test nets. In the shift models scan_clk
-reaches every register between 9.002 and 9.567 ns at ss, well within the
-1.2 ns that the design specification, section 7.4, allows the port
-registers. Sign-off's worst hold slack in S39, +0.121 ns at ff, is on a
-shift path between two ring registers of the recursion (ring_d1[22][4] to
-the scan input of ring_d1[23][5]), which modes hf and lf time as well.
+The means end within 0.051 ns of each other. The stage then added 513
+cells for shift hold and 51 on the test nets. In the shift models scan_clk
+reaches every register between 8.371 and 9.071 ns at ss. Sign-off's clock
+check passes in S45. At ss the 186 port registers of mode shift lie within
+0.375 ns of their mean of 8.579 ns, against the 1.2 ns that the design
+specification, section 7.4, allows. The furthest is
+u_ahb_regs.core_rdata[17], which sees scan_clk at 8.954 ns. Sign-off's
+worst hold slack in S45, +0.128 ns at ff, is on the path from
+word_data[23] of the focusing engine to entry[10][23] of the beam output,
+which modes hf, lf and shift time alike.
 
 5. Resets and start-up
 ======================
@@ -442,10 +441,11 @@ The SoC must bring the block up in the order below.
 ====  ===========================================================================
 Step  Action
 ====  ===========================================================================
-1     Hold rst_n and hresetn low together while the supply, both references
-      and hclk come up. This is the only condition that resets the live
-      clock select, which then selects HF. The HF source is enabled in the
-      mux during the reset, so the core clock runs while the core is held.
+1     Hold rst_n and hresetn low together for at least 40 ns after the
+      supply, both references and hclk are up. This is the only condition
+      that resets the live clock select, which then selects HF. The mux
+      enables take their first values through the handshake within 38 ns,
+      so the core clock runs from ref_hf while the core is held.
 2     Release hresetn in step with hclk, and release rst_n. Either may go
       first, since each reset alone is a normal case.
 3     The reset synchronizer of the live select releases two hclk edges after
@@ -488,7 +488,7 @@ is idle.
 
 Signals are routed on met1 to met4, and met5 carries the power grid alone
 (design specification, section 10.4). The supply pins are the met5 straps,
-whose place in the abstract of N1 is listed below.
+whose place in the abstract of N4 is listed below.
 
 =====  ======  ==========  ================  ==========  =====================
 Net    Straps  Width (um)  First strap (um)  Pitch (um)  Extent in x (um)
@@ -507,22 +507,22 @@ The static drop may not exceed 3% of the supply on each rail, 54 mV of
 1.80 V at the typical corner, for the SoC grid and the block together. The
 block's own drop is computed with the sustained HF workload on the final
 netlist, fed at the met5 pins, and the drop of the SoC grid up to those
-pins adds to it. The power and drop of N1 at 10.172 ns are listed below
-from sign-off's power check (S38, the same in S39) and IR check (S39).
+pins adds to it. The power and drop of N4 at 10.172 ns are listed below
+from sign-off's power check (S44, the same in S45) and IR check (S45).
 Both are estimates, because the SRAMs are counted at an assumed 3 mW each,
 and the activity comes from a simulation without cell delays, which leaves
 glitch power out.
 
 ==========================  ==================  ==========================================
-Figure                      N1                  Conditions
+Figure                      N4                  Conditions
 ==========================  ==================  ==========================================
-power                       63.95 mW            typical corner, hf_workload with seed 1
+power                       63.52 mW            typical corner, hf_workload with seed 1
 SRAM macros                 35.96 mW            Liberty power and 27 mW for the nine
-clock network               13.45 mW            tree, clock gates and root muxes
-sequential                  8.03 mW             registers and latches
-combinational               6.52 mW             logic cells
-static drop, VSS            0.84 mV (0.0465%)   the worse rail
-static drop, VDD            0.69 mV
+clock network               12.81 mW            tree, clock gates and root muxes
+sequential                  8.16 mW             registers and latches
+combinational               6.60 mW             logic cells
+static drop, VSS            0.70 mV (0.0391%)   the worse rail
+static drop, VDD            0.63 mV
 ==========================  ==================  ==========================================
 
 Almost all of the 3% is therefore left to the SoC grid.
@@ -533,30 +533,29 @@ Almost all of the 3% is therefore left to the SoC grid.
 The project's own power report (``make power``) runs the locked testbench
 on the routed netlist without cell delays and takes the activity of every
 pin with the typical SPEF at tt. The register clock part comes from a
-second pass with every other register pin held still. It reads 64.32 mW on
-N1 (W10), 0.6% above sign-off. ``make power-table`` breaks it down by unit
-and clock-tree level (runs/power_table_n1.rst). With no variables it writes
-that table again from the report of ``make power
-POWER_WORK=build/power/n1_hf`` (W10), and it stops with the command to run
-first when that report is missing. The table of L3
-(runs/power_table_l3.rst, run W4) stands beside it. The levels are listed
-below (mW at 10.172 ns, estimate).
+second pass with every other register pin held still. It reads 63.98 mW on
+N4 (W14), 0.7% above sign-off. ``make power-table`` breaks it down by unit
+and clock-tree level into the power table of N4, written from the report
+of a plain ``make power`` (W14, in build/power/flow_hf_workload). It stops
+with the command to run first when that report is missing. The power table
+of N1 (run W10) stands beside it. The levels are listed below (mW at
+10.172 ns, estimate).
 
 =====================  ======  ======  ===============================================
-Level                  L3      N1      Cells
+Level                  N1      N4      Cells
 =====================  ======  ======  ===============================================
-trunk and root           0.71    0.70  root muxes and trunk inverters
-taps                     2.07    1.95  taps, their splits and delay cells
-mid buffers              3.41    3.51  local tree buffers above the leaves
-leaf buffers             1.98    2.04  buffers that drive registers
-leaf delay cells         0.68    0.77  310 on L3, 289 on N1
-gates                    4.13    4.16  gates and copies, 918 cells on L3, 956 on N1
-register clock pins      6.51    6.51  internal power of the clock pins
-register data            1.57    1.56
-combinational            6.79    6.62
+trunk and root           0.70    0.73  root muxes and trunk inverters
+taps                     1.95    1.92  taps, their splits and delay cells
+mid buffers              3.51    3.27  local tree buffers above the leaves
+leaf buffers             2.04    1.99  buffers that drive registers
+leaf delay cells         0.77    0.80  289 on N1, 266 on N4
+gates                    4.16    4.04  gates and copies, 956 cells on N1, 882 on N4
+register clock pins      6.51    6.58  internal power of the clock pins
+register data            1.56    1.62
+combinational            6.62    6.71
 SRAMs                   35.96   35.96  Liberty power and 3 mW for each macro
-other clocks             0.36    0.53  hclk and reference trees
-total                   64.15   64.32
+other clocks             0.53    0.37  hclk and reference trees
+total                   64.32   63.98
 =====================  ======  ======  ===============================================
 
 The units are listed below (mW at 10.172 ns, estimate). Clock counts the
@@ -564,38 +563,38 @@ tree cells and gates of the unit, and regs its register clock pins. The
 shared tree is the trunk, its taps and the buffers of several units.
 
 =================  =====  =====  =====  =====  =====  =====
-Unit               L3     L3     L3     N1     N1     N1
+Unit               N1     N1     N1     N4     N4     N4
                    total  clock  regs   total  clock  regs
 =================  =====  =====  =====  =====  =====  =====
-focusing engine     8.71   2.25   2.22   8.53   2.08   2.22
-history            19.74   0.24   0.25  19.72   0.22   0.25
-MAC lanes          10.88   2.32   2.86  10.62   2.19   2.86
-taps                8.75   0.10   0.25   8.74   0.11   0.25
-delay line          7.23   0.49   0.15   7.16   0.42   0.15
-beam output         1.14   0.88   0.25   1.79   1.53   0.25
-sample input        2.15   1.93   0.20   2.05   1.82   0.20
-bus registers       0.82   0.48   0.29   0.92   0.57   0.29
-clock root          0.21   0.17   0.04   0.29   0.25   0.05
-shared tree         4.50   4.48   0.00   4.49   4.47   0.00
+focusing engine     8.53   2.08   2.22   8.57   2.10   2.22
+history            19.72   0.22   0.25  19.77   0.29   0.25
+MAC lanes          10.62   2.19   2.86  11.02   2.42   2.86
+taps                8.74   0.11   0.25   8.85   0.23   0.25
+delay line          7.16   0.42   0.15   7.28   0.54   0.15
+beam output         1.79   1.53   0.25   1.21   0.95   0.25
+sample input        2.05   1.82   0.20   1.85   1.63   0.20
+bus registers       0.92   0.57   0.29   0.82   0.40   0.37
+clock root          0.29   0.25   0.05   0.23   0.19   0.04
+shared tree         4.49   4.47   0.00   4.37   4.36   0.00
 =================  =====  =====  =====  =====  =====  =====
 
 The gates of the recursion ring, the focusing stages and the delay
-writer's hold registers stand higher in the tree, as 119 moved gates in the
-place of 368, beside 573 leaf gate copies and 289 leaf delay cells
+writer's hold registers stand higher in the tree, as 105 moved gates in the
+place of 368, beside 515 leaf gate copies and 266 leaf delay cells
 (build/flow/reports/cts.rpt, design specification, sections 10.1 and
-10.5). The enables of all 956 gates meet setup by +1.378 ns at ss and hold
-by +0.319 ns at ff in modes hf and lf (``make gate-paths``, own checks of
-S39).
+10.5). The enables of all 882 gates meet setup by +1.032 ns at ss and hold
+by +0.298 ns at ff in modes hf and lf (``make gate-paths``, own checks of
+S45).
 
-The workloads of N1 are listed below (mW, own report, estimate).
+The workloads of N4 are listed below (mW, own report, estimate).
 
 ===============  =====  ====  ====================================
-Workload         N1     Run   Command
+Workload         N4     Run   Command
 ===============  =====  ====  ====================================
-HF at 10.172 ns  64.32  W10   ``make power``
-HF at 12.207 ns  58.92  W11   ``make power POWER_PERIOD=12.207``
-LF at 13.020 ns  54.23  W12   ``make power POWER_TEST=lf_workload``
-idle, mode hf    39.97  W13   ``make power POWER_TEST=idle``
+HF at 10.172 ns  63.98  W14   ``make power``
+HF at 12.207 ns  58.62  W15   ``make power POWER_PERIOD=12.207``
+LF at 13.020 ns  53.95  W16   ``make power POWER_TEST=lf_workload``
+idle, mode hf    39.39  W17   ``make power POWER_TEST=idle``
 ===============  =====  ====  ====================================
 
 The LF workload is lf_workload with seed 2. The idle case runs the block
@@ -608,25 +607,25 @@ activity from 100 to 200 us), and is mostly the assumed 27 mW of the SRAMs.
 The nine SRAM macros, their views and their port 1 ties are described in
 the design specification, sections 8 and 9.3. Their Liberty views are
 typical only, so each figure that rests on them is an estimate, and the
-power and IR figures count an assumed 3 mW for each macro. On N1 every
+power and IR figures count an assumed 3 mW for each macro. On N4 every
 port 1 pin lies within 160 um of its tie cell (floorplan check, own checks
-of S39), and the tie nets meet the slew limit at every corner (electrical
-check, S39). The wires to the 24 pins that face the die edge run along the
+of S45), and the tie nets meet the slew limit at every corner (electrical
+check, S45). The wires to the 24 pins that face the die edge run along the
 die margin, under the abstract's obstruction.
 
-The SRAM reads and the tap-word stages pass sign-off's slack check in S39
-(worst setup over every path +0.355 ns), against the budgets of the design
+The SRAM reads and the tap-word stages pass sign-off's slack check in S45
+(worst setup over every path +0.165 ns), against the budgets of the design
 specification, sections 11.1 and 11.2. The SRAM path report (``make
-sram-paths``, own checks of S39) times each of them at ss in modes hf and
+sram-paths``, own checks of S45) times each of them at ss in modes hf and
 lf, and none of its 20 paths misses. The worst of each kind is listed
 below (ns, mode hf, estimates where a path runs through a macro).
 
 =================  =====================================  ======  =========
 Path               Worst                                  Slack   Span (um)
 =================  =====================================  ======  =========
-history read       bank 3, dout0 to rdata                 +3.549  16.3
-tap bank read      u_taps1, dout0 to rdata                +4.076  18.5
-tap word stage     tap_word_west to lane 0's tap_q        +4.791  2,124.9
+history read       bank 3, dout0 to rdata                 +3.717  27.7
+tap bank read      u_taps1, dout0 to rdata                +3.986  16.4
+tap word stage     tap_word_east to lane 3's tap_i        +5.676  2,030.2
 =================  =====================================  ======  =========
 
 8. Clock switch test
@@ -635,10 +634,10 @@ tap word stage     tap_word_west to lane 0's tap_q        +4.791  2,124.9
 The switch test runs the routed netlist through clock switches at random
 phase between running references. It measures the shortest high and low
 times at the core root (u_clock_root.u_core_mux.u_nand_out/Y) and at the
-clock pins of two registers at the ends of the strip. On N1 these are
-u_cdc.u_bus_reset_sync.second in the west (x = 30.59 um, six tree stages)
-and g_history[3].u_history.read_pending in the east (x = 3,993.49 um, seven
-stages). No high or low time may be shorter than half the period of
+clock pins of two registers at the ends of the strip. On N4 these are
+u_cdc.u_bus_reset_sync.first in the west (x = 28.75 um, six tree stages)
+and g_history[3].u_history.read_pending in the east (x = 4,577.23 um,
+seven stages). No high or low time may be shorter than half the period of
 ref_hf, 6.1035 ns at 81.92 MHz and 5.086 ns at 98.304 MHz (design
 specification, section 7.2).
 
@@ -671,49 +670,49 @@ Target                         Run
 =============================  ====================================================
 
 The unit-delay runs at both grades are part of ``make own-checks``. The
-results on N1 are listed below, with the timed runs Y1 (81.92 MHz) and Y2
+results on N4 are listed below, with the timed runs Y3 (81.92 MHz) and Y4
 (98.304 MHz). Each pair is the shortest high time, then the shortest low
 time.
 
 ===========================  ==============  ==============  ==============  =========
 Run (seed 1)                 Root (ns)       West reg (ns)   East reg (ns)   Verdict
 ===========================  ==============  ==============  ==============  =========
-81.92 MHz, unit delays       6.1035, 6.1035  6.1035, 6.1035  6.1035, 6.1035  pass, S39
-81.92 MHz, SDF, slow corner  6.1106, 6.0964  6.1407, 6.0663  6.0769, 6.1301  miss, Y1
-81.92 MHz, SDF, fast corner  6.1077, 6.0993  6.1102, 6.0968  6.0910, 6.1160  miss, Y1
-98.304 MHz, unit delays      5.0861, 5.0861  5.0861, 5.0861  5.0861, 5.0861  pass, S39
-98.304 MHz, SDF, slow        5.0932, 5.0790  5.1233, 5.0489  5.0595, 5.1127  miss, Y2
-98.304 MHz, SDF, fast        5.0903, 5.0819  5.0928, 5.0794  5.0736, 5.0986  miss, Y2
+81.92 MHz, unit delays       6.1035, 6.1035  6.1035, 6.1035  6.1035, 6.1035  pass, S45
+81.92 MHz, SDF, slow corner  6.1050, 6.1020  6.1212, 6.0858  6.1828, 6.0242  miss, Y3
+81.92 MHz, SDF, fast corner  6.1050, 6.1020  6.1302, 6.0768  6.1566, 6.0504  miss, Y3
+98.304 MHz, unit delays      5.0861, 5.0861  5.0861, 5.0861  5.0861, 5.0861  pass, S45
+98.304 MHz, SDF, slow        5.0875, 5.0845  5.1037, 5.0683  5.1653, 5.0067  miss, Y4
+98.304 MHz, SDF, fast        5.0876, 5.0846  5.1128, 5.0594  5.1392, 5.0330  miss, Y4
 ===========================  ==============  ==============  ==============  =========
 
-The timed misses are duty-cycle distortion, not runts. At the slow corner
-a falling edge takes 3.4 to 7.1 ps longer than a rising edge from the
-reference pin to the core root. The tree then takes a further 0.030 ns
-from the west register's low time and 0.030 to 0.037 ns from the east
-register's high time (0.003 and 0.017 ns at the fast corner). The
-distortion is the same in absolute terms at both grades, so each point
-misses by about as much at 98.304 MHz as at 81.92 MHz. The shortest pulse
-in a switch is within 0.3 ps of the shortest steady pulse, so the switch
-itself adds nothing. A reference whose duty cycle is below 50% shortens
-these pulses further.
+The timed misses are duty-cycle distortion, not runts. From the reference
+pin to the core root a falling edge takes 1.5 ps longer than a rising
+edge at ss and at ff, so the root's low times miss half a period by that
+much and its high times pass (design specification, section 7.2). The
+tree takes a further 0.016 ns from the west register's low time and
+0.078 ns from the east register's at ss (0.025 and 0.052 ns at ff),
+mostly in the clkbuf stages of the local trees, which pass a falling edge
+later than a rising one. The distortion is the same in absolute terms at
+both grades, so each point misses by about as much at 98.304 MHz as at
+81.92 MHz. The shortest pulse in a switch is within 0.3 ps of the
+shortest steady pulse, so the switch itself adds nothing. A reference
+whose duty cycle is below 50% shortens these pulses further.
 
 The timed runs also report the timing checks of the cell models. After
 power-on they report setup violations only at the first stages of
 two-stage synchronizers, whose data comes from another clock
-(u_cdc.u_request_sync, u_acknowledge_sync and u_down_ack_sync, and
-u_clock_root.u_hf_sync, u_lf_sync and u_enable_sync). Y1 reports 4 of
-them at the slow corner and 2 at the fast corner, and Y2 reports 6 and 3,
-between 3.8 and 33.0 us and short by 0.2 to 262 ps. A setup miss at such
-a stage is the case that the second stage is there for, and these
-violations were not traced further. The slow-corner runs also report 74
-violations at 81.92 MHz and 8 at 98.304 MHz between 7.1 and 8.8 ns after
-time 0, on clock gates, data registers without reset and, at 98.304 MHz,
-three SRAM macros. They fall while both resets are held from power-on, as
-those of the same kind on L3 did (run record of V1), but the cells of N1
-were not classed one by one. The setup violation that run V1 traced on L3
-to a core reset assertion, at a gate copy of the sequencer at the fast
-corner and 98.304 MHz, does not occur on N1, and that trace stands as a
-record of L3 only.
+(u_cdc.u_request_sync and u_acknowledge_sync, and u_clock_root.u_hf_sync,
+u_lf_sync and u_enable_sync). Y3 reports 5 of them at the slow corner and
+1 at the fast corner, and Y4 reports 7 and 2, between 1.9 and 33.6 us and
+short by 4.5 to 249 ps. A setup miss at such a stage is the case that
+the second stage is there for, and these violations were not traced
+further. The slow-corner runs also report violations in the first 9 ns
+after time 0, while both resets are held from power-on and the mux
+enables take their first values through the handshake: 17 setup
+violations at 81.92 MHz, and at 98.304 MHz 1,119, most of them minimum
+pulse width checks on flops and clock gates, which a short pulse of the
+core clock before the enables settle sets off (interface specification,
+section 5.3).
 
 9. Spare cells and metal-only changes
 =====================================
@@ -721,22 +720,20 @@ record of L3 only.
 9.1 Spare map and mix
 ---------------------
 
-Layout N1 carries 59 fixed clusters of spare cells, so that a late fix can
+Layout N4 carries 59 fixed clusters of spare cells, so that a late fix can
 be made in the metal layers alone. Every standard cell lies within 300 um
 (Manhattan) of a cluster, as the floorplan check holds (own checks of
-S39). Each cluster holds the 16 kinds of the map below, named
+S45). Each cluster holds the 16 kinds of the map below, named
 spare_K_KIND for cluster K, with the tie spare_K_tie. The grid stage
 writes every spare with its master, place and orientation to
 build/flow/reports/spares.txt. The tie's LO net is spare_K_low and its HI
 net spare_K_high, and the ties, test and scan of the spares are given in
 the design specification, section 14.3.
 
-None of the 1,003 spares and ties of N1 is in use, and the floorplan check
+None of the 1,003 spares and ties of N4 is in use, and the floorplan check
 accepts a used spare only where the edit list names it. The map below is
-written from N1 by ``make spare-map``. Clusters 1 to 26 and 30 to 59 stand
-where they stood on L3. One cluster moved to x = 2,646.38 um,
-y = 68.00 um, which renumbers clusters 27 to 29, so an edit list written
-for L3 must be written again for N1 (section 9.3).
+written from N4 by ``make spare-map``. Every cluster stands where it stood
+on N1 and keeps its number, with the same cells in the same places.
 
 .. include:: spare_map.rst
 
@@ -747,7 +744,7 @@ ID reads 0x554D_0102, and ID[7:0] is the revision field (interface
 specification, section 3.6). Bit N comes from the tie
 u_ahb_regs.u_revision.g_bit[N].u_tie. The read logic is wired to its HI
 output for a 1 and to LO for a 0, and the other output is free. A metal
-change on the 1.6 base takes the next free revision from 0xE3 to 0xFF.
+change on the 1.7 base takes the next free revision from 0xF3 to 0xFF.
 
 9.3 ECO stage
 -------------
@@ -770,116 +767,133 @@ which compares every layer below mcon, shape by shape, and fails on any
 difference. The changed netlist is then proven equal to the RTL changed
 the same way (tools/equivalence.sh, with DESIGN_JSON naming the changed
 RTL), and the sign-off command runs on the changed layout with ``-D
-layout=FOLDER``. The sign-off configuration of release 1.6 freezes nothing
-(frozen check not applicable in S39), so the base-layer compare is the
+layout=FOLDER``. The sign-off configuration of release 1.7 freezes nothing
+(frozen check not applicable in S45), so the base-layer compare is the
 proof that the base is kept.
 
-9.4 Metal changes on release 1.6
+9.4 Metal changes on release 1.7
 --------------------------------
 
-The three lists below ran on N1 at 10.172 ns (run K2).
+The three lists below ran on N4 at 10.172 ns (run K3).
 
 =============================  ==========================================  ==================
 List                           Result                                      make target
 =============================  ==========================================  ==================
-no change, reference_1_4.eco   38 nets of the AHB register file routed     ``eco-reference``
-                               again and 44 nets checked, 6 of them
-                               moved by the router, check passed at ss
-                               and ff, netlist equal to the base, every
-                               base layer matching
-trial T1, trial_t1_1_4.eco     passed with 0.649 and 0.711 ns of slew on   ``eco-trial``
-                               IRQ_ENABLE[0] and [1] at ss (limit 0.75),
-                               and sign-off's electrical and slack checks
-                               on the edited layout pass and agree on 56
-                               slacks
-trial T2, trial_t2.eco         stopped on load, 0.4454 pF on the spare     ``eco-trial-t2``
+no change, reference_1_4.eco   37 nets of the AHB register file routed     ``eco-reference``
+                               again and checked, none other moved by
+                               the router, check passed at ss and ff,
+                               netlist equal to the base, every base
+                               layer matching
+trial T1, trial_t1_1_4.eco     stopped on slew at ss, 1.478 and 1.464 ns   ``eco-trial``
+                               on IRQ_ENABLE[0] and [1] and 1.349 ns on
+                               the new ID[5] net (limit 0.75), passed at
+                               ff. Sign-off's electrical check on the
+                               edited layout fails on the same pins, and
+                               the two agree on 56 slacks
+trial T2, trial_t2.eco         stopped on load, 0.4592 pF on the spare     ``eco-trial-t2``
                                xor2_1 of cluster 12 at ss (limit
-                               0.0458 pF), 0.4054 pF at ff (limit
+                               0.0458 pF), 0.4179 pF at ff (limit
                                0.1062 pF)
 =============================  ==========================================  ==================
 
 Trial T1 samples IRQ_ENABLE[0] xor IRQ_ENABLE[1] in the spare register of
-cluster 11 and reads it as ID[5]. It passes on N1 with 0.039 ns of slew in
-hand (0.036 ns on L3). Its margin depends on the placement of each base,
-so the rule asks only that the ECO check agree with sign-off (design
-review, section 5, case G4). Trial
-T2 loads a spare xor2_1 with 41 spare inputs, past its limit at every
-corner, so it must be stopped on any layout.
+cluster 11 and reads it as ID[5]. On N4 the two IRQ_ENABLE registers stand
+about 480 um west of the spare xor2_1 of cluster 11, against about 170 um
+on N1, where the trial passed with 0.039 ns of slew in hand. Its result
+depends on the placement of each base, so the rule asks only that the ECO
+check agree with sign-off (design review, section 5, case G4), and they
+agree on N4. Trial T2 loads a spare xor2_1 with 41 spare inputs, past its
+limit at every corner, so it must be stopped on any layout.
 
 10. Open items
 ==============
 
-The items below are open on layout N1 (release 1.6). Each is carried with
-its figure until a later run closes it. Items whose source is a run on L3
-were not measured again on N1.
+The items below are open on layout N4 (release 1.7). Each is carried with
+its figure until a later run closes it.
 
 =====================================  ==========================================  ======================
 Item                                   Figure                                      Source
 =====================================  ==========================================  ======================
-core insertion over the planned 3.3    3.332 ns in mode lf, 3.309 ns in mode hf    clock report, own
-ns                                                                                 checks of S39
-timed switch tests, both grades        root low time 6.0964 ns (81.92 MHz) and     runs Y1 and Y2
-                                       5.0790 ns (98.304 MHz) at ss, west
-                                       register 6.0663 and 5.0489 ns
-synchronizer first stages in the       15 setup violations after power-on, up to   runs Y1 and Y2
-timed switch tests                     262 ps short, not traced
-shift model at ss fails its check      three ahb_hsize hold arcs pessimistic by    make handoff, F1
-                                       0.1502 ns (bound 0.150 ns), SHA256SUMS
-                                       not written
+core insertion over the planned 3.3    3.391 ns in mode lf, 3.363 ns in mode hf    clock report, own
+ns                                                                                 checks of S45
+timed switch tests, both grades        root low time 6.1020 ns (81.92 MHz) and     runs Y3 and Y4
+                                       5.0845 ns (98.304 MHz) at ss, 1.5 ps
+                                       short; west register low 6.0858 and
+                                       5.0683 ns, east register low 6.0242 and
+                                       5.0067 ns
+strip-end distortion                   east register low time 0.079 ns short at    runs Y3 and Y1
+                                       ss, against 0.027 ns on N1's east
+                                       register (a register 584 um further west)
+core clock pulses at power-on          before the mux enables take their first     run Y4
+                                       values, 1,119 pulse width checks in the
+                                       first 9 ns at 98.304 MHz and ss
+synchronizer first stages in the       15 setup violations after power-on, up to   runs Y3 and Y4
+timed switch tests                     249 ps short, not traced
+shift models pessimistic               hold of five AHB control inputs asked up    make handoff, F2
+                                       to 0.081 ns longer than the block needs
+                                       at ss (bound 0.150 ns)
 reset during a transfer                a TAPS, SEEDS or MODE write or the written  interface
-                                       register left undefined, avoided by         specification, 5.4;
-                                       resetting between transfers                 runs Q1, X1, Z1, Z2
-                                                                                   of 1.5, Q3 on N1
-both resets together on ref_lf         gated clock pulses down to 0.394 ns at ss   runs Z1 and Z2 on L3
-                                       (limit 1.486 ns)
-timed reset runs                       core on ref_lf only, not run on N1          runs Z1 and Z2 on L3
-own timing against sign-off            core reset into lane 3, +0.027 ns (R6)      runs R6 and S39
-                                       against +0.465 ns, not traced
-abstract obstructs met1 to met4        whole die                                   abstract, N1
-SRAM views typical only                figures through a macro are estimates       sign-off, S39
-surviving control mutants              one equivalent in S39, one on undefined     sign-off, S39 and S36
+                                       register left undefined, or a TAPS word     specification, 5.4;
+                                       written at another address, avoided by      runs Q4, Z3 and Z4
+                                       resetting between transfers
+timed reset runs                       core on ref_lf only                         runs Z3 and Z4
+abstract obstructs met1 to met4        whole die                                   abstract, N4
+SRAM views typical only                figures through a macro are estimates       sign-off, S45
+surviving control mutants              one equivalent in S45, one on undefined     sign-off, S45 and S36
                                        data in the draw of S36
 focusing engine listed as retimed      141 registers paired wrongly                rtl check, since S3
 mutant equivalent under AHB-Lite       core_rdata_on                               mutant list of 1.3
 spare registers outside the chains     118, untested by scan if used               scan trace, own checks
-                                                                                   of S39
+                                                                                   of S45
 switch end right after a bus reset     not flagged by SWITCH_DONE                  interface
                                                                                    specification, 4
-power left in the clock tree           sample input gates at the leaves (up to     power table of N1
-                                       1.92 mW could stop), trunk and taps not     (W10)
-                                       resized
+metal trial T1 on the IRQ_ENABLE       stopped on slew, 1.478 ns at ss against     run K3
+logic                                  0.75 ns, through a spare 480 um away
+power left in the clock tree           sample input gates at the leaves, trunk     power table of N4
+                                       and taps not resized                        (W14)
+ID of release 1.7                      reads as releases 1.5 and 1.6 do            interface
+                                                                                   specification, 3.6
 =====================================  ==========================================  ======================
 
 The items that the sections above do not explain are explained below.
 
 * The plan asks for 3.3 ns of insertion at most, for margin on the strip
   outputs. Three attempts on layouts L3 to L5 did not reach it (run record
-  of release 1.5, section 3.2). N1, built by the same flow, misses it by
-  32 ps, and the strip outputs keep +0.520 ns at 10.172 ns (R6).
-* The mutant that survived S39 sets the state term of last_write in
+  of release 1.5, section 3.2), and N1 and N4, built by the same flow,
+  miss it as well.
+* The strip-end registers' distortion comes from the clkbuf stages of the
+  local trees, whose sizes and places each layout sets anew. The
+  requirement measures the core root, where N4 is within 1.5 ps of half a
+  period.
+* The model writer of the layout tool times some cells too fast while
+  scan_en is held at 1 (o21ai, o21bai and a21o seen), so the shift models
+  ask more hold than the block needs on the AHB inputs. Synthesis and
+  repair leave out the OR-AND-invert family, which gave the largest
+  errors, and an a21o_1 gives most of what is left on N4. The model asks
+  for more hold, never less.
+* The mutant that survived S45 sets the state term of last_write in
   mf_sequencer to 1, which is equivalent, since the write slot reaches its
   last value only in the writing state. The draw of S36 on release 1.5
   also left 'fill > 1' in beam_out held at 1, which changes beam_data only
   while beam_valid is low, where the interface specification leaves it
-  undefined. The draw of S39 did not take it.
+  undefined. The draw of S45 did not take it.
 * A reset asserted while a transfer to the block is in wait states can
   leave the transfer's word or register undefined, and a core reset can
   move a TAPS write to bank 1 (design review, section 7, cases A1 to A4).
   Every path from a cleared register into kept state is listed and classed
-  (``make reset-crossings``), and each needs such a transfer. Q3 lists
-  them on N1 (74 groups under rst_n, 40 under hresetn), in the classes
-  that Q1 found on L3. The RTL reset test of run X1 runs in CI on the RTL
-  of release 1.6, and the timed reset runs were made on L3. A later release can remove
-  the rule with the fixes named in the design review.
-* Both resets asserted together while the core runs on ref_lf clear the
-  clock mux's enables at once. The gated clocks then carry short pulses
-  while the core enters reset (case A5). The banks were kept in the runs on
-  L3, apart from a TAPS write in flight.
-* The timed reset runs keep the core on ref_lf, because on L3 the longest
-  path from rst_n to a target pin (8.66 ns at ss) does not fit in 0.7 of
-  an HF period, which the bench needs to place its assertions.
+  (``make reset-crossings``), and each needs such a transfer. Q4 lists
+  them on N4 (74 groups under rst_n, 40 under hresetn), in the classes
+  that Q1 found on L3. A core reset that reaches a tap macro's web0 pin
+  just after its clock edge can write the word in flight at another
+  address. The timed runs found this in bank 1 on N1 (6 phases at ss, run
+  Z5) and in bank 0 on the trial layout N2, and not on N4 (runs Z3 and Z4,
+  which end without a violation). A later release can remove the rule
+  with the fixes named in the design review.
+* The timed reset runs keep the core on ref_lf, because the longest path
+  from rst_n to a target pin (9.0 ns at ss) does not fit in 0.7 of an HF
+  period, which the bench needs to place its assertions.
 * The focusing engine is listed as retimed in sign-off, and ``make
-  equivalence-routed`` proves the routed netlist of N1 equal to the RTL.
+  equivalence-routed`` proves the routed netlist of N4 equal to the RTL.
 * The mutant that loads core_rdata in every cycle moves ahb_hrdata in
   cycles where no read ends (idle, wait states, writes and errors), which
   AHB-Lite leaves undefined, so it is listed as equivalent.

@@ -207,7 +207,7 @@ Register         Bits    Reset   Name            Function
 ===============  ======  ======  ==============  =================================================
 ID               31:16   --      CODE            constant 0x554D
 ID               15:8    --      VERSION         constant 0x01
-ID               7:0     --      REVISION        0x02 in releases 1.2 to 1.6, set by metal (section 3.6)
+ID               7:0     --      REVISION        0x02 in releases 1.2 to 1.7, set by metal (section 3.6)
 STATUS           0       1       CORE_RESET      core domain in reset, seen on hclk
 STATUS           1       0       SWITCHING       a clock switch has not finished
 STATUS           2       0       LIVE_LF         live clock select
@@ -292,7 +292,7 @@ it. A write of 0 to bit 6 leaves it, and a core reset does not touch it.
 3.6 Revision field
 ------------------
 
-ID reads 0x554D_0102 in releases 1.2 to 1.6. ID[7:0] is the
+ID reads 0x554D_0102 in releases 1.2 to 1.7. ID[7:0] is the
 revision field, which a metal-only change can set to any value, so that a
 revised block can be told apart by software without a new base layer set.
 Each bit comes from a tie cell of its own whose other output lies one
@@ -310,28 +310,29 @@ interface, and the grade is a property of the SoC's clocking and part
 number, which software already knows, so the ID does not tell the bases
 apart. Release 1.6 is a new base layout that repairs the swap rule of
 release 1.5 (section 4, a swap still pending when the pipeline becomes
-idle) and keeps the ID as well, so software cannot tell 1.6 from 1.5 by
-the ID.
+idle), and release 1.7 a new base layout that takes both resets to the
+clock mux through its handshake (section 5.3). Both keep the ID, so
+software cannot tell 1.5, 1.6 and 1.7 apart by the ID.
 
 Later metal changes on these bases are kept apart by the high bits of
 the revision field. Each change takes the next free revision of its base's
 range, upward from the first value below. No metal change had been issued
-on the 1.4 base when the 1.5 base was laid out, nor on the 1.5 base when
-the 1.6 base was laid out, so each of those ranges was narrowed to make
-room for the next base.
+on the 1.4, 1.5 or 1.6 base when the next base was laid out, so each of
+those ranges was narrowed to make room for the next base.
 
 =========  ===========  ============  ============
-Base       First value  Range         Bits 7:5
+Base       First value  Range         Bits 7:4
 =========  ===========  ============  ============
-1.3        0x03         0x03 to 0x7F  000 to 011
-1.4        0x83         0x83 to 0xBF  100 or 101
-1.5        0xC3         0xC3 to 0xDF  110
-1.6        0xE3         0xE3 to 0xFF  111
+1.3        0x03         0x03 to 0x7F  0000 to 0111
+1.4        0x83         0x83 to 0xBF  1000 to 1011
+1.5        0xC3         0xC3 to 0xDF  1100 or 1101
+1.6        0xE3         0xE3 to 0xEF  1110
+1.7        0xF3         0xF3 to 0xFF  1111
 =========  ===========  ============  ============
 
 Software that reads a revision of 0x03 or more can therefore tell the base
-from the ID alone. The values 0x80 to 0x82, 0xC0 to 0xC2 and 0xE0 to 0xE2
-are not used.
+from the ID alone. The values 0x80 to 0x82, 0xC0 to 0xC2, 0xE0 to 0xE2
+and 0xF0 to 0xF2 are not used.
 
 4. Ordering and conflicts
 =========================
@@ -370,7 +371,7 @@ in the same cycle                            IRQ_ENABLE[3] is set
 MODE write that gets ERROR                   nothing is set. A switch already in progress still sets
                                              SWITCH_DONE when it ends
 release of rst_n, hresetn or the power-on    nothing is set, because SWITCHING does not fall. The power-on
-reset                                        reset returns the select to HF without a switch
+reset                                        reset returns the select to HF while it holds SWITCHING at 0
 MODE write of the live select                accepted, but SWITCHING stays 0 and SWITCH_DONE is not set,
                                              so the host must not wait for it
 hresetn during a clock switch                SWITCH_DONE and IRQ_ENABLE are cleared, the switch goes on,
@@ -416,18 +417,22 @@ select in the first cycle after release.
 ------------------
 
 The live clock select is reset only when rst_n and hresetn are low
-together. That condition is synchronized to hclk by its own reset
-synchronizer, and MODE writes are held in wait states until it releases.
-After power-on the select is 0 (HF), and the HF source is enabled in the
-mux already during the power-on reset, so the core clock runs while the
-core is held in reset.
+together. That condition clears the select to 0 (HF) at once. It is
+synchronized to hclk by its own reset synchronizer, and MODE writes are
+held in wait states until it releases.
 
-Both resets asserted together while the core runs on ref_lf clear the mux
-enables at once, not through the mux handshake, so the core clock and the
-gated clocks can carry pulses shorter than the cells' minimum width while
-the core enters reset. The tap and seed banks are then kept as section 5.4
-states. Where it can, the host writes MODE = 0 and waits for
-STATUS.SWITCHING to read 0 before it asserts both resets.
+The mux enables have no reset. They follow the select through the mux
+handshake, so both resets together switch a core that runs on ref_lf to
+HF as a MODE write does, and neither the core root nor a gated clock
+carries a short pulse. The switch ends within one and a half cycles of
+each reference (38 ns with ref_hf at 81.92 MHz). At power-on the enables
+take their first values through the handshake in the same time. Until
+then the core clock can carry short pulses, which fall while the core is
+held in reset and reach only state that is undefined at power-on. Both
+resets must therefore be held together for
+at least 40 ns, with both references running. The core clock then runs
+from ref_hf while the core is held in reset, and the release sets nothing
+in STATUS. The tap and seed banks are kept as section 5.4 states.
 
 5.4 Reset assertion during a transfer
 -------------------------------------
@@ -452,8 +457,8 @@ State                rst_n during a transfer                           hresetn d
 tap banks            a TAPS write may land in the loading bank, in     a TAPS write may leave one word of the loading
                      bank 1 at its address (which may be the bank the  bank undefined, at its address or another
                      lanes read), in neither, or leave those words
-                     undefined; one more word of bank 1, at another
-                     address, may be undefined
+                     undefined; one more word of either bank, at
+                     another address, may be undefined
 seed table           a SEEDS write may leave its word undefined        a SEEDS write may leave one word undefined, at
                                                                        its address or another
 live select          a MODE write may load the new value or not        a MODE write may leave the old value, the new
@@ -478,7 +483,10 @@ bank was active before, and the taps of bank 1 stay where they were. A host
 that had swapped to bank 1 swaps again while the pipeline is idle.
 
 The listing of ``make reset-crossings``, the RTL test of ``make
-reset-test`` and the timed runs of ``make reset-timed`` on the release
-layout show these outcomes and no others (run record of runs Q1 to Z2).
-The words at another address follow from the listing alone, because the
-simulations model no metastable register.
+reset-test`` and the timed runs of ``make reset-timed`` show these
+outcomes and no others (run records of runs Q1 to Z2 and of release 1.7).
+A word at another address comes from a core reset that reaches a tap
+macro's web0 pin just after its clock edge, when the macro's address has
+already changed. The timed runs found it in bank 1 of release 1.6 and in
+the loading bank of a trial layout of release 1.7, in up to 6 of about
+200 phases at ss, and not on the layout of release 1.7.

@@ -22,6 +22,7 @@ Release  Commit    Sign-off run  Layout  Base  ID           HF grade
 1.4      e70e22c   S34           H7      H7    0x554D_0102  98.304 and 81.92 MHz
 1.5      1ad2298   S36           L3      L3    0x554D_0102  98.304 and 81.92 MHz
 1.6      7dd651e   S39           N1      N1    0x554D_0102  98.304 and 81.92 MHz
+1.7      53f4150   S45           N4      N4    0x554D_0102  98.304 and 81.92 MHz
 =======  ========  ============  ======  ====  ===========  ====================
 
 Release 1.0 has no revision field. ID[7:0] reads 0x01 in release 1.1 as
@@ -30,11 +31,13 @@ and 1.5 change no register, port or function of release 1.2 and keep its
 ID. The grade of release 1.4 is a property of the SoC's clocking and part
 number, which software already knows. Release 1.6 repairs the swap rule
 of release 1.5 on a new base and keeps the ID too, since the locked
-testbench reads it, so the ID does not tell 1.6 from 1.5. Later metal
-changes take revisions from 0x03 to 0x7F on the 1.3 base, from 0x83 to
-0xBF on the 1.4 base, from 0xC3 to 0xDF on the 1.5 base and from 0xE3 to
-0xFF on the 1.6 base, so that bits 7:5 of the revision tell the bases
-apart (interface specification, section 3.6).
+testbench reads it, so the ID does not tell 1.6 from 1.5. Release 1.7
+repairs three results of release 1.6 on a new base and keeps the ID as
+well. Later metal changes take revisions from 0x03 to 0x7F on the 1.3
+base, from 0x83 to 0xBF on the 1.4 base, from 0xC3 to 0xDF on the 1.5
+base, from 0xE3 to 0xEF on the 1.6 base and from 0xF3 to 0xFF on the 1.7
+base, so that bits 7:4 of the revision tell the bases apart (interface
+specification, section 3.6).
 
 Power is taken on the sustained HF workload at the typical corner with
 3 mW for each SRAM, so it is an estimate. Slacks are the worst over every
@@ -878,3 +881,71 @@ duty-cycle distortion as on L3, and no timing check fails after
 power-on in them. Release 1.6 is rebuilt by ``git checkout 7dd651e`` in a
 fresh clone and ``make signoff``. The run record of release 1.6 gives the
 runs N1 to S39.
+
+9. Release 1.7
+==============
+
+Release 1.7 is commit 53f4150, signed off by run S45 on layout N4
+(final.def bd377b71). It repairs three results of release 1.6 that were
+worse than on release 1.5, each at its cause.
+
+* Both resets asserted together while the core ran on ref_lf cleared the
+  mux enables at once and cut a pulse at the core root, which the gated
+  clocks passed on (down to 0.347 ns at ss on N1). The enable
+  synchronizers now have no reset. Both resets clear the live select, and
+  the mux returns to HF through its handshake (interface specification,
+  section 5.3). Both resets must now be held together for 40 ns.
+* The shift model at ss asked 0.1502 ns more hold than the block needs,
+  so ``make handoff`` failed. The model writer times some cells too fast
+  while scan_en is held at 1 (o21ai, o21bai and a21o seen), and synthesis
+  and repair now leave out the OR-AND-invert family, which gave the
+  largest errors. On N4 the shift model at ss asks up to 0.081 ns more
+  hold than the block needs, within the check's bound.
+* The root's low time at ss was 6.0964 ns at 81.92 MHz. The rise and fall
+  delays from the reference pin to the root, which set it, depended on
+  where placement put the reference buffer and the mux NANDs. These cells
+  now stand at fixed places, with the NANDs at nand2_8, and the two delays
+  differ by 1.5 ps at ss and at ff.
+
+The function apart from the power-on reset of the mux, the register map,
+ID, grades, outline, die area, pin edges, macro rows and spare clusters
+are those of release 1.6. The placement is new, so the pins stand
+elsewhere along their edges, and a top built on the abstract of N1 must
+take that of N4 (integration notes, section 2.3). hclk, hresetn and
+scan_clk now stand within 20 um of the centre of the band between the
+macro rows. Synthesis and repair no longer use OR-AND-invert cells. The
+revision range of the 1.6 base is narrowed to 0xE3 to 0xEF to make room
+for the 1.7 base.
+
+The main figures of run S45 are listed below beside those of release 1.6,
+with the project's own runs on N4 named where they are used.
+
+======================================  ====================  ======================================
+Figure                                  Release 1.6 (N1)      Release 1.7 (N4)
+======================================  ====================  ======================================
+power at 10.172 ns                      63.95 mW              63.52 mW (own report 63.98 mW, W14)
+power at 12.207 ns, own                 58.92 mW (W11)        58.62 mW (W15)
+power LF and idle, own                  54.23 and 39.97 mW    53.95 and 39.39 mW (W16, W17)
+setup and hold slack at 10.172 ns       +0.355 and +0.121 ns  +0.165 and +0.128 ns
+setup and hold slack at 12.207 ns, own  +0.791 and +0.132 ns  +0.180 and +0.135 ns (R7)
+core insertion hf / lf                  3.309 / 3.332 ns      3.363 / 3.391 ns
+core skew, port registers from mean     0.495 and 0.107 ns    0.427 and 0.044 ns
+shift port registers from mean          --                    0.375 ns (limit 1.2 ns)
+static IR drop per rail                 0.047% (0.84 mV)      0.039% (0.70 mV)
+cells, synthesized and placed           27,864 and 38,309     28,656 and 38,185
+utilization, routed, with taps          46.46%                46.49%
+clock gates, moved and leaf copies      119 and 573           105 and 515
+clock gate enables, setup and hold      +1.378 and +0.319 ns  +1.032 and +0.298 ns (882 gates)
+root high and low, 81.92 MHz, ss        6.1106 and 6.0964 ns  6.1050 and 6.1020 ns (Y3)
+shift model at ss, most pessimistic     0.1502 ns, failing    0.081 ns, passing (F2)
+======================================  ====================  ======================================
+
+The timed switch tests still miss by 1.5 ps at the root, and by more at
+the strip-end registers, where the local trees add their own distortion
+(integration notes, section 8). ``make reset-timed`` passes at both
+corners, and ``make handoff`` writes SHA256SUMS.
+
+The pin stage finds the band between the macro rows with the same lines
+as the tree stage. They are not yet shared, so that the signed-off flow's
+inputs stay as they ran. Release 1.7 is rebuilt by ``git checkout
+53f4150`` in a fresh clone and ``make signoff``. The run record of release 1.7 gives the runs N2 to S45.

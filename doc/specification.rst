@@ -13,9 +13,9 @@ delay line, and forms one focused beam per side and code for every range
 cell. It is one flat level in sky130hd with nine SRAM macros, built with
 LANES = 4 multiply-accumulate lanes.
 
-This document describes release 1.6, whose layout is N1. The ports and
+This document describes release 1.7, whose layout is N4. The ports and
 registers are given in the interface specification, the measured figures
-of N1 in the integration notes, and earlier releases in the release
+of N4 in the integration notes, and earlier releases in the release
 history. Each figure of the layout names its run, as listed in the run
 log. Power and every path through an SRAM rest on the assumed SRAM power
 or the typical-only SRAM views, and are estimates.
@@ -295,11 +295,25 @@ clock is low.
 The mux is a NAND pair, NAND(NAND(ref_hf, en_hf), NAND(ref_lf, en_lf)),
 and the core test mux a second NAND pair that passes scan_clk when
 test_mode is 1. Both are kit cells instantiated by name in wrapper
-modules. The two output NANDs are nand2_4, and the tree stage sizes the
-mux inputs and the functional NAND of the test mux up from nand2_2 to
-nand2_4. The falling-edge stage and the enables at the NAND pair are
-half-cycle paths (5.086 ns at 10.172 ns), checked as clock gating checks,
-and the four synchronizer flops are held beside the NAND pair.
+modules, as is the falling-edge stage of each synchronizer (dfrtn_1 with
+its reset tied off), because synthesis would build a falling-edge flop
+without a reset from an inverter on the clock. The synchronizers have no
+reset, so that no reset can change an enable while its clock is high.
+Both resets together clear the live select, and the enables follow it
+through the handshake (section 7.5). The falling-edge stage and the
+enables at the NAND pair are half-cycle paths (5.086 ns at 10.172 ns),
+checked as clock gating checks, and the four synchronizer flops are held
+beside the NAND pair.
+
+The root's high and low times differ from half a period by the
+difference of the rise and fall delays from the reference pin to the mux
+output. Each reference enters through a clkbuf_8 30 um below its pin,
+which passes a falling edge about 8 ps later than a rising one at ss,
+and the two NAND stages take that back. The tree stage makes the three
+NANDs of the mux and the output NAND of the test mux nand2_8 and the test
+mux's functional NAND nand2_4, and sets these cells, the functional NANDs
+of both branch test muxes and the two reference buffers at fixed places,
+so that every layout has the same wires on this path.
 
 No high or low time at the core root may be shorter than half a period of
 ref_hf, which is 5.086 ns at 98.304 MHz and 6.1035 ns at 81.92 MHz. The
@@ -350,6 +364,11 @@ rst_n                       core               asynchronous       two-stage sync
 hresetn                     hclk               asynchronous       direct, timed like the AHB inputs
 rst_n and hresetn together  live clock select  asynchronous       own synchronizer on hclk
 ==========================  =================  =================  ========================================
+
+Both resets together clear only the live select, and the mux enables
+follow it through the handshake, so the core clock switches to ref_hf
+without a short pulse. The resets must be held together for 40 ns
+(interface specification, section 5.3).
 
 hresetn is used without a synchronizer, because one would lose a transfer
 in the first cycle after the release. Its recovery and removal are timed
@@ -488,13 +507,13 @@ core needs (2.28 + 0.49) / 0.45 = 6.15 mm2, about 5,540 x 1,110 um at 5:1,
 which holds two macro rows of 416.54 um and a logic band of about 270 um.
 The frozen core (section 13) leaves a band of 271.24 um. The floorplan
 check holds its utilization with taps within two points of 45%, and the
-netlist of N1 fills it to 44.05% (floorplan report of N1).
+netlist of N4 fills it to 44.18% (floorplan report of N4).
 
 9.2 Macro rows
 --------------
 
 The macros sit in two rows that face the central band. They are listed
-below from west to east with their lower-left x on N1 (macro report).
+below from west to east with their lower-left x on N4 (macro report).
 
 =====  ===========================================================  ======  ============
 Row    Macros, west to east, x (um)                                 Orient  Port 0 faces
@@ -560,19 +579,21 @@ east   scan_clk, scan_en, test_mode, scan_in, scan_out   19     along the edge
 10.1 Core tree
 --------------
 
-The core root sits between the tap banks, 60 um inside the core's north
-edge, and each reference passes a clkbuf_8 placed 20 um inside its pin. A
+The core root sits between the tap banks, in a region centred 60 um
+inside the core's north edge, whose upper rows hold the reference path at
+fixed places (section 7.2), and each reference passes a clkbuf_8 placed
+30 um below its pin. A
 designed trunk of clkinv_16 stages on met3 and met4, at double width and
 spacing, runs to the band, which is cut into eight segments of 690 um. The
 outer segments have a run of their own, so that the inner taps' load does
 not slow them. The stages are listed below, with the reach of each run on
-N1 (tree stage report).
+N4 (tree stage report).
 
 =====  =========  ===========================  ==========================  ============
 Stage  Cell       Placed at                    Drives                      Reach (um)
 =====  =========  ===========================  ==========================  ============
-1      clkinv_16  core root                    trunk to the band center    480
-2      clkinv_16  band center, two each way    inner run, outer run        1,030, 1,360
+1      clkinv_16  core root                    trunk to the band center    500
+2      clkinv_16  band center, two each way    inner run, outer run        1,020, 1,360
 tap    clkbuf_16  segment centers, inner run   local tree of a segment     --
 3      clkinv_16  quarter points               run to the eighth point     690
 4      clkinv_16  eighth points, one each way  local tree of a segment     --
@@ -629,31 +650,35 @@ tree stays at the west end.
 10.2 Insertion budget
 ---------------------
 
-The latest core sink of N1 in modes hf and lf is a multiplier register of
-lane 1 (g_lane[1].u_lane.product_iq[21]) behind a leaf gate copy (clock
-report, run S37). Its path is listed below stage by stage, beside that of
-a ring register behind a moved gate (u_beamformer.u_focus_recursion
-.ring_d[0][0]), as the timer of the slow corner reports them.
+The latest core sink of N4 in modes hf and lf is a multiplier register of
+lane 1 (g_lane[1].u_lane.product_ii[0]) behind a copy of the lane's own
+gate (clock report, run S45). Its path is listed below stage by stage,
+beside that of a ring register behind a moved gate
+(u_beamformer.u_focus_recursion.ring_d[0][0]), as the final netlist of N4
+connects them.
 
-=================================  =============  =================
-Part                               Lane register  Ring register
-=================================  =============  =================
-reference port net and buffer      clkbuf_8       clkbuf_8
-glitch-free mux and core test mux  four nand2_4   four nand2_4
-trunk stages 1 and 2               two clkinv_16  two clkinv_16
-inner tap, with the run's wire     clkbuf_16      clkbuf_16 (split)
-mid buffer                         clkbuf_16      --
-leaf gate copy                     sdlclkp_4      --
-moved gate, then its leaf buffer   --             sdlclkp_4, clkbuf_16
-=================================  =============  =================
+==================================  ================  =================
+Part                                Lane register     Ring register
+==================================  ================  =================
+reference port net and buffer       clkbuf_8          clkbuf_8
+glitch-free mux and core test mux   three nand2_8     three nand2_8
+                                    and a nand2_4     and a nand2_4
+trunk stages 1 and 2                two clkinv_16     two clkinv_16
+latency delay cell                  --                clkbuf_2
+inner tap, with the run's wire      clkbuf_16         clkbuf_16 (split)
+mid buffer                          clkbuf_16         --
+leaf gate copy                      sdlclkp_4         --
+moved gate, leaf delay cell, then   --                sdlclkp_4, clkbuf_2,
+its leaf buffer                                       clkbuf_16
+==================================  ================  =================
 
-The clock report of N1 reads 3.309 ns in mode hf and 3.332 ns in mode lf
-at the slow corner (run S37), within the 3.8 ns limit and over the 3.3 ns
-planned (section 11.4). The tap of the latest sink (segment 2, 75 sinks)
-drives 0.23 pF with 0.36 ns of slew, and the tree stage set its latency
-target from the estimate at 3.151 ns (tree stage report of N1). The clock
-report and the tree of N1 are given in the integration notes, sections
-3.2 and 6.3.
+The clock report of N4 reads 3.363 ns in mode hf and 3.391 ns in mode lf
+at the slow corner (run S45), within the 3.8 ns limit and over the 3.3 ns
+planned (section 11.4). The latest sink is on the tap of segment 2
+(76 sinks), whose load and slew were not measured on N4, and the tree
+stage set its latency target from that tap's estimate at 3.230 ns (tree
+stage report of N4). The clock report and the tree of N4 are given in the
+integration notes, sections 3.2 and 6.3.
 
 10.3 Tree limits
 ----------------
@@ -711,7 +736,7 @@ goes on a multiplier input.
 Each enable must be set up before its gate's clock, which comes one leaf
 level ahead of the registers, and two levels ahead for a moved gate. The
 enable paths are timed in modes hf and lf at the slow and fast corners
-(``make gate-paths``). The gates, power and IR drop of N1 are given in the
+(``make gate-paths``). The gates, power and IR drop of N4 are given in the
 integration notes, section 6.
 
 11. Timing budget of the strip
@@ -720,7 +745,7 @@ integration notes, section 6.
 Each budget below is at the slow corner for the 98.304 MHz grade, from the
 Liberty tables and the tree limits of section 10.3. At 81.92 MHz each HF
 budget is 2.035 ns longer, and half that on half-cycle paths. The slacks
-of N1 are given in the integration notes, section 3.5.
+of N4 are given in the integration notes, section 3.5.
 
 11.1 SRAM read
 --------------
@@ -770,14 +795,14 @@ the north edge.
 
 Input data may arrive 5.5 ns (HF) or 6.8 ns (LF) after the reference edge,
 and is captured one period later, after the early insertion of the port
-registers, about 3.0 ns on N1 (clock report, run S37). Less uncertainty
-and setup, that leaves 10.172 - 5.5 - 0.35 + 3.0 - 0.15 = 7.17 ns in HF
-and 13.020 - 6.8 - 0.35 + 3.0 - 0.15 = 8.72 ns in LF from pin to register.
+registers, about 3.1 ns on N4 (clock report, run S45). Less uncertainty
+and setup, that leaves 10.172 - 5.5 - 0.35 + 3.1 - 0.15 = 7.27 ns in HF
+and 13.020 - 6.8 - 0.35 + 3.1 - 0.15 = 8.82 ns in LF from pin to register.
 
 For hold at the fast corner the data must arrive after the late insertion
-of the port registers, about 1.1 ns on N1 (clock report, run S37), plus
+of the port registers, about 1.14 ns on N4 (clock report, run S45), plus
 0.05 ns of uncertainty, with an input minimum delay of 0. Each input
-therefore needs about 1.15 ns of delay cells at the fast corner, which
+therefore needs about 1.2 ns of delay cells at the fast corner, which
 take several times as long at the slow corner and must fit inside the
 setup window. The input registers sit next to their pins, and beam_ready
 has the same need at the south edge.
@@ -811,8 +836,8 @@ clock_root and wrappers        300
 total                          33,100
 =============================  ======
 
-Repair buffers, the clock tree and scan bring this to about 38,000, near
-the planned 40,000 (integration notes, section 1, for N1). The RTL accepts
+Repair buffers, the clock tree and scan bring this to about 38,200, near
+the planned 40,000 (integration notes, section 1, for N4). The RTL accepts
 LANES = 2, with 28 taps per code in HF and 60 in LF, two history banks and
 the same 448 and 960 cycle schedules, but only LANES = 4 is built. Any
 other value is rejected at elaboration, since only two and four lanes
@@ -869,7 +894,7 @@ conb_1            1      3.75        tie of the cluster
 
 A cluster is 16 spare cells and its tie, 156.4 um2 in two rows. The 59
 clusters hold 944 spare cells and 59 ties, 9,228 um2 in all, which is 1.9%
-of the 489,718 um2 of cell area of N1 (run S37). The count follows from
+of the 491,111 um2 of cell area of N4 (run S44). The count follows from
 the reach of section 14.2, not from the logic area.
 
 14.2 Placement
@@ -906,8 +931,8 @@ value is a named constant of module id_revision, whose eight bits each
 come from a conb_1 of their own, kept by synthesis and left where
 placement put them. A bit is 1 when the read logic is wired to the cell's
 HI output and 0 when wired to LO, and one metal connection flips it.
-Release 1.6 reads revision 0x02, and a metal change on its base takes the
-next free revision from 0xE3 to 0xFF.
+Release 1.7 reads revision 0x02, and a metal change on its base takes the
+next free revision from 0xF3 to 0xFF.
 
 14.5 Metal-only changes
 -----------------------
@@ -970,7 +995,7 @@ each way                            ref_hf, 5.086 ns at 98.304 MHz and 6.1035 ns
 Note that the sign-off limits still list the HF clocks at 12.207 ns, the
 period of the 81.92 MHz grade. The design description and the constraints
 set ref_hf at 10.172 ns, and sign-off times the block at that period (runs
-S37 and S39).
+S44 and S45).
 
 
 

@@ -112,6 +112,18 @@ N1    0ada162     ECO and fill        +0.282      +0.282     0           +0.124 
 S37   a04a1df wt  sign-off            +0.355      --         0           +0.121       --        0      46.46       6.2746     n1-s39-release-1-6.rst
 S38   a04a1df wt  sign-off, record    +0.355      --         0           +0.121       --        --     46.46       6.2746     none (writes runs/signoff.csv)
 S39   7dd651e     sign-off            +0.355      --         0           +0.121       --        0      46.46       6.2746     n1-s39-release-1-6.rst
+N2a   fe56f2c wt  ECO and fill        --          --         --          --           --        --     --          6.2746     n2-s45-release-1-7.rst
+N2b   fe56f2c wt  ECO and fill        --          --         --          --           --        --     --          6.2746     n2-s45-release-1-7.rst
+N2c   fe56f2c wt  ECO and fill        --          --         --          --           --        --     --          6.2746     n2-s45-release-1-7.rst
+N2    94dfd2f     ECO and fill        -0.008      -0.008     --          +0.149       --        0      --          6.2746     n2-s45-release-1-7.rst
+S40   94dfd2f wt  sign-off, record    +0.100      --         0           +0.119       --        --     --          6.2746     none (writes runs/signoff.csv)
+S41   694a9b6     sign-off            +0.100      --         0           +0.119       --        0      46.54       6.2746     n2-s45-release-1-7.rst
+N3    64c9930     ECO and fill        +0.081      +0.081     --          +0.116       --        0      --          6.2746     n2-s45-release-1-7.rst
+S42   64c9930 wt  sign-off, record    +0.097      --         0           +0.112       --        --     --          6.2746     none (writes runs/signoff.csv)
+S43   8d6403b     sign-off, stopped   --          --         --          --           --        --     --          6.2746     n2-s45-release-1-7.rst
+N4    7a5be14     ECO and fill        +0.103      +0.103     --          +0.150       --        0      --          6.2746     n2-s45-release-1-7.rst
+S44   7a5be14 wt  sign-off, record    +0.165      --         0           +0.128       --        --     --          6.2746     none (writes runs/signoff.csv)
+S45   53f4150     sign-off            +0.165      --         0           +0.128       --        0      46.49       6.2746     n2-s45-release-1-7.rst
 ====  ==========  ==================  ==========  =========  ==========  ===========  ========  =====  ==========  =========  ==============================
 
 "wt" marks a run on the working tree of the commit named, while the
@@ -178,4 +190,20 @@ and Y2 (the timed switch tests at 81.92 and 98.304 MHz), Q3 (make
 reset-crossings on N1), F1 (make handoff on N1) and K2 (the ECO stage's
 three lists on N1) are the project's own runs, recorded in
 n1-s39-release-1-6.rst.
+N2a to N3 are trial layouts of release 1.7 and N4 its layout, built from
+the repaired clock mux, reference path, pin places and cell list; the
+trials' figures were not kept beyond those of the run record. S40 and S42
+are the record sets on N2 and N3, S41 the closing run of N2, which failed
+on the clock check, and S43 that of N3, stopped when its hand-off check
+showed an error of the model writer. S44 is the record set on N4, which
+wrote runs/signoff.csv for release 1.7, and S45 the closing run. W14 to
+W17 (make power at 10.172 and 12.207 ns, LF and idle), R7 and R8 (make
+grade-timing at 12.207 and 10.172 ns), Y3 and Y4 (the timed switch
+tests), Z3 and Z4 (make reset-timed at ss and ff), Q4 (make
+reset-crossings), F2 (make handoff) and K3 (the ECO stage's three lists)
+are the project's own runs on N4, first made on N2. V2 (make
+switch-trace-98 with the trace module of N2) ran on N2 and Z5 (two TAPS
+scenarios of make reset-timed at ss) on N1. All are recorded in
+n2-s45-release-1-7.rst.
+
 Overflow is that of a global route run on the placed database. DRC is counted after detailed routing only.

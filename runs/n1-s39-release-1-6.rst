@@ -147,16 +147,12 @@ shift models pass at tt and ff (pessimistic by up to 0.076 and
 The block's worst hold path from ahb_hsize[2] ends at the AHB state
 register u_ahb_regs.state[0] (data 3.526 ns, clock 9.860 ns, hold
 -0.197 ns), and so does that from ahb_hsize[1] falling (data 3.703 ns).
-Both model arcs equal these paths with a hold time of -0.047 ns at the
-register's D pin in place of -0.197 ns, so the error lies in the hold
-time that the model writer takes, not in the delays. The error grows with
-the corner's delays (0.150, 0.076 and 0.047 ns), as the pessimism of the
-model writer on these inputs did on every earlier layout (0.083 ns at ss
-on L3, run record of release 1.5, section 6). Why the writer takes that
-hold time was not found. The model
-asks the top for more hold than the block needs, never less, and the
-bound was left as it is, so ``make handoff`` stops before it writes
-SHA256SUMS. The views themselves are written.
+The error lies in the data delay that the model writer takes through an
+o21ai_0 cell and the delay cells behind it, not in the hold time (run
+record of release 1.7, section 2). The model asks the top for more hold
+than the block needs, never less, and the bound was left as it is, so
+``make handoff`` stops before it writes SHA256SUMS. The views themselves
+are written.
 
 6. Metal changes on the new base
 ================================
