@@ -304,11 +304,12 @@ such violation.
 The ECO stage ran its three lists on N4 (run K3). The no-change list
 passes: 37 nets edited and routed again and checked at ss and ff, the
 netlist equals the base and every base layer matches (BASE LAYERS
-MATCH). Trial T2 is stopped on load at both corners (0.4381 pF on a spare
-xor2_1 at ss against 0.0458 pF, 0.4024 pF at ff against 0.1062 pF).
+MATCH). Trial T2 is stopped on load at both corners (0.4592 pF on a spare
+xor2_1 at ss against 0.0458 pF, 0.4179 pF at ff against 0.1062 pF).
 Trial T1, which passed on N1 with 0.649 and 0.711 ns of slew, is stopped
 on N4: the stage's check reads 1.478 and 1.464 ns of slew on
-IRQ_ENABLE[0] and [1] at ss (limit 0.75 ns), through the spare xor2 of
+IRQ_ENABLE[0] and [1] and 1.349 ns on the new ID[5] net at ss (limit
+0.75 ns), through the spare xor2 of
 cluster 11 at x = 925.5 um, which stands 480 um east of the IRQ_ENABLE
 registers on N4 and 170 um on N1. Sign-off's electrical check fails the edited layout as
 well, so ``make eco-trial`` passes on the agreement of the two. A metal
