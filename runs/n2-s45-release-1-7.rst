@@ -382,7 +382,10 @@ checks), 54 and 59 ps more than on N1: the root path takes 16 ps more at
 ss with the nand2_8 stages and the fixed wires, and the tree the rest.
 Sign-off's mutant draw left one control mutant, the state term of
 last_write in mf_sequencer held at 1, which is equivalent, as in S39.
-``signoff lock`` passed in the working tree at 53f4150.
+``signoff lock`` passed in the working tree at 53f4150. CI (.ci/run in a
+fresh clone with an empty HOME) passed at commit 278743b, after the
+documents of the release, with 11 steps passed and none failed in
+5 minutes.
 
 10. Not done or not checked
 ===========================
