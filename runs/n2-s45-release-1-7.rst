@@ -98,8 +98,9 @@ L3 had +4.9 and +2.9 ps. The tree stage now makes the three mux NANDs and
 the test mux output nand2_8 and places the reference buffers (30 um below
 their pins), the mux NANDs and the functional NANDs of the three test
 muxes at fixed spots, held FIRM. On N4 the same stages give +1.5 ps at ss
-and at ff (N2 +0.9 and +1.5 ps, N3 +1.8 and +1.6 ps). The buffer's inset was taken from trials N2b (20 um,
--1.0 and -0.3 ps) and N2c (40 um, +3.0 and +2.0 ps).
+and at ff (N2 +0.9 and +1.5 ps, N3 +1.8 and +1.6 ps). The buffer's inset
+was taken from trials N2b (20 um, -1.0 and -0.3 ps) and N2c (40 um, +3.0
+and +2.0 ps).
 
 4. Both resets on ref_lf
 ========================
@@ -120,7 +121,11 @@ at ss: ref_lf insertion_max rise 1.0352 ns in the model against 0.9963 ns
 in the block).
 
 At power-on the synchronizers take their first values through the same
-handshake within 38 ns, while both resets must be held for 40 ns. The
+handshake within 38 ns, while both resets must be held for 40 ns. Until
+then the core clock can carry short pulses: on N4 the timed switch test
+at 98.304 MHz and ss reports 1,119 pulse width checks in the first 9 ns
+after time 0, while both resets are held (run Y4). They reach only state
+that is undefined at power-on. The
 RTL tests (locked bench, the four-state reset check, the RTL reset test)
 pass, and ``make reset-crossings`` now lists 519 registers cleared by the
 power-on reset alone, four fewer than on N1, with the classes unchanged.
